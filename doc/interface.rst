@@ -1,0 +1,415 @@
+Albertite-TRG interface
+=======================
+
+This document gives everything that is seen at the ports and registers of
+``albertite_trg`` and of its channel tile ``trg_channel``. The function behind
+them is in *Albertite-TRG specification*. Times are in clock edges of ``clk``
+(7.111 ns) unless a row says ``axi_clk`` (14.222 ns).
+
+Top-level ports
+---------------
+
+Every input is registered at its edge and every output comes straight from a
+register at its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - north
+     - Core clock, 140.625 MHz. Also the scan shift clock (25 MHz).
+   * - ``rst_n``
+     - in
+     - north
+     - Core reset, active low. Synchronized on both edges (two stages).
+   * - ``smp_data[79:0]``
+     - in
+     - west
+     - Sample pairs. Channel c, sample s at bits 20c+10s+9 to 20c+10s,
+       two's complement; s = 0 is the earlier sample.
+   * - ``smp_valid``
+     - in
+     - west
+     - The pair on ``smp_data`` is valid in this cycle.
+   * - ``trig_arm``
+     - in
+     - east
+     - A rising edge arms the trigger (sampled every cycle).
+   * - ``trig_strobe``
+     - out
+     - east
+     - One-cycle pulse: a qualified burst end was found while armed.
+   * - ``trig_index[31:0]``
+     - out
+     - east
+     - Sample index of the end crossing. Valid with ``trig_strobe``, held
+       until the next strobe.
+   * - ``trig_mask[3:0]``
+     - out
+     - east
+     - Channels whose qualified end fell on the trigger's step. Valid with
+       ``trig_strobe``, held until the next strobe.
+   * - ``trig_frac[5:0]``
+     - out
+     - east
+     - Fraction of the end crossing, in 1/64 of a sample. Valid with
+       ``trig_frac_valid``, held until the next one.
+   * - ``trig_frac_valid``
+     - out
+     - east
+     - One-cycle pulse, 1 to 8 cycles after ``trig_strobe``.
+   * - ``s_axi_aclk``
+     - out
+     - north
+     - ``axi_clk`` forwarded to the host, 70.3125 MHz.
+   * - ``s_axi_aresetn``
+     - in
+     - north
+     - AXI domain reset, active low. Synchronized on both edges (two stages
+       of ``axi_clk``).
+   * - ``s_axi_awaddr[13:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in/in/out
+     - north
+     - Write address channel. Byte address; bits 1:0 are ignored.
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+       ``s_axi_wready``
+     - in/in/in/out
+     - north
+     - Write data channel. Byte strobes are honoured on every register.
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out/out/in
+     - north
+     - Write response. OKAY (0) or SLVERR (2).
+   * - ``s_axi_araddr[13:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in/in/out
+     - north
+     - Read address channel.
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+       ``s_axi_rready``
+     - out/out/out/in
+     - north
+     - Read data channel. OKAY (0) or SLVERR (2).
+   * - ``scan_en``
+     - in
+     - north
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``test_mode``
+     - in
+     - north
+     - High in ``shift`` mode: ``clk`` replaces ``axi_clk`` and both reset
+       synchronizers are bypassed.
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in/out
+     - north
+     - Scan chains. Bits 4c+3 to 4c belong to channel tile c, bits 23 to 16
+       to the top. ``scan_out`` is low in the RTL; the chains are stitched
+       after placement.
+
+All AXI ports are timed against ``axi_clk`` as forwarded on ``s_axi_aclk``.
+
+Channel tile ports
+------------------
+
+``trg_channel`` has all its ports on its north edge. Each input is registered
+inside the tile next to its pin, and each output comes from a register there,
+with two exceptions given in the table: ``rst_n`` and ``smp_in`` (which goes
+straight into the tile's first gated register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock; the core reset after the top's synchronizer.
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in/in/out
+     - Scan enable (also the clock gates' test enable) and the tile's four
+       chains.
+   * - ``valid_in``
+     - in
+     - The top's registered ``smp_valid``. Its register inside the tile is the
+       tile's advance enable.
+   * - ``smp_in[19:0]``
+     - in
+     - The deskewed pair, earlier sample in bits 9:0. Taken by the tile input
+       register on each advance.
+   * - ``coef_in[12*NCOEF-1:0]``
+     - in
+     - Shadow coefficient set, coefficient j (1 to NCOEF) in bits 12j-1 to
+       12j-12. Static between commits.
+   * - ``coef_load``
+     - in
+     - One-cycle pulse: load ``coef_in`` into the active set at the next edge.
+   * - ``release_shift[3:0]``
+     - in
+     - Follower release shift m, as programmed (clamped to 2 to 9 inside).
+   * - ``thr_high[11:0]``, ``thr_low[11:0]``
+     - in
+     - Thresholds from the top's tracker, low already clamped to high. Taken
+       by the tile's threshold register on each advance.
+   * - ``env_y[11:0]``
+     - out
+     - Follower output y of the step.
+   * - ``burst``
+     - out
+     - The channel is in a burst after this step.
+   * - ``ev_start``, ``ev_end``
+     - out
+     - A burst starts or ends on this step.
+   * - ``ev_half``
+     - out
+     - Bit 6 of the event's crossing quotient (0 without an event).
+   * - ``frac_valid``, ``frac[5:0]``, ``frac_end``
+     - out
+     - One-cycle pulse with the low six bits of an event's crossing quotient,
+       exactly four edges after the edge at which the tile output register
+       loaded the event. ``frac_end`` is 1 for an end, 0 for a start.
+
+The tile output registers (``env_y`` to ``ev_half``) load on the tile's
+advance and hold between advances.
+
+Register map
+------------
+
+The register file is 32 bits wide on a 14-bit byte address. Addresses are
+word aligned. A read of an unmapped address returns 0 with OKAY, and a write
+there is ignored with OKAY, as is a write to a read-only register. Fields not
+listed read as 0.
+
+Registers marked *core* read state of the core domain. While the core is in
+reset, an access to them completes with SLVERR and has no effect. Every other
+register lives in the AXI domain and always answers OKAY.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 18 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5447_0000 + NCOEF
+     - Identification; bits 3:0 give ``NCOEF``.
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0x0000_000F
+     - [3:0] ``CH_EN``: channel c takes part in the trigger combine.
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - see fields
+     - [0] ``CORE_RESET``: the core is in reset (from the AXI side's
+       registered copy). [1] ``ARMED``. [2] ``COMMIT_BUSY``: a commit is in
+       progress. ``ARMED`` reads 0 while the core is in reset.
+   * - 0x0010
+     - ``COMMIT``
+     - WO, *core*
+     - --
+     - Writing 1 to bit 0 (with ``wstrb[0]``) loads the shadow set into every
+       tile. Other writes are ignored. Reads return 0.
+   * - 0x0040 + 4(j-1)
+     - ``COEF[j]``
+     - RW
+     - 0
+     - [11:0] shadow coefficient j, Q1.11, j = 1 to ``NCOEF``. Addresses for
+       j above ``NCOEF`` (up to 8) read 0 and ignore writes.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel c (0 to 3) has its block at 0x0100 + 0x40·c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``DESKEW``
+     - RW
+     - 0
+     - [4:0] deskew d in steps; values above 16 act as 16.
+   * - 0x04
+     - ``RELEASE``
+     - RW
+     - 4
+     - [3:0] follower release shift m; values below 2 act as 2, above 9 as 9.
+   * - 0x08
+     - ``TRK_CTRL``
+     - RW
+     - 0x0000_C400
+     - [0] ``TRK_EN``: tracking on. [11:8] ``KMIN``, [15:12] ``KMAX``:
+       bounds of the averaging shift.
+   * - 0x0C
+     - ``TRK_INIT``
+     - RW
+     - 0x0400_0040
+     - [11:0] ``FLOOR_INIT``, [27:16] ``PEAK_INIT``: averages while tracking
+       is off and after a core reset.
+   * - 0x10
+     - ``TRK_FRAC``
+     - RW
+     - 0x0000_4080
+     - [7:0] ``FRAC_HIGH``, [15:8] ``FRAC_LOW``: threshold positions between
+       the averages, in 1/256.
+   * - 0x14
+     - ``TRK_TIMEOUT``
+     - RW
+     - 0x0000_1000
+     - [15:0] steps without a burst start after which the peak average also
+       learns between bursts; 0 turns this off.
+   * - 0x18
+     - ``WIDTH``
+     - RW
+     - 0xFFFF_0001
+     - [15:0] ``WMIN``, [31:16] ``WMAX``, in steps.
+   * - 0x1C
+     - ``GAP``
+     - RW
+     - 0xFFFF_0000
+     - [15:0] ``GMIN``, [31:16] ``GMAX``, in steps.
+   * - 0x20
+     - ``REC_PTR``
+     - RO, *core*
+     - 0
+     - [7:0] slot of the next record, [8] the ring has wrapped.
+   * - 0x24
+     - ``THRESH``
+     - RO, *core*
+     - 0
+     - [11:0] high and [27:16] low threshold in the tile's threshold
+       register now.
+
+Record windows
+~~~~~~~~~~~~~~
+
+Channel c's ring of 256 records is read at 0x2000 + 0x800·c, record r at
+offset 8r. Accesses to the windows are *core*. Writes are ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Fields
+   * - +0
+     - [31:0] start index: sample index of the burst's start crossing.
+       Reading this word latches the record's high word.
+   * - +4
+     - The high word latched by the most recent read of a low word (of any
+       channel): [5:0] start fraction, [17:6] peak, [30:18] width in steps
+       (saturated at 8191), [31] qualified.
+
+The SRAM is not cleared by reset, so slots not yet written read whatever they
+hold.
+
+Transfers and where requests meet
+---------------------------------
+
+AXI4-Lite transfers
+~~~~~~~~~~~~~~~~~~~
+
+The slave handles one transfer at a time. It asserts ``s_axi_awready`` and
+``s_axi_wready`` together for one cycle once both ``s_axi_awvalid`` and
+``s_axi_wvalid`` are high and it is idle, and ``s_axi_arready`` for one cycle
+once ``s_axi_arvalid`` is high and it is idle. The ready outputs are
+registered, so a handshake completes at the second ``axi_clk`` edge that sees
+the valid signals. ``s_axi_bvalid`` follows a register write at the next
+``axi_clk`` edge, and ``s_axi_rvalid`` follows a register read at the next
+edge. A record read gives ``s_axi_rvalid`` within 8 ``axi_clk`` cycles of
+its handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests that meet
+     - Outcome
+   * - A read and a write presented in the same cycle while idle
+     - The write is taken first. The read follows once the write response
+       has been accepted, and sees the written value.
+   * - Record write and host read of the same channel's SRAM in one cycle
+     - The write wins. The read is issued in the next cycle and sees the
+       newly written record if it reads that slot. A read is delayed by one
+       cycle at most.
+   * - Commit and a later shadow write
+     - From the commit's handshake until its write response, ``awready``
+       and ``wready`` stay low, so no shadow write lands before the load.
+   * - Commit and samples
+     - The active sets of all four tiles load at the same ``clk`` edge,
+       exactly six ``clk`` edges after the ``axi_clk`` edge of the commit's
+       handshake. The write response follows at the next ``axi_clk`` edge.
+       Which pairs use the new set is given in *Albertite-TRG
+       specification*, section Coefficients.
+   * - Two channels qualify on the same step
+     - One strobe, with both in ``trig_mask``; index and fraction come from
+       the lower-numbered channel.
+   * - ``trig_arm`` rising edge while a trigger waits for its fraction
+     - The arm is kept and takes effect in the cycle after
+       ``trig_frac_valid``.
+
+Resets
+~~~~~~
+
+Let R be the first ``clk`` edge that samples ``rst_n`` high, and RA the first
+``axi_clk`` edge that samples ``s_axi_aresetn`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` sampled low at edge T
+     - The core is in reset from edge T+1: every pipeline, tracker,
+       qualifier, record pointer, the sample index and the trigger state
+       clear, and outputs go low. Samples and ``trig_arm`` are ignored. The
+       AXI side sees the core in reset from its next ``axi_clk`` edge on.
+       Configuration and the shadow set keep their values. A pending record
+       read or commit completes with SLVERR, and the commit does not load.
+   * - ``rst_n`` released
+     - The core leaves reset at edge R+1. The first pair taken is the one
+       presented with ``smp_valid`` at edge R+2, and the first ``trig_arm``
+       edge counted is one sampled at R+2 or later. The averages hold the
+       programmed initial values from edge R+2. The AXI clock divider
+       restarts its phase at R+2, so the ``axi_clk`` cycle then is three
+       ``clk`` cycles long.
+   * - ``s_axi_aresetn`` sampled low at ``axi_clk`` edge TA
+     - The AXI domain is in reset from edge TA+1: the slave drops any
+       transfer without a response, its ready and valid outputs are low, the
+       register file returns to its reset values and a commit that has not
+       loaded is cancelled. The core keeps running.
+   * - ``s_axi_aresetn`` released
+     - The AXI domain leaves reset at RA+1. The first handshake completes at
+       ``axi_clk`` edge RA+3 at the earliest.
+   * - Both resets at once
+     - Each acts as above.
+
+A commit's handshake at ``axi_clk`` edge W loads at ``clk`` edge W+6. An AXI
+domain reset that begins at or before ``clk`` edge W+5 cancels it. A core
+reset that begins at or before W+6 cancels it and the response is SLVERR.
+
+In ``shift`` mode (``test_mode`` high) the reset synchronizers are bypassed,
+so ``rst_n`` and ``s_axi_aresetn`` act at once on their domains.

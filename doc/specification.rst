@@ -1,0 +1,376 @@
+Albertite-TRG specification
+===========================
+
+Albertite-TRG is the burst trigger of a four-channel, 100 MHz oscilloscope
+acquisition ASIC. Each channel forms the envelope of its samples with a
+Hilbert pair, smooths it with a peak follower and marks where bursts start
+and end against adaptive thresholds. The top qualifies bursts by width and
+gap, combines the channels and gives the timebase one trigger with a sample
+index and a 6-bit fraction. The last 256 bursts of every channel are kept in
+an SRAM that the host reads over AXI4-Lite.
+
+The block is one hard macro in IHP SG13G2 at 140.625 MHz. It holds four
+copies of the hardened channel tile ``trg_channel`` (``u_channel0`` to
+``u_channel3``) and the top level ``albertite_trg`` with four
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. Ports and registers are in
+*Albertite-TRG interface*. The Python reference model in ``model/`` follows
+this document step by step.
+
+Clocks, resets and modes
+------------------------
+
+All logic runs on ``clk`` (7.111 ns) except the AXI4-Lite slave and the
+register file, which run on ``axi_clk`` (14.222 ns). A toggle register on
+``clk`` makes ``axi_clk``, so every path between the two clocks is timed as
+a normal synchronous path and there are no asynchronous crossings apart from
+the two reset pins. ``s_axi_aclk`` forwards ``axi_clk`` so that the host has
+the clock of its ports at the boundary.
+
+Both resets pass through two-stage synchronizers with no reset of their own,
+so reset assertion as well as release reaches the functional registers on a
+clock edge. The core synchronizer runs on ``clk`` and the AXI one on
+``axi_clk``. Their outputs drive the asynchronous clear pins of their
+domains, which are then timed by recovery and removal checks. The AXI side
+takes "core in reset" from a register on ``axi_clk`` that samples the core's
+synchronized reset. Note that a reset now needs a running clock: ``clk``
+runs whenever the scope acquires.
+
+The divider register has no reset, since ``axi_clk`` must keep running while
+the core is in reset, to answer AXI accesses with SLVERR. It is forced low
+for one cycle when the core reset ends, which fixes its phase in simulation
+and on silicon. That ``axi_clk`` cycle lasts three ``clk`` cycles.
+
+``rst_n`` clears every pipeline, tracker, qualifier, record pointer, the
+sample index and the trigger state. ``s_axi_aresetn`` clears the AXI slave
+and returns the configuration and the shadow coefficients to their reset
+values while the core keeps running. The exact cycles are in *Albertite-TRG
+interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 7.111 ns, ``axi_clk`` 14.222 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` 40 ns; ``axi_clk`` is ``clk`` through the test clock mux
+
+In ``shift`` mode the reset synchronizers are bypassed and every clock gate
+passes the clock, so every scan register shifts on ``clk`` at 25 MHz.
+
+Steps and the advance enable
+----------------------------
+
+The front end asserts ``smp_valid`` with each sample pair, on slow timebases
+only one cycle in N. The west input registers take samples and valid in
+every cycle. The registered valid drives one register per region of the top
+and one inside each tile at its pin, and each of those registers is the
+*advance enable* of its region. Every pipeline register of the four tiles and
+of the top's channel logic loads only in a cycle in which its advance enable
+is high, through clock gates (``trg_clock_gate``). One such cycle is a
+*step*. The samples pass one free-running spine register that matches the
+level of the enable registers, so the first gated register sees each pair in
+the cycle in which its enable is high.
+
+Because every pipeline advances only on steps, the outputs in steps do not
+depend on the valid pattern. The reference model runs in steps, and the
+testbench compares full rate and one in three bit for bit.
+
+These parts work in clock cycles and are never on the advance enable: the
+SRAM ports, their capture registers and the host read path, the record write
+request, the fraction divider, the capture of ``trig_arm``, the trigger state,
+the AXI side and the output pulses.
+
+Numbering
+~~~~~~~~~
+
+Pairs are counted from the core reset at the tile input register: the n-th
+advance after reset loads pair n-1 there (n = 1, 2, ...), so pair p holds
+aligned samples 2p and 2p+1. Every tile takes one pair per step at the same
+edge, so the pair number is a common time base of the four channels. With
+deskew d, channel c's tile sees its input pair p-d as pair p; pairs before
+its first input are zero. All indices in triggers and records are aligned
+sample indices modulo 2^32.
+
+Every pipeline register clears on reset. The model therefore starts from
+zero and runs the register stages below in step order, so that the first
+steps after reset process the zeros in the pipeline just as the hardware
+does.
+
+Channel tile
+------------
+
+Hilbert pair
+~~~~~~~~~~~~
+
+With N = ``NCOEF`` unique coefficients a(1) to a(N) (12 bits, Q1.11, two's
+complement) the quadrature filter is antisymmetric with 4N-1 taps at odd
+offsets. For an aligned sample t of channel input x::
+
+    d_j(t) = x(t - (2j-1)) - x(t + (2j-1))          11 bits, j = 1..N
+    S(t)   = sum over j of a(j) * d_j(t)            full precision
+    Q(t)   = saturate to [-1024, 1023] of floor(S(t) / 2048)
+    I(t)   = x(t)
+
+The in-phase term I is the centre tap, delayed to match. For centre pair p
+the tile forms t = 2p and t = 2p+1 in the same step. Each output uses only
+samples of the other phase.
+
+Envelope
+~~~~~~~~
+
+For each sample, with A = |I| and B = |Q|::
+
+    e(t) = (max(A, B) + (min(A, B) >> 2) + (min(A, B) >> 3)) mod 4096
+
+Peak follower
+~~~~~~~~~~~~~
+
+The follower state s has 12 integer and 9 fraction bits. With m the
+release shift (``RELEASE`` clamped to 2 to 9) and em(p) = max(e(2p),
+e(2p+1))::
+
+    r      = s - (s >> m)
+    s'     = max(em(p) * 512, r)
+    y(p)   = s' >> 9
+
+The attack compares the envelope with the released value, so a steady
+envelope just below the old state is followed in the first step, not after a
+false release. The 9 fraction bits let r keep falling for every m, so a burst
+always decays below its low threshold. The state register loops to itself in
+one cycle and cannot be pipelined.
+
+Hysteresis
+~~~~~~~~~~
+
+Each step p has its own thresholds high(p) and low(p), with low(p) <=
+high(p). With dh(p) = y(p) - high(p) and dl(p) = y(p) - low(p):
+
+* A channel that is idle after step p-1 starts a burst at step p if
+  dh(p) > 0. Then a = -dh(p-1) and b = dh(p).
+* A channel that is in a burst after step p-1 ends it at step p if
+  dl(p) < 0. Then a = dl(p-1) and b = -dl(p).
+
+Only one of the two is checked in a step, so a burst lasts at least one step.
+In both cases a >= 0, b >= 1, and the crossing lies a/(a+b) of the way from
+y(p-1) to y(p). We place y(p) at aligned sample 2p, so the crossing lies at
+sample 2(p-1) + 2a/(a+b). The seven-bit quotient::
+
+    q = floor(128 * a / (a + b))           0 to 127
+    index    = 2(p-1) + (q >> 6)
+    fraction = q mod 64                    in 1/64 of a sample
+
+gives the crossing's sample index and fraction. Bit 6 of q is 1 exactly when
+a >= b, one comparison that the tile makes at the hysteresis step, in time
+for the trigger strobe. A divider of two quotient bits a stage gives the low
+six bits four clock cycles later.
+
+For example, let step 100 have dl = 30 and step 101 dl = -10. Then a = 30,
+b = 10, q = 96, the index is 201 and the fraction 32: the crossing is at
+sample 201.5, three quarters of the way from sample 200 to sample 202.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+The table lists the register stages. Edge numbers count from the west input
+register at full rate; at a lower rate each stage moves on the tile's advance
+only. Stage 2+K holds the newest pair of the window, so the filter looks K =
+N steps ahead of its centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Content for centre pair p
+   * - 0
+     - west input register (top), every cycle
+     - samples and valid
+   * - 1
+     - spine register and advance enables (top)
+     - samples; valid of the region
+   * - 2 to 2+2N
+     - tile input register and window delay line
+     - pairs p+N down to p-N
+   * - 3+K
+     - pre-subtraction
+     - d_j(2p), d_j(2p+1), I(2p), I(2p+1)
+   * - 4+K to 6+K
+     - multiply-accumulate
+     - products with the active set at 4+K, sums after
+   * - 7+K
+     - saturation, magnitudes, max, min
+     - Q, A, B of both samples
+   * - 8+K
+     - envelope sum
+     - e(2p), e(2p+1)
+   * - 9+K
+     - peak follower state
+     - s after step p
+   * - 10+K
+     - hysteresis and tile output register
+     - y(p), burst state, events, bit 6 of q
+
+So the tile output register holds the result for centre pair p on the
+advance that loads pair p+K+8 into the tile input register.
+
+Coefficients
+~~~~~~~~~~~~
+
+The active set feeds every multiplier in every tile each cycle. A commit
+loads it in all four tiles at one ``clk`` edge, L. The products for centre
+pair p are formed on the advance that loads pair p+K+2 into the tile input
+register. If A pairs had been loaded there up to and including edge L, centre
+pairs up to A-K-3 use the old set and pairs from A-K-2 on use the new one, in
+every tile and in both phases. The testbench makes its commits with valid
+low, so that A is the number of pairs it has given.
+
+Top
+---
+
+Deskew
+~~~~~~
+
+Each channel has a delay line of 16 gated pair registers behind the spine
+register and a tap multiplexer that feeds the tile input register. Deskew d
+(0 to 16) selects the spine register itself for d = 0 and the d-th line
+register otherwise, so the tile sees input pair p-d as pair p.
+
+Threshold tracker
+~~~~~~~~~~~~~~~~~
+
+The tracker of each channel keeps a floor average F and a peak average P,
+each with 12 integer and 8 fraction bits. The peak average learns during
+bursts and the floor average between them. When no burst has started for
+``TRK_TIMEOUT`` steps, the peak average also learns between bursts, so that
+the high threshold comes down towards a smaller signal and bursts are found
+again. Their time constant follows the measured interval between burst
+starts.
+
+The tracker register loads on the advance after the tile output register
+(edge 11+K), from that register's y, burst and start. With C the steps since
+the last burst start and I the last measured interval (both 16 bits,
+saturating, reset to 65535) and k = min(max(floor(log2(max(I, 1))),
+``KMIN``), ``KMAX``)::
+
+    if burst:                 P += (256*y - P) >> k
+    else:                     F += (256*y - F) >> k
+    if not burst and TRK_TIMEOUT != 0 and C >= TRK_TIMEOUT:
+                              P += (256*y - P) >> k
+    if start:                 I = min(C + 1, 65535); C = 0
+    else:                     C = min(C + 1, 65535)
+
+Shifts of negative differences round towards minus infinity. k, the timeout
+test and every right-hand side use the values from before the step. While
+``TRK_EN`` is 0, and in the first cycle after a core reset, F and P load
+256 × ``FLOOR_INIT`` and 256 × ``PEAK_INIT`` in every clock cycle. They reset
+to zero.
+
+The threshold register loads on the next advance (edge 12+K)::
+
+    D    = max(P - F, 0)
+    high = (F + ((D * FRAC_HIGH) >> 8)) >> 8
+    low  = min((F + ((D * FRAC_LOW) >> 8)) >> 8, high)
+
+and the tile's threshold register takes high and low on the advance after
+that. So the thresholds that step p uses come from the averages as updated
+with step p-4. The registers in this loop reset to zero.
+
+Width and gap qualification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The qualifier register loads with the tracker. Width W counts steps from the
+start step and gap G steps from the last end step, both 16 bits, saturating,
+with G reset to 65535 (no burst yet)::
+
+    W = 0 if start else min(W + 1, 65535)
+    G = 0 if end   else min(G + 1, 65535)
+
+The gap of a burst is G at its start step, and its width is W at its end
+step, so both are differences of step numbers. A burst end is qualified when
+``WMIN`` <= width <= ``WMAX`` and ``GMIN`` <= gap <= ``GMAX``.
+
+Records
+~~~~~~~
+
+Every burst, qualified or not, writes one record to its channel's ring when
+its end has been qualified and its start fraction is known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Value
+   * - start index
+     - 31:0
+     - 2(s-1) + (q >> 6) of the start crossing, s the start step
+   * - start fraction
+     - 37:32
+     - q mod 64 of the start crossing
+   * - peak
+     - 49:38
+     - the largest y from the start step to the step before the end
+   * - width
+     - 62:50
+     - end step minus start step, saturated at 8191
+   * - qualified
+     - 63
+     - the burst end was qualified
+
+The record goes to slot ``REC_PTR``, which then counts on modulo 256. A
+write request lasts one clock cycle and wins over a host read of that SRAM,
+which is issued in the next cycle. A channel writes at most one record every
+two steps, so a host read waits one cycle at most at any valid rate.
+
+Combine and trigger
+~~~~~~~~~~~~~~~~~~~
+
+The combine register loads on the advance after the qualifier (edge 12+K).
+The channels in the combine are those with a qualified end on this step and
+their ``CH_EN`` bit set. If any are, and the trigger is armed, the block
+gives ``trig_strobe`` for one cycle with ``trig_mask`` set to those channels
+and ``trig_index`` set to the end crossing's index of the lowest-numbered
+one, and the trigger leaves the armed state.
+
+The trigger state works in clock cycles. A rising edge of the registered
+``trig_arm`` arms it in any cycle, also while valid is low. After a strobe it
+waits for the end fraction of the reported crossing, gives it on
+``trig_frac`` with ``trig_frac_valid`` for one cycle, and then is armed again
+if an arm edge came in the meantime, else idle. The fraction pulse comes in
+the first cycle after the strobe in which that fraction is known, at most 8
+cycles after the strobe.
+
+Latency
+~~~~~~~
+
+The timebase samples ``trig_strobe`` at edge 13+K after the edge that
+samples the pair holding the end crossing (pair p of the end step), with zero
+deskew at full rate: 19 cycles at ``NCOEF`` = 6 and 21 at 8, against the
+specification's limit of 22. The filter's look-ahead is inside that figure,
+and there is no room for a second level in the enable tree. ``trig_frac``
+follows the strobe by at most 8 cycles.
+
+Memories and the register file
+------------------------------
+
+Each channel has one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind the wrapper
+``trg_record_ram``, as a ring of 256 records. BIST inputs are tied off,
+``A_BM`` is all ones and ``A_DLY`` is tied high. Read data appears about 5.3
+ns after the clock at the slow corner, so it is captured by a register placed
+at the data pins and used one cycle later. A record is read as two 32-bit
+words, and reading the low word latches the high word for the following
+read.
+
+The host writes the shadow set into ``COEF[j]`` and then ``COMMIT``. The
+commit passes into the core domain and is pipelined with equal depth to the
+four tiles, whose active-set registers load in the same clock cycle. From the
+commit's handshake until its write response, which comes only after the
+load, the slave keeps ``awready`` and ``wready`` low.
