@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design
+work, by readings that worked concrete cases through it: ordinary operation,
+limits with errors and mode changes, and budgets. A second reading of the
+plan added the rows PR-1 to PR-5. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. "Bench" names a run of the top-level testbench by its plusargs, "model"
+a unit test of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The advance enable came from a per-region register one edge after the
+       west register, while the tile input register took the pair at edge 1.
+       After an idle gap the first pair of a run was lost and the last taken
+       twice.
+     - serious
+     - Samples pass one free-running spine register that matches the enable
+       register, so the first gated register sees each pair with its enable.
+       Latency is 13+K cycles.
+     - Bench runs with valid in bursts and gaps, full rate and one in three.
+   * - DR-2
+     - A 12-bit follower state never releases below 2^m - 1, so at m = 9 a
+       burst of envelope 400 never ends.
+     - serious
+     - The follower state has 9 fraction bits and y is its integer part.
+     - Model test of the decay at m = 2 and m = 9; bench decay run.
+   * - DR-3
+     - Crossing rules of the form y(n-1) < high <= y(n) miss a start or an end
+       when the tracker moves a threshold past a flat y, and the start
+       fraction reached 64 when y equalled the threshold.
+     - serious
+     - Start at the first idle step with y - high > 0, end at the first
+       burst step with y - low < 0, fractions from those differences; low is
+       clamped to at most high.
+     - Bench run with moving thresholds, y equal to a threshold and low
+       programmed above high.
+   * - DR-4
+     - The trigger named the burst start while the strobe came at the
+       qualifying end, a whole burst width later, against the 22-cycle and
+       8-cycle limits.
+     - serious
+     - The trigger point is the end crossing of the qualifying burst; the
+       record keeps the start and the width.
+     - Workload run, figures trigger_latency_cycles and fraction_lag_cycles.
+   * - DR-5
+     - With every top register on the advance enable a record write request
+       stays high while valid is low, so a host read of that channel never
+       completes.
+     - serious
+     - SRAM ports, capture registers, read path, write request, arm capture
+       and output pulses work in clock cycles.
+     - Bench run: a burst ends, valid stops, the host reads the records.
+   * - DR-6
+     - A core reset during a pending commit or record read lost its
+       response, and right after rst_n rose the AXI side accepted an access
+       while the core was still in reset.
+     - serious
+     - The AXI side takes "core in reset" from a registered copy of the
+       synchronized core reset; pending core accesses end with SLVERR; the
+       interface names the first pair and access taken after release.
+     - Bench run: core reset in mid-traffic with a commit and a record read
+       pending, then accesses at the first allowed cycle and one earlier.
+   * - DR-7
+     - An asynchronous AXI reset during a pending commit cleared the shadow
+       registers between clock edges, so tiles could load different sets.
+     - serious
+     - The AXI domain is reset through a synchronizer on both edges and the
+       reset cancels a commit that has not loaded.
+     - Bench run: AXI reset in mid-traffic with a commit pending, then all
+       four channels against the model.
+   * - DR-8
+     - The top's cell area was taken far too small, which left the top at 24
+       to 39% utilization in the 1.5:1 outline.
+     - serious
+     - The floorplan is derived from the synthesized areas.
+     - Floorplan derivation and the floorplan check.
+   * - DR-9
+     - The plan had no split of clock latency between tile and top, so flat
+       skew exceeded 0.6 ns.
+     - serious
+     - Tile insertion at most 1.3 ns; the top's tree takes it as the
+       insertion behind each tile clock pin.
+     - Flat timing script over both levels.
+   * - DR-10
+     - AXI4-Lite allows the next write before the commit's response, so a
+       new coefficient could reach the tiles with the old rest of the set.
+     - minor
+     - awready and wready stay low from the commit's handshake until its
+       response.
+     - Bench run: commit followed at once by a shadow write.
+   * - DR-11
+     - A one-cycle trig_arm pulse while valid was low was lost.
+     - minor
+     - A rising edge of trig_arm arms the trigger in any cycle.
+     - Bench run: arm pulse during a valid gap.
+   * - PR-1
+     - The fraction spans the two-sample step, so index plus fraction/64
+       placed a crossing between steps 100 and 101 (dl 30, then -10) at
+       200.75, 201.75 or 202.75, never at 201.5.
+     - serious
+     - A seven-bit quotient over the step; its top bit, one comparison at
+       the hysteresis step, is added to the index of the earlier step.
+     - Model test of the example; bench runs compare every index and
+       fraction.
+   * - PR-2
+     - Port budgets had no clock arrival to refer to, and the timebase's 65%
+       cannot be met from the clk pin with the planned insertion delay.
+     - serious
+     - Port delays count from the port registers' mean clock arrival at
+       each corner, and that latency is handed to the chip team as a clock
+       tree requirement.
+     - Constraints and the integration notes; timing runs.
+   * - PR-3
+     - Asynchronous reset assertion made transitions between the two
+       domains that no clock edge times.
+     - serious
+     - Both resets are synchronized on both edges before any functional
+       register; the AXI side's copy comes from the synchronous core reset.
+     - Structure of the reset synchronizers; bench reset runs.
+   * - PR-4
+     - A follower that compares the envelope with the unreleased state drops
+       below a steady envelope (state 106, m = 2, envelope 100 gives 79) and
+       splits one burst into many.
+     - serious
+     - The next state is the larger of the envelope and the released state.
+     - Model test of the case; bench workload with a steady carrier.
+   * - PR-5
+     - A tracker whose peak average learns only during bursts locks a
+       channel out when the bursts get smaller than the high threshold.
+     - serious
+     - After TRK_TIMEOUT steps without a start the peak average also learns
+       between bursts.
+     - Model test of the lock-out case; bench tracker run.
