@@ -1,0 +1,172 @@
+// Threshold tracker of one channel. A floor and a peak average (12.8 bits)
+// follow the tile's y between and during bursts, with a shift k taken from the
+// interval between burst starts, and the threshold register places high and
+// low at programmed fractions between them. The averages load their initial
+// values in every clock cycle while tracking is off, so they sit on clk.
+module trg_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        advance,
+  input  logic        core_ready,
+
+  // Tile output register
+  input  logic [11:0] env_y,
+  input  logic        burst,
+  input  logic        ev_start,
+
+  // Settings (axi_clk)
+  input  logic        trk_en,
+  input  logic [3:0]  kmin,
+  input  logic [3:0]  kmax,
+  input  logic [11:0] floor_init,
+  input  logic [11:0] peak_init,
+  input  logic [7:0]  frac_high,
+  input  logic [7:0]  frac_low,
+  input  logic [15:0] timeout,
+
+  output logic [11:0] thr_high,
+  output logic [11:0] thr_low,
+  output logic [23:0] tile_threshold
+);
+
+  logic        gated_clk;
+
+  logic [3:0]  kmin_q;
+  logic [3:0]  kmax_q;
+  logic [7:0]  frac_high_q;
+  logic [7:0]  frac_low_q;
+  logic [15:0] timeout_q;
+
+  logic [19:0] floor_q;
+  logic [19:0] peak_q;
+  logic [15:0] count_q;
+  logic [15:0] interval_q;
+
+  logic [3:0]  interval_log2;
+  logic [3:0]  k_low;
+  logic [3:0]  shift;
+  logic [15:0] count_next;
+  logic        timed_out;
+  logic        load_init;
+
+  logic signed [20:0] floor_error;
+  logic signed [20:0] peak_error;
+  logic signed [20:0] floor_step;
+  logic signed [20:0] peak_step;
+  logic [19:0] floor_next;
+  logic [19:0] peak_next;
+
+  logic [19:0] spread;
+  logic [27:0] high_sum;
+  logic [27:0] low_sum;
+
+  // The gate also opens in reset. A reset that is already low when a
+  // simulation starts has no falling edge, so only clock edges clear these.
+  trg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Settings that feed arithmetic, registered on clk. FRAC_LOW is clamped to
+  // FRAC_HIGH here, which gives exactly min(low, high) for the same F and D
+  // and keeps the compare out of the multiply stage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kmin_q      <= 4'd4;
+      kmax_q      <= 4'd12;
+      frac_high_q <= 8'h80;
+      frac_low_q  <= 8'h40;
+      timeout_q   <= 16'h1000;
+    end else begin
+      kmin_q      <= kmin;
+      kmax_q      <= kmax;
+      frac_high_q <= frac_high;
+      frac_low_q  <= (frac_low > frac_high) ? frac_high : frac_low;
+      timeout_q   <= timeout;
+    end
+  end
+
+  // Averaging shift
+  always_comb begin
+    interval_log2 = '0;
+    for (int bit_index = 1; bit_index < 16; bit_index++) begin
+      if (interval_q[bit_index]) begin
+        interval_log2 = 4'(bit_index);
+      end
+    end
+  end
+
+  assign k_low = (interval_log2 < kmin_q) ? kmin_q : interval_log2;
+  assign shift = (k_low > kmax_q) ? kmax_q : k_low;
+
+  // Averages
+  assign floor_error = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, floor_q});
+  assign peak_error  = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, peak_q});
+  assign floor_step  = floor_error >>> shift;
+  assign peak_step   = peak_error >>> shift;
+  assign floor_next  = floor_q + floor_step[19:0];
+  assign peak_next   = peak_q + peak_step[19:0];
+
+  assign timed_out = (timeout_q != 16'd0) && (count_q >= timeout_q);
+  assign load_init = !core_ready || !trk_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_q <= '0;
+      peak_q  <= '0;
+    end else if (load_init) begin
+      floor_q <= {floor_init, 8'h00};
+      peak_q  <= {peak_init, 8'h00};
+    end else if (advance) begin
+      if (!burst) begin
+        floor_q <= floor_next;
+      end
+      if (burst || timed_out) begin
+        peak_q <= peak_next;
+      end
+    end
+  end
+
+  // Steps since the last start, and the last interval
+  assign count_next = (count_q == 16'hFFFF) ? count_q : count_q + 16'd1;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q    <= 16'hFFFF;
+      interval_q <= 16'hFFFF;
+    end else if (ev_start) begin
+      count_q    <= '0;
+      interval_q <= count_next;
+    end else begin
+      count_q    <= count_next;
+    end
+  end
+
+  // Threshold register
+  assign spread   = (peak_q > floor_q) ? peak_q - floor_q : '0;
+  assign high_sum = {floor_q, 8'h00} + spread * frac_high_q;
+  assign low_sum  = {floor_q, 8'h00} + spread * frac_low_q;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thr_high <= '0;
+      thr_low  <= '0;
+    end else begin
+      thr_high <= high_sum[27:16];
+      thr_low  <= low_sum[27:16];
+    end
+  end
+
+  // Copy of the tile's threshold register, for THRESH
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_threshold <= '0;
+    end else begin
+      tile_threshold <= {thr_low, thr_high};
+    end
+  end
+
+endmodule
