@@ -1,0 +1,120 @@
+"""Unit tests of the reference model against the specification's examples."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from trg_model import (  # noqa: E402
+    COEF_BASE, COMMIT, RELEASE, TRK_CTRL, TRK_FRAC, TRK_INIT, TRK_TIMEOUT,
+    Output, TrgModel, channel_address, crossing_index,
+    follower_step, hysteresis, thresholds)
+
+
+def level_pair(levels):
+    return [(v, v) for v in levels]
+
+
+def run_levels(model, channel_levels, length):
+    """Feeds pairs whose two samples both sit at the channel's level of each step."""
+    for p in range(length):
+        levels = [channel_levels[c][p] if p < len(channel_levels[c]) else 0 for c in range(4)]
+        model.advance(level_pair(levels))
+
+
+def zero_coefficient_model(release, floor_init, peak_init, frac_high, frac_low):
+    model = TrgModel()
+    for j in range(model.ncoef):
+        model.write(COEF_BASE + 4 * j, 0)
+    model.write(COMMIT, 1)
+    for c in range(4):
+        model.write(channel_address(c, RELEASE), release)
+        model.write(channel_address(c, TRK_INIT), peak_init << 16 | floor_init)
+        model.write(channel_address(c, TRK_FRAC), frac_low << 8 | frac_high)
+    return model
+
+
+class WorkedExample(unittest.TestCase):
+    def test_end_crossing(self):
+        prev = Output(step=100, y=330, burst=1, above_high=-70, above_low=30)
+        out = hysteresis(prev, 290, 400, 300, 101)
+        self.assertEqual(out.end, 1)
+        self.assertEqual(out.quotient, 96)
+        self.assertEqual(crossing_index(out.step, out.quotient), 201)
+        self.assertEqual(out.quotient % 64, 32)
+
+    def test_trigger_through_the_block(self):
+        # Envelope |x| with zero coefficients; y steps 400, 330, 290 across low = 300
+        model = zero_coefficient_model(2, 300, 556, 100, 0)
+        model.arm()
+        levels = [0] * 80 + [500] * 19 + [400, 330, 290]
+        run_levels(model, [levels, [], [], []], 160)
+        self.assertEqual(len(model.triggers), 1)
+        trigger = model.triggers[0]
+        self.assertEqual((trigger["index"], trigger["fraction"], trigger["mask"]), (201, 32, 1))
+        self.assertEqual(trigger["end_step"], 101)
+        record = model.sram[0][0]
+        self.assertEqual(record >> 63, 1)
+        self.assertEqual(record >> 50 & 8191, 21)
+        self.assertEqual(record >> 38 & 4095, 500)
+
+
+class Follower(unittest.TestCase):
+    def decay_steps(self, shift, start, low):
+        state = follower_step(0, start, shift)
+        for step in range(1, 20000):
+            state = follower_step(state, 0, shift)
+            if state >> 9 < low:
+                return step
+        return None
+
+    def test_decay_below_low_at_shift_2(self):
+        self.assertIsNotNone(self.decay_steps(2, 400, 100))
+
+    def test_decay_below_low_at_shift_9(self):
+        steps = self.decay_steps(9, 400, 100)
+        self.assertIsNotNone(steps)
+        self.assertLess(steps, 1000)
+
+    def test_steady_envelope_is_followed(self):
+        state = follower_step(106 * 512, 100, 2)
+        self.assertEqual(state >> 9, 100)
+
+    def test_burst_ends_at_shift_9(self):
+        model = zero_coefficient_model(9, 100, 400, 128, 0)
+        model.arm()
+        levels = [0] * 40 + [400] * 30
+        run_levels(model, [levels] * 4, 1000)
+        self.assertEqual(len(model.triggers), 1)
+        self.assertEqual(len(model.sram[0]), 1)
+
+
+class Tracker(unittest.TestCase):
+    def starts(self, timeout):
+        # Timeout off until the large burst has started, so the peak average stays near 1000
+        model = zero_coefficient_model(2, 0, 1000, 128, 64)
+        for c in range(4):
+            model.write(channel_address(c, TRK_TIMEOUT), 0)
+            model.write(channel_address(c, TRK_CTRL), 8 << 12 | 4 << 8 | 1)
+        run_levels(model, [[0] * 10 + [511] * 3 + [0] * 60] * 4, 73)
+        for c in range(4):
+            model.write(channel_address(c, TRK_TIMEOUT), timeout)
+        run_levels(model, [([400] * 30 + [0] * 70) * 20] * 4, 2000)
+        return [step for n, c, step, kind in model.events if c == 0 and kind == "start"]
+
+    def test_high_threshold_starts_at_half(self):
+        self.assertEqual(thresholds(0, 256 * 1000, 128, 64), (500, 250))
+
+    def test_smaller_bursts_found_after_timeout(self):
+        starts = self.starts(300)
+        self.assertGreaterEqual(len(starts), 2)
+        self.assertGreaterEqual(starts[1] - starts[0], 300)
+        self.assertLess(starts[1] - starts[0], 700)
+
+    def test_smaller_bursts_lost_without_timeout(self):
+        self.assertEqual(len(self.starts(0)), 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
