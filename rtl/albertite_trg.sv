@@ -43,7 +43,7 @@ module albertite_trg (
   output logic [23:0] scan_out
 );
 
-  localparam int NCOEF = 6;
+  localparam int NCOEF = 8;
 
   // Clocks and resets
   logic                  axi_clk;

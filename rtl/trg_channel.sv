@@ -1,7 +1,7 @@
 // Channel tile: Hilbert pair, envelope, peak follower, hysteresis and
 // crossing fractions for one channel, two samples per step.
 module trg_channel #(
-  parameter int NCOEF = 6
+  parameter int NCOEF = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

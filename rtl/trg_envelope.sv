@@ -1,6 +1,6 @@
 // Envelope of both samples: quadrature saturation, magnitudes and the sum
 module trg_envelope #(
-  parameter int NCOEF = 6
+  parameter int NCOEF = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -18,7 +18,7 @@ module trg_envelope #(
 
   trg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );

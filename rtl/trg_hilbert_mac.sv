@@ -4,7 +4,7 @@
 // the active set. The products of each sample are added in two halves and
 // then in full, at full precision, and the centre samples travel alongside.
 module trg_hilbert_mac #(
-  parameter int NCOEF = 6
+  parameter int NCOEF = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -31,21 +31,21 @@ module trg_hilbert_mac #(
 
   trg_clock_gate u_gate_product (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   trg_clock_gate u_gate_sum (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   trg_clock_gate u_gate_coef (
     .clk         (clk),
-    .enable      (coef_load),
+    .enable      (coef_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );

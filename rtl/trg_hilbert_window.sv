@@ -1,6 +1,6 @@
 // Hilbert window: tile input register and pair delay line, split by phase
 module trg_hilbert_window #(
-  parameter int NCOEF = 6
+  parameter int NCOEF = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -15,7 +15,7 @@ module trg_hilbert_window #(
 
   trg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );

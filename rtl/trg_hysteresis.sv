@@ -24,7 +24,7 @@ module trg_hysteresis (
 
   trg_clock_gate u_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );

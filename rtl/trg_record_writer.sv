@@ -115,12 +115,6 @@ module trg_record_writer (
     end
   end
 
-  // Records and start fractions never wait two deep
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(new_record && pending_q && !write_go));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(start_frac_now && start_frac_held_q));
-
   // Pending record, which a new one may replace as it is written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,6 +1,6 @@
 // Register file on axi_clk with the settings, shadow coefficients and read mux
 module trg_register_file #(
-  parameter int NCOEF = 6
+  parameter int NCOEF = 8
 ) (
   input  logic                  axi_clk,
   input  logic                  rst_n,

@@ -2,7 +2,7 @@
 // holds step n-K-9, so the count starts at -(K+10) and gives p-1 for the step
 // p at the qualifier. The second register gives the same for the combine.
 module trg_sample_counter #(
-  parameter int NCOEF = 6
+  parameter int NCOEF = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

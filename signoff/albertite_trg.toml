@@ -1,0 +1,45 @@
+# Top level with the four hardened channel tiles and four record SRAMs
+include = "signoff/albertite_trg.limits.toml"
+design = "designs/albertite_trg.json"
+patience = 3
+
+[files]
+synth = "build/albertite_trg/0_synth.v"
+def = "build/albertite_trg/final.def"
+gds = "build/albertite_trg/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/albertite_trg.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/albertite_trg.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "trg_channel"
+lef = "build/trg_channel/views/trg_channel.lef"
+gds = "build/trg_channel/final.gds"
+lib = { slow = "build/trg_channel/views/trg_channel_slow.lib", typical = "build/trg_channel/views/trg_channel_typ.lib", fast = "build/trg_channel/views/trg_channel_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched after global placement"
+
+# Reset pins, synchronized on both edges
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "outside reset pins; two-stage synchronizers with no reset of their own"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in shift mode the synchronizers are bypassed and the resets act directly"

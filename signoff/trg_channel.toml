@@ -1,0 +1,34 @@
+# Channel tile, hardened and placed four times at the top
+include = "signoff/trg_channel.limits.toml"
+design = "designs/trg_channel.json"
+patience = 2
+
+[files]
+synth = "build/trg_channel/0_synth.v"
+def = "build/trg_channel/final.def"
+gds = "build/trg_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_channel.shift.sdc"]
+
+# The tile's own port budget: 60% of the period outside the tile
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched after global placement"
+
+# The bench runs the whole top around the tile, so it needs the SRAM's model
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
