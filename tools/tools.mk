@@ -1,0 +1,63 @@
+# Command lines of the team's tools. The Makefile calls only what is defined here.
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+SIM_TOOL   := poppy
+EQUIV_TOOL := eqcheck
+
+# Runs are pinned to a fixed set of cores
+THREADS ?= 8
+CPUS    ?= 7-14
+PIN      = taskset -c $(CPUS)
+
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version 2>&1 | tail -1; $(EQUIV_TOOL) --version)
+
+# Synthesis: level, output folder, SDC, RTL files, black boxes, macro Liberty
+define synth_run
+DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_BOXES="$(5)" \
+SYNTH_MACRO_LIBS="$(6)" THREADS=$(THREADS) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
+TECH_LEF=$(TECH_LEF) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+$(PIN) $(SYNTH_TOOL) tools/synth.tcl
+endef
+
+# Layout: level, stage, previous stage, stage script, entry script
+define pnr_run
+LEVEL=$(1) STAGE=$(2) PREVIOUS=$(3) STAGE_SCRIPT=$(4) THREADS=$(THREADS) \
+$(PIN) $(PNR_TOOL) -exit $(5)
+endef
+
+# A constraint that matches nothing shows as a timer warning in the stage log
+define pnr_unmatched_constraints
+if grep -E 'STA-036[0-9]|STA-0471| not found' $(1); then \
+    echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# Simulation: testbench top, files, plusargs
+define sim_run
+$(PIN) $(SIM_TOOL) sim $(2) --top $(1) --timescale 1ns/1ps $(3)
+endef
+
+# Equivalence: reference netlist of the RTL with the scan outputs taken off
+# (top, output, RTL, macro Liberty, black boxes)
+define equiv_reference
+$(SYNTH_TOOL) ref --top $(1) --lib $(CELL_LIB_SLOW) $(foreach lib,$(4),--lib $(lib)) \
+    $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out --findings $(2).findings -o $(2) $(3)
+endef
+
+# Equivalence: the layout's netlist with the scan outputs made wires
+define equiv_netlist
+python3 tools/strip_ports.py $(1) $(2) scan_out
+endef
+
+# Equivalence: job file from tools/eqcheck.yaml.in (top, libraries, clocks,
+# constants, further keys, job file)
+define equiv_job
+sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(2)|g" -e "s|@CLOCKS@|$(3)|g" \
+    -e 's|@CONSTANTS@|$(4)|g' -e 's|@EXTRA@|$(5)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    tools/eqcheck.yaml.in > $(6)
+endef
+
+# The checker refuses paths through a link, so it runs in the real folder
+define equiv_run
+cd -P $(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml
+endef
