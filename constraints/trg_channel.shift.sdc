@@ -1,0 +1,30 @@
+# trg_channel, scan shift mode
+
+set period 40.0
+
+# Shift clock on the core clock pin
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Shift: every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Ports: drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Every port has half the shift period outside
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max [expr {0.50 * $period}] $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max [expr {0.50 * $period}] [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,11 @@
+# albertite_trg placement: buffering, setup repair with ideal clocks, legal sites
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+check_supplies $supply_nets

@@ -1,0 +1,10 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+trg_channel-01,trg_channel,7_eco,0.42,0.00,0.03,not routed,not routed,174943
+albertite_trg-01,albertite_trg,6_cts,-0.56,-0.79,-0.65,not routed,not routed,not recorded
+albertite_trg-02,albertite_trg,6_cts,0.10,0.00,0.02,not routed,not routed,not recorded
+albertite_trg-03,albertite_trg,5_repair,0.15,0.00,-0.70,not routed,not routed,502213
+trg_channel-02,trg_channel,7_eco,0.56,0.00,0.03,not routed,not routed,175385
+albertite_trg-04,albertite_trg,7_eco,-0.01,-0.01,0.01,not routed,not routed,521834
+albertite_trg-05,albertite_trg,5_repair,not recorded,not recorded,not recorded,not routed,not routed,510654
+trg_channel-03,trg_channel,7_eco,0.48,0.00,0.04,not routed,not routed,218877
+albertite_trg-06,albertite_trg,7_eco,0.24,0.00,0.04,not routed,not routed,530670
