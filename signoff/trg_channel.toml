@@ -23,6 +23,19 @@ modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Top cells drive the tile's inputs and load its outputs; taken as the
+# block's own port driver and load
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
