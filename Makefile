@@ -171,3 +171,26 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
+
+# Continuous integration, the README's test command: the bench with coverage
+# and mutants, the tile through global placement with its checks and the
+# equivalence proof, and the early sign-off of both levels
+SIGNOFF  ?= signoff
+CI_CORES ?= 8
+
+.PHONY: ci ci-bench ci-early model-test
+model-test:
+	python3 -m unittest discover -s model -q
+
+ci-bench: model-test
+	$(SIGNOFF) run signoff/albertite_trg.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.ci
+	$(SIGNOFF) run signoff/trg_channel.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.ci
+
+ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
+	$(SIGNOFF) run signoff/trg_channel.toml --early $(BUILD)/trg_channel/4_gplace.def -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.early
+	$(SIGNOFF) run signoff/albertite_trg.toml --early $(BUILD)/albertite_trg/0_synth.v -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.early
+
+ci: ci-bench
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-bad check-flow-bad
+	$(MAKE) ci-early
