@@ -8,6 +8,10 @@ SHELL := /bin/bash
 BUILD := build
 
 # Kit views that synthesis and the checks read
+# Installed kit and flow platform, where the environment names none
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 LAYOUT_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -39,9 +43,13 @@ SCRIPT_4_gplace    := place.tcl
 SCRIPT_5_repair    := repair.tcl
 SCRIPT_6_cts       := cts.tcl
 SCRIPT_7_eco       := eco.tcl
+SCRIPT_8_groute    := groute.tcl
+SCRIPT_9_droute    := droute.tcl
+SCRIPT_10_fill     := fill.tcl
+FINAL_STAGE        := 10_fill
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
-.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel FORCE
+.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views tile-gds top-gds FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -85,6 +93,9 @@ $(call stage_rules,$(1),4_gplace,3_pins.odb)
 $(call stage_rules,$(1),5_repair,4_gplace.odb)
 $(call stage_rules,$(1),6_cts,5_repair.odb)
 $(call stage_rules,$(1),7_eco,6_cts.odb)
+$(call stage_rules,$(1),8_groute,7_eco.odb)
+$(call stage_rules,$(1),9_droute,8_groute.odb)
+$(call stage_rules,$(1),10_fill,9_droute.odb)
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call level_rules,$(level))))
 
@@ -94,8 +105,9 @@ top:
 	$(MAKE) 5_repair-albertite_trg
 
 # Abstract and timing views of the tile for the top, one corner a session
-VIEW_SOURCE := 6_cts
-$(TILE_VIEWS)/views.stamp: $(BUILD)/trg_channel/$(VIEW_SOURCE).odb flow/lib/views.tcl flow/lib/setup.tcl FORCE
+VIEW_SOURCE := $(FINAL_STAGE)
+$(TILE_VIEWS)/views.stamp: $(BUILD)/trg_channel/$(VIEW_SOURCE).odb flow/lib/views.tcl flow/lib/setup.tcl flow/lib/reports.tcl \
+        constraints/trg_channel.func.sdc FORCE
 	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
 $(TILE_VIEWS)/trg_channel.lef: $(TILE_VIEWS)/views.stamp
 	for corner in slow typ fast; do \
@@ -103,6 +115,31 @@ $(TILE_VIEWS)/trg_channel.lef: $(TILE_VIEWS)/views.stamp
 	        2>&1 | tee $(BUILD)/trg_channel/logs/views_$$corner.log > /dev/null || exit 1; \
 	done
 views-trg_channel: $(TILE_VIEWS)/trg_channel.lef
+views: views-trg_channel
+
+# Routed database of each level under the names that sign-off reads, and its
+# GDS with the layouts of the kit's cells, the SRAMs and the tiles merged in
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+GDS_IN_trg_channel   := $(CELL_GDS)
+GDS_IN_albertite_trg := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/trg_channel/final.gds
+define final_rules
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE).odb
+	cp $(BUILD)/$(1)/$(FINAL_STAGE).odb $(BUILD)/$(1)/final.odb
+	cp $(BUILD)/$(1)/$(FINAL_STAGE).v $(BUILD)/$(1)/final.v
+	cp $(BUILD)/$(1)/$(FINAL_STAGE).def $$@
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def flow/lib/gds.py $(GDS_IN_$(1)) FORCE
+	$$(call update_stamp,$$(filter-out FORCE,$$^),$$(shell klayout -v))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+	$(PIN) klayout -zz -r flow/lib/gds.py -rd design=$(BUILD)/$(1)/final.def -rd lefs="$$(LEFS_$(1))" \
+	    -rd cells="$(GDS_IN_$(1))" -rd out=$$@ 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+endef
+$(foreach level,trg_channel albertite_trg,$(eval $(call final_rules,$(level))))
+
+tile-gds: $(BUILD)/trg_channel/final.gds
+top-gds:
+	$(MAKE) views
+	$(MAKE) $(BUILD)/albertite_trg/final.gds
 
 # Floorplan and scan targets on a placed level; the bad settings must fail
 CHECK_STAGE ?= 5_repair
