@@ -23,7 +23,9 @@ SDC_HELPER_DIR := /opt/signoff
 include tools/tools.mk
 
 # RTL of each level; the top reads the tile as a black box
-RTL_trg_channel   ?= $(filter-out rtl/albertite_trg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_trg_channel   ?= rtl/trg_clock_gate.sv rtl/trg_hilbert_window.sv rtl/trg_hilbert_mac.sv \
+                     rtl/trg_envelope.sv rtl/trg_peak_follower.sv rtl/trg_hysteresis.sv \
+                     rtl/trg_fraction_divider.sv rtl/trg_channel.sv
 RTL_albertite_trg ?= $(sort $(wildcard rtl/*.sv))
 BOXES_trg_channel   :=
 BOXES_albertite_trg := trg_channel
