@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench cases in tests/cases/ from the reference model."""
 
+import copy
 import math
 import os
 import random
@@ -41,6 +42,9 @@ OP_READ_WRITE = 0x0A
 OP_POLL_RECORD = 0x0B
 OP_READBACK = 0x0C
 OP_AXI_RESET_GAP = 0x0D
+OP_CORE_PULSE = 0x0E
+OP_AIMED_READ = 0x0F
+OP_AXI_STYLE = 0x10
 
 # Quiet steps needed around a reset and at the end of a case
 QUIET_STEPS = 48
@@ -62,6 +66,7 @@ class CaseBuilder:
         self.bases = [0]
         self.scheduled = {}
         self.polled = []
+        self.aimed = []
 
     # Stimulus
 
@@ -131,6 +136,24 @@ class CaseBuilder:
             raise CaseError("read-write check needs a value below 0x10000")
         self.op(OP_READ_WRITE, expected, address, data)
 
+    def axi_style(self, aw_lead=0, w_lead=0, bready_wait=0, rready_wait=0):
+        """Handshake style of the accesses that follow: one valid ahead of the other, ready held low."""
+        self.op(OP_AXI_STYLE, data=aw_lead | w_lead << 4 | bready_wait << 8 | rready_wait << 12)
+
+    def aimed_read(self, channel, slot, prime_slot, offset):
+        """Read of a written slot aimed at the record write that the next pair brings.
+
+        A read of prime_slot leaves other data at the SRAM output. Then the bench starts
+        the read of slot and presents the next pair offset clk cycles later (earlier if
+        negative).
+        """
+        prime = self.read(record_address(channel, prime_slot))
+        expected, _ = self.model.read(record_address(channel, slot))
+        if expected == prime:
+            raise CaseError(f"{self.name}: aimed read needs slots of different start index")
+        self.aimed.append((channel, (slot, prime_slot), self.model.epoch, self.model.advances + 1))
+        self.op(OP_AIMED_READ, (offset & 0xFF) << 8, record_address(channel, slot), expected)
+
     def readback(self):
         for c in range(CHANNELS):
             self.read(channel_address(c, REC_PTR))
@@ -170,6 +193,29 @@ class CaseBuilder:
             self.model.arm()
         self.model.commit()
         self.feed([0] * zero_prefix)
+
+    def core_pulse(self, parity, arm_variant=0, start=4):
+        """Core reset of one or two cycles that begins start cycles after the last pair.
+
+        parity 1 releases it where the free-running divider would be high two edges
+        after R, parity 0 where it would be low. The stream goes on from R+2 with no
+        commit, so the active set is zero. Ends, writes and triggers must be done by
+        then, and events of the last steps are cut off with their fractions.
+        """
+        epoch = self.model.epoch
+        n = self.model.advances
+        for r in self.model.records:
+            if r["epoch"] == epoch and r["advance"] > n - 6:
+                raise CaseError(f"{self.name}: record write too close to the core reset pulse")
+        for t in self.model.triggers:
+            if t["epoch"] == epoch and t["advance"] > n - 8:
+                raise CaseError(f"{self.name}: trigger too close to the core reset pulse")
+        self.op(OP_CORE_PULSE, parity | arm_variant << 4, data=start)
+        self.model.enter_core_reset()
+        self.bases.append(len(self.pairs))
+        self.model.leave_core_reset()
+        if arm_variant == 2:
+            self.model.arm()
 
     def axi_reset(self, check_address, hold=8, delay=1, traffic=True):
         """AXI reset with a commit pending, sampled low delay axi_clk cycles after its handshake.
@@ -216,6 +262,11 @@ class CaseBuilder:
                 raise CaseError(f"{self.name}: polled slot {slot} must be written once, before the poll")
         if self.scheduled:
             raise CaseError(f"{self.name}: commit scheduled past the last pair")
+        for channel, slots, epoch, advance in self.aimed:
+            writes = [r for r in self.model.records
+                      if r["channel"] == channel and r["epoch"] == epoch and r["advance"] == advance]
+            if len(writes) != 1 or writes[0]["slot"] in slots:
+                raise CaseError(f"{self.name}: aimed read finds no record write of channel {channel} elsewhere")
 
     # Output
 
@@ -347,6 +398,71 @@ def build_clean(build, schedules, groups, offsets=None, attempts=80):
 
 # Cases
 
+def record_traffic(case, length, seed, sparse=()):
+    """Short bursts on every channel, appended to a case, so that the rings wrap.
+
+    Channels in sparse get one burst in about 220 steps instead of one in 12. REC_PTR is
+    read just before and just after each first wrap, and host reads of recent slots are
+    aimed at record writes with every offset from -7 to 8 clk cycles.
+    """
+    rng = random.Random(seed)
+    schedules = {}
+    for c in range(CHANNELS):
+        bursts = []
+        step = 24 + 5 * c
+        while step < length - QUIET_STEPS - 60:
+            width = rng.choice((2, 3, 4))
+            bursts.append((step, width, rng.uniform(330, 460), rng.uniform(0.12, 0.25)))
+            step += width + (rng.randint(200, 240) if c in sparse else rng.randint(8, 11))
+        schedules[c] = bursts
+    words = pack([tone_samples(length, schedules[c], seed=seed + c) for c in range(CHANNELS)])
+
+    case.autoarm(0)
+    for c in range(CHANNELS):
+        for offset, (reset, _) in CHANNEL_REGISTERS.items():
+            case.channel_write(c, offset, reset)
+        case.channel_write(c, RELEASE, 2)
+        case.channel_write(c, TRK_INIT, threshold_init(30, 300))
+    case.arm()
+
+    # Record writes of the segment, from a copy of the model
+    base = case.model.advances
+    probe = copy.deepcopy(case.model)
+    known = len(probe.records)
+    for word in words:
+        probe.advance(decode_pair(word))
+    writes = {c: [(r["advance"] - base, r["slot"]) for r in probe.records[known:] if r["channel"] == c]
+              for c in range(CHANNELS)}
+
+    plan = []
+    for c in range(CHANNELS):
+        if not case.model.wrapped[c]:
+            for target in (254, 255):
+                plan.append((next(a for a, slot in writes[c] if slot == target), 0, c, None))
+    for position in (length // 4, length // 2):
+        plan.append((position, 1, None, None))
+    position = 0
+    for offset in range(-7, 9):
+        for c in range(CHANNELS):
+            advance, slot = next((a, s) for a, s in writes[c] if a - 1 >= position + 12)
+            plan.append((advance - 1, 2, c, (offset, slot)))
+            position = advance
+    plan.sort(key=lambda item: (item[0], item[1]))
+
+    done = 0
+    for position, kind, channel, detail in plan:
+        case.feed(words[done:position])
+        done = position
+        if kind == 0:
+            case.read(channel_address(channel, REC_PTR))
+        elif kind == 1:
+            case.arm()
+        else:
+            offset, slot = detail
+            case.aimed_read(channel, (slot - 6) % 256, (slot - 5) % 256, offset)
+    case.feed(words[done:])
+
+
 def case_traffic():
     rng = random.Random(11)
     length = 4200
@@ -390,19 +506,29 @@ def case_traffic():
         case.channel_write(3, WIDTH, 100 << 16 | 20)
         case.arm()
 
-        marks = [1400, 2800, length]
+        # REC_PTR of channel 3 just before and after its ring wraps
+        probe = copy.deepcopy(case.model)
+        for word in words:
+            probe.advance(decode_pair(word))
+        wraps = [r["advance"] for r in probe.records if r["channel"] == 3 and r["slot"] in (254, 255)][:2]
+
+        marks = sorted([1400, 2800] + wraps) + [length]
         position = 0
         for mark in marks:
             case.feed(words[position:mark])
             position = mark
             if mark == length:
                 break
+            if mark in wraps:
+                case.read(channel_address(3, REC_PTR))
+                continue
             case.read(STATUS)
             for c in range(CHANNELS):
                 case.read(channel_address(c, REC_PTR))
             case.read(channel_address(2, THRESH))
             if mark == 1400:
                 case.poll_record(3, 60)
+        record_traffic(case, 4000, 700, sparse=(3,))
         case.readback()
         return case
 
@@ -454,6 +580,33 @@ def case_gaps():
         case.read_write(CTRL, 0x6)
         case.read_write(channel_address(2, TRK_FRAC), 0x1234)
         case.write(CTRL, 0xF)
+
+        # Every channel register of every channel with its own value, some bytes rewritten alone;
+        # read-only and unmapped offsets of the blocks ignore writes
+        values = random.Random(29)
+        for offset in CHANNEL_REGISTERS:
+            for c in range(CHANNELS):
+                case.channel_write(c, offset, values.getrandbits(32))
+        for c in range(CHANNELS):
+            for offset in (REC_PTR, THRESH, 0x28, 0x3C):
+                case.channel_write(c, offset, values.getrandbits(32))
+        for c in range(CHANNELS):
+            for offset in CHANNEL_REGISTERS:
+                case.write(channel_address(c, offset), values.getrandbits(32), strb=1 << values.randrange(4))
+        for c in range(CHANNELS):
+            for offset in list(CHANNEL_REGISTERS) + [REC_PTR, THRESH, 0x28, 0x3C]:
+                case.read(channel_address(c, offset))
+        for c in range(CHANNELS):
+            for offset, (reset, _) in CHANNEL_REGISTERS.items():
+                case.channel_write(c, offset, reset)
+
+        # Handshakes with one valid ahead of the other and with ready held low
+        for aw_lead, w_lead, bready_wait, rready_wait in ((3, 0, 0, 0), (0, 2, 4, 3), (1, 0, 1, 6)):
+            case.axi_style(aw_lead, w_lead, bready_wait, rready_wait)
+            case.write(COEF_BASE + 4 * 7, values.getrandbits(12))
+            case.read(COEF_BASE + 4 * 7)
+            case.read(channel_address(3, GAP))
+        case.axi_style()
 
         for c in range(CHANNELS):
             case.channel_write(c, RELEASE, 1 if c == 2 else 3)
@@ -530,6 +683,11 @@ def case_thresholds():
             step = last_end + gap
         put(2, step, [400] * run)
         last_end = step + run + 1
+    # Gaps above 4096 steps against GMIN or GMAX, and FRAC_LOW above FRAC_HIGH (bit 1 clear) where
+    # the end crossing is on the clamped low threshold
+    put(0, 5200, [500] * 10 + [429] * 30)
+    put(2, 6000, [500] * 10 + [429] * 10)
+    put(3, 6800, [450] * 10 + [401] * 20)
 
     words = pack([level_samples(levels[c]) for c in range(CHANNELS)])
     case = CaseBuilder("thresholds")
@@ -567,15 +725,41 @@ def case_thresholds():
     case.feed(words[980:1100])
     case.channel_write(2, WIDTH, 5 << 16 | 5)
     case.channel_write(2, GAP, 31 << 16 | 30)
-    case.feed(words[1100:])
+    case.feed(words[1100:5000])
+
+    case.channel_write(0, TRK_FRAC, 0xC0 << 8 | 0x80)
+    case.channel_write(0, GAP, 0xFFFF << 16 | 4500)
+    case.channel_write(2, TRK_FRAC, 0xC0 << 8 | 0x80)
+    case.channel_write(2, WIDTH, 0xFFFF << 16 | 1)
+    case.channel_write(2, GAP, 4550 << 16 | 0)
+    case.channel_write(3, TRK_FRAC, 0xC0 << 8 | 0x64)
+    case.channel_write(3, GAP, 6000 << 16 | 5700)
+    case.feed(words[5000:5100])
+    for c in (0, 2, 3):
+        case.read(channel_address(c, THRESH))
+    case.feed(words[5100:9600])
+    case.channel_write(1, TRK_FRAC, 0xC0 << 8 | 0x80)
+    case.feed(words[9600:9650])
     for c in range(CHANNELS):
         case.read(channel_address(c, THRESH))
+    case.feed(words[9650:])
     case.readback()
     return case
 
 
+def pulse_position(case, words):
+    """Pairs to feed so that the last one brings a burst start into a tile output register."""
+    model = copy.deepcopy(case.model)
+    for used, word in enumerate(words, 1):
+        before = len(model.events)
+        model.advance(decode_pair(word))
+        if any(kind == "start" for _, _, _, kind in model.events[before:]):
+            return used
+    raise CaseError(f"{case.name}: no burst start before the core reset pulse")
+
+
 def case_core_reset():
-    """Core resets in mid-traffic with a commit and then a record read pending."""
+    """Core resets in mid-traffic: commit or record read pending, and pulses of one or two cycles."""
     rng = random.Random(37)
     first = hilbert_coefficients(6)
     second = hilbert_coefficients(6, gain=0.7)
@@ -585,6 +769,13 @@ def case_core_reset():
              for c in range(CHANNELS)}
     last = {c: random_bursts(rng, 500, (10, 50), (70, 160), (260, 470), (0.1, 0.28), first=130 + 5 * c)
             for c in range(CHANNELS)}
+    pulsed = {c: random_bursts(rng, 500, (10, 50), (70, 160), (260, 470), (0.1, 0.28), first=3 * c)
+              for c in range(CHANNELS)}
+    pulsed_again = {c: random_bursts(rng, 400, (10, 50), (70, 160), (260, 470), (0.1, 0.28), first=2 * c)
+                    for c in range(CHANNELS)}
+    # Long bursts on all channels fill the filter windows when a pulse comes
+    long_bursts = [pack([tone_samples(90, [(4, 70, 430 - 20 * c, 0.13 + 0.03 * c)], seed=350 + 10 * k + c)
+                         for c in range(CHANNELS)]) for k in range(2)]
 
     def build(epochs):
         schedules, later, last = epochs[0], epochs[1], epochs[2]
@@ -640,6 +831,29 @@ def case_core_reset():
         for c in range(CHANNELS):
             case.read(channel_address(c, REC_PTR))
 
+        # Pulse released where the free-running divider would be high at R+2, then samples at once
+        # through a zero active set; the arm sampled at R+2 counts
+        case.feed(long_bursts[0][:pulse_position(case, long_bursts[0])])
+        case.core_pulse(1, arm_variant=2)
+        words = pack([tone_samples(500, epochs[3][c], seed=360 + c) for c in range(CHANNELS)])
+        case.feed(words[:200])
+        for c in range(CHANNELS):
+            case.read(channel_address(c, THRESH))
+        case.commit()
+        case.feed(words[200:])
+        case.read(STATUS)
+
+        # Pulse released where it would be low; the arm sampled at R+1 is ignored
+        case.feed(long_bursts[1][:pulse_position(case, long_bursts[1])])
+        case.core_pulse(0, arm_variant=1)
+        words = pack([tone_samples(400, epochs[4][c], seed=370 + c) for c in range(CHANNELS)])
+        case.feed(words[:150])
+        case.read(STATUS)
+        case.arm()
+        case.feed(words[150:])
+        for c in range(CHANNELS):
+            case.read(channel_address(c, REC_PTR))
+
         case.feed(quiet[:20])
         case.core_reset(1, quiet[20:])
         case.core_release(2, 100, delay=4)
@@ -648,7 +862,8 @@ def case_core_reset():
         return case
 
     groups = [(0,), (1,), (2,), (3,)]
-    return build_clean(build, {0: schedules, 1: later, 2: last}, groups, offsets={1: 100, 2: 100})
+    return build_clean(build, {0: schedules, 1: later, 2: last, 3: pulsed, 4: pulsed_again}, groups,
+                       offsets={1: 100, 2: 100})
 
 
 def case_axi_reset():
@@ -725,6 +940,16 @@ def case_coef():
     case.feed(words[900:1200])
     case.read(channel_address(2, THRESH))
     case.feed(words[1200:])
+
+    # Full-scale square wave at a quarter of the sample rate against coefficients of alternating sign:
+    # Q saturates at both ends
+    case.coefficients([2047, -2048] * 4)
+    case.commit()
+    rng = random.Random(59)
+    square = [rng.randint(-3, 3) for _ in range(80)]
+    square += [511 if t % 4 < 2 else -512 for t in range(120)]
+    square += [rng.randint(-3, 3) for _ in range(240)]
+    case.feed(pack([square] * CHANNELS))
     case.readback()
     return case
 

@@ -90,6 +90,23 @@ class Follower(unittest.TestCase):
         self.assertEqual(len(model.sram[0]), 1)
 
 
+class CoreReset(unittest.TestCase):
+    def test_active_set_clears(self):
+        # A square wave of period 4 gives Q = 0 only with a zero active set, so y = |x|
+        model = TrgModel()
+        for j in range(model.ncoef):
+            model.write(COEF_BASE + 4 * j, 1000 if j % 2 == 0 else -1000)
+        model.write(COMMIT, 1)
+        model.enter_core_reset()
+        model.leave_core_reset()
+        for c in range(4):
+            model.write(channel_address(c, RELEASE), 2)
+        for p in range(60):
+            level = 300 if p % 2 == 0 else -300
+            model.advance([(level, level)] * 4)
+        self.assertEqual(model.channels[0].out.y, 300)
+
+
 class Tracker(unittest.TestCase):
     def starts(self, timeout):
         # Timeout off until the large burst has started, so the peak average stays near 1000

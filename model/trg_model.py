@@ -344,7 +344,7 @@ class TrgModel:
         self.core_in_reset = False
         self.epoch += 1
         self.advances = 0
-        self.active = None
+        self.active = [0] * self.ncoef
         self.channels = [Channel(window=[(0, 0)] * (2 * self.ncoef + 1))
                          for _ in range(CHANNELS)]
         for c in range(CHANNELS):
@@ -482,10 +482,6 @@ class TrgModel:
         if presub is None:
             return None
         d0, d1, i0, i1 = presub
-        if self.active is None:
-            if any(d0) or any(d1):
-                raise ModelError("samples reach the filter before the first commit")
-            return (0, 0, i0, i1)
         s0 = sum(a * d for a, d in zip(self.active, d0))
         s1 = sum(a * d for a, d in zip(self.active, d1))
         return (s0, s1, i0, i1)
