@@ -27,13 +27,16 @@ a unit test of the reference model.
      - Samples pass one free-running spine register that matches the enable
        register, so the first gated register sees each pair with its enable.
        Latency is 13+K cycles.
-     - Bench runs with valid in bursts and gaps, full rate and one in three.
+     - Bench ``+case=gaps +rate=burst`` (first and last pair of each run of
+       valid) and ``+case=traffic +rate=3`` against ``+case=traffic
+       +mode=workload``, bit for bit.
    * - DR-2
      - A 12-bit follower state never releases below 2^m - 1, so at m = 9 a
        burst of envelope 400 never ends.
      - serious
      - The follower state has 9 fraction bits and y is its integer part.
-     - Model test of the decay at m = 2 and m = 9; bench decay run.
+     - Model tests ``test_decay_below_low_at_shift_2`` and ``_9``; bench
+       ``+case=thresholds`` (channels 1 and 2).
    * - DR-3
      - Crossing rules of the form y(n-1) < high <= y(n) miss a start or an end
        when the tracker moves a threshold past a flat y, and the start
@@ -42,8 +45,9 @@ a unit test of the reference model.
      - Start at the first idle step with y - high > 0, end at the first
        burst step with y - low < 0, fractions from those differences; low is
        clamped to at most high.
-     - Bench run with moving thresholds, y equal to a threshold and low
-       programmed above high.
+     - Bench ``+case=thresholds`` (y on the low and the high threshold,
+       low programmed above high) and ``+case=tracker +rate=3`` (moving
+       thresholds).
    * - DR-4
      - The trigger named the burst start while the strobe came at the
        qualifying end, a whole burst width later, against the 22-cycle and
@@ -51,7 +55,8 @@ a unit test of the reference model.
      - serious
      - The trigger point is the end crossing of the qualifying burst; the
        record keeps the start and the width.
-     - Workload run, figures trigger_latency_cycles and fraction_lag_cycles.
+     - Bench ``+case=traffic +mode=workload``: trigger_latency_cycles 21,
+       fraction_lag_cycles 3; every trigger's index and fraction compared.
    * - DR-5
      - With every top register on the advance enable a record write request
        stays high while valid is low, so a host read of that channel never
@@ -59,7 +64,8 @@ a unit test of the reference model.
      - serious
      - SRAM ports, capture registers, read path, write request, arm capture
        and output pulses work in clock cycles.
-     - Bench run: a burst ends, valid stops, the host reads the records.
+     - Bench ``+case=gaps +rate=burst`` (reads in valid gaps) and
+       ``+case=traffic`` (reads aimed at record writes).
    * - DR-6
      - A core reset during a pending commit or record read lost its
        response, and right after rst_n rose the AXI side accepted an access
@@ -68,41 +74,41 @@ a unit test of the reference model.
      - The AXI side takes "core in reset" from a registered copy of the
        synchronized core reset; pending core accesses end with SLVERR; the
        interface names the first pair and access taken after release.
-     - Bench run: core reset in mid-traffic with a commit and a record read
-       pending, then accesses at the first allowed cycle and one earlier.
+     - Bench ``+case=core_reset`` and ``+case=core_reset +rate=burst``.
    * - DR-7
      - An asynchronous AXI reset during a pending commit cleared the shadow
        registers between clock edges, so tiles could load different sets.
      - serious
      - The AXI domain is reset through a synchronizer on both edges and the
        reset cancels a commit that has not loaded.
-     - Bench run: AXI reset in mid-traffic with a commit pending, then all
-       four channels against the model.
+     - Bench ``+case=axi_reset +rate=burst``.
    * - DR-8
      - The top's cell area was taken far too small, which left the top at 24
        to 39% utilization in the 1.5:1 outline.
      - serious
      - The floorplan is derived from the synthesized areas.
-     - Floorplan derivation and the floorplan check.
+     - *Albertite-TRG floorplan*, derivation of the sizes; the floorplan
+       check (``make check-floorplan``).
    * - DR-9
      - The plan had no split of clock latency between tile and top, so flat
        skew exceeded 0.6 ns.
      - serious
      - Tile insertion at most 1.3 ns; the top's tree takes it as the
        insertion behind each tile clock pin.
-     - Flat timing script over both levels.
+     - The flat timing script (``make checks``); not yet run on routed
+       layouts.
    * - DR-10
      - AXI4-Lite allows the next write before the commit's response, so a
        new coefficient could reach the tiles with the old rest of the set.
      - minor
      - awready and wready stay low from the commit's handshake until its
        response.
-     - Bench run: commit followed at once by a shadow write.
+     - Bench ``+case=axi_reset +rate=burst``.
    * - DR-11
      - A one-cycle trig_arm pulse while valid was low was lost.
      - minor
      - A rising edge of trig_arm arms the trigger in any cycle.
-     - Bench run: arm pulse during a valid gap.
+     - Bench ``+case=gaps +rate=burst``.
    * - PR-1
      - The fraction spans the two-sample step, so index plus fraction/64
        placed a crossing between steps 100 and 101 (dl 30, then -10) at
@@ -110,8 +116,8 @@ a unit test of the reference model.
      - serious
      - A seven-bit quotient over the step; its top bit, one comparison at
        the hysteresis step, is added to the index of the earlier step.
-     - Model test of the example; bench runs compare every index and
-       fraction.
+     - Model test ``test_end_crossing``; bench ``+case=thresholds``
+       (channel 0 is the example) and every run's indices and fractions.
    * - PR-2
      - Port budgets had no clock arrival to refer to, and the timebase's 65%
        cannot be met from the clk pin with the planned insertion delay.
@@ -119,25 +125,29 @@ a unit test of the reference model.
      - Port delays count from the port registers' mean clock arrival at
        each corner, and that latency is handed to the chip team as a clock
        tree requirement.
-     - Constraints and the integration notes; timing runs.
+     - Constraints of both modes (``at_mean_arrival``), the integration
+       notes, sign-off's port budget and clock checks.
    * - PR-3
      - Asynchronous reset assertion made transitions between the two
        domains that no clock edge times.
      - serious
      - Both resets are synchronized on both edges before any functional
        register; the AXI side's copy comes from the synchronous core reset.
-     - Structure of the reset synchronizers; bench reset runs.
+     - Sign-off's crossings check on the final netlist; bench
+       ``+case=core_reset`` and ``+case=axi_reset +rate=burst``.
    * - PR-4
      - A follower that compares the envelope with the unreleased state drops
        below a steady envelope (state 106, m = 2, envelope 100 gives 79) and
        splits one burst into many.
      - serious
      - The next state is the larger of the envelope and the released state.
-     - Model test of the case; bench workload with a steady carrier.
+     - Model test ``test_steady_envelope_is_followed``; bench
+       ``+case=traffic +mode=workload``.
    * - PR-5
      - A tracker whose peak average learns only during bursts locks a
        channel out when the bursts get smaller than the high threshold.
      - serious
      - After TRK_TIMEOUT steps without a start the peak average also learns
        between bursts.
-     - Model test of the lock-out case; bench tracker run.
+     - Model tests ``test_smaller_bursts_found_after_timeout`` and
+       ``_lost_without_timeout``; bench ``+case=tracker +rate=3``.
