@@ -43,3 +43,9 @@ scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "in shift mode the synchronizers are bypassed and the resets act directly"
+
+# The register file is 32 bits wide and word aligned
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte offset within a word; the interface ignores address bits 1 and 0"
