@@ -61,3 +61,15 @@ endef
 define equiv_run
 cd -P $(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml
 endef
+
+# The project's checks run beside the layout on cores of their own
+CHECK_THREADS ?= 4
+CHECK_CPUS    ?= 3-6
+CHECK_PIN      = taskset -c $(CHECK_CPUS)
+
+# Simulation of a check's testbench: top, files, plusargs. Specify blocks
+# are off, so netlists run in zero delay and the SRAM model's timing checks
+# stay quiet.
+define check_sim_run
+$(CHECK_PIN) $(SIM_TOOL) sim $(2) --top $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) -nospecify $(3)
+endef
