@@ -51,6 +51,16 @@ module x_after_reset_tb;
   int unknown_cycles = 0;
   bit checking = 1'b0;
 
+  // Without a core reset the AXI clock's divider never starts and the
+  // sequence below waits for ever, so a watchdog ends the run as a failure
+  initial begin
+    #20us;
+    $display("X-CHECK FAIL: no end of the sequence after 20 us (s_axi_aclk %b), outputs unknown in %0d cycles",
+             s_axi_aclk, unknown_cycles);
+    $error("watchdog expired");
+    $finish;
+  end
+
   always @(posedge clk) begin
     if (checking && ($isunknown(watched) || $isunknown(s_axi_rdata))) begin
       unknown_cycles++;

@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN albertite_trg ;
+END DESIGN

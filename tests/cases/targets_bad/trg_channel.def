@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN trg_channel ;
+END DESIGN
