@@ -73,3 +73,10 @@ CHECK_PIN      = taskset -c $(CHECK_CPUS)
 define check_sim_run
 $(CHECK_PIN) $(SIM_TOOL) sim $(2) --top $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) -nospecify $(3)
 endef
+
+# Hand-off views of a routed level at one corner, on the check cores: level,
+# corner, stage, output folder, views beside the parasitics, extraction rules
+define handoff_run
+LEVEL=$(1) STAGE=handoff PREVIOUS=$(3) CORNERS=$(2) VIEWS=1 HANDOFF=$(4) HANDOFF_VIEWS="$(5)" RULES=$(6) \
+THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR_TOOL) -exit flow/lib/handoff.tcl
+endef
