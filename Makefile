@@ -48,10 +48,15 @@ SCRIPT_7_eco       := eco.tcl
 SCRIPT_8_groute    := groute.tcl
 SCRIPT_9_droute    := droute.tcl
 SCRIPT_10_fill     := fill.tcl
-FINAL_STAGE        := 10_fill
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+SCRIPT_11_eco      := route_eco.tcl
+FINAL_STAGE_trg_channel   := 10_fill
+FINAL_STAGE_albertite_trg := 11_eco
 
-.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views tile-gds top-gds FORCE
+# The hand-off scripts read the routed layout only, so they stay out of the
+# stages' inputs
+FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
+
+.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -100,23 +105,27 @@ $(call stage_rules,$(1),9_droute,8_groute.odb)
 $(call stage_rules,$(1),10_fill,9_droute.odb)
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call level_rules,$(level))))
+$(eval $(call stage_rules,albertite_trg,11_eco,10_fill.odb))
 
 tile: $(BUILD)/trg_channel/5_repair.odb
 top:
 	$(MAKE) views-trg_channel
 	$(MAKE) 5_repair-albertite_trg
 
-# Abstract and timing views of the tile for the top, one corner a session
-VIEW_SOURCE := $(FINAL_STAGE)
-$(TILE_VIEWS)/views.stamp: $(BUILD)/trg_channel/$(VIEW_SOURCE).odb flow/lib/views.tcl flow/lib/setup.tcl flow/lib/reports.tcl \
-        constraints/trg_channel.func.sdc FORCE
-	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
-$(TILE_VIEWS)/trg_channel.lef: $(TILE_VIEWS)/views.stamp
+# Abstract and timing views of a routed level, one corner a session; the
+# tile's feed the top
+define views_rules
+$(BUILD)/$(1)/views/views.stamp: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb flow/lib/views.tcl flow/lib/setup.tcl flow/lib/reports.tcl \
+        constraints/$(1).func.sdc $(LAYOUT_DEPS_$(1)) FORCE
+	$$(call update_stamp,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/views.stamp
 	for corner in slow typ fast; do \
-	    CORNERS=$$corner VIEWS=1 $(call pnr_run,trg_channel,views,$(VIEW_SOURCE),-,flow/lib/views.tcl) \
-	        2>&1 | tee $(BUILD)/trg_channel/logs/views_$$corner.log > /dev/null || exit 1; \
+	    CORNERS=$$$$corner VIEWS=1 $$(call pnr_run,$(1),views,$(FINAL_STAGE_$(1)),-,flow/lib/views.tcl) \
+	        2>&1 | tee $(BUILD)/$(1)/logs/views_$$$$corner.log > /dev/null || exit 1; \
 	done
-views-trg_channel: $(TILE_VIEWS)/trg_channel.lef
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+$(foreach level,trg_channel albertite_trg,$(eval $(call views_rules,$(level))))
 views: views-trg_channel
 
 # Routed database of each level under the names that sign-off reads, and its
@@ -126,10 +135,10 @@ SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 GDS_IN_trg_channel   := $(CELL_GDS)
 GDS_IN_albertite_trg := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/trg_channel/final.gds
 define final_rules
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE).odb
-	cp $(BUILD)/$(1)/$(FINAL_STAGE).odb $(BUILD)/$(1)/final.odb
-	cp $(BUILD)/$(1)/$(FINAL_STAGE).v $(BUILD)/$(1)/final.v
-	cp $(BUILD)/$(1)/$(FINAL_STAGE).def $$@
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
+	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb $(BUILD)/$(1)/final.odb
+	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).v $(BUILD)/$(1)/final.v
+	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def $$@
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def flow/lib/gds.py $(GDS_IN_$(1)) FORCE
 	$$(call update_stamp,$$(filter-out FORCE,$$^),$$(shell klayout -v))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
@@ -142,6 +151,97 @@ tile-gds: $(BUILD)/trg_channel/final.gds
 top-gds:
 	$(MAKE) views
 	$(MAKE) $(BUILD)/albertite_trg/final.gds
+
+# Hand-off of the macro: GDS, abstract, timing and parasitics by corner,
+# both levels' netlists, the constraints of both modes and the tile's pin
+# order, checked against the top's ports once written. The views read each
+# level's final database as it stands, which counts into their stamp but is
+# no prerequisite, so that they never start a layout stage. make handoff
+# builds the layout first.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS_trg_channel    := spef
+HANDOFF_VIEWS_albertite_trg  := spef lib lef
+HANDOFF_LAYOUT_trg_channel   := $(BUILD)/trg_channel/final.odb
+HANDOFF_LAYOUT_albertite_trg  = $(BUILD)/albertite_trg/final.odb $(LAYOUT_DEPS_albertite_trg) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/trg_channel_$(corner).lib)
+HANDOFF_FILES := albertite_trg.gds albertite_trg.lef $(foreach corner,$(HANDOFF_CORNERS),albertite_trg_$(corner).lib) \
+    albertite_trg.v trg_channel.v \
+    $(foreach level,albertite_trg trg_channel,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
+    albertite_trg.func.sdc albertite_trg.shift.sdc trg_channel_pins.csv
+HANDOFF_COPIES := $(BUILD)/albertite_trg/final.gds:albertite_trg.gds $(BUILD)/albertite_trg/final.v:albertite_trg.v \
+    $(BUILD)/trg_channel/final.v:trg_channel.v $(TILE_VIEWS)/trg_channel_pins.csv:trg_channel_pins.csv \
+    constraints/albertite_trg.func.sdc:albertite_trg.func.sdc constraints/albertite_trg.shift.sdc:albertite_trg.shift.sdc
+
+# Extraction rules by corner: the calibrated nominal rules that the layout
+# and sign-off take, scaled by the kit's maximum set at the slow corner and
+# its minimum at the fast one
+RCX_KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RCX_KIT_RULES    := $(RCX_KIT)/IHP_rcx_patterns.rules $(foreach rc,min nom max,$(RCX_KIT)/ihp-sg13g2.$(rc).magic.rules)
+HANDOFF_RCX      := $(BUILD)/handoff_rcx
+HANDOFF_RCX_slow := max
+HANDOFF_RCX_typ  := nom
+HANDOFF_RCX_fast := min
+$(HANDOFF_RCX)/%.rules: flow/lib/handoff_rules.tcl $(RCX_KIT_RULES)
+	tclsh flow/lib/handoff_rules.tcl $(RCX_KIT)/IHP_rcx_patterns.rules $(RCX_KIT)/ihp-sg13g2.nom.magic.rules \
+	    $(RCX_KIT)/ihp-sg13g2.$(HANDOFF_RCX_$*).magic.rules $@
+
+# Parasitics of each level and the top's timing models and abstract, one
+# corner a session
+define handoff_rules
+$(BUILD)/$(1)/handoff.stamp: flow/lib/handoff.tcl flow/lib/setup.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl \
+        constraints/$(1).func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RCX)/$(corner).rules) FORCE
+	@for file in $(HANDOFF_LAYOUT_$(1)); do \
+	    test -s $$$$file || { echo "$(1): no $$$$file, make top-gds first"; exit 1; }; \
+	done
+	$$(call update_stamp,$$(filter-out FORCE,$$^) $(HANDOFF_LAYOUT_$(1)),$$(TOOL_VERSIONS))
+$(HANDOFF)/$(1)_fast.spef: $(BUILD)/$(1)/handoff.stamp
+	@mkdir -p $(HANDOFF) $(BUILD)/$(1)/logs
+	rm -f $(HANDOFF)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef $(HANDOFF)/$(1)_$(corner).lib)
+	for corner in $(HANDOFF_CORNERS); do \
+	    $$(call handoff_run,$(1),$$$$corner,final,$(HANDOFF),$(HANDOFF_VIEWS_$(1)),$(HANDOFF_RCX)/$$$$corner.rules) \
+	        > $(BUILD)/$(1)/logs/handoff_$$$$corner.log 2>&1 \
+	        || { tail -n 20 $(BUILD)/$(1)/logs/handoff_$$$$corner.log; exit 1; }; \
+	done
+endef
+$(foreach level,trg_channel albertite_trg,$(eval $(call handoff_rules,$(level))))
+
+# Folder, report
+define handoff_check
+HANDOFF=$(1) TOP=albertite_trg TECH_LEF=$(LAYOUT_TECH_LEF) FILES="$(HANDOFF_FILES)" CORNERS="$(HANDOFF_CORNERS)" \
+    $(CHECK_PIN) openroad -no_init -threads $(CHECK_THREADS) -exit flow/lib/handoff_check.tcl > $(2) 2>&1
+endef
+
+# Files are copied only when their content differs
+.PHONY: handoff-files handoff-check-bad
+handoff-files: $(HANDOFF)/trg_channel_fast.spef $(HANDOFF)/albertite_trg_fast.spef
+	@for pair in $(HANDOFF_COPIES); do \
+	    cmp -s $${pair%%:*} $(HANDOFF)/$${pair#*:} || cp $${pair%%:*} $(HANDOFF)/$${pair#*:} || exit 1; \
+	done
+	@mkdir -p $(BUILD)/checks
+	$(call handoff_check,$(HANDOFF),$(BUILD)/checks/handoff.txt) \
+	    || { grep -E '^(FAIL|hand-off|Error)' $(BUILD)/checks/handoff.txt; exit 1; }
+	grep -E '^(pass|netlist|hand-off)' $(BUILD)/checks/handoff.txt
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff: top-gds
+	$(MAKE) handoff-files
+
+# The check on a copy with a pin dropped and another turned in the
+# abstract, a port renamed in the fast model and an empty constraints file
+HANDOFF_BAD := $(BUILD)/handoff_bad
+handoff-check-bad: handoff-files
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD) $(BUILD)/checks
+	for name in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$name $(HANDOFF_BAD)/$$name; done
+	rm $(HANDOFF_BAD)/albertite_trg.lef $(HANDOFF_BAD)/albertite_trg_fast.lib $(HANDOFF_BAD)/albertite_trg.shift.sdc
+	sed -e '/^  PIN trig_arm$$/,/^  END trig_arm$$/d' \
+	    -e '/^  PIN trig_strobe$$/,/^  END trig_strobe$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+	    $(HANDOFF)/albertite_trg.lef > $(HANDOFF_BAD)/albertite_trg.lef
+	sed 's/pin("smp_valid")/pin("smp_valid_n")/' $(HANDOFF)/albertite_trg_fast.lib > $(HANDOFF_BAD)/albertite_trg_fast.lib
+	touch $(HANDOFF_BAD)/albertite_trg.shift.sdc
+	! ( $(call handoff_check,$(HANDOFF_BAD),$(BUILD)/checks/handoff_bad.txt) )
+	grep -E '^FAIL' $(BUILD)/checks/handoff_bad.txt
+	grep -qE '^hand-off check: 5 failures' $(BUILD)/checks/handoff_bad.txt
 
 # Floorplan and scan targets on a placed level; the bad settings must fail
 CHECK_STAGE ?= 5_repair
@@ -163,6 +263,14 @@ check-flow-bad: $(BUILD)/trg_channel/4_gplace.odb
 	$(call pnr_run,trg_channel,bad,4_gplace,-,tests/cases/flow_bad/breaks.tcl) \
 	    2>&1 | tee $(BUILD)/trg_channel/logs/flow_bad.log | grep -E '^bad input'
 	! ( $(call pnr_unmatched_constraints,$(BUILD)/trg_channel/logs/flow_bad.log) )
+
+# Layout pictures of the routed levels for the run records, under 300 KB
+PICTURE_RESOLUTION_trg_channel   := 2.0
+PICTURE_RESOLUTION_albertite_trg := 3.5
+runs/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
+	LEFS="$(LEFS_$*)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
+pictures: runs/trg_channel.png runs/albertite_trg.png
 
 # Pictures of a stage: make picture-trg_channel-5_repair
 RESOLUTION ?= 1.0
@@ -233,3 +341,151 @@ ci: ci-bench
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad check-flow-bad
 	$(MAKE) ci-early
+
+# Project checks beside sign-off: flat timing of the top with its tiles, scan
+# shift and the four-state check in the simulator, and the targets that span
+# both levels. Each has a bad input that must fail. They read each level's
+# routed layout once it exists, else its last placed stage.
+CHECKS        := $(BUILD)/checks
+SIGNOFF_OUT   := $(BUILD)/signoff
+PLACED_STAGE  := 7_eco
+check_layout   = $(if $(wildcard $(BUILD)/$(1)/final.def),final,$(PLACED_STAGE))
+check_stage    = $(if $(wildcard $(BUILD)/$(1)/final.def),$(FINAL_STAGE_$(1)),$(PLACED_STAGE))
+CHECK_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+CHECK_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+CHECK_VIEWS_trg_channel   :=
+CHECK_VIEWS_albertite_trg  = $(TILE_VIEWS)/trg_channel_slow.lib
+
+.PHONY: checks signoff check-level-files check-floorplan-layout check-flat check-flat-bad check-scan check-scan-bad \
+    check-x check-x-bad check-targets check-targets-bad
+
+# Netlist and parasitics of a level's layout, made again when the layout is newer
+define check_level_files
+test -f $(BUILD)/$(1)/$(2).def || { echo "$(1): no layout $(BUILD)/$(1)/$(2).def"; exit 1; }
+mkdir -p $(CHECKS)/$(1)
+if [ ! -s $(CHECKS)/$(1)/$(2).spef ] || [ $(BUILD)/$(1)/$(2).def -nt $(CHECKS)/$(1)/$(2).spef ]; then \
+    rm -f $(CHECKS)/$(1)/$(2).spef $(CHECKS)/$(1)/$(2).v; \
+    LEFS="$(LEFS_$(1))" LIBS="$(CHECK_LIBS_slow) $(CHECK_VIEWS_$(1))" DEF=$(BUILD)/$(1)/$(2).def \
+        SDC=constraints/$(1).func.sdc ROUTED=$(if $(filter final,$(2)),1,0) OUT=$(CHECKS)/$(1)/$(2) \
+        $(CHECK_PIN) openroad -threads $(CHECK_THREADS) -exit checks/level_parasitics.tcl > $(CHECKS)/$(1)/$(2).log 2>&1 \
+        || { tail -n 20 $(CHECKS)/$(1)/$(2).log; rm -f $(CHECKS)/$(1)/$(2).spef; exit 1; }; \
+fi
+endef
+check-level-files:
+	$(call check_level_files,trg_channel,$(call check_layout,trg_channel))
+	$(call check_level_files,albertite_trg,$(call check_layout,albertite_trg))
+
+# Floorplan and scan targets on the layouts that the other checks read
+check-floorplan-layout:
+	$(MAKE) check-floorplan-trg_channel CHECK_STAGE=$(call check_layout,trg_channel)
+	$(MAKE) check-floorplan-albertite_trg CHECK_STAGE=$(call check_layout,albertite_trg)
+
+# Flat timing, in the timer alone, which joins each tile's parasitics to the
+# top's at the tile pins. It reads sign-off's own netlist and extraction of a
+# level where its last run was made on the current routed layout, else the
+# files above.
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+signoff_current = $(shell python3 -c "import hashlib, json; layout = '$(BUILD)/$(1)/final.def'; \
+    inputs = json.load(open('$(SIGNOFF_OUT)/$(1)/report.json'))['inputs']; \
+    print('yes' if inputs.get(layout) == hashlib.sha256(open(layout, 'rb').read()).hexdigest() else '')" 2>/dev/null)
+flat_netlist = $(if $(call signoff_current,$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(CHECKS)/$(1)/$(call check_layout,$(1)).v)
+flat_spef    = $(if $(call signoff_current,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(CHECKS)/$(1)/$(call check_layout,$(1)).spef)
+flat_source  = $(if $(call signoff_current,$(1)),extracted by its sign-off run,$(if $(filter final,$(call check_layout,$(1))),extracted from its routed layout at the rules' nominal RC for both corners,estimated from the placement of $(PLACED_STAGE)))
+
+# Mode, corner, override file, output
+define flat_timing_run
+MODE=$(1) CORNER=$(2) OVERRIDE=$(3) LIBS="$(CHECK_LIBS_$(2))" \
+    TOP_NETLIST=$(call flat_netlist,albertite_trg) TOP_SPEF=$(call flat_spef,albertite_trg,$(2)) \
+    TILE_NETLIST=$(call flat_netlist,trg_channel) TILE_SPEF=$(call flat_spef,trg_channel,$(2)) \
+    PARASITICS="top $(call flat_source,albertite_trg); tile $(call flat_source,trg_channel)" \
+    $(CHECK_PIN) sta -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(4) 2>&1; \
+status=$$?; \
+grep -E '^(pass|FAIL|note|clock|flat|netlists|parasitics|override)' $(4); \
+if grep -E '^Warning (36[0-9]|471|16[0-9][0-9]):' $(4) | head -5; then \
+    echo "$(4): a constraint or a parasitic matches nothing"; status=1; fi; \
+exit $$status
+endef
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+check-flat:
+	@status=0; for run in $(FLAT_RUNS); do \
+	    $(MAKE) --no-print-directory check-flat-$$run || status=1; \
+	done; exit $$status
+check-flat-%: check-level-files
+	$(call flat_timing_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),,$(CHECKS)/flat_$*.txt)
+check-flat-bad: check-level-files
+	! ( $(call flat_timing_run,func,slow,tests/cases/flat_bad/slow_tile_clock.tcl,$(CHECKS)/flat_bad.txt) )
+	grep -q '^FAIL tile u_channel2 insertion' $(CHECKS)/flat_bad.txt
+
+# Scan shift through every chain of both levels' netlists, with cell models
+# made from the Liberty and the chain lengths from the flow's reports
+$(CHECKS)/cells.v: $(CELL_LIB_SLOW)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIB_SLOW); write_verilog -noattr $@"
+define scan_lengths
+awk 'NR > 1 { match($$2, /[0-9]+/); bit = substr($$2, RSTART, RLENGTH); for (tile = 0; tile < 4; tile++) print 4 * tile + bit, $$4 }' \
+    $(BUILD)/trg_channel/reports/scan_chains.txt > $(1)
+awk 'NR > 1 { match($$2, /[0-9]+/); print substr($$2, RSTART, RLENGTH), $$4 }' \
+    $(BUILD)/albertite_trg/reports/scan_chains.txt >> $(1)
+endef
+SCAN_FILES = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+    $(CHECKS)/trg_channel/$(call check_layout,trg_channel).v $(CHECKS)/albertite_trg/$(call check_layout,albertite_trg).v \
+    checks/scan_shift_tb.sv
+check-scan: check-level-files $(CHECKS)/cells.v
+	$(call scan_lengths,$(CHECKS)/scan_lengths.txt)
+	$(call check_sim_run,scan_shift_tb,$(SCAN_FILES),+lengths=$(CHECKS)/scan_lengths.txt) 2>&1 \
+	    | tee $(CHECKS)/scan_shift.txt | grep -E '^(chain|SCAN-SHIFT|ERROR)'
+check-scan-bad: check-level-files $(CHECKS)/cells.v
+	$(call scan_lengths,$(CHECKS)/scan_lengths.txt)
+	awk '$$1 == 5 { $$2++ } 1' $(CHECKS)/scan_lengths.txt > $(CHECKS)/scan_lengths_bad.txt
+	! $(call check_sim_run,scan_shift_tb,$(SCAN_FILES),+lengths=$(CHECKS)/scan_lengths_bad.txt) > $(CHECKS)/scan_shift_bad.txt 2>&1
+	grep -E '^SCAN-SHIFT FAIL: 1 of 24 chains' $(CHECKS)/scan_shift_bad.txt
+
+# No control output unknown once both resets have acted, on the RTL
+X_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))") \
+    $(wildcard tb/models/*.v) $(SRAM_MODELS) checks/x_after_reset_tb.sv
+check-x:
+	@mkdir -p $(CHECKS)
+	$(call check_sim_run,x_after_reset_tb,$(X_FILES),) 2>&1 | tee $(CHECKS)/x_after_reset.txt | grep -E '^(X-CHECK|unknown|ERROR)'
+check-x-bad:
+	@mkdir -p $(CHECKS)
+	! $(call check_sim_run,x_after_reset_tb,$(X_FILES),+skip_core_reset) > $(CHECKS)/x_after_reset_bad.txt 2>&1
+	grep -E '^X-CHECK FAIL' $(CHECKS)/x_after_reset_bad.txt
+
+# The tile's own clock insertion from its layout's report, and the two
+# levels' static IR drop added up from their sign-off reports
+check-targets:
+	python3 checks/level_targets.py \
+	    --tile-latency $(BUILD)/trg_channel/reports/$(call check_stage,trg_channel).latency_slow.rpt \
+	    --tile-report $(SIGNOFF_OUT)/trg_channel/report.json --tile-layout $(BUILD)/trg_channel/final.def \
+	    --top-report $(SIGNOFF_OUT)/albertite_trg/report.json --top-layout $(BUILD)/albertite_trg/final.def
+check-targets-bad:
+	! python3 checks/level_targets.py --tile-latency tests/cases/targets_bad/trg_channel.latency.rpt \
+	    --tile-report tests/cases/targets_bad/trg_channel.report.json --tile-layout tests/cases/targets_bad/trg_channel.def \
+	    --top-report tests/cases/targets_bad/albertite_trg.report.json --top-layout tests/cases/targets_bad/albertite_trg.def \
+	    > $(CHECKS)/level_targets_bad.txt
+	grep -E '^FAIL' $(CHECKS)/level_targets_bad.txt
+	grep -qE '^level targets: 2 failures' $(CHECKS)/level_targets_bad.txt
+
+# Every check and its bad input; each runs, and the target fails if any
+# failed. The bad floorplan settings are tried on the tile's checked layout,
+# so that no stage is built again.
+CHECK_RUNS := check-floorplan-layout check-flat check-scan check-x check-targets \
+    check-floorplan-bad check-flat-bad check-scan-bad check-x-bad check-targets-bad
+checks:
+	@status=0; for target in $(CHECK_RUNS); do \
+	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
+	        || { echo "checks: $$target failed"; status=1; }; \
+	done; exit $$status
+
+# Both levels from synthesis to GDS, sign-off of the tile and then the top,
+# and the project's checks; every step runs, and the target fails if any failed
+SIGNOFF_CORES ?= 8
+signoff:
+	$(MAKE) tile-gds
+	$(MAKE) top-gds
+	status=0; \
+	$(SIGNOFF) run signoff/trg_channel.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

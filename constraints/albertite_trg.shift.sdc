@@ -32,6 +32,13 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports $outputs]
 set_output_delay {*}$outside -min 0.0 [get_ports $outputs]
 
+# The divider register of axi_clk is off the chains and takes its own
+# output as scan input. In shift scan_en holds its scan enable at 1, so its
+# D input, which rst_n reaches through the bypassed reset synchronizer, is
+# never captured (sg13g2_sdfrbpq_1: the next state is SCD while SCE is 1);
+# test_mode gives the AXI domain clk, so the divider's state is not used.
+set_false_path -from [get_ports rst_n] -to [get_pins {u_clock_div/divider_q*/D}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -14,8 +14,9 @@ and scan pins. Side columns west and east of the SRAMs join the spine to the
 north strip, and the clock comes down the gap between the two SRAM columns
 from its pin in the middle of the north edge.
 
-The scripts in ``flow/`` build both levels (``make tile``, ``make top``),
-and ``tclsh flow/plan.tcl`` recomputes the sizes below from the synthesized
+The scripts in ``flow/`` build both levels (``make tile-gds``,
+``make top-gds``, and ``make views`` for the tile's hand-off views), and
+``tclsh flow/plan.tcl`` recomputes the sizes below from the synthesized
 areas. The tools that run each step are listed in *Team tools*.
 
 Channel tile
@@ -46,8 +47,9 @@ area, in whole rows of 3.78 um. The die leaves 4.80 um at the sides,
      - 4, from ``scan_in[n]`` to ``scan_out[n]``
 
 The pins are spread evenly over the middle 90% of the north edge, west to
-east in this order. The placed order of every pin, with its position, is
-written to ``build/trg_channel/reports/pins.csv`` for the chip team.
+east in this order. The order of every pin, with its position and layer,
+is written from the routed tile to ``trg_channel_pins.csv`` with its views
+(see Routing).
 
 .. list-table::
    :header-rows: 1
@@ -98,18 +100,18 @@ Top
      - 4 x 508.32 x 733.32, channels of 20.16
      - ``u_channel0`` (west) to ``u_channel3``, orientation N
    * - Spine
-     - 2093.76 x 285.34
+     - 2093.76 x 266.44
      - per channel: deskew, tracker, qualifier, record writer; the combine
        and trigger at the east end
    * - SRAM block
-     - 1629.44 x 277.88
-     - four SRAMs with 10.08 um halos, a 20.16 um clock gap between the
+     - 1689.92 x 277.88
+     - four SRAMs with 10.08 um halos, an 80.64 um clock gap between the
        columns
    * - Side columns
-     - 2 x 232.16 x 277.88
+     - 2 x 201.92 x 277.88
      - logic between the spine and the north strip
    * - North strip
-     - 2093.76 x 86.94
+     - 2093.76 x 105.84
      - AXI slave, register file, ports of the upper SRAMs
 
 No row lies within 10.08 um of an SRAM or in the channels between tiles, and
@@ -121,6 +123,19 @@ The SRAMs keep all their pins on one long edge. The lower row, channels 1
 (west) and 2 (east), stands in orientation N with its pins down into the
 spine. The upper row, channels 0 and 3, is flipped (FS) with its pins up into
 the north strip, so the two rows meet at their pinless edges.
+
+The SRAMs block Metal1 to Metal4, so every wire between the spine and the
+north strip (the register file's settings, the AXI data, the record read
+data and the SRAM ports of channels 0 and 3, some 300 to 500 nets) takes the
+gap between the SRAM columns, a side column, or TopMetal1 over the SRAMs.
+The gap is therefore 80.64 um wide and kept free of logic by a soft
+placement blockage that reaches two rows into the spine and the north strip
+at its mouths. The north strip is 105.84 um tall, since at 86.94 um the
+record read data of channels 0 and 1, which runs along it to the AXI slave,
+overflowed it at the gap's north mouth (runs albertite_trg-07 and
+albertite_trg-08). Global placement aims at a density of 0.70, which keeps
+more of the deskew lines and trackers in the spine and fewer nets across the
+SRAM block.
 
 Pins are placed by interface. The samples ``smp_data[0:79]`` and
 ``smp_valid`` sit on the west edge at the spine's height, channel 0 lowest.
@@ -135,6 +150,82 @@ SRAM and its Metal4 supply pins. TopMetal1 straps, 6 um wide at a pitch of
 75.6 um, cover the whole die, drop onto the tiles' Metal5 pins and the top's
 Metal5 straps, and are the block's supply pins. TopMetal2 is left to the
 chip grid, and signals route on Metal2 to TopMetal1.
+
+Clock tree
+----------
+
+The core clock enters in the middle of the north edge and comes down the
+gap to the root buffer in the spine. Each tile's clock pin is a sink whose
+Liberty view gives the tile's own insertion delay, so the tree builder
+places the top's registers and the SRAM clock pins at the arrival of the
+tile registers. Timed flat with sign-off's extraction at the slow corner
+(run albertite_trg-09), the tiles' clock pins are reached at about 0.76 to
+0.84 ns and their registers 0.82 to 0.83 ns later, and all registers of
+``clk`` and the SRAM clock pins lie at 1.57 to 1.94 ns. The tile's own tree
+stays within its budget of 1.3 ns (0.71 to 0.94 ns in its own run,
+trg_channel-05).
+
+The divider register of ``axi_clk`` is clocked straight from the clock
+pin's net, ahead of the root buffer. The tree builder balances the AXI tree
+on its own, and with the divider on a leaf of the core tree the AXI
+registers came 0.4 ns after the core's. From the pin they land among the
+core registers, at about 1.72 to 1.80 ns, so the flat skew over every
+register and SRAM clock pin is about 0.38 ns. The divider itself then runs
+1.4 ns ahead of the registers it clocks. Its output is the AXI clock, so it
+belongs to that clock's path like the tree's buffers, and a skew figure
+that counted it as a register would read 1.7 ns. In shift mode the divider
+would be a port register through its D input, which is false there (see
+the shift constraints).
+
+The upper half of the tree has double-width wires. The nets into the tiles
+do not, because the tiles' pins are 2.4 um apart and a wide clock wire
+overflowed its gcell there.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5 in the tile and on Metal2 to TopMetal1 at
+the top. The global router's adjustments leave room for the detailed router
+where pins are. The tile keeps 0.65 of Metal2, 0.5 of Metal3 and 0.15 of
+the upper layers free. At the top, where these settings overflowed the gap
+and its mouths by 805 tracks, Metal2 keeps half its tracks only over the
+spine and the north strip, Metal2 and Metal3 keep 0.15 elsewhere, Metal4 and
+Metal5 0.05, and TopMetal1, the one vertical layer over the SRAMs, nothing.
+A stage stops if its final global route has any overflow, and detailed
+routing starts only from such a route.
+
+Repair on the global routes reroutes only the nets that it touches. Antenna
+violations are cured with ``sg13g2_antennanp`` diodes after global routing
+and with jumpers by the detailed router. The tile's abstract states no gate
+area, so the top also puts a diode beside each tile input and beside each
+top gate that a tile output drives, about 980 in all. The rows are then
+filled with ``sg13g2_fill_*`` cells alone, since decap cells break Metal1
+spacing against routed wires.
+
+Sign-off extracts its slow corner with 1.12 times the capacitance of the
+rules that the flow reads, which took one SRAM read path and one buffer's
+load over their limits in run albertite_trg-08. The top therefore has an
+ECO stage on the routed database (11_eco). It repairs timing and limits on
+extracted wires with 0.1 ns of setup and 15% of the load limits in hand,
+gives the next drive strength to any driver still above 0.85 of its load
+limit, routes the touched nets again and fills the rows anew. It also puts
+a delay cell in front of each reset synchronizer's first stage: functional
+mode leaves the reset pins' hold out, but shift mode times them into those
+D inputs, and timed flat that hold missed by 16 ps at the fast corner
+(run albertite_trg-10).
+
+The last routed stage (10_fill for the tile, 11_eco for the top) is copied
+to ``build/<level>/final.def``, ``final.odb`` and ``final.v``.
+``flow/lib/gds.py`` streams the DEF in KLayout with every LEF named by its
+path, so that the vias stay, and merges in the kit's cell GDS, the SRAM's
+and, at the top, the tile's ``final.gds``.
+
+The tile's abstract LEF and its Liberty for the slow, typical and fast
+corners are written from the routed database with extracted wires, one
+corner a session and from the SDC without its port drivers, together with
+the pin order file ``trg_channel_pins.csv`` (order, port, direction, edge,
+position, layer). The top reads these views. ``make handoff`` writes the
+macro's own views for the chip team (see *Albertite-TRG integration notes*).
 
 Scan
 ----

@@ -8,3 +8,9 @@ albertite_trg-04,albertite_trg,7_eco,-0.01,-0.01,0.01,not routed,not routed,5218
 albertite_trg-05,albertite_trg,5_repair,not recorded,not recorded,not recorded,not routed,not routed,510654
 trg_channel-03,trg_channel,7_eco,0.48,0.00,0.04,not routed,not routed,218877
 albertite_trg-06,albertite_trg,7_eco,0.24,0.00,0.04,not routed,not routed,530670
+trg_channel-04,trg_channel,10_fill,0.45,0.00,0.09,0,0,219031
+trg_channel-05,trg_channel,10_fill,0.47,0.00,0.09,0,0,218434
+albertite_trg-07,albertite_trg,8_groute,0.08,0.00,0.05,0,not routed,not recorded
+albertite_trg-08,albertite_trg,10_fill,-0.01,-0.01,0.02,0,0,539100
+albertite_trg-09,albertite_trg,11_eco,0.10,0.00,0.02,0,0,539113
+albertite_trg-10,albertite_trg,11_eco,0.10,0.00,0.05,0,0,539142

@@ -1,8 +1,29 @@
 # albertite_trg clock tree
 
-# The kit's fanout limit of 8 binds the tree too
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+# The kit's fanout limit of 8 binds the tree too. The tiles cover over a
+# quarter of the core, and there the tree builder widens the clock nets
+# into them as well. With the tiles' pins 2.4 um apart such a net overflowed
+# its gcell at global route, so only the upper half of the tree gets the
+# wide rule.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr half
 set_propagated_clock [all_clocks]
+
+# The divider register of axi_clk goes onto the clock pin's own net, ahead
+# of the root buffer. The tree builder balances the AXI tree on its own and
+# had clocked the divider 0.62 ns after the pin, so that the AXI registers
+# came 0.4 ns after the core's and the flat skew over both passed 0.6 ns.
+set block [ord::get_db_block]
+set divided [sta::sta_to_db_inst [get_cells u_clock_div/u_divided_buffer]]
+set divider [[[[$divided findITerm A] getNet] getFirstOutput] getInst]
+set divider_clock [$divider findITerm CLK]
+set leaf_net [$divider_clock getNet]
+$divider_clock disconnect
+$divider_clock connect [[$block findBTerm clk] getNet]
+if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$leaf_net getITerms] 0] getInst]
+    odb::dbNet_destroy $leaf_net
+}
+puts "cts: [$divider getName] clocked from the clock pin"
 
 # Port budgets now follow the tree's mean arrival
 set ::clock_tree_built 1

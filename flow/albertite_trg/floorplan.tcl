@@ -63,6 +63,18 @@ foreach inst [$block getInsts] {
 # Rows stay clear of the halos around the SRAMs and of the channels between tiles
 cut_rows -halo_width_x [expr {$tile_channel / 2}] -halo_width_y $sram_halo
 
+# The clock gap is the one way for wires between the spine and the north
+# strip near the middle of the die. The placer filled it with logic in run
+# albertite_trg-06, and global routing overflowed there, so a soft blockage
+# keeps global placement out of it and out of two rows at each mouth, where
+# its wires turn; legalizing and the clock tree may still use them.
+set gap_x [expr {$west_x + $sram_width + $sram_halo}]
+set gap_bottom [expr {$lower_y - $sram_halo - 2 * $row_height}]
+set gap_top [expr {$upper_y + $sram_height + $sram_halo + 2 * $row_height}]
+odb::dbBlockage_create $block [expr {round($gap_x * $micron)}] [expr {round($gap_bottom * $micron)}] \
+    [expr {round(($gap_x + $sram_column_gap) * $micron)}] [expr {round($gap_top * $micron)}]
+[lindex [$block getBlockages] end] setSoft
+
 set spine_height [expr {$lower_y - $sram_halo - $core_y - $tile_height}]
 set side_width [expr {($core_width - $block_width) / 2}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width [expr {$rows * $row_height + 2 * $die_margin}] $core_width $core_height]

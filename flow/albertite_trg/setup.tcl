@@ -12,10 +12,17 @@ set die_aspect 1.5
 set die_margin 15.12
 set tile_channel 20.16
 set sram_halo 10.08
-set sram_column_gap 20.16
-set north_strip_height 86.94
 
-# Global placement leaves room for repair and the clock tree
-set placement_density 0.62
+# The gap between the SRAM columns carries the clock and the wires between
+# the spine and the north strip, and the north strip carries the record read
+# data of channels 0 and 1 east to the AXI slave. A gap of 20.16 um and a
+# strip of 86.94 um overflowed at global route.
+set sram_column_gap 80.64
+set north_strip_height 105.84
+
+# Global placement leaves room for repair and the clock tree. At 0.62 it
+# spread the spine's deskew lines and trackers into the side columns and the
+# north strip, and their wires crossed the SRAM block.
+set placement_density 0.70
 
 source flow/albertite_trg/scan.tcl

@@ -1,25 +1,41 @@
 # Stage reports and the checks that stop the flow
 
+# Wire parasitics as the stage knows them: placement estimates, global
+# routes, or extraction once the design is routed
+proc stage_parasitics {stage} {
+    set step [scan $stage %d]
+    if {$step >= 9} {
+        extract_parasitics -for_timing
+    } elseif {$step == 8} {
+        estimate_parasitics -global_routing
+    } elseif {$step >= 4} {
+        estimate_parasitics -placement
+    }
+}
+
 proc stage_report {stage} {
     global reports
     set base $reports/$stage
     report_design_area > $base.area.rpt
     check_setup -verbose > $base.setup.rpt
-    if {[scan $stage %d] >= 4} {
-        estimate_parasitics -placement
-    }
+    stage_parasitics $stage
 
     # Behind the tree the port budgets refer to the registers' mean arrival
     # as it stands now, as sign-off takes it
     if {$::clock_tree_built} {
         flow_constraints
-        estimate_parasitics -placement
+        stage_parasitics $stage
     }
     report_worst_slack -max > $base.timing.rpt
     report_tns >> $base.timing.rpt
     report_worst_slack -min >> $base.timing.rpt
     report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded >> $base.timing.rpt
     report_checks -path_delay min -corner fast -group_path_count 3 >> $base.timing.rpt
+    if {$::clock_tree_built} {
+        foreach corner $::corners {
+            report_clock_latency -corner $corner -include_internal_latency > $base.latency_$corner.rpt
+        }
+    }
 }
 
 # Endpoints that no constraint reaches. A forwarded clock's output port is

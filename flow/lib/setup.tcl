@@ -98,6 +98,7 @@ set ::clock_tree_built [expr {[scan $previous %d] >= 6}]
 file mkdir $build/views
 flow_constraints [expr {![info exists ::env(VIEWS)]}]
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Cells the layout never adds
 set_dont_use {sg13g2_dfrbp_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}

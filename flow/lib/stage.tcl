@@ -3,6 +3,7 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
+source flow/lib/route.tcl
 
 source $::env(STAGE_SCRIPT)
 

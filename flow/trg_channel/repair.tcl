@@ -1,5 +1,9 @@
 # trg_channel placement: buffering, setup repair with ideal clocks, legal sites
 
+# Sign-off wants a buffer between every port and the logic behind it,
+# registers included
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

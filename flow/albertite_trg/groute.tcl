@@ -1,0 +1,59 @@
+# albertite_trg global route, repair on its wires, antenna diodes
+
+# Diodes at the tiles' edges first, while the rows can still take them
+route_block_diodes trg_channel sg13g2_antennanp
+detailed_placement
+check_placement -verbose
+
+# Room left to the detailed router. The tile's adjustments (0.65 on Metal2,
+# 0.5 on Metal3, 0.15 above) overflowed the gap between the SRAM columns,
+# its mouths and the rows under the SRAMs by 805 tracks, since the wires
+# between the spine and the north strip can only take the gap, the side
+# columns and TopMetal1 over the SRAMs. Metal2, which takes the cells' pins,
+# keeps half its tracks free where the cells crowd, over the spine and the
+# north strip. Elsewhere Metal2 and Metal3 keep 0.15, the upper layers,
+# which carry long wires with few vias, 0.05, and TopMetal1, the only
+# vertical layer over the SRAMs, nothing. A region's cut comes on top of
+# the layer's, so 0.41 on 0.15 leaves half.
+set_global_routing_layer_adjustment Metal2-Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.0
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram} {
+        lappend sram_boxes [$inst getBBox]
+    }
+}
+set sram_bottom [expr {[tcl::mathfunc::min {*}[lmap box $sram_boxes { $box yMin }]] / $micron - $sram_halo}]
+set sram_top [expr {[tcl::mathfunc::max {*}[lmap box $sram_boxes { $box yMax }]] / $micron + $sram_halo}]
+set tile_top [expr {[[[$block findInst u_channel0] getBBox] yMax] / $micron}]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / $micron} }] \
+    core_west core_bottom core_east core_top
+
+# The rows along the SRAM block, one gcell of 7.2 um deep, keep Metal2 at
+# the small cut: every wire into the SRAM pins and through the gap turns
+# there
+set gcell 7.2
+set spine [list $core_west $tile_top $core_east [expr {$sram_bottom - $gcell}]]
+set north_strip [list $core_west [expr {$sram_top + $gcell}] $core_east $core_top]
+set crowded [list $spine $north_strip]
+foreach region $crowded {
+    set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.41
+}
+route_global $stage 150 0
+
+# Repair on the global routes; only the nets that it touches are routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+route_global $stage 150 1 incremental
+
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
