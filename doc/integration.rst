@@ -8,27 +8,82 @@ ports and registers are in *Albertite-TRG interface*; the function is in
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the macro from a clean checkout:
+``make handoff`` builds the views of the macro from a clean checkout. It
+first brings the layout of both levels up to date, then writes the views into
+``build/handoff/`` from each level's final routed database, and ends with a
+check of the folder:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
-     - ``build/handoff/albertite_trg.gds``
-   * - Abstract
-     - ``build/handoff/albertite_trg.lef``
-   * - Timing, per corner
-     - ``build/handoff/albertite_trg_<corner>.lib``
-   * - Netlists
-     - ``build/handoff/albertite_trg.v``, ``build/handoff/trg_channel.v``
-   * - Parasitics
-     - ``build/handoff/albertite_trg_<corner>.spef``
-   * - Constraints
-     - ``constraints/`` (by mode)
+   * - Layout, with the cells, SRAMs and tiles merged in
+     - ``albertite_trg.gds``
+   * - Abstract: outline, signal pins on their edges and layers, supply pins
+       on TopMetal1, obstructions up to TopMetal1
+     - ``albertite_trg.lef``
+   * - Timing model of the whole macro, per corner
+     - ``albertite_trg_slow.lib``, ``albertite_trg_typ.lib``,
+       ``albertite_trg_fast.lib``
+   * - Netlists of the top and of the tile
+     - ``albertite_trg.v``, ``trg_channel.v``
+   * - Parasitics of the top and of the tile, per corner
+     - ``albertite_trg_<corner>.spef``, ``trg_channel_<corner>.spef``
+   * - Constraints, functional and scan shift mode
+     - ``albertite_trg.func.sdc``, ``albertite_trg.shift.sdc``
    * - Tile pin order
-     - ``build/handoff/trg_channel_pins.csv``
+     - ``trg_channel_pins.csv``
+
+The corners pair each cell corner with the extraction that bounds the wires
+the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Wires
+   * - ``slow``
+     - 1.08 V, 125 C
+     - maximum RC
+   * - ``typ``
+     - 1.20 V, 25 C
+     - nominal RC
+   * - ``fast``
+     - 1.32 V, -40 C (SRAMs at -55 C)
+     - minimum RC
+
+Nominal RC comes from the calibrated extraction rules of the kit, the ones
+that the layout extracts with. The kit's minimum and maximum rule sets belong
+to a nominal set of their own that reads far more capacitance, so we scale
+the calibrated rules entry by entry by the kit's ratio of corner to nominal.
+The ratios are 1.10 to 1.17 on capacitance and 1.17 on resistance for the
+maximum, and 0.83 to 0.90 and 0.83 for the minimum.
+
+Each timing model is written in a session of its own corner, from the routed
+database with that corner's parasitics. The constraints that it is written
+from leave out the port driving cells, so the model's arcs hold the macro
+alone and the chip's own drivers add to them. The top's parasitics hold its
+own nets, with the tiles and SRAMs as macros. For flat timing, read the
+tile's file once for each of ``u_channel0`` to ``u_channel3``
+(``read_spef -path``).
+
+The constraint files are those of the project. They set the port budgets
+against the mean clock arrival at the port registers through the sign-off
+installation's ``at_mean_arrival``, which must be at hand where they are
+read.
+
+The pin order has one row a pin of the tile: its order, name, direction,
+edge, center in um and layer, from west to east and, at equal x, from south
+to north.
+
+The check at the end of ``make handoff`` fails unless every file is there and
+not empty, the abstract's pins and every timing model's ports equal the ports
+of the top netlist in name and direction, the supply pins lie on TopMetal1
+and no obstruction lies above it. ``make handoff-check-bad`` runs it on a copy
+with a pin dropped and another turned in the abstract, a port renamed in the
+fast model and an empty constraints file, where it must fail.
 
 Clock latency at the ports
 --------------------------
