@@ -114,22 +114,8 @@ proc rise_arrivals {pin} {
     return $found
 }
 
-# A generated clock's rising edge at its source pin is its source latency,
-# which its registers' arrivals leave out
-set source_latency {}
-foreach clock [all_clocks] {
-    set name [get_full_name $clock]
-    dict set source_latency $name 0.0
-    if {[get_property $clock is_generated]} {
-        dict set source_latency $name ""
-        foreach source [get_property $clock sources] {
-            set arrivals [rise_arrivals $source]
-            if {[dict exists $arrivals $name]} {
-                dict set source_latency $name [dict get $arrivals $name]
-            }
-        }
-    }
-}
+# A generated clock's arrivals at its registers already count from clk's pin,
+# through the divider, as the timer traces its source latency
 
 # Registers, the SRAMs' clock pins, and what is left out: clock gates and
 # clock dividers. A divider is found behind a generated clock, and in shift
@@ -199,16 +185,13 @@ foreach pin $sinks {
         continue
     }
     dict for {clock late} $arrivals {
-        if {[dict get $source_latency $clock] eq ""} {
-            error "no source latency of the generated clock $clock at its source pin"
-        }
         set group top
         if {[string match u_channel* $name]} {
             set group [lindex [split $name /] 0]
         } elseif {[string match */A_CLK $name]} {
             set group SRAM
         }
-        dict lappend insertion $group [list [expr {$late + [dict get $source_latency $clock]}] $name $clock]
+        dict lappend insertion $group [list $late $name $clock]
     }
 }
 if {$unparsed} {
