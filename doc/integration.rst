@@ -96,8 +96,35 @@ timebase's registers at that same arrival. The chip team must therefore
 balance the timebase's clock to the latency below, which is the insertion
 delay from the macro's ``clk`` pin to its port registers.
 
+.. list-table:: Mean clock arrival at the port registers, from the clk pin
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` port registers, ns
+     - ``axi_clk`` port registers, ns
+   * - slow (1.08 V, 125 C, maximum RC)
+     - 1.594
+     - 1.673
+   * - typical (1.20 V, 25 C)
+     - 1.007
+     - 1.031
+   * - fast (1.32 V, -40 C, minimum RC)
+     - 0.674
+     - 0.667
+
+These figures come from the sign-off run of layout albertite_trg-10. For
+example, at the slow corner the timebase's register that samples
+``trig_strobe`` must see its ``clk`` edge 1.594 ns after the edge at the
+macro's ``clk`` pin, within the chip's own skew budget. The timebase then
+has 65% of the period (4.62 ns) for its wires and logic, and the macro's
+``trig_*`` outputs have arrived 35% into the period. A chip tree that
+delivers the timebase's clock earlier takes the difference from the
+timebase's budget.
+
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
-the host must clock its side of the bus from that pin.
+the host must clock its side of the bus from that pin. The register file runs
+on the divided clock, whose cycle is 14.222 ns, and the host has 7.1 ns of
+it on either side.
 
 Power
 -----

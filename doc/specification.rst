@@ -374,3 +374,14 @@ commit passes into the core domain and is pipelined with equal depth to the
 four tiles, whose active-set registers load in the same clock cycle. From the
 commit's handshake until its write response, which comes only after the
 load, the slave keeps ``awready`` and ``wready`` low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``109a51b``, the last one to change ``rtl/``.
+Both levels were routed and signed off on it, and the layouts asked for no
+further RTL change. From here on an RTL change needs a reason from a report,
+a review or a failing test. At freeze the die is 2124.00 x 1413.72 um
+(3,002,741 um2), 1.50 times as wide as it is tall. *Albertite-TRG floorplan*,
+section Derivation of the sizes, derives it from the synthesized areas of the
+tile at 58% and the top at 53% utilization.

@@ -14,3 +14,5 @@ albertite_trg-07,albertite_trg,8_groute,0.08,0.00,0.05,0,not routed,not recorded
 albertite_trg-08,albertite_trg,10_fill,-0.01,-0.01,0.02,0,0,539100
 albertite_trg-09,albertite_trg,11_eco,0.10,0.00,0.02,0,0,539113
 albertite_trg-10,albertite_trg,11_eco,0.10,0.00,0.05,0,0,539142
+signoff-01,trg_channel,final (clean make signoff),0.47,0.00,0.09,0,0,218434
+signoff-01,albertite_trg,final (clean make signoff),0.10,0.00,0.05,0,0,539142
