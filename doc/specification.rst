@@ -126,7 +126,7 @@ samples of the other phase.
 Envelope
 ~~~~~~~~
 
-For each sample, with A = |I| and B = |Q|::
+For each sample, with A and B the magnitudes of I and Q::
 
     e(t) = (max(A, B) + (min(A, B) >> 2) + (min(A, B) >> 3)) mod 4096
 
