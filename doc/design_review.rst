@@ -95,8 +95,8 @@ a unit test of the reference model.
      - serious
      - Tile insertion at most 1.3 ns; the top's tree takes it as the
        insertion behind each tile clock pin.
-     - The flat timing script (``make checks``); not yet run on routed
-       layouts.
+     - The flat timing script (``make check-flat``): insertion 1.944 ns and
+       skew 0.375 ns over every register in run signoff-01.
    * - DR-10
      - AXI4-Lite allows the next write before the commit's response, so a
        new coefficient could reach the tiles with the old rest of the set.
