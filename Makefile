@@ -134,6 +134,14 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 GDS_IN_trg_channel   := $(CELL_GDS)
 GDS_IN_albertite_trg := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/trg_channel/final.gds
+
+# Density fill in the GDS alone: the tile on its own layers, the top around
+# the tiles (Metal1 to Metal5) and the SRAMs (Metal1 to Metal4), with
+# TopMetal1 over all and Activ where no cell stands. TopMetal2 stays free for
+# the chip's grid.
+FILL_ARGS_trg_channel   := -rd metals="Metal1 Metal2 Metal3 Metal4 Metal5" -rd around="" -rd activ=0
+FILL_ARGS_albertite_trg := -rd metals="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+    -rd around="trg_channel:Metal5 $(SRAM):Metal4" -rd activ=1
 define final_rules
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
 	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb $(BUILD)/$(1)/final.odb
@@ -141,9 +149,14 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
 	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def $$@
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def flow/lib/gds.py $(GDS_IN_$(1)) FORCE
 	$$(call update_stamp,$$(filter-out FORCE,$$^),$$(shell klayout -v))
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+$(BUILD)/$(1)/routed.gds: $(BUILD)/$(1)/gds.stamp
 	$(PIN) klayout -zz -r flow/lib/gds.py -rd design=$(BUILD)/$(1)/final.def -rd lefs="$$(LEFS_$(1))" \
 	    -rd cells="$(GDS_IN_$(1))" -rd out=$$@ 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/routed.gds flow/lib/metal_fill.py FORCE
+	$$(call update_stamp,$$(filter-out FORCE,$$^),$$(shell klayout -v) $(FILL_ARGS_$(1)))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
+	$(PIN) klayout -zz -r flow/lib/metal_fill.py -rd design=$(BUILD)/$(1)/routed.gds -rd out=$$@ \
+	    -rd report=$(BUILD)/$(1)/reports/fill.txt $(FILL_ARGS_$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/fill.log
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call final_rules,$(level))))
 

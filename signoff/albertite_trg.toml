@@ -49,3 +49,7 @@ reason = "in shift mode the synchronizers are bypassed and the resets act direct
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "byte offset within a word; the interface ignores address bits 1 and 0"
+
+# The GDS carries density fill, so the kit's density rules run with DRC
+[decks]
+density = true

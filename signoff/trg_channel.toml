@@ -45,3 +45,7 @@ reason = "scan flops and chains are put in after the floorplan and stitched afte
 # The bench runs the whole top around the tile, so it needs the SRAM's model
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The GDS carries density fill, so the kit's density rules run with DRC
+[decks]
+density = true

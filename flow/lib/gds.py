@@ -7,7 +7,6 @@
 # then fill; a block's GDS keeps the kit cells already read.
 
 import os
-import sys
 import tempfile
 
 import pya
@@ -40,7 +39,7 @@ layer_map.close()
 lef_files = [os.path.abspath(path) for path in lefs.split()]
 for path in lef_files:
     if not os.path.isfile(path):
-        sys.exit(f"gds: no LEF {path}")
+        raise RuntimeError(f"gds: no LEF {path}")
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -62,7 +61,7 @@ print(f"gds: {design} read, top cell {top.name}")
 # already stay as they are
 for path in cells.split():
     if not os.path.isfile(path):
-        sys.exit(f"gds: no GDS {path}")
+        raise RuntimeError(f"gds: no GDS {path}")
     merge = pya.LoadLayoutOptions()
     merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
     layout.read(path, merge)
@@ -76,7 +75,7 @@ for cell in list(layout.top_cells()):
 empty = [layout.cell(index).name for index in top.each_child_cell()
          if layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell()]
 if empty:
-    sys.exit(f"gds: {len(empty)} cells without layout, such as {empty[0]}")
+    raise RuntimeError(f"gds: {len(empty)} cells without layout, such as {empty[0]}")
 
 layout.write(out)
 print(f"gds: wrote {out}, {layout.cells()} cells")
