@@ -480,11 +480,104 @@ check-targets-bad:
 	grep -E '^FAIL' $(CHECKS)/level_targets_bad.txt
 	grep -qE '^level targets: 2 failures' $(CHECKS)/level_targets_bad.txt
 
+# Worst paths of the signed-off layouts: sign-off's netlist and extraction,
+# timed again with every path's input pins, and written up in runs/. Sign-off
+# times the cells with the flow platform's copy of the kit's Liberty, an
+# older revision than the kit's own, so the same files are read here.
+WORST_PATHS := $(CHECKS)/worst_paths
+WORST_LIBS_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_SLOW)
+WORST_LIBS_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+worst_libs = $(WORST_LIBS_$(2)) $(if $(filter albertite_trg,$(1)),$(TILE_VIEWS)/trg_channel_$(2).lib)
+WORST_SESSIONS := trg_channel-func-slow-setup-5 trg_channel-func-fast-hold-1 trg_channel-shift-fast-hold-1 \
+    albertite_trg-func-slow-setup-5 albertite_trg-func-fast-hold-1 albertite_trg-shift-fast-hold-1
+
+.PHONY: worst-paths worst-paths-current worst-paths-bad
+
+# Level, mode, corner, check, path count, parasitics, output without suffix
+define worst_paths_run
+LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
+    NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v SPEF=$(6) \
+    SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/$(4).rpt OUT=$(7).rpt \
+    $(CHECK_PIN) sta -no_init -threads $(CHECK_THREADS) -exit checks/worst_paths.tcl > $(7).log 2>&1; \
+status=$$?; grep -E '^(pass|FAIL)' $(7).log || { tail -n 5 $(7).log; status=1; }; \
+exit $$status
+endef
+worst-paths:
+	@status=0; for session in $(WORST_SESSIONS); do \
+	    $(MAKE) --no-print-directory worst-paths-$$session || status=1; \
+	done; exit $$status
+	python3 checks/worst_paths.py --out runs/worst_paths.rst \
+	    --liberty $(word 1,$(WORST_LIBS_slow)) $(CELL_LIB_SLOW) \
+	    --layout trg_channel $(BUILD)/trg_channel/final.def --layout albertite_trg $(BUILD)/albertite_trg/final.def \
+	    $(foreach session,$(WORST_SESSIONS),--session $(subst -, ,$(session)) $(WORST_PATHS)/$(session))
+worst-paths-current:
+	@mkdir -p $(WORST_PATHS)
+	@$(if $(and $(call signoff_current,trg_channel),$(call signoff_current,albertite_trg)),true, \
+	    echo "worst paths: sign-off's last run is not of each level's current layout"; exit 1)
+worst-paths-%: worst-paths-current
+	$(call worst_paths_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(word 4,$(subst -, ,$*)),$(word 5,$(subst -, ,$*)),$(SIGNOFF_OUT)/$(word 1,$(subst -, ,$*))/parasitics/$(SIGNOFF_CORNER_$(word 3,$(subst -, ,$*))).spef,$(WORST_PATHS)/$*)
+
+# The fast corner's parasitics in the slow corner's session must part it from
+# sign-off, and a path report cut short must stop the write-up
+worst-paths-bad: worst-paths-current
+	! ( $(call worst_paths_run,trg_channel,func,slow,setup,5,$(SIGNOFF_OUT)/trg_channel/parasitics/$(SIGNOFF_CORNER_fast).spef,$(WORST_PATHS)/bad_corner) )
+	grep -q '^FAIL setup worst slack' $(WORST_PATHS)/bad_corner.log
+	! python3 checks/worst_paths.py --out $(WORST_PATHS)/bad_cut.rst --liberty $(word 1,$(WORST_LIBS_slow)) $(CELL_LIB_SLOW) \
+	    --session trg_channel func slow setup 5 tests/cases/worst_paths_bad/cut > $(WORST_PATHS)/bad_cut.txt 2>&1
+	grep -q '^FAIL' $(WORST_PATHS)/bad_cut.txt
+
+# Timing effect of the metal fill, which only the GDS holds: the fill is added
+# to the routed layout as grounded wires of a net of its own, an upper bound
+# on what floating fill adds, and the layout is extracted with the flow's
+# rules with and without it. Set FILL_GDS_<level> to try another GDS.
+FILL_TIMING := $(BUILD)/fill_timing
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_GDS_trg_channel   ?= $(BUILD)/trg_channel/final.gds
+FILL_GDS_albertite_trg ?= $(BUILD)/albertite_trg/final.gds
+FILL_LAYERS_trg_channel   := Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_LAYERS_albertite_trg := $(FILL_LAYERS_trg_channel) TopMetal1
+FILL_SKIP_albertite_trg   := --skip-cell trg_channel
+
+.PHONY: fill-timing fill-timing-bad
+
+# Level, corner, check
+define fill_timing_run
+LEVEL=$(1) CORNER=$(2) CHECK=$(3) COUNT=10 OUT=$(FILL_TIMING)/$(1)/$(2) DEF=$(BUILD)/$(1)/final.def \
+    LEFS="$(LEFS_$(1))" LIBS="$(call worst_libs,$(1),$(2))" SHAPES=$(FILL_TIMING)/$(1)/shapes.txt \
+    $(CHECK_PIN) openroad -threads $(CHECK_THREADS) -exit checks/fill_timing.tcl > $(FILL_TIMING)/$(1)/$(2).log 2>&1 \
+    || { tail -n 20 $(FILL_TIMING)/$(1)/$(2).log; exit 1; }
+if grep -E 'STA-036[0-9]|STA-0471|^Error' $(FILL_TIMING)/$(1)/$(2).log | head -5; then \
+    echo "$(FILL_TIMING)/$(1)/$(2).log: a constraint matches nothing or a command failed"; exit 1; fi
+endef
+fill-timing:
+	@status=0; for level in trg_channel albertite_trg; do \
+	    $(MAKE) --no-print-directory fill-timing-$$level || status=1; \
+	done; exit $$status
+fill-timing-%:
+	rm -rf $(FILL_TIMING)/$* $(CHECKS)/fill_timing_$*.txt
+	mkdir -p $(FILL_TIMING)/$* $(CHECKS)
+	$(CHECK_PIN) $(KLAYOUT_PYTHON) checks/fill_timing.py shapes --gds $(FILL_GDS_$*) --layers $(FILL_LAYERS_$*) \
+	    $(FILL_SKIP_$*) --out $(FILL_TIMING)/$*/shapes.txt
+	$(call fill_timing_run,$*,slow,setup)
+	$(call fill_timing_run,$*,fast,hold)
+	python3 checks/fill_timing.py report --level $* --layout $(BUILD)/$*/final.def \
+	    --shapes $(FILL_TIMING)/$*/shapes.txt --session $(FILL_TIMING)/$*/slow --session $(FILL_TIMING)/$*/fast \
+	    --out $(CHECKS)/fill_timing_$*.txt
+
+# A GDS without fill on most layers, and with fill on drawn metal, must fail
+fill-timing-bad:
+	@mkdir -p $(FILL_TIMING)
+	! $(KLAYOUT_PYTHON) checks/fill_timing.py shapes --gds tests/cases/fill_timing_bad/trg_channel.gds.txt \
+	    --layers $(FILL_LAYERS_trg_channel) --out $(FILL_TIMING)/bad_shapes.txt > $(FILL_TIMING)/bad.txt 2>&1
+	grep -q '^FAIL no fill on Metal2' $(FILL_TIMING)/bad.txt
+	grep -q '^FAIL 1 fill shapes on Metal1 touch drawn metal' $(FILL_TIMING)/bad.txt
+
 # Every check and its bad input; each runs, and the target fails if any
 # failed. The bad floorplan settings are tried on the tile's checked layout,
 # so that no stage is built again.
-CHECK_RUNS := check-floorplan-layout check-flat check-scan check-x check-targets \
-    check-floorplan-bad check-flat-bad check-scan-bad check-x-bad check-targets-bad
+CHECK_RUNS := check-floorplan-layout check-flat check-scan check-x check-targets worst-paths fill-timing \
+    check-floorplan-bad check-flat-bad check-scan-bad check-x-bad check-targets-bad worst-paths-bad fill-timing-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
