@@ -165,96 +165,169 @@ top-gds:
 	$(MAKE) views
 	$(MAKE) $(BUILD)/albertite_trg/final.gds
 
-# Hand-off of the macro: GDS, abstract, timing and parasitics by corner,
-# both levels' netlists, the constraints of both modes and the tile's pin
-# order, checked against the top's ports once written. The views read each
-# level's final database as it stands, which counts into their stamp but is
-# no prerequisite, so that they never start a layout stage. make handoff
-# builds the layout first.
+# Hand-off of the macro: GDS, abstract, timing models and sign-off's
+# parasitics by corner, both levels' netlists, constraints by corner and mode
+# with the clock arrival as numbers, and the tile's pin order, checked against
+# the top's ports and the project's constraints once written. The views read
+# each level's final database and its sign-off run as they stand, which count
+# into their stamp but are no prerequisite, so that they never start a layout
+# stage or a sign-off run. make handoff builds the layout first.
 HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/checks/handoff
+HANDOFF_RUNS    := $(BUILD)/signoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS_trg_channel    := spef
-HANDOFF_VIEWS_albertite_trg  := spef lib lef
-HANDOFF_LAYOUT_trg_channel   := $(BUILD)/trg_channel/final.odb
-HANDOFF_LAYOUT_albertite_trg  = $(BUILD)/albertite_trg/final.odb $(LAYOUT_DEPS_albertite_trg) \
+HANDOFF_MODES   := func shift
+HANDOFF_STEMS   := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner).$(mode)))
+HANDOFF_SIGNOFF_slow := slow_1p08V_125C
+HANDOFF_SIGNOFF_typ  := typ_1p20V_25C
+HANDOFF_SIGNOFF_fast := fast_1p32V_m40C
+HANDOFF_LAYOUT_trg_channel   := $(BUILD)/trg_channel/final.odb $(BUILD)/trg_channel/final.def
+HANDOFF_LAYOUT_albertite_trg  = $(BUILD)/albertite_trg/final.odb $(BUILD)/albertite_trg/final.def $(LAYOUT_DEPS_albertite_trg) \
     $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/trg_channel_$(corner).lib)
+handoff_parasitics = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef)
+handoff_corner     = $(firstword $(subst ., ,$(1)))
+handoff_mode       = $(lastword $(subst ., ,$(1)))
+HANDOFF_SDC   := $(foreach stem,$(HANDOFF_STEMS),albertite_trg_$(stem).sdc)
 HANDOFF_FILES := albertite_trg.gds albertite_trg.lef $(foreach corner,$(HANDOFF_CORNERS),albertite_trg_$(corner).lib) \
     albertite_trg.v trg_channel.v \
     $(foreach level,albertite_trg trg_channel,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-    albertite_trg.func.sdc albertite_trg.shift.sdc trg_channel_pins.csv
+    $(HANDOFF_SDC) trg_channel_pins.csv
 HANDOFF_COPIES := $(BUILD)/albertite_trg/final.gds:albertite_trg.gds $(BUILD)/albertite_trg/final.v:albertite_trg.v \
-    $(BUILD)/trg_channel/final.v:trg_channel.v $(TILE_VIEWS)/trg_channel_pins.csv:trg_channel_pins.csv \
-    constraints/albertite_trg.func.sdc:albertite_trg.func.sdc constraints/albertite_trg.shift.sdc:albertite_trg.shift.sdc
+    $(BUILD)/trg_channel/final.v:trg_channel.v $(TILE_VIEWS)/trg_channel_pins.csv:trg_channel_pins.csv
 
-# Extraction rules by corner: the calibrated nominal rules that the layout
-# and sign-off take, scaled by the kit's maximum set at the slow corner and
-# its minimum at the fast one
-RCX_KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-RCX_KIT_RULES    := $(RCX_KIT)/IHP_rcx_patterns.rules $(foreach rc,min nom max,$(RCX_KIT)/ihp-sg13g2.$(rc).magic.rules)
-HANDOFF_RCX      := $(BUILD)/handoff_rcx
-HANDOFF_RCX_slow := max
-HANDOFF_RCX_typ  := nom
-HANDOFF_RCX_fast := min
-$(HANDOFF_RCX)/%.rules: flow/lib/handoff_rules.tcl $(RCX_KIT_RULES)
-	tclsh flow/lib/handoff_rules.tcl $(RCX_KIT)/IHP_rcx_patterns.rules $(RCX_KIT)/ihp-sg13g2.nom.magic.rules \
-	    $(RCX_KIT)/ihp-sg13g2.$(HANDOFF_RCX_$*).magic.rules $@
+# The top as sign-off times it, by corner: the kit's cells and SRAM, the
+# tile's models and sign-off's own database of the layout
+HANDOFF_LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/trg_channel_slow.lib
+HANDOFF_LIBS_typ  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/trg_channel_typ.lib
+HANDOFF_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/trg_channel_fast.lib
+HANDOFF_TIMED := $(HANDOFF_RUNS)/albertite_trg/layout/final.odb
 
-# Parasitics of each level and the top's timing models and abstract, one
-# corner a session
+# Parasitics of each level as its sign-off run extracted them, which must be
+# a run of the level's current layout
 define handoff_rules
-$(BUILD)/$(1)/handoff.stamp: flow/lib/handoff.tcl flow/lib/setup.tcl flow/$(1)/setup.tcl flow/$(1)/scan.tcl \
-        constraints/$(1).func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RCX)/$(corner).rules) FORCE
-	@for file in $(HANDOFF_LAYOUT_$(1)); do \
-	    test -s $$$$file || { echo "$(1): no $$$$file, make top-gds first"; exit 1; }; \
+$(HANDOFF_WORK)/$(1).stamp: flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/setup.tcl flow/$(1)/setup.tcl \
+        flow/$(1)/scan.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) FORCE
+	@for file in $(HANDOFF_LAYOUT_$(1)) $(call handoff_parasitics,$(1)); do \
+	    test -s $$$$file || { echo "$(1): no $$$$file, make top-gds and run sign-off first"; exit 1; }; \
 	done
-	$$(call update_stamp,$$(filter-out FORCE,$$^) $(HANDOFF_LAYOUT_$(1)),$$(TOOL_VERSIONS))
-$(HANDOFF)/$(1)_fast.spef: $(BUILD)/$(1)/handoff.stamp
-	@mkdir -p $(HANDOFF) $(BUILD)/$(1)/logs
-	rm -f $(HANDOFF)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef $(HANDOFF)/$(1)_$(corner).lib)
-	for corner in $(HANDOFF_CORNERS); do \
-	    $$(call handoff_run,$(1),$$$$corner,final,$(HANDOFF),$(HANDOFF_VIEWS_$(1)),$(HANDOFF_RCX)/$$$$corner.rules) \
-	        > $(BUILD)/$(1)/logs/handoff_$$$$corner.log 2>&1 \
-	        || { tail -n 20 $(BUILD)/$(1)/logs/handoff_$$$$corner.log; exit 1; }; \
-	done
+	@test -n "$$(call signoff_current,$(1))" || { \
+	    echo "$(1): the sign-off run in $(HANDOFF_RUNS)/$(1) was not made on the current $(BUILD)/$(1)/final.def; run sign-off again"; \
+	    exit 1; }
+	$$(call update_stamp,$$(filter-out FORCE,$$^) $(HANDOFF_LAYOUT_$(1)) $(call handoff_parasitics,$(1)),$$(TOOL_VERSIONS))
+$(HANDOFF)/$(1)_fast.spef: $(HANDOFF_WORK)/$(1).stamp
+	@mkdir -p $(HANDOFF)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef $(HANDOFF)/$(1)_$(corner).spef;)
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call handoff_rules,$(level))))
 
-# Folder, report
+# Timing models and abstract of the top from the layout and those
+# parasitics, one corner a session
+$(HANDOFF)/albertite_trg.lef: $(HANDOFF)/albertite_trg_fast.spef
+	rm -f $@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albertite_trg_$(corner).lib)
+	for corner in $(HANDOFF_CORNERS); do \
+	    PARASITICS=$(HANDOFF)/albertite_trg_$$corner.spef $(call handoff_run,albertite_trg,$$corner,final,$(HANDOFF),lib lef,) \
+	        > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
+	done
+
+# Constraints of one corner and mode with the clock arrival at the port
+# registers as numbers; the functional session also writes that arrival into
+# the corner's model as the clock pin's insertion
+$(HANDOFF)/albertite_trg_%.sdc: $(HANDOFF)/albertite_trg.lef
+	MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) SDC=constraints/albertite_trg.$(call handoff_mode,$*).sdc OUT=$@ \
+	    LIBERTY=$(HANDOFF)/albertite_trg_$(call handoff_corner,$*).lib LIBS="$(HANDOFF_LIBS_$(call handoff_corner,$*))" \
+	    LAYOUT=$(HANDOFF_TIMED) PARASITICS=$(HANDOFF)/albertite_trg_$(call handoff_corner,$*).spef \
+	    $(CHECK_PIN) openroad -no_init -threads $(CHECK_THREADS) -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# Port slacks of the top under the project's constraints and under the
+# handed-off ones: SDC, corner, output
+define handoff_slacks
+LIBS="$(HANDOFF_LIBS_$(2))" LAYOUT=$(HANDOFF_TIMED) PARASITICS=$(HANDOFF)/albertite_trg_$(2).spef SDC=$(1) OUT=$(3) \
+    $(CHECK_PIN) openroad -no_init -threads $(CHECK_THREADS) -exit checks/handoff_slacks.tcl > $(3:.txt=.log) 2>&1 \
+    || { tail -n 20 $(3:.txt=.log); rm -f $(3); exit 1; }
+endef
+HANDOFF_SLACKS := $(HANDOFF_WORK)/slacks
+$(HANDOFF_SLACKS)/%.project.txt: $(HANDOFF)/albertite_trg.lef checks/handoff_slacks.tcl
+	@mkdir -p $(@D)
+	$(call handoff_slacks,constraints/albertite_trg.$(call handoff_mode,$*).sdc,$(call handoff_corner,$*),$@)
+$(HANDOFF_SLACKS)/%.handed.txt: $(HANDOFF)/albertite_trg_%.sdc checks/handoff_slacks.tcl
+	@mkdir -p $(@D)
+	$(call handoff_slacks,$<,$(call handoff_corner,$*),$@)
+
+# Folder, report, pairs of slack files to compare (SDC:project:handed)
+handoff_pairs = $(foreach stem,$(2),albertite_trg_$(stem).sdc:$(HANDOFF_SLACKS)/$(stem).project.txt:$(1)/$(stem).handed.txt)
 define handoff_check
 HANDOFF=$(1) TOP=albertite_trg TECH_LEF=$(LAYOUT_TECH_LEF) FILES="$(HANDOFF_FILES)" CORNERS="$(HANDOFF_CORNERS)" \
+    NOTES=doc/integration.rst SLACK_PAIRS="$(3)" \
     $(CHECK_PIN) openroad -no_init -threads $(CHECK_THREADS) -exit flow/lib/handoff_check.tcl > $(2) 2>&1
 endef
 
 # Files are copied only when their content differs
-.PHONY: handoff-files handoff-check-bad
-handoff-files: $(HANDOFF)/trg_channel_fast.spef $(HANDOFF)/albertite_trg_fast.spef
+.PHONY: handoff-files handoff-check-bad handoff-budget handoff-budget-bad
+handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOFF_SDC)) \
+        $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_SLACKS)/$(stem).project.txt $(HANDOFF_SLACKS)/$(stem).handed.txt)
 	@for pair in $(HANDOFF_COPIES); do \
 	    cmp -s $${pair%%:*} $(HANDOFF)/$${pair#*:} || cp $${pair%%:*} $(HANDOFF)/$${pair#*:} || exit 1; \
 	done
-	@mkdir -p $(BUILD)/checks
-	$(call handoff_check,$(HANDOFF),$(BUILD)/checks/handoff.txt) \
+	$(call handoff_check,$(HANDOFF),$(BUILD)/checks/handoff.txt,$(call handoff_pairs,$(HANDOFF_SLACKS),$(HANDOFF_STEMS))) \
 	    || { grep -E '^(FAIL|hand-off|Error)' $(BUILD)/checks/handoff.txt; exit 1; }
 	grep -E '^(pass|netlist|hand-off)' $(BUILD)/checks/handoff.txt
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 handoff: top-gds
 	$(MAKE) handoff-files
+	$(MAKE) handoff-budget handoff-budget-bad
 
-# The check on a copy with a pin dropped and another turned in the
-# abstract, a port renamed in the fast model and an empty constraints file
+# The check on a copy with a pin dropped, another turned and the Metal4
+# obstruction cut short in the abstract, a port renamed in the fast model,
+# the typical model's clock insertion 0.1 ns late, the fast functional
+# constraints' late clock arrival 50 ps late and an empty constraints file
 HANDOFF_BAD := $(BUILD)/handoff_bad
 handoff-check-bad: handoff-files
 	rm -rf $(HANDOFF_BAD)
-	mkdir -p $(HANDOFF_BAD) $(BUILD)/checks
+	mkdir -p $(HANDOFF_BAD)
 	for name in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$name $(HANDOFF_BAD)/$$name; done
-	rm $(HANDOFF_BAD)/albertite_trg.lef $(HANDOFF_BAD)/albertite_trg_fast.lib $(HANDOFF_BAD)/albertite_trg.shift.sdc
+	rm $(addprefix $(HANDOFF_BAD)/,albertite_trg.lef albertite_trg_fast.lib albertite_trg_typ.lib \
+	    albertite_trg_fast.func.sdc albertite_trg_slow.shift.sdc)
 	sed -e '/^  PIN trig_arm$$/,/^  END trig_arm$$/d' \
 	    -e '/^  PIN trig_strobe$$/,/^  END trig_strobe$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+	    -e '/^    LAYER Metal4 ;$$/{n;s/ 1413.72 ;$$/ 1000 ;/}' \
 	    $(HANDOFF)/albertite_trg.lef > $(HANDOFF_BAD)/albertite_trg.lef
 	sed 's/pin("smp_valid")/pin("smp_valid_n")/' $(HANDOFF)/albertite_trg_fast.lib > $(HANDOFF_BAD)/albertite_trg_fast.lib
-	touch $(HANDOFF_BAD)/albertite_trg.shift.sdc
-	! ( $(call handoff_check,$(HANDOFF_BAD),$(BUILD)/checks/handoff_bad.txt) )
+	awk '/timing_type : max_clock_tree_path;/ { late = 1 } \
+	    late && /values\("/ { match($$0, /[0-9.]+/); $$0 = sprintf("          values(\"%.5f\");", substr($$0, RSTART, RLENGTH) + 0.1); late = 0 } 1' \
+	    $(HANDOFF)/albertite_trg_typ.lib > $(HANDOFF_BAD)/albertite_trg_typ.lib
+	awk '/^set late_arrival / { $$3 += 0.05 } 1' $(HANDOFF)/albertite_trg_fast.func.sdc > $(HANDOFF_BAD)/albertite_trg_fast.func.sdc
+	touch $(HANDOFF_BAD)/albertite_trg_slow.shift.sdc
+	$(call handoff_slacks,$(HANDOFF_BAD)/albertite_trg_fast.func.sdc,fast,$(HANDOFF_BAD)/fast.func.handed.txt)
+	! ( $(call handoff_check,$(HANDOFF_BAD),$(BUILD)/checks/handoff_bad.txt,$(call handoff_pairs,$(HANDOFF_BAD),fast.func)) )
 	grep -E '^FAIL' $(BUILD)/checks/handoff_bad.txt
-	grep -qE '^hand-off check: 5 failures' $(BUILD)/checks/handoff_bad.txt
+	grep -qE '^hand-off check: 8 failures' $(BUILD)/checks/handoff_bad.txt
+
+# The timebase budget of 65% of the period, timed at chip level on the
+# hand-off views alone: setup at the slow corner, hold at the fast one.
+# Corner, max or min, output folder, override file.
+BUDGET := $(BUILD)/budget
+define budget_run
+CORNER=$(1) SIDE=$(2) HANDOFF=$(HANDOFF) OUT=$(3) NOTES=doc/integration.rst OVERRIDE=$(4) \
+    TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef CELL_LIB=$(firstword $(HANDOFF_LIBS_$(1))) \
+    $(CHECK_PIN) openroad -no_init -threads $(CHECK_THREADS) -exit checks/budget_timing.tcl > $(3)/$(1).txt 2>&1; \
+status=$$?; \
+grep -E '^(pass|FAIL|budget|override)' $(3)/$(1).txt; \
+exit $$status
+endef
+handoff-budget: handoff-files
+	@mkdir -p $(BUDGET)
+	$(call budget_run,slow,max,$(BUDGET),)
+	$(call budget_run,fast,min,$(BUDGET),)
+
+# The budget run with the timebase's clock 1 ns early, which must fail setup
+handoff-budget-bad: handoff-files
+	@mkdir -p $(BUDGET)_bad
+	! ( $(call budget_run,slow,max,$(BUDGET)_bad,tests/cases/budget_bad/early_clock.tcl) )
+	grep -qE '^FAIL macro to timebase setup' $(BUDGET)_bad/slow.txt
 
 # Floorplan and scan targets on a placed level; the bad settings must fail
 CHECK_STAGE ?= 5_repair

@@ -1,26 +1,60 @@
-# Hand-off views of a routed level, in a session with one corner
+# Timing model and abstract of the routed top, in a session with one corner
 
 source flow/lib/setup.tcl
 
 set handoff $::env(HANDOFF)
 set corner $corners
 
-# Parasitics from the corner's extraction rules
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RULES)
-write_spef $handoff/${level}_$corner.spef
+# Parasitics as sign-off extracted them at this corner
+read_spef $::env(PARASITICS)
 
-if {"lib" in $::env(HANDOFF_VIEWS)} {
-    read_spef $handoff/${level}_$corner.spef
+# Port budgets again, now that the clock arrival at the port registers comes
+# from the extracted wires. The final database carries no stage number, so
+# the built tree is stated here.
+set ::clock_tree_built 1
+flow_constraints 0
+write_timing_model -library_name ${level}_$corner $handoff/${level}_$corner.lib
 
-    # Port budgets again, now that the clock arrival at the port registers
-    # comes from the extracted wires. The final database carries no stage
-    # number, so the built tree is stated here.
-    set ::clock_tree_built 1
-    flow_constraints 0
-    write_timing_model -library_name ${level}_$corner $handoff/${level}_$corner.lib
-}
-
-if {"lef" in $::env(HANDOFF_VIEWS) && $corner eq "slow"} {
+# Abstract, once
+if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+
+    # The die starts right of the abstract's origin (the top's at x = 0.24 um),
+    # while the outline is drawn from the origin. Obstructions that cover the die
+    # alone leave a strip along the west edge open to the chip's router, so they
+    # are widened to the outline.
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / $micron}}]
+    set handle [open $handoff/$level.lef]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    set inside 0
+    set widened 0
+    set result {}
+    foreach line $lines {
+        if {$line eq "  OBS"} {
+            set inside 1
+        } elseif {$line eq "  END"} {
+            set inside 0
+        }
+        if {$inside && [regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;$} $line -> head x0 y0 x1 y1]} {
+            set same 1
+            foreach value [list $x0 $y0 $x1 $y1] limit $die_box {
+                if {abs($value - $limit) > 0.0005} {
+                    set same 0
+                }
+            }
+            if {$same} {
+                set line "${head}0 0 $x1 $y1 ;"
+                incr widened
+            }
+        }
+        lappend result $line
+    }
+    set handle [open $handoff/$level.lef w]
+    puts $handle [join $result \n]
+    close $handle
+    puts "$handoff/$level.lef: $widened obstructions widened to the outline"
 }
