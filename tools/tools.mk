@@ -77,6 +77,6 @@ endef
 # Hand-off views of a routed level at one corner, on the check cores: level,
 # corner, stage, output folder, views beside the parasitics, extraction rules
 define handoff_run
-LEVEL=$(1) STAGE=handoff PREVIOUS=$(3) CORNERS=$(2) VIEWS=1 HANDOFF=$(4) HANDOFF_VIEWS="$(5)" RULES=$(6) \
+LEVEL=$(1) STAGE=handoff PREVIOUS=$(3) CORNERS=$(2) VIEWS=1 HANDOFF=$(4) \
 THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR_TOOL) -exit flow/lib/handoff.tcl
 endef
