@@ -228,7 +228,7 @@ $(foreach level,trg_channel albertite_trg,$(eval $(call handoff_rules,$(level)))
 $(HANDOFF)/albertite_trg.lef: $(HANDOFF)/albertite_trg_fast.spef
 	rm -f $@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albertite_trg_$(corner).lib)
 	for corner in $(HANDOFF_CORNERS); do \
-	    PARASITICS=$(HANDOFF)/albertite_trg_$$corner.spef $(call handoff_run,albertite_trg,$$corner,final,$(HANDOFF),lib lef,) \
+	    PARASITICS=$(HANDOFF)/albertite_trg_$$corner.spef $(call handoff_run,albertite_trg,$$corner,final,$(HANDOFF)) \
 	        > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
