@@ -227,6 +227,104 @@ the pin order file ``trg_channel_pins.csv`` (order, port, direction, edge,
 position, layer). The top reads these views. ``make handoff`` writes the
 macro's own views for the chip team (see *Albertite-TRG integration notes*).
 
+Density fill
+------------
+
+The kit's density rules ask for 35% to 60% of Metal1 to Metal5 over the
+die and 25% to 75% in any window of 800 um, 25% to 70% of TopMetal1, and
+35% to 55% of Activ. A chip's fill tool does not enter a hard macro, so
+both levels are filled in their own GDS, after the merge, by
+``flow/lib/metal_fill.py``. The fill lies on the kit's filler datatype in
+the level's top cell and never in the database, so the router's checks and
+the extraction do not see it (its effect on timing is measured by
+``make fill-timing``, see the end of this section).
+
+For each layer the free area is the die, less 1 um at its edge (3 um for
+TopMetal1), less every drawn shape grown by the filler keep-out (0.45 um, or
+3 um on TopMetal1). It is cut on a grid of 4 um with 0.45 um between the
+cells (13 um and 3 um on TopMetal1), so that no piece is wider than the
+kit's 5 um (10 um) and neighbours keep the filler space. Every part of a
+piece narrower than the filler width (1 um, 5 um on TopMetal1) is taken
+off. On Metal1 the grid follows the rows, so that a piece fits between two
+rails over the filler cells. Metal4 and Metal5 carry few signal wires, and
+their grid cells are 3.2 um and 2.8 um, which keeps them near the other
+layers' 45%. The script checks its pieces against the filler width, space
+and the 5 nm grid and stops if any is left.
+
+The tile fills Metal1 to Metal5. The top fills Metal1 to Metal5 around the
+tiles and Metal1 to Metal4 around the SRAMs, with 1 um of margin, and
+Metal5 over the SRAMs, since the tiles own those layers and the SRAMs use
+Metal1 to Metal4. TopMetal1 is filled over the whole die, tiles included.
+The top's rows are full of cells, and its Activ stood at 33.2%, so Activ
+pieces of up to 4.55 um are placed where no cell or macro stands (the
+channels, the halos and the die's margin), 1.5 um clear of every cell
+outline, which also clears the cells' wells. The densities after fill, from
+``build/<level>/reports/fill.txt`` (run fill-01), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile, before
+     - Tile, after
+     - Top, before
+     - Top, after
+   * - Metal1
+     - 28.4%
+     - 49.6%
+     - 38.3%
+     - 50.2%
+   * - Metal2
+     - 8.6%
+     - 40.9%
+     - 27.9%
+     - 42.3%
+   * - Metal3
+     - 9.9%
+     - 42.4%
+     - 31.4%
+     - 41.8%
+   * - Metal4
+     - 15.8%
+     - 44.5%
+     - 33.2%
+     - 45.7%
+   * - Metal5
+     - 11.7%
+     - 43.8%
+     - 33.4%
+     - 43.3%
+   * - TopMetal1
+     - 0
+     - 0
+     - 19.1%
+     - 47.8%
+   * - Activ
+     - 35.6%
+     - 35.6%
+     - 33.2%
+     - 37.7%
+
+The top's figures include the tiles' own fill. TopMetal2 stays empty, since
+it belongs to the chip's grid, and the tile has no TopMetal1. The kit's
+global minimum of 25% on those layers therefore fails in sign-off's
+density check, and these items stand in the pending list with that reason:
+TopMetal1 and TopMetal2 in the tile, TopMetal2 at the top.
+
+Sign-off extracts the database, so it times the layout without the fill.
+``make fill-timing`` measures the difference. It adds the fill to the routed
+layout as wires of a grounded net, which bounds the capacitance that
+floating fill adds, extracts the layout with and without it (the flow's
+rules at nominal RC), and times the worst paths both ways. In run fill-01
+the fill added 14.4% of wire capacitance in the tile and 7.6% at the top.
+Setup slack fell by up to 145 ps in the tile, on the reset recovery paths at
+its port budget, since the port registers' mean clock arrival moves 121 ps
+later. At the top it fell by 15 to 60 ps on the ten worst endpoints (the
+SRAM read paths), which takes the top's sign-off slack of +0.104 ns to about
++0.044 ns. Hold moved by less than 3 ps. The top's measurement leaves out
+the fill inside the tiles, whose views carry none, and shift mode was not
+measured.
+
 Scan
 ----
 

@@ -1,9 +1,14 @@
-Integration notes
-=================
+Albertite-TRG integration notes
+===============================
 
-These notes are for the chip team that places the Albertite-TRG macro. The
-ports and registers are in *Albertite-TRG interface*; the function is in
-*Albertite-TRG specification*.
+Albertite-TRG is a four-channel envelope burst trigger, built as one hard
+macro of 2124.00 x 1413.72 um in IHP SG13G2. It runs at 140.625 MHz from a
+single clock pin, takes its samples on the west edge, gives the timebase its
+trigger on the east edge and is programmed over AXI4-Lite on the north edge.
+It routes on Metal1 to TopMetal1, takes VDD and VSS on TopMetal1 straps and
+leaves TopMetal2 to the chip. The ports and registers are in *Albertite-TRG
+interface*, the function in *Albertite-TRG specification* and the layout in
+*Albertite-TRG floorplan*.
 
 Hand-off views
 --------------
@@ -85,16 +90,210 @@ and no obstruction lies above it. ``make handoff-check-bad`` runs it on a copy
 with a pin dropped and another turned in the abstract, a port renamed in the
 fast model and an empty constraints file, where it must fail.
 
-Clock latency at the ports
---------------------------
+Placement
+---------
 
-The core-clock ports (samples, timebase) are constrained against an outside
-clock whose arrival equals the mean clock arrival at the block's own port
-registers, at each corner. The timebase budget of 65% of the period outside
-the block holds only if the chip's clock tree delivers ``clk`` to the
-timebase's registers at that same arrival. The chip team must therefore
-balance the timebase's clock to the latency below, which is the insertion
-delay from the macro's ``clk`` pin to its port registers.
+The macro is placed in orientation N and in no other, so that its pin sides
+keep their meaning to the chip. The samples enter on the west edge and the
+timebase interface is on the east edge, both at the height of the spine, and
+the clock, the resets, AXI4-Lite and scan are on the north edge. The south
+edge has no signal pins. Turned by 90 degrees, the macro's TopMetal1 straps
+would also run parallel to the chip's TopMetal2 straps instead of across
+them.
+
+The abstract's origin lies 0.24 um west of the die's south-west corner, so
+the abstract is 2124.24 um wide and the west pins start 0.24 um inside its
+west edge. All positions in these notes are in the abstract's coordinates.
+
+We suggest a halo of 10 um on every side, free of the chip's cells and
+macros. The macro's signal pins and TopMetal1 straps reach right to its edge,
+while its fill stops 1 um inside the edge on Metal1 to Metal5 and Activ and
+3 um inside on TopMetal1 (*Albertite-TRG floorplan*, section Density fill).
+The chip's own wires must therefore keep the kit's spacing from the outline
+itself, its fill the filler keep-out of 0.45 um (3 um on TopMetal1), and its
+cells 1.5 um from the macro's Activ fill, as the top keeps its own Activ fill
+from its cells. That needs 3 um. The rest of the halo gives the chip's router
+room to fan the pins out before any cell is in the way, since the west edge
+has 81 pins at a pitch of 1.68 um and the east edge 45 at 2.94 um, all on
+Metal3. The top keeps the same 10.08 um around its own SRAMs and above the
+tiles for that reason. The chip's TopMetal2 straps and wires may cross the
+halo.
+
+The front end belongs west of the macro, facing the sample pins 741.30 to
+875.70 um above the south edge, and the timebase east of it, facing the pins
+743.82 to 873.18 um up. Their port registers should sit within a short wire
+of these pins, because the samples have 2.85 ns outside the macro and the
+timebase 4.62 ns, both counted from the clock latency given under Clocks. The
+AXI host and the test controller belong north of the macro. Pin positions and
+budgets are in the next section.
+
+Ports
+-----
+
+Apart from the two clock pins, every input is registered next to its pin and
+every output comes from a register next to its pin. The budgets are those of
+the constraint files, *max* being the time that the chip may take outside the
+macro and *min* the least it must take. An input's time runs from the clock
+edge to the pin, an output's from the pin to the capturing edge. Budgets on
+``clk`` count from the clock latency in the table under Clocks, the AXI
+budgets from ``s_axi_aclk`` at its pin. In shift mode every port has 20 ns
+outside (half of 40 ns), against ``clk``.
+
+Edges, layers and positions come from the abstract ``albertite_trg.lef``
+(layout albertite_trg-10). Positions are pin centres, x along the north edge
+and y along the west and east edges. Bit 0 of a bus is its westmost or
+lowest pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 18 32
+
+   * - Port
+     - Dir
+     - Edge, layer
+     - Position, um
+     - Budget outside, functional mode (max, min)
+   * - ``smp_data[79:0]``, ``smp_valid``
+     - in
+     - west, Metal3
+     - y 741.30 to 875.70
+     - ``clk``: 2.85 ns, 0
+   * - ``trig_arm``
+     - in
+     - east, Metal3
+     - y 743.82
+     - ``clk``: 4.62 ns (65% of the period), 0
+   * - ``trig_strobe``, ``trig_mask[3:0]``, ``trig_index[31:0]``,
+       ``trig_frac[5:0]``, ``trig_frac_valid``
+     - out
+     - east, Metal3
+     - y 746.76 to 873.18
+     - ``clk``: 4.62 ns (65% of the period), 0
+   * - ``clk``
+     - in
+     - north, Metal2
+     - x 1102.80
+     - clock, 7.111 ns (40 ns in shift mode)
+   * - ``rst_n``
+     - in
+     - north, Metal2
+     - x 1091.28
+     - Asynchronous. Inside the macro its path to the synchronizer is
+       bounded by 3.556 ns, and hold is not timed.
+   * - ``s_axi_aclk``
+     - out
+     - north, Metal2
+     - x 1114.32
+     - forwarded ``axi_clk``, 14.222 ns
+   * - ``s_axi_aresetn``
+     - in
+     - north, Metal2
+     - x 1125.84
+     - ``s_axi_aclk``: 7.1 ns, 0
+   * - AXI write channels, ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - in, out
+     - north, Metal2
+     - x 423.12 to 1079.76
+     - ``s_axi_aclk``: 7.1 ns, 0
+   * - AXI read channels, ``s_axi_ar*``, ``s_axi_r*``
+     - in, out
+     - north, Metal2
+     - x 1137.36 to 1724.88
+     - ``s_axi_aclk``: 7.1 ns, 0
+   * - ``scan_en``, ``test_mode``, ``scan_in[23:0]``
+     - in
+     - north, Metal2
+     - x 123.60 to 411.60
+     - ``clk``: 3.556 ns (half the period), 0
+   * - ``scan_out[23:0]``
+     - out
+     - north, Metal2
+     - x 1736.40 to 2001.36
+     - ``clk``: 3.556 ns (half the period), 0
+
+The pins are 0.20 um wide and reach 0.72 um into the macro. The north pins
+stand 11.52 um apart. Every port sees a ``sg13g2_buf_4`` as its driver and a
+load of 20 fF in the constraints, so a larger load or a weaker driver on
+the chip's side counts against the budget.
+
+Power
+-----
+
+The macro's supply pins are its TopMetal1 straps, 27 of VDD and 28 of VSS,
+each 6 um wide and running north to south across the whole die. VDD and VSS
+alternate 37.8 um apart, so each net repeats every 75.6 um. The first VSS
+strap is centred at x = 35.36 um and the first VDD strap at x = 73.16 um. Two
+shorter VSS straps over the tile row (x = 537.68 and 1595.60 um, y = 14.90 to
+784.82 um) are pins as well. The SRAMs' array supply is tied to VDD inside,
+so there are no other supply pins.
+
+The chip's grid must cross the macro with TopMetal2 straps, which run east to
+west over the TopMetal1 straps, and put TopVia2 vias on every crossing of a
+strap of the same net. TopMetal2 is not used inside the macro and the
+abstract has no obstruction on it. Sign-off took every TopMetal1 strap as an
+ideal supply along its whole length, so the chip's straps should cross the
+macro at the grid's regular pitch and not only near its edges.
+
+The power figure is the mean over the workload run of the bench
+(``case=traffic``, ``mode=workload``, 208 us) at the typical corner, from the
+power check of run signoff-01. Its activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power, typical corner (1.20 V, 25 C)
+     - 52.1 mW
+     - power check, run signoff-01
+   * - of which the four tiles
+     - 26.3 mW, 6.585 mW each
+     - the tile's power check, run signoff-01
+   * - of which the four SRAMs
+     - 0.04 mW
+     - instance table of the power check, run signoff-01
+   * - Mean supply current at 1.20 V
+     - 43.4 mA
+     - 52.1 mW over 1.20 V
+
+The specification's limit on static IR drop is 3% of the supply per rail
+(36 mV at 1.20 V), from the macro's TopMetal1 straps to its cells. It is
+split as 1.5% in the tile and 1.5% at the top. The drop in the chip's grid
+down to the straps is not part of it and must fit the chip's own budget.
+Sign-off measured the drops below in run signoff-01 (ir check, static, with
+ideal supplies on the pins of each level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile, limit 1.5%
+     - Top, limit 1.5%
+     - Together, limit 3%
+   * - VDD
+     - 0.028% (0.331 mV)
+     - 0.069% (0.824 mV)
+     - 0.096%
+   * - VSS
+     - 0.029% (0.353 mV)
+     - 0.058% (0.700 mV)
+     - 0.088%
+
+Dynamic drop and the current during scan shift were not analysed.
+
+Clocks
+------
+
+The core-clock ports (samples, timebase, and scan in functional mode) are
+constrained against an outside clock whose arrival equals the mean clock
+arrival at the block's own port registers, at each corner. The budgets of
+2.85 ns for the samples and 65% of the period for the timebase hold only if
+the chip's clock tree delivers ``clk`` to the front end's and the timebase's
+registers at that same arrival. The chip team must therefore balance those
+registers' clock to the latency below, which is the insertion delay from the
+macro's ``clk`` pin to its port registers.
 
 .. list-table:: Mean clock arrival at the port registers, from the clk pin
    :header-rows: 1
@@ -112,31 +311,186 @@ delay from the macro's ``clk`` pin to its port registers.
      - 0.674
      - 0.667
 
-These figures come from the sign-off run of layout albertite_trg-10. For
-example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.594 ns after the edge at the
-macro's ``clk`` pin, within the chip's own skew budget. The timebase then
-has 65% of the period (4.62 ns) for its wires and logic, and the macro's
-``trig_*`` outputs have arrived 35% into the period. A chip tree that
-delivers the timebase's clock earlier takes the difference from the
-timebase's budget.
+These figures come from the clocks check of run signoff-01, on layout
+albertite_trg-10. For example, at the slow corner the timebase's register
+that samples ``trig_strobe`` must see its ``clk`` edge 1.594 ns after the
+edge at the macro's ``clk`` pin, within the chip's own skew budget. The
+timebase then has 65% of the period (4.62 ns) for its wires and logic, and
+the macro's ``trig_*`` outputs have arrived 35% into the period. A chip tree
+that delivers the timebase's clock earlier takes the difference from the
+timebase's budget. The port registers of ``clk`` lie within 0.093 ns of
+their mean at the slow corner (same check).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
 on the divided clock, whose cycle is 14.222 ns, and the host has 7.1 ns of
-it on either side.
+it on either side. The host's own clock tree behind the pin counts within
+that time. ``s_axi_aclk`` leaves its pin 1.92 to 2.12 ns after the ``clk``
+edge at the ``clk`` pin at the slow corner, 1.18 to 1.31 ns at the typical
+corner and 0.76 to 0.84 ns at the fast corner, early and late derating
+included (functional timing reports of run signoff-01). A host that runs on a
+divided clock of its own would have to cover this delay itself.
 
-Power
------
+``axi_clk`` is ``clk`` divided by two in a register that has no reset, so
+``s_axi_aclk`` keeps running while either reset is asserted. When the core
+reset ends, the divider is held low for one cycle, which fixes its phase.
+With R the first ``clk`` edge that samples ``rst_n`` high, ``s_axi_aclk`` is
+low at edge R+2, rises at R+3 and then at every second ``clk`` edge. The
+cycle that ends at R+3 lasts three ``clk`` cycles (21.3 ns) when
+``s_axi_aclk`` rose at R, so the host sees one long cycle at the end of a
+core reset. In simulation the divider is unknown until the first core reset
+ends, and ``s_axi_aclk`` with it.
 
-The macro's supply pins are its TopMetal1 straps. The chip's TopMetal2 grid
-must cross them and drop vias onto every strap. TopMetal2 is not used inside
-the macro.
+Resets
+------
 
-Placement
----------
+Both resets are active low and pass two-stage synchronizers on assertion and
+on release, so a reset acts only with its clock running. ``clk`` runs
+whenever the scope acquires. The exact cycles are in *Albertite-TRG
+interface*, section Resets.
 
-Samples enter on the west edge, the timebase interface is on the east edge,
-and AXI4-Lite and scan are on the north edge. The macro is placed in
-orientation N, so that these sides keep their meaning to the
-front end and the timebase.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 44 22
+
+   * - Reset
+     - Synchronizer
+     - Clears
+     - Hold asserted for at least
+   * - ``rst_n``
+     - two stages on ``clk``
+     - every pipeline, tracker, qualifier and record pointer, the sample
+       index and the trigger state, and the outputs go low. Configuration and
+       shadow coefficients keep their values. A pending record read or
+       commit ends with SLVERR.
+     - 2 ``clk`` cycles (14.2 ns)
+   * - ``s_axi_aresetn``
+     - two stages on ``axi_clk``
+     - the AXI slave, which drops any transfer without a response, and the
+       register file, which returns to its reset values. A commit that has
+       not loaded is cancelled. The core keeps running.
+     - 2 ``axi_clk`` cycles, that is 4 ``clk`` cycles (28.4 ns)
+
+Two cycles make sure that at least one clock edge samples the asserted reset
+cleanly, whenever it arrives. The core is then in reset from the next edge
+and leaves it one edge after ``rst_n`` is sampled high. The SRAMs are not
+cleared by either reset.
+
+At power-up both synchronizers and the divider start unknown, so the resets
+are applied in this order:
+
+#. Start ``clk`` with ``rst_n`` and ``s_axi_aresetn`` low and ``test_mode``
+   and ``scan_en`` low.
+#. Release ``rst_n`` after at least 2 ``clk`` cycles.
+#. Release ``s_axi_aresetn`` after ``clk`` edge R+5, so that two edges of
+   ``s_axi_aclk`` (R+3 and R+5) have sampled it low. On silicon the divider
+   runs from power-up, but in simulation ``axi_clk`` starts only at R+3.
+
+In shift mode the synchronizers are bypassed and both resets act at once on
+their domains, so they must be held high while the chains shift.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be low in functional use. In shift mode
+both are high: ``clk`` runs at 25 MHz (40 ns), the test clock multiplexer
+gives the AXI domain ``clk`` in place of ``axi_clk``, every clock gate passes
+the clock (``scan_en`` is also the test enable of every clock gate) and the
+reset synchronizers are bypassed.
+
+The macro has 24 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Bits
+4c to 4c+3 are the four chains inside channel tile c, and bits 16 to 23 the
+eight chains of the top. The lengths come from the scan chain reports of
+layouts trg_channel-05 and albertite_trg-10, and all 24 chains passed a flush
+in run signoff-01 (``make check-scan``, SCAN-SHIFT PASS: 24 chains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Partition
+     - Scan flops per chain
+   * - 4c (c = 0 to 3)
+     - tile ``u_channel<c>``
+     - 360
+   * - 4c+1 to 4c+3
+     - tile ``u_channel<c>``
+     - 359
+   * - 16 to 18, 20 to 22
+     - top
+     - 569
+   * - 19, 23
+     - top
+     - 568
+
+That makes 10,298 scan flops, and a full load takes 569 shift cycles
+(22.8 us at 25 MHz). The divider register of ``axi_clk`` is a scan flop but
+stays off the chains, because as a chain member its output net would carry
+both shift data and the source of the divided clock. It holds its state
+during shift. A core reset after test restarts its phase for functional use.
+
+Of the test modes, the constraints and checks cover shift only. A capture
+with ``test_mode`` high and ``scan_en`` low is neither constrained nor
+simulated, and no test patterns or fault coverage exist for the macro.
+
+The four SRAMs (``RM_IHPSG13_1P_256x64_c2_bm_bist``) have a second port for
+an external BIST controller, which is tied off inside the macro
+(``A_BIST_EN`` low), and the macro holds no BIST controller. The arrays are
+not in the scan chains, although the registers that capture their read data
+are. So nothing inside the macro tests the arrays. They can only be reached
+in functional use, where bursts on the samples write records into every slot
+of each ring and the host reads them back through the record windows. The
+host cannot write the SRAMs, so such a test cannot choose its data patterns
+and is no March test.
+
+Fill and density
+----------------
+
+Both levels are filled in their own GDS to the kit's density rules, as
+*Albertite-TRG floorplan*, section Density fill, describes. The fill lies on
+the kit's filler datatype in the top cell of each level and keeps 1 um from
+the die's edge (3 um on TopMetal1). The macro fills Metal1 to Metal5,
+TopMetal1 over the whole die and Activ where no cell stands. TopMetal2 is
+left empty for the chip, whose grid and fill over the macro must bring it to
+the kit's global minimum of 25%. That minimum stands in sign-off's pending
+list for this reason. The densities of the filled macro, tiles
+included, are from the fill report of run fill-01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Before fill
+     - After fill
+   * - Metal1
+     - 38.3%
+     - 50.2%
+   * - Metal2
+     - 27.9%
+     - 42.3%
+   * - Metal3
+     - 31.4%
+     - 41.8%
+   * - Metal4
+     - 33.2%
+     - 45.7%
+   * - Metal5
+     - 33.4%
+     - 43.3%
+   * - TopMetal1
+     - 19.1%
+     - 47.8%
+   * - Activ
+     - 33.2%
+     - 37.7%
+
+The fill is not in the layout database, so neither the parasitics and
+timing models of the hand-off nor the clock latency under Clocks include it.
+Timed with the fill of run fill-01 as grounded wires (``make fill-timing``,
+nominal RC), the worst setup slack at the slow corner fell by 60 ps at the
+top and by 145 ps in the tile, and hold moved by less than 3 ps. How far the
+fill moves the clock latency at the port registers was not measured.
+
+The hand-off folder was last written before run fill-01, so its
+``albertite_trg.gds`` holds no fill yet. It will once ``make handoff``
+copies the filled layout.

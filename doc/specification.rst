@@ -38,7 +38,9 @@ runs whenever the scope acquires.
 The divider register has no reset, since ``axi_clk`` must keep running while
 the core is in reset, to answer AXI accesses with SLVERR. It is forced low
 for one cycle when the core reset ends, which fixes its phase in simulation
-and on silicon. That ``axi_clk`` cycle lasts three ``clk`` cycles.
+and on silicon. That ``axi_clk`` cycle lasts three ``clk`` cycles when
+``axi_clk`` rose at the first edge that sees the reset released, and two
+otherwise.
 
 ``rst_n`` clears every pipeline, tracker, qualifier, record pointer, the
 sample index and the trigger state. ``s_axi_aresetn`` clears the AXI slave

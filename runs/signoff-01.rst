@@ -46,7 +46,7 @@ Sign-off, as printed (checks in the order they ended, shortened)::
      - 0.069%
    * - Power on the workload
      - 6.6 mW
-     - 52.1 mW (26.4 mW in the SRAMs)
+     - 52.1 mW (26.3 mW in the four tiles, 0.04 mW in the SRAMs)
    * - Cells (synthesized), cell area
      - 13,800, 218,434 um2
      - 25,364, 539,142 um2
