@@ -668,3 +668,15 @@ signoff:
 	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Release of both levels after the layouts: every check, with the release
+# bars, where no item may stand open. Each level's run has its own folder,
+# so that the sign-off runs above stay as the hand-off and checks read them.
+.PHONY: release
+release:
+	$(MAKE) tile-gds
+	$(MAKE) top-gds
+	status=0; \
+	$(SIGNOFF) run signoff/trg_channel.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/trg_channel.release || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg.release || status=1; \
+	exit $$status
