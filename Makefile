@@ -165,13 +165,14 @@ top-gds:
 	$(MAKE) views
 	$(MAKE) $(BUILD)/albertite_trg/final.gds
 
-# Hand-off of the macro: GDS, abstract, timing models and sign-off's
-# parasitics by corner, both levels' netlists, constraints by corner and mode
-# with the clock arrival as numbers, and the tile's pin order, checked against
-# the top's ports and the project's constraints once written. The views read
-# each level's final database and its sign-off run as they stand, which count
-# into their stamp but are no prerequisite, so that they never start a layout
-# stage or a sign-off run. make handoff builds the layout first.
+# Hand-off of the macro: GDS, abstract, timing models with the clock
+# insertion from the clk pin and sign-off's parasitics by corner, both
+# levels' netlists, constraints by corner and mode with the clock arrival as
+# numbers, and the tile's pin order, checked against the top's ports and the
+# project's constraints once written. The views read each level's final
+# database and its sign-off run as they stand, which count into their stamp
+# but are no prerequisite, so that they never start a layout stage or a
+# sign-off run. make handoff builds the layout first.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/checks/handoff
 HANDOFF_RUNS    := $(BUILD)/signoff
@@ -233,14 +234,24 @@ $(HANDOFF)/albertite_trg.lef: $(HANDOFF)/albertite_trg_fast.spef
 	done
 
 # Constraints of one corner and mode with the clock arrival at the port
-# registers as numbers; the functional session also writes that arrival into
-# the corner's model as the clock pin's insertion
+# registers as numbers
 $(HANDOFF)/albertite_trg_%.sdc: $(HANDOFF)/albertite_trg.lef
 	MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) SDC=constraints/albertite_trg.$(call handoff_mode,$*).sdc OUT=$@ \
-	    LIBERTY=$(HANDOFF)/albertite_trg_$(call handoff_corner,$*).lib LIBS="$(HANDOFF_LIBS_$(call handoff_corner,$*))" \
+	    LIBS="$(HANDOFF_LIBS_$(call handoff_corner,$*))" \
 	    LAYOUT=$(HANDOFF_TIMED) PARASITICS=$(HANDOFF)/albertite_trg_$(call handoff_corner,$*).spef \
 	    $(CHECK_PIN) openroad -no_init -threads $(CHECK_THREADS) -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# Clock insertion from the clk pin into each corner's model, which the views
+# session has just written. The log is the target, so it is kept only when
+# the session ends well.
+HANDOFF_INSERTION := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/insertion_$(corner).log)
+$(HANDOFF_WORK)/insertion_%.log: $(HANDOFF)/albertite_trg.lef flow/lib/handoff_insertion.tcl constraints/albertite_trg.func.sdc
+	CORNER=$* SDC=constraints/albertite_trg.func.sdc WORK=$(HANDOFF_WORK) LIBERTY=$(HANDOFF)/albertite_trg_$*.lib \
+	    LIBS="$(HANDOFF_LIBS_$*)" LAYOUT=$(HANDOFF_TIMED) PARASITICS=$(HANDOFF)/albertite_trg_$*.spef \
+	    $(CHECK_PIN) openroad -no_init -threads $(CHECK_THREADS) -exit flow/lib/handoff_insertion.tcl > $@.partial 2>&1 \
+	    || { tail -n 20 $@.partial; exit 1; }
+	mv $@.partial $@
 
 # Port slacks of the top under the project's constraints and under the
 # handed-off ones: SDC, corner, output
@@ -267,7 +278,7 @@ endef
 
 # Files are copied only when their content differs
 .PHONY: handoff-files handoff-check-bad handoff-budget handoff-budget-bad
-handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOFF_SDC)) \
+handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOFF_SDC)) $(HANDOFF_INSERTION) \
         $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_SLACKS)/$(stem).project.txt $(HANDOFF_SLACKS)/$(stem).handed.txt)
 	@for pair in $(HANDOFF_COPIES); do \
 	    cmp -s $${pair%%:*} $(HANDOFF)/$${pair#*:} || cp $${pair%%:*} $(HANDOFF)/$${pair#*:} || exit 1; \
@@ -275,6 +286,7 @@ handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOF
 	$(call handoff_check,$(HANDOFF),$(BUILD)/checks/handoff.txt,$(call handoff_pairs,$(HANDOFF_SLACKS),$(HANDOFF_STEMS))) \
 	    || { grep -E '^(FAIL|hand-off|Error)' $(BUILD)/checks/handoff.txt; exit 1; }
 	grep -E '^(pass|netlist|hand-off)' $(BUILD)/checks/handoff.txt
+	grep -h '^insertion' $(HANDOFF_INSERTION)
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 handoff: top-gds
 	$(MAKE) handoff-files

@@ -18,31 +18,35 @@ proc fail {text} {
 set period 7.111
 set budget [expr {0.65 * $period}]
 
-# Latency that the integration notes ask of the timebase's clock
+# Latency that the integration notes ask of the timebase's clock, in the
+# table's column counted from the macro's clk pin
 set handle [open $::env(NOTES)]
 set lines [split [read $handle] \n]
 close $handle
-set latency ""
+set rows {}
 set inside 0
-set row {}
 foreach line $lines {
-    if {[string match {*list-table:: Mean clock arrival at the port registers*} $line]} {
+    if {[string match {*list-table:: Mean clock insertion at the port registers*} $line]} {
         set inside 1
-    } elseif {$inside && [regexp {^\s+\* - (\S+)} $line -> first]} {
-        set row [list [string map {typical typ} $first]]
-    } elseif {$inside && [regexp {^\s+- (\S+)} $line -> cell]} {
-        lappend row $cell
-        if {[llength $row] == 2 && [lindex $row 0] eq $corner} {
-            set latency $cell
-        }
+    } elseif {$inside && [regexp {^\s+\* - (.*)$} $line -> cell]} {
+        lappend rows [list [string trim $cell]]
+    } elseif {$inside && [llength $rows] && [regexp {^\s+- (.*)$} $line -> cell]} {
+        lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
     } elseif {$inside && [regexp {^\S} $line]} {
         break
     }
 }
-if {![string is double -strict $latency]} {
-    error "$::env(NOTES): no clock arrival at the $corner corner in the table of the port registers"
+set column [lsearch -glob [lindex $rows 0] {*from the ``clk`` pin*}]
+set latency ""
+foreach row [lrange $rows 1 end] {
+    if {$column > 0 && [string map {typical typ} [lindex [split [lindex $row 0]] 0]] eq $corner} {
+        set latency [lindex $row $column]
+    }
 }
-puts "budget run, $corner corner, [expr {$side eq "max" ? "setup" : "hold"}]: timebase clock latency $latency ns, $budget ns outside"
+if {![string is double -strict $latency]} {
+    error "$::env(NOTES): no insertion from the clk pin at the $corner corner in the table of the port registers"
+}
+puts "budget run, $corner corner, [expr {$side eq "max" ? "setup" : "hold"}]: timebase clock latency $latency ns from the macro's clk pin, $budget ns outside"
 
 # Views: the kit's cells, the macro by its abstract and timing model
 read_lef $::env(TECH_LEF)
@@ -51,10 +55,10 @@ read_lef $folder/$top.lef
 read_liberty $::env(CELL_LIB)
 read_liberty $folder/${top}_$corner.lib
 
-# Chip netlist: the macro, the buffer that its constraints assume on clk,
-# and a timebase register on every trig_* port. The notes' latency counts
-# from the input of that sg13g2_buf_4, which the macro's constraints put on
-# every input, clk included, so the macro's clk is driven through one here.
+# Chip netlist: the macro, a timebase register on every trig_* port and
+# the sg13g2_buf_4 that the macro's constraints assume on clk. The buffer
+# drives the macro's clk pin and the timebase's clock tree alike, so both
+# count from that pin.
 set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
     error "$folder/$top.lef: no macro $top"
@@ -96,10 +100,10 @@ dict for {base bits} $buses {
     foreach name $names {
         set register "u_timebase_[string map {[ _ ] {}} $name]"
         if {[dict get $directions $base] eq "input"} {
-            lappend registers "  sg13g2_dfrbpq_1 $register (.D(arm_request), .CLK(clk), .RESET_B(timebase_reset_n), .Q($name));"
+            lappend registers "  sg13g2_dfrbpq_1 $register (.D(arm_request), .CLK(clk_macro), .RESET_B(timebase_reset_n), .Q($name));"
             lappend timebase_pins [list $register/Q $macro/$name]
         } else {
-            lappend registers "  sg13g2_dfrbpq_1 $register (.D($name), .CLK(clk), .RESET_B(timebase_reset_n), .Q());"
+            lappend registers "  sg13g2_dfrbpq_1 $register (.D($name), .CLK(clk_macro), .RESET_B(timebase_reset_n), .Q());"
             lappend timebase_pins [list $macro/$name $register/D]
         }
     }
@@ -133,12 +137,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 1.0 -cell_delay [get_cells $macro]
 set_timing_derate -late 1.0 -cell_delay [get_cells $macro]
 
-# The timebase's registers take clk straight from the chip's port, where
-# the macro's registers see it behind the buffer and the macro's own tree.
-# The chip's tree to them stands as a wire of the notes' latency, which is
-# derated like any other.
+# The chip's tree from the macro's clk pin to the timebase's registers
+# stands as a wire of the notes' latency, which is derated like any other
+set clock_root [get_pins u_clock_driver/X]
 foreach pin [get_pins u_timebase_*/CLK] {
-    set_assigned_delay -net -from [get_ports clk] -to $pin $latency
+    set_assigned_delay -net -from $clock_root -to $pin $latency
 }
 
 # The budget outside the macro: every trig_* wire takes the whole of it in

@@ -15,8 +15,10 @@ Hand-off views
 
 ``make handoff`` builds the views of the macro from a clean checkout. It
 first brings the layout of both levels up to date, then writes the views into
-``build/handoff/`` from each level's final routed database, and ends with a
-check of the folder:
+``build/handoff/`` from each level's final routed database and its sign-off
+run, checks the folder and ends with the timebase budget run below. The
+views are written only from a sign-off run of the current layout, and
+``make handoff-files`` stops when the layout has changed since that run.
 
 .. list-table::
    :header-rows: 1
@@ -28,20 +30,22 @@ check of the folder:
    * - Abstract: outline, signal pins on their edges and layers, supply pins
        on TopMetal1, obstructions up to TopMetal1
      - ``albertite_trg.lef``
-   * - Timing model of the whole macro, per corner
+   * - Timing model of the whole macro, per corner, with the clock insertion
+       on ``clk``
      - ``albertite_trg_slow.lib``, ``albertite_trg_typ.lib``,
        ``albertite_trg_fast.lib``
    * - Netlists of the top and of the tile
      - ``albertite_trg.v``, ``trg_channel.v``
    * - Parasitics of the top and of the tile, per corner
      - ``albertite_trg_<corner>.spef``, ``trg_channel_<corner>.spef``
-   * - Constraints, functional and scan shift mode
-     - ``albertite_trg.func.sdc``, ``albertite_trg.shift.sdc``
+   * - Constraints per corner, functional and scan shift mode
+     - ``albertite_trg_<corner>.func.sdc``,
+       ``albertite_trg_<corner>.shift.sdc``
    * - Tile pin order
      - ``trg_channel_pins.csv``
 
-The corners pair each cell corner with the extraction that bounds the wires
-the same way:
+The corners pair each cell corner with the wires of sign-off's extraction at
+that corner:
 
 .. list-table::
    :header-rows: 1
@@ -51,44 +55,123 @@ the same way:
      - Wires
    * - ``slow``
      - 1.08 V, 125 C
-     - maximum RC
+     - capacitance x1.12
    * - ``typ``
      - 1.20 V, 25 C
-     - nominal RC
+     - as extracted
    * - ``fast``
      - 1.32 V, -40 C (SRAMs at -55 C)
-     - minimum RC
+     - capacitance x0.88
 
-Nominal RC comes from the calibrated extraction rules of the kit, the ones
-that the layout extracts with. The kit's minimum and maximum rule sets belong
-to a nominal set of their own that reads far more capacitance, so we scale
-the calibrated rules entry by entry by the kit's ratio of corner to nominal.
-The ratios are 1.10 to 1.17 on capacitance and 1.17 on resistance for the
-maximum, and 0.83 to 0.90 and 0.83 for the minimum.
+The parasitics are the files of each level's sign-off run, copied
+unchanged. Sign-off extracts a level once, with the kit's OpenRCX rules
+(``IHP_rcx_patterns.rules``) and with via resistances that it sets on the
+layout first, since the rules hold none. It then writes that extraction for
+every corner with the wire capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, and the resistance unscaled. The scale stands in each
+file's ``*C_UNIT`` line (1.12, 1 and 0.88 PF), so a reader that honours the
+unit needs no setting of its own. The top's parasitics hold its own nets,
+with the tiles and SRAMs as macros. For flat timing, read the tile's file
+once for each of ``u_channel0`` to ``u_channel3`` (``read_spef -path``).
 
 Each timing model is written in a session of its own corner, from the routed
 database with that corner's parasitics. The constraints that it is written
-from leave out the port driving cells, so the model's arcs hold the macro
-alone and the chip's own drivers add to them. The top's parasitics hold its
-own nets, with the tiles and SRAMs as macros. For flat timing, read the
-tile's file once for each of ``u_channel0`` to ``u_channel3``
-(``read_spef -path``).
+from leave out the port driving cells, so the model's arcs start at the pins
+and the chip's own drivers add to them. A second session of the same corner
+then sets ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` to
+the mean insertion from the ``clk`` pin to the port registers, the first
+column of the table under Clocks. Like the model's own session, it reads
+the constraints without the driver on ``clk``, so the insertion starts from
+an ideal edge at the pin. No port register takes the falling edge, and the
+falling value is taken at the register that the port delays count from.
 
-The constraint files are those of the project. They set the port budgets
-against the mean clock arrival at the port registers through the sign-off
-installation's ``at_mean_arrival``, which must be at hand where they are
-read.
+The constraint files are those of the project, one for each corner and
+mode, with the clock arrival written in as numbers. The project's
+constraints count the core-clock budgets from the port register nearest the
+mean clock arrival, which they find through the sign-off installation. The
+handed-off files instead set ``late_arrival`` and ``early_arrival`` to that
+register's late and early arrival at the corner, add them to the input
+delays and take them from the output delays, late for ``-max`` and early for
+``-min``. They read in any timer without the sign-off installation. For
+example, the slow functional file that ``make handoff-files`` wrote from run
+signoff-01 has 1.689 ns late and 1.496 ns early, and the samples' maximum
+input delay is 2.85 ns plus the late arrival. Like the
+project's constraints they keep the ``sg13g2_buf_4`` on every input, so their
+arrivals count from that buffer's input and are larger than the insertion
+from the pin.
 
 The pin order has one row a pin of the tile: its order, name, direction,
 edge, center in um and layer, from west to east and, at equal x, from south
 to north.
 
-The check at the end of ``make handoff`` fails unless every file is there and
-not empty, the abstract's pins and every timing model's ports equal the ports
-of the top netlist in name and direction, the supply pins lie on TopMetal1
-and no obstruction lies above it. ``make handoff-check-bad`` runs it on a copy
-with a pin dropped and another turned in the abstract, a port renamed in the
-fast model and an empty constraints file, where it must fail.
+The check at the end of ``make handoff-files`` fails unless
+
+* every file of the table above is there and not empty,
+* the abstract's pins equal the ports of the top netlist in name and
+  direction, its power and ground pins lie on TopMetal1 only, its
+  obstructions reach TopMetal1 and no higher, and its obstructions and pins
+  together cover Metal1 to TopMetal1 over the whole outline,
+* every timing model's pins equal those ports, a bus counted by its bits,
+* both clock tree paths on ``clk`` in every model are within 1 ps of the
+  insertion from the ``clk`` pin in the table under Clocks,
+* no constraints file sources a script or calls on the sign-off
+  installation, and
+* under every handed-off constraints file, the worst setup and hold slack
+  of every port is within 1 ps of its slack under the project's constraints
+  at the same corner and mode, on sign-off's layout and parasitics.
+
+``make handoff-check-bad`` runs the check on a copy with a pin dropped and
+another turned in the abstract, its Metal4 obstruction cut short, a port
+renamed in the fast model, the typical model's clock insertion 0.1 ns late,
+the late clock arrival of the fast functional constraints 50 ps late and an
+empty slow shift constraints file. It must fail with 8 failures.
+
+Timebase budget run
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-budget`` times the timebase interface at chip level from the
+hand-off views alone: the abstract, the corner's timing model and the kit's
+cells. Its netlist holds the macro, a ``sg13g2_buf_4`` that drives the
+macro's ``clk`` pin as the constraints assume, and a ``sg13g2_dfrbpq_1`` on
+the timebase side of each of the 45 ``trig_*`` bits. These registers are
+clocked from the net at the macro's ``clk`` pin, and the wire to their clock
+pins stands for the chip's tree with the insertion from the ``clk`` pin in
+the table under Clocks. Every ``trig_*`` wire takes the whole 4.62 ns
+outside the macro in max paths and nothing in min paths. The clock has the
+specification's uncertainty (0.21 ns setup, 0.05 ns hold) and 5% on-chip
+variation, except on the macro, whose model already holds it, and on the
+budget wires. Setup is timed at the slow corner and hold at the fast one.
+
+The worst slacks below are those that ``make handoff-budget`` printed on the
+views of layout albertite_trg-10 and run signoff-01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check, corner
+     - Worst slack
+     - Endpoint
+   * - macro to timebase
+     - setup, slow
+     - 0.718 ns
+     - ``u_timebase_trig_index_3/D``
+   * - timebase to macro
+     - setup, slow
+     - 1.123 ns
+     - ``u_macro/trig_arm``
+   * - macro to timebase
+     - hold, fast
+     - 0.157 ns
+     - ``u_timebase_trig_frac_valid/D``
+   * - timebase to macro
+     - hold, fast
+     - 0.189 ns
+     - ``u_macro/trig_arm``
+
+``make handoff-budget-bad`` repeats the slow run with the timebase's clock
+1 ns earlier than the table under Clocks asks, where setup from the macro's
+outputs must fail. It fails at -0.232 ns (``u_timebase_trig_index_3/D``).
 
 Placement
 ---------
@@ -123,7 +206,8 @@ The front end belongs west of the macro, facing the sample pins 741.30 to
 875.70 um above the south edge, and the timebase east of it, facing the pins
 743.82 to 873.18 um up. Their port registers should sit within a short wire
 of these pins, because the samples have 2.85 ns outside the macro and the
-timebase 4.62 ns, both counted from the clock latency given under Clocks. The
+timebase 4.62 ns, both counted from a clock that reaches them with the
+macro's insertion from its ``clk`` pin (see Clocks). The
 AXI host and the test controller belong north of the macro. Pin positions and
 budgets are in the next section.
 
@@ -135,7 +219,8 @@ every output comes from a register next to its pin. The budgets are those of
 the constraint files, *max* being the time that the chip may take outside the
 macro and *min* the least it must take. An input's time runs from the clock
 edge to the pin, an output's from the pin to the capturing edge. Budgets on
-``clk`` count from the clock latency in the table under Clocks, the AXI
+``clk`` count from a clock balanced to the insertion from the ``clk`` pin
+in the table under Clocks, the AXI
 budgets from ``s_axi_aclk`` at its pin. In shift mode every port has 20 ns
 outside (half of 40 ns), against ``clk``.
 
@@ -292,44 +377,59 @@ arrival at the block's own port registers, at each corner. The budgets of
 2.85 ns for the samples and 65% of the period for the timebase hold only if
 the chip's clock tree delivers ``clk`` to the front end's and the timebase's
 registers at that same arrival. The chip team must therefore balance those
-registers' clock to the latency below, which is the insertion delay from the
-macro's ``clk`` pin to its port registers.
+registers' clock to the insertion in the first column below, which runs from
+the macro's ``clk`` pin to its port registers. The timing models carry the
+same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk``, so a clock tree builder that reads them balances to it.
 
-.. list-table:: Mean clock arrival at the port registers, from the clk pin
+.. list-table:: Mean clock insertion at the port registers
    :header-rows: 1
 
    * - Corner
-     - ``clk`` port registers, ns
-     - ``axi_clk`` port registers, ns
-   * - slow (1.08 V, 125 C, maximum RC)
+     - ``clk``, from the ``clk`` pin, ns
+     - ``clk``, as sign-off counts it, ns
+     - ``axi_clk``, as sign-off counts it, ns
+   * - slow (1.08 V, 125 C, wire capacitance x1.12)
+     - 1.384
      - 1.594
      - 1.673
    * - typical (1.20 V, 25 C)
+     - 0.897
      - 1.007
      - 1.031
-   * - fast (1.32 V, -40 C, minimum RC)
+   * - fast (1.32 V, -40 C, wire capacitance x0.88)
+     - 0.617
      - 0.674
      - 0.667
 
-These figures come from the clocks check of run signoff-01, on layout
-albertite_trg-10. For example, at the slow corner the timebase's register
-that samples ``trig_strobe`` must see its ``clk`` edge 1.594 ns after the
-edge at the macro's ``clk`` pin, within the chip's own skew budget. The
-timebase then has 65% of the period (4.62 ns) for its wires and logic, and
-the macro's ``trig_*`` outputs have arrived 35% into the period. A chip tree
-that delivers the timebase's clock earlier takes the difference from the
+Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
+they put on ``clk`` as its driver, so their figures are larger by that
+buffer's delay and by the slower first stage of the tree behind its slew,
+0.210 ns at the slow corner, 0.110 ns at the typical one and 0.057 ns at the
+fast one. The second and third columns come from the clocks check of run
+signoff-01, on layout albertite_trg-10. The first was timed on the same
+layout and parasitics with the driver taken off and is printed by
+``make handoff-files`` (lines ``insertion <corner>``).
+
+For example, at the slow corner the timebase's register that samples
+``trig_strobe`` must see its ``clk`` edge 1.384 ns after the edge at the
+macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
+65% of the period (4.62 ns) for its wires and logic, and the macro's
+``trig_*`` outputs have arrived 35% into the period. A chip tree that
+delivers the timebase's clock earlier takes the difference from the
 timebase's budget. The port registers of ``clk`` lie within 0.093 ns of
-their mean at the slow corner (same check).
+their mean at the slow corner (clocks check of run signoff-01).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
 on the divided clock, whose cycle is 14.222 ns, and the host has 7.1 ns of
 it on either side. The host's own clock tree behind the pin counts within
-that time. ``s_axi_aclk`` leaves its pin 1.92 to 2.12 ns after the ``clk``
-edge at the ``clk`` pin at the slow corner, 1.18 to 1.31 ns at the typical
-corner and 0.76 to 0.84 ns at the fast corner, early and late derating
-included (functional timing reports of run signoff-01). A host that runs on a
-divided clock of its own would have to cover this delay itself.
+that time. As sign-off counts it, from the input of the driver on ``clk``,
+``s_axi_aclk`` leaves its pin 1.92 to 2.12 ns after the ``clk`` edge at the
+slow corner, 1.18 to 1.31 ns at the typical corner and 0.76 to 0.84 ns at
+the fast corner, early and late derating included (functional timing
+reports of run signoff-01). A host that runs on a divided clock of its own
+would have to cover this delay itself.
 
 ``axi_clk`` is ``clk`` divided by two in a register that has no reset, so
 ``s_axi_aclk`` keeps running while either reset is asserted. When the core
@@ -488,9 +588,7 @@ The fill is not in the layout database, so neither the parasitics and
 timing models of the hand-off nor the clock latency under Clocks include it.
 Timed with the fill of run fill-01 as grounded wires (``make fill-timing``,
 nominal RC), the worst setup slack at the slow corner fell by 60 ps at the
-top and by 145 ps in the tile, and hold moved by less than 3 ps. How far the
-fill moves the clock latency at the port registers was not measured.
-
-The hand-off folder was last written before run fill-01, so its
-``albertite_trg.gds`` holds no fill yet. It will once ``make handoff``
-copies the filled layout.
+top and by 145 ps in the tile, and hold moved by less than 3 ps. In the tile
+the fill moves the port registers' mean clock arrival 121 ps later; at the
+top, and so for the insertion under Clocks, this was not measured.
+``albertite_trg.gds`` of the hand-off is the filled layout.

@@ -218,8 +218,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Clock insertion of each timing model against the integration notes' table
-# of the mean clock arrival at the port registers, which gives ns to three
-# places
+# of the insertion to the port registers, in the column counted from the clk
+# pin, which gives ns to three places
 set notes $::env(NOTES)
 set handle [open $notes]
 set lines [split [read $handle] \n]
@@ -227,24 +227,29 @@ close $handle
 set rows {}
 set inside 0
 foreach line $lines {
-    if {[string match {*list-table:: Mean clock arrival at the port registers*} $line]} {
+    if {[string match {*list-table:: Mean clock insertion at the port registers*} $line]} {
         set inside 1
-    } elseif {$inside && [regexp {^\s+\* - (\S+)} $line -> first]} {
-        lappend rows [list [string map {typical typ} $first]]
-    } elseif {$inside && [llength $rows] && [regexp {^\s+- (\S+)} $line -> cell]} {
-        lset rows end [concat [lindex $rows end] $cell]
+    } elseif {$inside && [regexp {^\s+\* - (.*)$} $line -> cell]} {
+        lappend rows [list [string trim $cell]]
+    } elseif {$inside && [llength $rows] && [regexp {^\s+- (.*)$} $line -> cell]} {
+        lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
     } elseif {$inside && [regexp {^\S} $line]} {
         break
     }
 }
+set column [lsearch -glob [lindex $rows 0] {*from the ``clk`` pin*}]
 set table [dict create]
-foreach row $rows {
-    dict set table [lindex $row 0] [lindex $row 1]
+if {$column < 1} {
+    fail "$notes: no column from the clk pin in the table of the port registers"
+} else {
+    foreach row [lrange $rows 1 end] {
+        dict set table [string map {typical typ} [lindex [split [lindex $row 0]] 0]] [lindex $row $column]
+    }
 }
 foreach corner $::env(CORNERS) {
     set view ${top}_$corner.lib
     if {![dict exists $table $corner] || ![string is double -strict [dict get $table $corner]]} {
-        fail "$notes: no clock arrival at the $corner corner in the table of the port registers"
+        fail "$notes: no insertion from the clk pin at the $corner corner in the table of the port registers"
         continue
     }
     if {![present $view]} {

@@ -1,5 +1,4 @@
-# Stand-alone constraints of the top for one mode and corner, and in
-# functional mode the clock insertion of the corner's timing model
+# Stand-alone constraints of the top for one mode and corner
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -18,18 +17,6 @@ read_spef $::env(PARASITICS)
 set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
-
-# Early and late arrival of a clock's rising or falling edge at a pin
-proc edge_arrival {clock pin edge} {
-    set pattern [expr {$edge eq "rise" ? "^\\($clock \\^\\) r (\\S+):(\\S+)" : "^\\($clock v\\) r \\S+ f (\\S+):(\\S+)"}]
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
-    foreach line [split $text \n] {
-        if {[regexp $pattern $line -> early late] && $late ne "---"} {
-            return [list $early $late]
-        }
-    }
-    error "no $edge arrival of $clock at [get_full_name $pin]: $text"
-}
 
 # Reference register of the port budgets, as the constraints chose it while
 # they were read. Asked again now, with the derates set, at_mean_arrival can
@@ -56,7 +43,10 @@ if {[llength $references] != 1} {
 }
 regexp {\{([^\}]+)\}} [lindex $references 0] -> reference_name
 set reference [get_pins $reference_name]
-lassign [edge_arrival $clock $reference rise] early late
+with_output_to_variable text [list report_arrival -digits 6 $reference]
+if {![regexp -line "^\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || $late eq "---"} {
+    error "no rising arrival of $clock at $reference_name: $text"
+}
 puts [format "%s %s: reference %s, %s arrival %.6f early, %.6f late" $mode $corner $reference_name $clock $early $late]
 
 # The budgets count from the reference register's clock arrival, which the
@@ -97,56 +87,10 @@ foreach line $lines {
 if {!$rewritten} {
     error "$source_sdc: no port delay counts from the clock arrival"
 }
-set corner_names {slow "slow corner (1.08 V, 125 C, maximum RC)" typ "typical corner (1.20 V, 25 C)"
-    fast "fast corner (1.32 V, -40 C, minimum RC)"}
+set corner_names {slow "slow corner (1.08 V, 125 C, wire capacitance x1.12)" typ "typical corner (1.20 V, 25 C)"
+    fast "fast corner (1.32 V, -40 C, wire capacitance x0.88)"}
 set result [linsert $result 1 "# [string toupper [dict get $corner_names $corner] 0 0], written by make handoff"]
 set handle [open $target_sdc w]
 puts $handle [join $result \n]
 close $handle
 puts "$target_sdc: $rewritten port delays with the clock arrival as numbers"
-
-if {$mode eq "func"} {
-    # Clock insertion to the port registers, for the chip's clock tree builder:
-    # the mean rising arrival, as the port budgets count it. No port register
-    # takes the falling edge, so that one is the reference register's.
-    set insertion [mean_clock_arrival $clock]
-    lassign [edge_arrival $clock $reference fall] fall_early fall_late
-    set clock_object [lindex [get_clocks $clock] 0]
-    set half [expr {[get_property $clock_object period] * [lindex [$clock_object waveform] 1] / [$clock_object period]}]
-    set insertion_fall [expr {($fall_early + $fall_late) / 2 - $half}]
-    puts [format "%s %s: insertion %.6f rising, %.6f falling" $mode $corner $insertion $insertion_fall]
-
-    # Both clock tree path groups of the clock pin take these values
-    set liberty $::env(LIBERTY)
-    set handle [open $liberty]
-    set text [read $handle]
-    close $handle
-    set pin_at [string first "pin(\"$clock\") \{" $text]
-    if {$pin_at < 0} {
-        error "$liberty: no pin $clock"
-    }
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set type_at [string first "timing_type : $type;" $text $pin_at]
-        set start [string last "timing() \{" $text $type_at]
-        if {$type_at < 0 || $start < $pin_at} {
-            error "$liberty: no $type group on pin $clock"
-        }
-        set depth 0
-        for {set end $start} {$end < [string length $text]} {incr end} {
-            set character [string index $text $end]
-            if {$character eq "\{"} {
-                incr depth
-            } elseif {$character eq "\}" && [incr depth -1] == 0} {
-                break
-            }
-        }
-        set group [format "timing() \{\n        timing_sense : positive_unate;\n        timing_type : %s;\n" $type]
-        append group [format "        cell_rise(scalar) \{\n          values(\"%.5f\");\n        \}\n" $insertion]
-        append group [format "        cell_fall(scalar) \{\n          values(\"%.5f\");\n        \}\n      \}" $insertion_fall]
-        set text [string replace $text $start $end $group]
-    }
-    set handle [open $liberty w]
-    puts -nonewline $handle $text
-    close $handle
-    puts "$liberty: clock tree paths of $clock set to the insertion"
-}
