@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the customer's requirements before design
 work, by readings that worked concrete cases through it: ordinary operation,
 limits with errors and mode changes, and budgets. A second reading of the
-plan added the rows PR-1 to PR-5. Each row gives the failing case, its
+plan added the rows PR-1 to PR-5, and the closure of the layouts added PR-6
+and PR-7. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. "Bench" names a run of the top-level testbench by its plusargs, "model"
 a unit test of the reference model.
@@ -151,3 +152,24 @@ a unit test of the reference model.
        between bursts.
      - Model tests ``test_smaller_bursts_found_after_timeout`` and
        ``_lost_without_timeout``; bench ``+case=tracker +rate=3``.
+   * - PR-6
+     - The macro was handed over without fill. A chip's fill tool does not
+       enter a hard macro, so Metal1 to Metal5 stood at 8.6 to 28.4% in the
+       tile against the kit's minimum of 35%, and fill added after sign-off
+       would change the parasitics that were signed off.
+     - serious
+     - Both levels are filled in their GDS by the kit's rules, sign-off runs
+       the density deck, and the fill's effect on timing is measured.
+     - Sign-off's drc with density (run signoff-02); ``make fill-timing``;
+       run fill-01.
+   * - PR-7
+     - The clock latency handed to the chip team counted from the input of
+       the clock driver that the constraints assume (an ``sg13g2_buf_4``),
+       0.21 ns more than from the ``clk`` pin at the slow corner, and the
+       timing models carried no clock insertion at all.
+     - serious
+     - The models' clock tree paths and the integration notes give the
+       insertion from the pin, and the notes give the constraints' figure
+       beside it.
+     - The hand-off check (models against the notes) and the timebase
+       budget run on the views alone (``make handoff-budget``).
