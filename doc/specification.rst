@@ -387,3 +387,6 @@ a review or a failing test. At freeze the die is 2124.00 x 1413.72 um
 (3,002,741 um2), 1.50 times as wide as it is tall. *Albertite-TRG floorplan*,
 section Derivation of the sizes, derives it from the synthesized areas of the
 tile at 58% and the top at 53% utilization.
+The sign-off limits hold this outline as a goal on ``die_area_um2`` at each
+level: at most 3,002,742 um2 at the top and 372,762 um2 for the tile
+(508.32 x 733.32 um).
