@@ -20,3 +20,5 @@ fill-01,trg_channel,fill (GDS only),0.47,0.00,0.09,0,2,218434
 fill-01,albertite_trg,fill (GDS only),0.10,0.00,0.05,0,1,539142
 signoff-02,trg_channel,final (clean make signoff; fill),0.47,0.00,0.09,0,2,218434
 signoff-02,albertite_trg,final (clean make signoff; fill),0.10,0.00,0.05,0,1,539142
+release-01,trg_channel,final (make release),0.47,0.00,0.09,0,2,218434
+release-01,albertite_trg,final (make release),0.10,0.00,0.05,0,1,539142
