@@ -104,6 +104,12 @@ The pin order has one row a pin of the tile: its order, name, direction,
 edge, center in um and layer, from west to east and, at equal x, from south
 to north.
 
+The abstract's obstructions cover each of Metal1 to TopMetal1 over the
+whole outline, the pin shapes included, as the macro's fill fills those
+layers. A router must therefore reach each pin from outside the outline on
+the pin's own layer; one that needs the obstructions cut back around the
+pins will not find that here.
+
 The check at the end of ``make handoff-files`` fails unless
 
 * every file of the table above is there and not empty,
