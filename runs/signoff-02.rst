@@ -83,7 +83,7 @@ The project's own checks on the same layouts::
     SCAN-SHIFT PASS: 24 chains
     X-CHECK PASS
     level targets: pass (tile insertion 0.940 ns; IR 0.029% + 0.069%)
-    worst paths: each session 0.0 ps from sign-off; runs/worst_paths.rst written, unchanged
+    worst paths: each session 0.0 ps from sign-off; the worst-path record written again, unchanged
     pass fill timing trg_channel: worst slack change setup -144.7 ps, hold -2.7 ps
     pass fill timing albertite_trg: worst slack change setup -60.2 ps, hold -0.5 ps
 
