@@ -137,11 +137,11 @@ GDS_IN_albertite_trg := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/trg_channel/final.gds
 
 # Density fill in the GDS alone: the tile on its own layers, the top around
 # the tiles (Metal1 to Metal5) and the SRAMs (Metal1 to Metal4), with
-# TopMetal1 over all and Activ where no cell stands. TopMetal2 stays free for
-# the chip's grid.
+# TopMetal1 over all and Activ where no cell stands. TopMetal2 holds the
+# supply straps alone, whose density is reported.
 FILL_ARGS_trg_channel   := -rd metals="Metal1 Metal2 Metal3 Metal4 Metal5" -rd around="" -rd activ=0
 FILL_ARGS_albertite_trg := -rd metals="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
-    -rd around="trg_channel:Metal5 $(SRAM):Metal4" -rd activ=1
+    -rd around="trg_channel:Metal5 $(SRAM):Metal4" -rd activ=1 -rd shown=TopMetal2
 define final_rules
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
 	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb $(BUILD)/$(1)/final.odb

@@ -35,7 +35,7 @@ set core [$block getCoreArea]
 
 # Targets of the specification and the floorplan
 set targets(trg_channel) {utilization 0.58 top_layer Metal5 supply_layer Metal5 chains 4}
-set targets(albertite_trg) {utilization 0.53 top_layer TopMetal1 supply_layer TopMetal1 chains 8}
+set targets(albertite_trg) {utilization 0.53 top_layer TopMetal1 supply_layer TopMetal2 chains 8}
 set target [dict create {*}$targets($level)]
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 proc layer_index {name} {
@@ -132,8 +132,8 @@ if {!$wrong_side} {
     pass "pin sides of $signal_pins signal pins"
 }
 
-# Supply wiring within the layer limit
-set highest [layer_index [dict get $target top_layer]]
+# Supply wiring within the supply layer limit
+set highest [layer_index [dict get $target supply_layer]]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         continue
@@ -148,7 +148,7 @@ foreach net [$block getNets] {
         }
     }
 }
-pass "supply wires checked up to [dict get $target top_layer]"
+pass "supply wires checked up to [dict get $target supply_layer]"
 
 # Scan chains: every flop a scan flop, each chain traced from its scan_in
 set flops {}

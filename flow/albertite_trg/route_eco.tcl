@@ -3,6 +3,47 @@
 # with 1.12 times the capacitance of the rules, so the repair keeps that in
 # hand. Fill goes back once the new cells have their places.
 
+# Markers that a detailed route leaves on a few nets: those nets' wires are
+# destroyed and routed again, up to the given number of rounds. Supply nets
+# are never touched; a marker without a signal net among its sources ends
+# the mending, and route_check then fails the stage.
+proc route_mend {stage {rounds 2}} {
+    global reports
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set handle [open $reports/$stage.drc.rpt]
+        set text [read $handle]
+        close $handle
+        set markers [regexp -all -line {^violation type:} $text]
+        if {!$markers} {
+            return
+        }
+        set nets {}
+        foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+            foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && $name ni $nets} {
+                    lappend nets $name
+                }
+            }
+        }
+        if {![llength $nets]} {
+            puts "route: $markers markers on no signal net; nothing to mend"
+            return
+        }
+        puts "route: mending round $round, $markers markers, wires of [join $nets {, }] routed again"
+        global_route -start_incremental
+        foreach name $nets {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $reports/$stage.drc.rpt
+    }
+}
+
 remove_fillers
 
 # Functional mode leaves out the hold of the reset pins, which are
@@ -56,6 +97,10 @@ if {[llength $resized]} {
     global_route -end_incremental
     detailed_route -output_drc $reports/$stage.drc.rpt
 }
+
+# A marker that the router leaves behind (one TopMetal1 spacing marker on a
+# rerouted net in run albertite_trg-11) goes by routing its nets again
+route_mend $stage
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

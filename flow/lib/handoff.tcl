@@ -30,14 +30,28 @@ if {$corner eq "slow"} {
     set handle [open $handoff/$level.lef]
     set lines [split [read -nonewline $handle] \n]
     close $handle
+    #
+    # TopMetal2 carries the supply straps, which are the abstract's supply
+    # pins, and nothing else: the abstract's obstruction of the whole layer is
+    # left out, so that the chip's grid sees the straps as pins only.
     set inside 0
+    set dropping 0
     set widened 0
+    set dropped 0
     set result {}
     foreach line $lines {
         if {$line eq "  OBS"} {
             set inside 1
         } elseif {$line eq "  END"} {
             set inside 0
+            set dropping 0
+        }
+        if {$inside && [regexp {^\s+LAYER\s+(\S+)} $line -> obs_layer]} {
+            set dropping [expr {$obs_layer eq "TopMetal2"}]
+        }
+        if {$dropping} {
+            incr dropped
+            continue
         }
         if {$inside && [regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;$} $line -> head x0 y0 x1 y1]} {
             set same 1
@@ -56,5 +70,5 @@ if {$corner eq "slow"} {
     set handle [open $handoff/$level.lef w]
     puts $handle [join $result \n]
     close $handle
-    puts "$handoff/$level.lef: $widened obstructions widened to the outline"
+    puts "$handoff/$level.lef: $widened obstructions widened to the outline, $dropped TopMetal2 obstruction lines left out"
 }

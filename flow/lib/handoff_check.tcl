@@ -118,8 +118,9 @@ proc open_area {boxes width height} {
     return $open
 }
 
-# Abstract: signal pins, supply pins on TopMetal1 and obstructions no
-# higher, since TopMetal2 is the chip's grid
+# Abstract: signal pins, supply pins on TopMetal2 (the chip grid's straps
+# over the macro, each across the whole outline) and obstructions up to
+# TopMetal1, none on TopMetal2
 read_lef $::env(TECH_LEF)
 if {[present $top.lef] && ![catch {read_lef $folder/$top.lef} message]} {
     set master [[ord::get_db] findMaster $top]
@@ -128,17 +129,30 @@ if {[present $top.lef] && ![catch {read_lef $folder/$top.lef} message]} {
     } else {
         set pins [dict create]
         set supplies {}
+        set strap_count [dict create]
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] in {POWER GROUND}} {
                 lappend supplies [$mterm getName]
+                set straps 0
                 foreach mpin [$mterm getMPins] {
                     foreach box [$mpin getGeometry] {
-                        if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                        if {[[$box getTechLayer] getName] ne "TopMetal2"} {
                             fail "$top.lef: supply pin [$mterm getName] on [[$box getTechLayer] getName]"
                             break
                         }
+                        # The die, and with it each strap, starts 0.24 um east of
+                        # the abstract's origin
+                        set west [expr {round(0.24 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+                        if {[$box xMin] > $west || [$box xMax] < [$master getWidth]} {
+                            fail "$top.lef: supply pin [$mterm getName] strap at y [$box yMin] does not cross the outline"
+                        }
+                        incr straps
                     }
                 }
+                if {$straps == 0} {
+                    fail "$top.lef: supply pin [$mterm getName] has no TopMetal2 strap"
+                }
+                dict set strap_count [$mterm getName] $straps
                 continue
             }
             dict set pins [$mterm getName] [string tolower [$mterm getIoType]]
@@ -159,7 +173,7 @@ if {[present $top.lef] && ![catch {read_lef $folder/$top.lef} message]} {
         if {"TopMetal1" ni $obstructed || "TopMetal2" in $obstructed} {
             fail "$top.lef: obstructions on [lsort $obstructed], TopMetal1 and nothing above wanted"
         } else {
-            puts "pass $top.lef: supply pins $supplies on TopMetal1, obstructions on [lsort $obstructed]"
+            puts "pass $top.lef: supply pins $supplies on TopMetal2 ([join [lmap {name count} $strap_count {string cat "$name $count straps"}] {, }]), obstructions on [lsort $obstructed]"
         }
 
         # Metal1 to TopMetal1 closed over the whole outline, by obstructions

@@ -1,11 +1,12 @@
 # Density fill of a routed level's GDS: klayout -zz -r flow/lib/metal_fill.py
 #   -rd design=IN.gds -rd out=OUT.gds -rd report=FILL.txt -rd metals="Metal1 ..."
-#   -rd around="CELL:LAYER ..." -rd activ=0|1
+#   -rd around="CELL:LAYER ..." -rd activ=0|1 [-rd shown="TopMetal2"]
 #
 # Fill goes into the top cell on the kit's filler datatype (22), so the
 # database and its extraction never see it; its effect on timing is measured
 # on its own. A macro named in "around" keeps the top's fill off its area on
-# every layer up to the one given.
+# every layer up to the one given. A layer in "shown" gets no fill, and its
+# drawn density is reported.
 
 
 import pya
@@ -160,6 +161,14 @@ for name in filled:
         cells = grid(pya.Point(die.left + margin, die.bottom + margin), pitch, pitch, size)
     pieces = fill(free, number, width, cells)
     lines.append(f"{name:10s} {before:9.2f} {density(number):8.2f} {pieces.count():8d}")
+
+# Layers reported, not filled: the top's TopMetal2 straps
+SHOWN = {"TopMetal2": 134}
+for name in (shown.split() if "shown" in globals() else []):
+    if name not in SHOWN:
+        raise RuntimeError(f"fill: unknown reported layer {name}")
+    drawn_density = density(SHOWN[name])
+    lines.append(f"{name:10s} {drawn_density:9.2f} {drawn_density:8.2f} {0:8d}")
 
 if activ == "1":
     number, keepout, width, pitch, size = ACTIV
