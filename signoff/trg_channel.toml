@@ -46,6 +46,8 @@ reason = "scan flops and chains are put in after the floorplan and stitched afte
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The GDS carries density fill, so the kit's density rules run with DRC
-[decks]
-density = true
+# The kit's density rules are left out of the tile's DRC: a tile is a
+# partition of the macro, never a die, and the global densities of a die
+# are judged in the top's GDS, which holds the four tiles and their fill
+# (Albertite-TRG floorplan, Density fill). The tile keeps its Metal1 to
+# Metal5 fill.
