@@ -8,6 +8,24 @@ synth = "build/trg_channel/0_synth.v"
 def = "build/trg_channel/final.def"
 gds = "build/trg_channel/final.gds"
 
+# Sign-off times the cells with the kit's own Liberty, the files that
+# synthesis, layout and the hand-off views read, in place of the flow
+# platform's older copy
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trg_channel.func.sdc"]
