@@ -567,15 +567,17 @@ check-targets-bad:
 
 # Worst paths of the signed-off layouts: sign-off's netlist and extraction,
 # timed again with every path's input pins, and written up in runs/. Sign-off
-# times the cells with the flow platform's copy of the kit's Liberty, an
-# older revision than the kit's own, so the same files are read here.
+# times the cells with the kit's own Liberty (its configurations' corners),
+# so the same files are read here. setupreg sessions take the register to
+# register paths alone.
 WORST_PATHS := $(CHECKS)/worst_paths
-WORST_LIBS_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_SLOW)
-WORST_LIBS_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+WORST_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+WORST_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 worst_libs = $(WORST_LIBS_$(2)) $(if $(filter albertite_trg,$(1)),$(TILE_VIEWS)/trg_channel_$(2).lib)
-WORST_SESSIONS := trg_channel-func-slow-setup-5 trg_channel-func-fast-hold-1 trg_channel-shift-fast-hold-1 \
-    albertite_trg-func-slow-setup-5 albertite_trg-func-fast-hold-1 albertite_trg-shift-fast-hold-1
+WORST_SESSIONS := trg_channel-func-slow-setup-5 trg_channel-func-slow-setupreg-5 trg_channel-func-fast-hold-1 \
+    trg_channel-shift-fast-hold-1 albertite_trg-func-slow-setup-5 albertite_trg-func-slow-setupreg-5 \
+    albertite_trg-func-fast-hold-1 albertite_trg-shift-fast-hold-1
 
 .PHONY: worst-paths worst-paths-current worst-paths-bad
 
@@ -583,7 +585,7 @@ WORST_SESSIONS := trg_channel-func-slow-setup-5 trg_channel-func-fast-hold-1 trg
 define worst_paths_run
 LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
     NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v SPEF=$(6) \
-    SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/$(4).rpt OUT=$(7).rpt \
+    SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/$(patsubst setupreg,setup,$(4)).rpt OUT=$(7).rpt \
     $(CHECK_PIN) sta -no_init -threads $(CHECK_THREADS) -exit checks/worst_paths.tcl > $(7).log 2>&1; \
 status=$$?; grep -E '^(pass|FAIL)' $(7).log || { tail -n 5 $(7).log; status=1; }; \
 exit $$status
@@ -604,13 +606,17 @@ worst-paths-%: worst-paths-current
 	$(call worst_paths_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(word 4,$(subst -, ,$*)),$(word 5,$(subst -, ,$*)),$(SIGNOFF_OUT)/$(word 1,$(subst -, ,$*))/parasitics/$(SIGNOFF_CORNER_$(word 3,$(subst -, ,$*))).spef,$(WORST_PATHS)/$*)
 
 # The fast corner's parasitics in the slow corner's session must part it from
-# sign-off, and a path report cut short must stop the write-up
+# sign-off, a path report cut short must stop the write-up, and so must a
+# port path in a register-to-register session
 worst-paths-bad: worst-paths-current
 	! ( $(call worst_paths_run,trg_channel,func,slow,setup,5,$(SIGNOFF_OUT)/trg_channel/parasitics/$(SIGNOFF_CORNER_fast).spef,$(WORST_PATHS)/bad_corner) )
 	grep -q '^FAIL setup worst slack' $(WORST_PATHS)/bad_corner.log
 	! python3 checks/worst_paths.py --out $(WORST_PATHS)/bad_cut.rst --liberty $(word 1,$(WORST_LIBS_slow)) $(CELL_LIB_SLOW) \
 	    --session trg_channel func slow setup 5 tests/cases/worst_paths_bad/cut > $(WORST_PATHS)/bad_cut.txt 2>&1
 	grep -q '^FAIL' $(WORST_PATHS)/bad_cut.txt
+	! python3 checks/worst_paths.py --out $(WORST_PATHS)/bad_port.rst --liberty $(word 1,$(WORST_LIBS_slow)) $(CELL_LIB_SLOW) \
+	    --session trg_channel func slow setupreg 1 tests/cases/worst_paths_bad/port > $(WORST_PATHS)/bad_port.txt 2>&1
+	grep -q '^FAIL .* no register-to-register setup path' $(WORST_PATHS)/bad_port.txt
 
 # Timing effect of the metal fill, which only the GDS holds: the fill is added
 # to the routed layout as grounded wires of a net of its own, an upper bound

@@ -19,6 +19,9 @@ LABELS = {
 CHECK_LABEL = re.compile(r"^(?:library|clock gating) (setup|hold|recovery|removal) time$")
 
 
+CHECK_NAMES = {"setup": "setup", "hold": "hold", "setupreg": "setup (register paths)"}
+
+
 class Unparsed(Exception):
     pass
 
@@ -211,7 +214,14 @@ def read_session(args):
     if len(paths) < int(count):
         raise Unparsed(f"{prefix}.rpt: {len(paths)} paths, {count} wanted")
     ours, theirs, apart = (float(value) for value in agreement.groups())
-    if abs(paths[0]["slack"] - ours) > 0.0005:
+    if check == "setupreg":
+        # Register to register: a subset of the paths, so no better than the worst
+        if paths[0]["slack"] < ours - 0.0005:
+            raise Unparsed(f"{prefix}.rpt: register path {paths[0]['slack']} below the worst slack {ours}")
+        for path in paths:
+            if path["first_pin"].port or path["last_pin"].port or path["check"] != "setup":
+                raise Unparsed(f"{prefix}.rpt: the path from {path['start']} is no register-to-register setup path")
+    elif abs(paths[0]["slack"] - ours) > 0.0005:
         raise Unparsed(f"{prefix}.rpt: worst path {paths[0]['slack']} against the worst slack {ours}")
     return {"level": level, "mode": mode, "corner": corner, "check": check, "paths": paths,
             "ours": ours, "theirs": theirs, "apart": apart}
@@ -257,12 +267,16 @@ def write(sessions, layouts, revisions, out):
         "   checks/worst_paths.py; edit those and run the target again.",
         "",
         "These are the worst setup paths of each level at the slow corner in",
-        "functional mode, and the worst hold path of each mode at the fast corner.",
+        "functional mode, overall and from register to register (a register's",
+        "clock pin to another's data input, asynchronous resets left out), and",
+        "the worst hold path of each mode at the fast corner.",
         "The timer read the netlist and extracted parasitics of sign-off's last",
         "run, which the target checks was made on the current layout, with the",
         "mode's constraints (5% on-chip variation included) and the Liberty that",
         "sign-off reads. The top reads the tile as its Liberty view. Each",
-        "session's worst slack must agree with sign-off's report within 10 ps.",
+        "session's worst slack over all its paths must agree with sign-off's",
+        "report within 10 ps; the register-to-register session's does too, and",
+        "its paths may be no worse.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -277,7 +291,7 @@ def write(sessions, layouts, revisions, out):
               "     - Worst slack, ns", "     - Sign-off, ns", "     - Apart, ps"]
     for session in sessions:
         lines += [f"   * - ``{session['level']}``", f"     - {session['mode']}, {session['corner']}",
-                  f"     - {session['check']}", f"     - {session['ours']:+.4f}",
+                  f"     - {CHECK_NAMES[session['check']]}", f"     - {session['ours']:+.4f}",
                   f"     - {session['theirs']:+.4f}", f"     - {session['apart']:.1f}"]
     lines += [
         "",
@@ -306,9 +320,10 @@ def write(sessions, layouts, revisions, out):
     for level in dict.fromkeys(session["level"] for session in sessions):
         lines += [f"``{level}``", "-" * (len(level) + 4), ""]
         for session in sessions:
-            if session["level"] != level or session["check"] != "setup":
+            if session["level"] != level or session["check"] not in ("setup", "setupreg"):
                 continue
-            lines += [f"Setup, {session['corner']} corner, {session['mode']} mode:", ""]
+            scope = ", register to register" if session["check"] == "setupreg" else ", all paths"
+            lines += [f"Setup{scope}, {session['corner']} corner, {session['mode']} mode:", ""]
             lines += path_table(list(enumerate(session["paths"], 1)), "#")
         holds = [(f"{session['mode']}, {session['corner']}", session["paths"][0])
                  for session in sessions if session["level"] == level and session["check"] == "hold"]
@@ -326,12 +341,21 @@ def write(sessions, layouts, revisions, out):
         "the tile's tables, and ``make check-flat`` times the paths across the",
         "tiles' pins.",
         "",
-        "The cells are timed with the flow platform's copy of the kit's Liberty",
-        f"(revision {timed}), as sign-off times them. The kit's own Liberty, which",
-        f"the layout and the flat check read, is revision {kit}, and its delays",
-        "differ, so the slacks above are not those of the layout's reports.",
-        "",
     ]
+    if timed == kit:
+        lines += [
+            f"The cells are timed with the kit's own Liberty (revision {kit}), which",
+            "sign-off, the layout and the flat check read too.",
+            "",
+        ]
+    else:
+        lines += [
+            f"The cells are timed with Liberty of revision {timed}, as sign-off times",
+            f"them. The kit's own Liberty, which the layout and the flat check read,",
+            f"is revision {kit}, and its delays differ, so the slacks above are not",
+            "those of the layout's reports.",
+            "",
+        ]
     with open(out, "w") as handle:
         handle.write("\n".join(lines))
 

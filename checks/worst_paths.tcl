@@ -1,11 +1,15 @@
-# Worst paths of one level, mode and corner, timed as sign-off times them
+# Worst paths of one level, mode and corner, timed as sign-off times them.
+# CHECK is setup, hold, or setupreg: the setup paths from a register's clock
+# pin to another register's data input (the asynchronous reset pins left
+# out, whose checks are recovery), so that the datapath shows apart from
+# the ports and resets.
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set check $::env(CHECK)
 set count $::env(COUNT)
-set side [dict get {setup max hold min} $check]
+set side [dict get {setup max hold min setupreg max} $check]
 
 puts "worst paths: $level, $mode mode, $corner corner, $check"
 puts "netlist: $::env(NETLIST)"
@@ -57,6 +61,22 @@ if {$difference > 0.010} {
 puts "pass $text"
 
 # Worst paths, with input pins so that wire and cell delays show apart
-report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+set scope {}
+if {$check eq "setupreg"} {
+    set ends {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        if {[get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
+            lappend ends $pin
+        }
+    }
+    set starts [all_registers -edge_triggered -clock_pins]
+    if {![llength $ends] || ![llength $starts]} {
+        puts "FAIL no register data or clock pins"
+        exit 1
+    }
+    puts "registers: [llength $starts] clock pins, [llength $ends] data pins"
+    set scope [list -from $starts -to $ends]
+}
+report_checks -path_delay $side {*}$scope -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 4 > $::env(OUT)
 puts "paths: $::env(OUT)"
