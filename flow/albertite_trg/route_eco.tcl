@@ -5,9 +5,9 @@
 
 # Markers that a detailed route leaves on a few nets: those nets' wires are
 # destroyed and routed again, up to the given number of rounds. Supply nets
-# are never touched; a marker without a signal net among its sources ends
-# the mending, and route_check then fails the stage.
-proc route_mend {stage {rounds 2}} {
+# are never touched; a marker without a signal or clock net among its
+# sources ends the mending, and route_check then fails the stage.
+proc route_mend {stage {rounds 3}} {
     global reports
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -22,13 +22,13 @@ proc route_mend {stage {rounds 2}} {
         foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
             foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
                 set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && $name ni $nets} {
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && $name ni $nets} {
                     lappend nets $name
                 }
             }
         }
         if {![llength $nets]} {
-            puts "route: $markers markers on no signal net; nothing to mend"
+            puts "route: $markers markers on no signal or clock net; nothing to mend"
             return
         }
         puts "route: mending round $round, $markers markers, wires of [join $nets {, }] routed again"
@@ -61,24 +61,149 @@ foreach pin [get_pins {*reset_sync/stage1_n*/D}] {
 }
 set_dont_touch [get_cells reset_hold_*]
 puts "eco: $index delay cells before the reset synchronizers"
+
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical
+# corner. In run albertite_trg-11 one leaf of the AXI tree, driven from the
+# spine, took register-file flops beside its driver and three AXI-slave
+# flops of the north strip, 300 um away across the SRAM block, on one wire
+# (0.22 pF), and those three clock pins read 234 ps there (314 ps at the
+# slow corner). A buffer at the far end of that wire cured the slew but
+# clocked the three flops 0.19 ns late, and a scan hold path into them from
+# a neighbouring leaf kept 1 ps at the fast corner. So the register clock
+# pins of a leaf net that read over 0.18 ns at the slow corner (about 130 to
+# 150 ps at the typical one) are grouped by place, each group within 150 um
+# of its first pin, and a group more than 150 um from the leaf's driver gets
+# a leaf driver of its own: a copy of that driver at the group's centre, fed
+# from the net that feeds the leaf driver, so that its flops are clocked
+# at the level of the tree's other leaves there.
+extract_parasitics -for_timing
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set reach [expr {150.0 * $micron}]
+set split 0
+set register_clocks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
+}
+proc eco_center {block pin} {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+foreach net [get_nets -quiet clknet_leaf_*] {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        continue
+    }
+    set groups {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![dict exists $register_clocks [get_full_name $pin]] || [get_property $pin slew_max] <= 0.18} {
+            continue
+        }
+        lassign [eco_center $block $pin] x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] seed_x seed_y members
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+                lset groups $index [list $seed_x $seed_y [concat $members [list $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $pin]]
+        }
+    }
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set driver_master [$driver_inst getMaster]
+    set input_iterm ""
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_iterm $iterm
+        }
+    }
+    set output_iterm [$driver_inst findITerm [get_property $driver lib_pin_name]]
+    if {$input_iterm eq "" || [$input_iterm getNet] eq "NULL"} {
+        continue
+    }
+    set feed [$input_iterm getNet]
+    lassign [eco_center $block $driver] driver_x driver_y
+    foreach group $groups {
+        set members [lindex $group 2]
+        set sx 0.0
+        set sy 0.0
+        foreach pin $members {
+            lassign [eco_center $block $pin] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set x [expr {round($sx / [llength $members])}]
+        set y [expr {round($sy / [llength $members])}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+            continue
+        }
+        if {[llength [$feed getITerms]] >= 8} {
+            puts "eco: [$feed getName] drives 8 pins already; [get_full_name $net] keeps its far pins"
+            continue
+        }
+        set leaf [odb::dbInst_create $block $driver_master clock_leaf_$split]
+        $leaf setLocation [expr {$x - [$driver_master getWidth] / 2}] [expr {$y - [$driver_master getHeight] / 2}]
+        $leaf setPlacementStatus PLACED
+        # The net's name differs from the cell's: with both named alike,
+        # sign-off's extraction left the net without parasitics
+        set leaf_net [odb::dbNet_create $block clock_leaf_net_$split]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm [[$input_iterm getMTerm] getName]] connect $feed
+        [$leaf findITerm [[$output_iterm getMTerm] getName]] connect $leaf_net
+        foreach pin $members {
+            set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        puts [format "eco: %s: %d clock pins over 0.18 ns moved to a new %s at (%.1f, %.1f) on %s" \
+            [get_full_name $net] [llength $members] [$driver_master getName] [expr {$x / $micron}] [expr {$y / $micron}] [$feed getName]]
+        incr split
+    }
+}
+puts "eco: $split leaf drivers added"
+global_connect
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/$stage.drc.rpt
 
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
+# Sign-off's slow corner reads 1.12 times the rules' wire capacitance, and
+# the fill adds 7.8% more at the top (run albertite_trg-11, make
+# fill-timing); there the flow's +0.12 ns on the SRAM read paths read +0.041
+# ns in sign-off and lost 77 ps more to the fill. A fill share of 0.02 keeps
+# 2% of the period in hand and puts 20% more wire capacitance on the paths
+# near it, so that such paths keep their slack in sign-off with the fill.
+repair_routed_timing -setup_margin 0.0 -hold_margin 0.05 -fill_share 0.02 \
     -design_args {-cap_margin 15 -slew_margin 10}
 
-# A driver that the repair leaves above 0.85 of its load limit would break
-# it in sign-off's extraction: it gets the next size of its footprint and
-# its nets are routed again
+# A driver that the repair leaves above 0.85 of its load or slew limit
+# would break it in sign-off's extraction, which reads 1.12 times the
+# capacitance (an a21oi_1 on 0.2 pF read 2.60 ns of slew there against
+# 2.507 in run albertite_trg-11): it gets the next size of its footprint and
+# its nets are routed again. A slew seen at a load pin counts for the net's
+# driver.
 extract_parasitics -for_timing
 with_output_to_variable loads {report_check_types -max_capacitance -max_count 2000 -digits 4 -corner slow}
+with_output_to_variable slews {report_check_types -max_slew -max_count 2000 -digits 4 -corner slow}
 set resized {}
-foreach line [split $loads \n] {
+foreach line [concat [split $loads \n] [split $slews \n]] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pin limit load] || $load <= 0.85 * $limit} {
         continue
     }
-    set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+    set found [get_pins -quiet $pin]
+    if {$found ne "" && [get_property $found direction] eq "input"} {
+        set found [get_pins -quiet -of_objects [get_nets -quiet -of_objects $found] -filter "direction == output"]
+    }
+    set cell [get_cells -quiet -of_objects $found]
+    if {[llength $cell] != 1} {
+        continue
+    }
+    if {[lsearch -exact -index 0 $resized [get_full_name $cell]] >= 0} {
+        continue
+    }
     if {$cell eq "" || ![regexp {^(sg13g2_\w+)_(\d+)$} [get_property $cell ref_name] -> family size]} {
         continue
     }
@@ -87,7 +212,7 @@ foreach line [split $loads \n] {
         lappend resized [list [get_full_name $cell] [get_name [lindex $larger 0]]]
     }
 }
-puts "eco: [llength $resized] drivers near their load limit resized"
+puts "eco: [llength $resized] drivers near their load or slew limit resized"
 if {[llength $resized]} {
     global_route -start_incremental
     foreach item $resized {
