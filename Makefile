@@ -366,9 +366,15 @@ check-flow-bad: $(BUILD)/trg_channel/4_gplace.odb
 PICTURE_RESOLUTION_trg_channel   := 2.0
 PICTURE_RESOLUTION_albertite_trg := 3.5
 runs/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
-	LEFS="$(LEFS_$*)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	LEFS="$(LEFS_$*)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_$*) HIDE="$(PICTURE_HIDE_$*)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
-pictures: runs/trg_channel.png runs/albertite_trg.png
+# The top's picture leaves its TopMetal2 straps out, which would cover the
+# floorplan; a second picture shows them
+PICTURE_HIDE_albertite_trg := TopMetal2
+runs/albertite_trg_grid.png: $(BUILD)/albertite_trg/final.def flow/lib/picture.tcl
+	LEFS="$(LEFS_albertite_trg)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_albertite_trg) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
+pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png
 
 # Pictures of a stage: make picture-trg_channel-5_repair
 RESOLUTION ?= 1.0

@@ -1,9 +1,14 @@
-# Picture of a stage's layout, from its DEF
+# Picture of a stage's layout, from its DEF. HIDE names layers left out of
+# the picture (the top's TopMetal2 straps, which cover the floorplan below);
+# save_image takes them as display options, since display controls set
+# beforehand do not reach an image saved without the GUI.
 
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible true
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
+set options {}
+foreach layer [expr {[info exists ::env(HIDE)] ? $::env(HIDE) : {}}] {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(IMAGE)
