@@ -292,8 +292,8 @@ handoff: top-gds
 	$(MAKE) handoff-files
 	$(MAKE) handoff-budget handoff-budget-bad
 
-# The check on a copy with a pin dropped, another turned and the Metal4
-# obstruction cut short in the abstract, a port renamed in the fast model,
+# The check on a copy with a pin dropped, another turned, the Metal4
+# obstruction and the VDD straps cut short in the abstract, a port renamed in the fast model,
 # the typical model's clock insertion 0.1 ns late, the fast functional
 # constraints' late clock arrival 50 ps late and an empty constraints file
 HANDOFF_BAD := $(BUILD)/handoff_bad
@@ -306,6 +306,7 @@ handoff-check-bad: handoff-files
 	sed -e '/^  PIN trig_arm$$/,/^  END trig_arm$$/d' \
 	    -e '/^  PIN trig_strobe$$/,/^  END trig_strobe$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
 	    -e '/^    LAYER Metal4 ;$$/{n;s/ 1413.72 ;$$/ 1000 ;/}' \
+	    -e '/^  PIN VDD$$/,/^  END VDD$$/s/^\(\s*RECT \S* \S* \)2124\.240* /\11000 /' \
 	    $(HANDOFF)/albertite_trg.lef > $(HANDOFF_BAD)/albertite_trg.lef
 	sed 's/pin("smp_valid")/pin("smp_valid_n")/' $(HANDOFF)/albertite_trg_fast.lib > $(HANDOFF_BAD)/albertite_trg_fast.lib
 	awk '/timing_type : max_clock_tree_path;/ { late = 1 } \
@@ -316,7 +317,7 @@ handoff-check-bad: handoff-files
 	$(call handoff_slacks,$(HANDOFF_BAD)/albertite_trg_fast.func.sdc,fast,$(HANDOFF_BAD)/fast.func.handed.txt)
 	! ( $(call handoff_check,$(HANDOFF_BAD),$(BUILD)/checks/handoff_bad.txt,$(call handoff_pairs,$(HANDOFF_BAD),fast.func)) )
 	grep -E '^FAIL' $(BUILD)/checks/handoff_bad.txt
-	grep -qE '^hand-off check: 8 failures' $(BUILD)/checks/handoff_bad.txt
+	grep -qE '^hand-off check: 9 failures' $(BUILD)/checks/handoff_bad.txt
 
 # The timebase budget of 65% of the period, timed at chip level on the
 # hand-off views alone: setup at the slow corner, hold at the fast one.

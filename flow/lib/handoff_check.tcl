@@ -133,24 +133,27 @@ if {[present $top.lef] && ![catch {read_lef $folder/$top.lef} message]} {
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] in {POWER GROUND}} {
                 lappend supplies [$mterm getName]
+                # The die, and with it each strap, starts 0.24 um east of the
+                # abstract's origin
+                set west [expr {round(0.24 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
                 set straps 0
+                set short 0
                 foreach mpin [$mterm getMPins] {
                     foreach box [$mpin getGeometry] {
                         if {[[$box getTechLayer] getName] ne "TopMetal2"} {
                             fail "$top.lef: supply pin [$mterm getName] on [[$box getTechLayer] getName]"
                             break
                         }
-                        # The die, and with it each strap, starts 0.24 um east of
-                        # the abstract's origin
-                        set west [expr {round(0.24 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
                         if {[$box xMin] > $west || [$box xMax] < [$master getWidth]} {
-                            fail "$top.lef: supply pin [$mterm getName] strap at y [$box yMin] does not cross the outline"
+                            incr short
                         }
                         incr straps
                     }
                 }
                 if {$straps == 0} {
                     fail "$top.lef: supply pin [$mterm getName] has no TopMetal2 strap"
+                } elseif {$short} {
+                    fail "$top.lef: $short of $straps straps of supply pin [$mterm getName] do not cross the outline"
                 }
                 dict set strap_count [$mterm getName] $straps
                 continue
