@@ -160,9 +160,9 @@ foreach inst [$block getInsts] {
         fail "flop [$inst getName] is no scan flop ($name)"
     }
 }
-# Scan inputs and ports that a net reaches, through the buffers and inverter
-# pairs that repair added; a scan input behind an odd number of inverters
-# does not count
+# Scan inputs and ports that a net reaches, through the buffers, delay cells
+# and inverter pairs that repair added; a scan input behind an odd number of
+# inverters does not count
 proc scan_reach {net {inverted 0}} {
     set found {}
     if {!$inverted} {
@@ -178,7 +178,7 @@ proc scan_reach {net {inverted 0}} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
             lappend found flop $inst
-        } elseif {[string match sg13g2_buf_* $master]} {
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             lappend found {*}[scan_reach [[$inst findITerm X] getNet] $inverted]
         } elseif {[string match sg13g2_inv_* $master]} {
             lappend found {*}[scan_reach [[$inst findITerm Y] getNet] [expr {!$inverted}]]
