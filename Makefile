@@ -306,7 +306,7 @@ handoff-check-bad: handoff-files
 	sed -e '/^  PIN trig_arm$$/,/^  END trig_arm$$/d' \
 	    -e '/^  PIN trig_strobe$$/,/^  END trig_strobe$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
 	    -e '/^    LAYER Metal4 ;$$/{n;s/ 1413.72 ;$$/ 1000 ;/}' \
-	    -e '/^  PIN VDD$$/,/^  END VDD$$/s/^\(\s*RECT \S* \S* \)2124\.240* /\11000 /' \
+	    -e '/^  PIN VDD$$/,/^  END VDD$$/s/^\(\s*RECT\s\+0\.240*\s\+\S\+\s\+\)2124\.240*\s/\11000 /' \
 	    $(HANDOFF)/albertite_trg.lef > $(HANDOFF_BAD)/albertite_trg.lef
 	sed 's/pin("smp_valid")/pin("smp_valid_n")/' $(HANDOFF)/albertite_trg_fast.lib > $(HANDOFF_BAD)/albertite_trg_fast.lib
 	awk '/timing_type : max_clock_tree_path;/ { late = 1 } \

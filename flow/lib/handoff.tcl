@@ -33,13 +33,56 @@ if {$corner eq "slow"} {
     #
     # TopMetal2 carries the supply straps, which are the abstract's supply
     # pins, and nothing else: the abstract's obstruction of the whole layer is
-    # left out, so that the chip's grid sees the straps as pins only.
+    # left out, so that the chip's grid sees the straps as pins only. The
+    # database also marks the TopMetal1 straps' ends at the north and south
+    # edges as supply pin shapes (the grid generator makes a pin where a
+    # strap meets the die's edge); the macro is supplied on TopMetal2 alone,
+    # so the abstract leaves those shapes out, and the TopMetal1 obstruction
+    # covers them.
     set inside 0
+    set supply ""
+    set skipping 0
+    set stubs 0
     set dropping 0
     set widened 0
     set dropped 0
     set result {}
     foreach line $lines {
+        if {[regexp {^  PIN (\S+)$} $line -> pin_name]} {
+            set supply $pin_name
+            set pin_lines [list $line]
+            continue
+        }
+        if {$supply ne ""} {
+            if {$line eq "  END $supply"} {
+                # A signal pin passes as it is; a supply pin loses its shapes
+                # on any layer but TopMetal2
+                if {[lsearch -regexp $pin_lines {^\s+USE (POWER|GROUND) ;$}] >= 0} {
+                    set kept {}
+                    set skipping 0
+                    foreach pin_line $pin_lines {
+                        if {[regexp {^\s+LAYER\s+(\S+)} $pin_line -> pin_layer]} {
+                            set skipping [expr {$pin_layer ne "TopMetal2"}]
+                        } elseif {[regexp {^\s+END$} $pin_line]} {
+                            set skipping 0
+                        }
+                        if {$skipping} {
+                            if {[string match *RECT* $pin_line]} {
+                                incr stubs
+                            }
+                            continue
+                        }
+                        lappend kept $pin_line
+                    }
+                    set pin_lines $kept
+                }
+                lappend result {*}$pin_lines $line
+                set supply ""
+                continue
+            }
+            lappend pin_lines $line
+            continue
+        }
         if {$line eq "  OBS"} {
             set inside 1
         } elseif {$line eq "  END"} {
@@ -70,5 +113,5 @@ if {$corner eq "slow"} {
     set handle [open $handoff/$level.lef w]
     puts $handle [join $result \n]
     close $handle
-    puts "$handoff/$level.lef: $widened obstructions widened to the outline, $dropped TopMetal2 obstruction lines left out"
+    puts "$handoff/$level.lef: $widened obstructions widened to the outline, $dropped TopMetal2 obstruction lines and $stubs supply pin shapes off TopMetal2 left out"
 }

@@ -136,24 +136,44 @@ if {[present $top.lef] && ![catch {read_lef $folder/$top.lef} message]} {
                 # The die, and with it each strap, starts 0.24 um east of the
                 # abstract's origin
                 set west [expr {round(0.24 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-                set straps 0
-                set short 0
+                # A strap is a shape across the outline; the grid generator's
+                # shorter pieces at a strap's ends must lie inside a strap
+                set full {}
+                set parts {}
                 foreach mpin [$mterm getMPins] {
                     foreach box [$mpin getGeometry] {
                         if {[[$box getTechLayer] getName] ne "TopMetal2"} {
                             fail "$top.lef: supply pin [$mterm getName] on [[$box getTechLayer] getName]"
                             break
                         }
-                        if {[$box xMin] > $west || [$box xMax] < [$master getWidth]} {
-                            incr short
+                        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        if {[$box xMin] <= $west && [$box xMax] >= [$master getWidth]} {
+                            lappend full $rect
+                        } else {
+                            lappend parts $rect
                         }
-                        incr straps
                     }
                 }
+                set loose 0
+                foreach part $parts {
+                    lassign $part x0 y0 x1 y1
+                    set within 0
+                    foreach strap $full {
+                        lassign $strap sx0 sy0 sx1 sy1
+                        if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
+                            set within 1
+                            break
+                        }
+                    }
+                    if {!$within} {
+                        incr loose
+                    }
+                }
+                set straps [llength $full]
                 if {$straps == 0} {
-                    fail "$top.lef: supply pin [$mterm getName] has no TopMetal2 strap"
-                } elseif {$short} {
-                    fail "$top.lef: $short of $straps straps of supply pin [$mterm getName] do not cross the outline"
+                    fail "$top.lef: supply pin [$mterm getName] has no TopMetal2 strap across the outline"
+                } elseif {$loose} {
+                    fail "$top.lef: $loose TopMetal2 shapes of supply pin [$mterm getName] lie outside its $straps straps across the outline"
                 }
                 dict set strap_count [$mterm getName] $straps
                 continue
