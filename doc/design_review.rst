@@ -5,7 +5,7 @@ The plan was reviewed against the customer's requirements before design
 work, by readings that worked concrete cases through it: ordinary operation,
 limits with errors and mode changes, and budgets. A second reading of the
 plan added the rows PR-1 to PR-5, and the closure of the layouts added PR-6
-and PR-7. Each row gives the failing case, its
+to PR-8. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. "Bench" names a run of the top-level testbench by its plusargs, "model"
 a unit test of the reference model.
@@ -173,3 +173,16 @@ a unit test of the reference model.
        beside it.
      - The hand-off check (models against the notes) and the timebase
        budget run on the views alone (``make handoff-budget``).
+   * - PR-8
+     - The kit's global density minimum of 25% on TopMetal1 and TopMetal2 was
+       judged on each level as on a die. The tile, which by the layer plan
+       has neither layer, and the top, which left TopMetal2 to the chip,
+       stood at 0%, and with the tile's drc open the top's lvs did not take
+       the tile's GDS as clean, so the release failed (run release-01).
+     - serious
+     - Density is judged where a die's shapes are, at the top: the tile's
+       sign-off leaves the density rules out and keeps its fill, and the
+       top draws the chip grid's TopMetal2 straps (20 um at 88.2 um, 45.3%
+       of the layer) in its power-grid stage as its supply pins.
+     - Sign-off's drc with density at the top and the release runs
+       (runs signoff-03 and release-02); the top's fill report.

@@ -147,9 +147,40 @@ in the middle, the AXI read channels and the scan outputs.
 The grid has Metal1 rails and Metal4 and Metal5 straps (2.2 um, 50.4 um
 pitch) over the top's rows. Metal5 straps at a pitch of 12.6 um cross each
 SRAM and its Metal4 supply pins. TopMetal1 straps, 6 um wide at a pitch of
-75.6 um, cover the whole die, drop onto the tiles' Metal5 pins and the top's
-Metal5 straps, and are the block's supply pins. TopMetal2 is left to the
-chip grid, and signals route on Metal2 to TopMetal1.
+75.6 um, run north to south over the whole die and drop onto the tiles'
+Metal5 pins and the top's Metal5 straps. Signals route on Metal2 to
+TopMetal1.
+
+Over them, the chip grid's TopMetal2 straps continue across the macro east
+to west, and they are the block's supply pins. A VDD and a VSS strap, each
+20 um wide, repeat every 88.2 um: 16 of each net, the first VSS strap
+centred 23.31 um above the die's south edge and each VDD strap 44.1 um above
+a VSS strap, so that the pattern stands centred on the die's 1413.72 um.
+TopVia2 arrays join each TopMetal2 strap to every TopMetal1 strap of its net
+(3 by 10 cuts on each full crossing). The choice follows the kit's rules:
+
+* Density: TopMetal2 must cover 25% to 70% of the die (TM2.c, TM2.d). Two
+  straps of 20 um in 88.2 um cover 45.3%, 20 points above the minimum and 25
+  below the maximum, with no fill, so the layer holds nothing but the grid.
+* Slits: metal wider than 30 um needs slits (Slt.c). At 20 um no strap
+  needs one, and no plate of 35 by 35 um arises (Slt.i).
+* Spacing: lines wider than 5 um keep 5 um from each other over a parallel
+  run of more than 50 um (TM2.bR). The straps stand 24.1 um apart.
+* Width: at least 2 um (TM2.a); 20 um carries the macro's 43.4 mA many
+  times within the layer's limit of 16 mA per um.
+* TopVia2: cuts 0.9 um square, 1.06 um apart (TV2.a, TV2.b), enclosed by
+  0.5 um of TopMetal1 and TopMetal2 (TV2.c, TV2.d). The flow's via rule
+  sets cuts 1.96 um centre to centre, which fits 3 cuts across a 6 um
+  TopMetal1 strap and 10 along the 20 um TopMetal2 strap.
+
+The TopMetal1 straps are not pins of the macro. The chip reaches the
+macro's supply on TopMetal2 only, and the abstract closes TopMetal1 over the
+whole outline with an obstruction, since the top's signal wires, straps and
+fill use that layer everywhere. The grid generator still marks the
+TopMetal1 straps' ends at the die's north and south edges (1.64 um each) as
+supply pin shapes in the database; sign-off's IR analysis feeds the nets on
+their highest pin layer, TopMetal2, and the abstract of the hand-off leaves
+those ends out.
 
 Clock tree
 ----------
@@ -206,13 +237,21 @@ Sign-off extracts its slow corner with 1.12 times the capacitance of the
 rules that the flow reads, which took one SRAM read path and one buffer's
 load over their limits in run albertite_trg-08. The top therefore has an
 ECO stage on the routed database (11_eco). It repairs timing and limits on
-extracted wires with 0.1 ns of setup and 15% of the load limits in hand,
-gives the next drive strength to any driver still above 0.85 of its load
-limit, routes the touched nets again and fills the rows anew. It also puts
+extracted wires with a fill share of 0.02 (2% of the period in hand and 20%
+more wire capacitance on the paths near it, for sign-off's 1.12 times the
+rules' capacitance and the fill's 7.8%) and 15% of the load limits in
+hand, gives the next drive strength to any driver still above 0.85 of its
+load or slew limit, routes the touched nets again, routes once more the
+nets of any marker the router leaves, and fills the rows anew. It also puts
 a delay cell in front of each reset synchronizer's first stage: functional
 mode leaves the reset pins' hold out, but shift mode times them into those
 D inputs, and timed flat that hold missed by 16 ps at the fast corner
-(run albertite_trg-10).
+(run albertite_trg-10). And it gives a far group of register clock pins on
+a leaf of the tree, whose slew at the slow corner tops 0.18 ns, a copy of
+the leaf's driver at the group's centre, fed from the net above: in run
+albertite_trg-11 a leaf inverter in the spine also clocked three AXI-slave
+flops across the SRAM block, at 234 ps of slew at the typical corner
+against sign-off's 150 ps. Two leaves got such a driver.
 
 The last routed stage (10_fill for the tile, 11_eco for the top) is copied
 to ``build/<level>/final.def``, ``final.odb`` and ``final.v``.
@@ -231,9 +270,14 @@ Density fill
 ------------
 
 The kit's density rules ask for 35% to 60% of Metal1 to Metal5 over the
-die and 25% to 75% in any window of 800 um, 25% to 70% of TopMetal1, and
-35% to 55% of Activ. A chip's fill tool does not enter a hard macro, so
-both levels are filled in their own GDS, after the merge, by
+die and 25% to 75% in any window of 800 um, 25% to 70% of TopMetal1 and
+TopMetal2, and 35% to 55% of Activ. They are judged where the shapes of a
+die are: at the top, whose GDS holds the four tiles with their fill, the
+top's own fill and the TopMetal2 straps. A tile is a partition of the
+macro and never a die, so its sign-off runs the kit's DRC without the
+density rules, and its shapes meet those rules in the top's GDS. A chip's
+fill tool does not enter a hard macro, so both levels are filled in their
+own GDS, after the merge, by
 ``flow/lib/metal_fill.py``. The fill lies on the kit's filler datatype in
 the level's top cell and never in the database, so the router's checks and
 the extraction do not see it (its effect on timing is measured by
@@ -258,8 +302,10 @@ Metal1 to Metal4. TopMetal1 is filled over the whole die, tiles included.
 The top's rows are full of cells, and its Activ stood at 33.2%, so Activ
 pieces of up to 4.55 um are placed where no cell or macro stands (the
 channels, the halos and the die's margin), 1.5 um clear of every cell
-outline, which also clears the cells' wells. The densities after fill, from
-``build/<level>/reports/fill.txt`` (run fill-01), are:
+outline, which also clears the cells' wells. The densities before and after
+fill, from ``build/<level>/reports/fill.txt`` (the tile's from run fill-01,
+the top's from run albertite_trg-11, the first layout with the TopMetal2
+straps), are:
 
 .. list-table::
    :header-rows: 1
@@ -278,51 +324,57 @@ outline, which also clears the cells' wells. The densities after fill, from
      - 8.6%
      - 40.9%
      - 27.9%
-     - 42.3%
+     - 42.2%
    * - Metal3
      - 9.9%
      - 42.4%
-     - 31.4%
-     - 41.8%
+     - 31.2%
+     - 41.9%
    * - Metal4
      - 15.8%
      - 44.5%
      - 33.2%
-     - 45.7%
+     - 45.5%
    * - Metal5
      - 11.7%
      - 43.8%
-     - 33.4%
-     - 43.3%
+     - 33.6%
+     - 43.0%
    * - TopMetal1
      - 0
      - 0
-     - 19.1%
-     - 47.8%
+     - 19.6%
+     - 48.2%
+   * - TopMetal2
+     - 0
+     - 0
+     - 45.3% (straps)
+     - 45.3%
    * - Activ
      - 35.6%
      - 35.6%
      - 33.2%
-     - 37.7%
+     - 37.4%
 
-The top's figures include the tiles' own fill. TopMetal2 stays empty, since
-it belongs to the chip's grid, and the tile has no TopMetal1. The kit's
-global minimum of 25% on those layers therefore fails in sign-off's
-density check, and these items stand in the pending list with that reason:
-TopMetal1 and TopMetal2 in the tile, TopMetal2 at the top.
+The top's figures include the tiles' own fill. TopMetal2 holds the supply
+straps alone and gets no fill; the top's fill report gives their density.
+The tile has neither TopMetal1 nor TopMetal2, which the top draws over it.
 
 Sign-off extracts the database, so it times the layout without the fill.
 ``make fill-timing`` measures the difference. It adds the fill to the routed
 layout as wires of a grounded net, which bounds the capacitance that
 floating fill adds, extracts the layout with and without it (the flow's
-rules at nominal RC), and times the worst paths both ways. In run fill-01
-the fill added 14.4% of wire capacitance in the tile and 7.6% at the top.
-Setup slack fell by up to 145 ps in the tile, on the reset recovery paths at
-its port budget, since the port registers' mean clock arrival moves 121 ps
-later. At the top it fell by 15 to 60 ps on the ten worst endpoints (the
-SRAM read paths), which takes the top's sign-off slack of +0.104 ns to about
-+0.044 ns. Hold moved by less than 3 ps. The top's measurement leaves out
-the fill inside the tiles, whose views carry none, and shift mode was not
+rules at nominal RC), and times the worst paths both ways. In run
+signoff-03 the fill added 14.4% of wire capacitance in the tile and 7.8% at
+the top. Setup slack fell by 116 to 166 ps on the tile's ten worst endpoints
+(the Hilbert multiply-adds, the fraction divider and reset recovery), which
+takes its sign-off slack of +0.331 ns to about +0.20 ns. At the top it fell
+by 21 to 78 ps on the ten worst endpoints (the SRAM read paths of channel
+2), which takes the top's sign-off slack of +0.091 ns to about +0.014 ns.
+Hold moved by 3.8 ps in the tile and 8.2 ps at the top, and stayed positive.
+The top's ECO stage keeps a fill share for this in its last repair (see
+Routing). The top's measurement leaves out the
+fill inside the tiles, whose views carry none, and shift mode was not
 measured.
 
 Scan

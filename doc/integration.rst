@@ -5,8 +5,9 @@ Albertite-TRG is a four-channel envelope burst trigger, built as one hard
 macro of 2124.00 x 1413.72 um in IHP SG13G2. It runs at 140.625 MHz from a
 single clock pin, takes its samples on the west edge, gives the timebase its
 trigger on the east edge and is programmed over AXI4-Lite on the north edge.
-It routes on Metal1 to TopMetal1, takes VDD and VSS on TopMetal1 straps and
-leaves TopMetal2 to the chip. The ports and registers are in *Albertite-TRG
+Its signals route on Metal1 to TopMetal1, and it takes VDD and VSS on
+TopMetal2 straps that continue the chip's grid across it; the chip routes
+nothing else over it on TopMetal2. The ports and registers are in *Albertite-TRG
 interface*, the function in *Albertite-TRG specification* and the layout in
 *Albertite-TRG floorplan*.
 
@@ -28,7 +29,7 @@ views are written only from a sign-off run of the current layout, and
    * - Layout, with the cells, SRAMs and tiles merged in
      - ``albertite_trg.gds``
    * - Abstract: outline, signal pins on their edges and layers, supply pins
-       on TopMetal1, obstructions up to TopMetal1
+       on TopMetal2 (the straps), obstructions up to TopMetal1
      - ``albertite_trg.lef``
    * - Timing model of the whole macro, per corner, with the clock insertion
        on ``clk``
@@ -94,7 +95,7 @@ register's late and early arrival at the corner, add them to the input
 delays and take them from the output delays, late for ``-max`` and early for
 ``-min``. They read in any timer without the sign-off installation. For
 example, the slow functional file that ``make handoff-files`` wrote from run
-signoff-01 has 1.689 ns late and 1.496 ns early, and the samples' maximum
+signoff-03 has 1.806 ns late and 1.557 ns early, and the samples' maximum
 input delay is 2.85 ns plus the late arrival. Like the
 project's constraints they keep the ``sg13g2_buf_4`` on every input, so their
 arrivals count from that buffer's input and are larger than the insertion
@@ -106,7 +107,8 @@ to north.
 
 The abstract's obstructions cover each of Metal1 to TopMetal1 over the
 whole outline, the pin shapes included, as the macro's fill fills those
-layers. A router must therefore reach each pin from outside the outline on
+layers. On TopMetal2 the abstract has the supply straps as pins and nothing
+else. A router must therefore reach each pin from outside the outline on
 the pin's own layer; one that needs the obstructions cut back around the
 pins will not find that here.
 
@@ -114,7 +116,8 @@ The check at the end of ``make handoff-files`` fails unless
 
 * every file of the table above is there and not empty,
 * the abstract's pins equal the ports of the top netlist in name and
-  direction, its power and ground pins lie on TopMetal1 only, its
+  direction, its power and ground pins lie on TopMetal2 only, each strap
+  reaching from the die's west edge to the outline's east edge, its
   obstructions reach TopMetal1 and no higher, and its obstructions and pins
   together cover Metal1 to TopMetal1 over the whole outline,
 * every timing model's pins equal those ports, a bus counted by its bits,
@@ -127,10 +130,11 @@ The check at the end of ``make handoff-files`` fails unless
   at the same corner and mode, on sign-off's layout and parasitics.
 
 ``make handoff-check-bad`` runs the check on a copy with a pin dropped and
-another turned in the abstract, its Metal4 obstruction cut short, a port
-renamed in the fast model, the typical model's clock insertion 0.1 ns late,
-the late clock arrival of the fast functional constraints 50 ps late and an
-empty slow shift constraints file. It must fail with 8 failures.
+another turned in the abstract, its Metal4 obstruction and its VDD straps
+cut short, a port renamed in the fast model, the typical model's clock
+insertion 0.1 ns late, the late clock arrival of the fast functional
+constraints 50 ps late and an empty slow shift constraints file. It must
+fail with 9 failures.
 
 Timebase budget run
 ~~~~~~~~~~~~~~~~~~~
@@ -149,7 +153,7 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that ``make handoff-budget`` printed on the
-views of layout albertite_trg-10 and run signoff-01.
+views of layout albertite_trg-11 and run signoff-03.
 
 .. list-table::
    :header-rows: 1
@@ -160,24 +164,24 @@ views of layout albertite_trg-10 and run signoff-01.
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 0.718 ns
-     - ``u_timebase_trig_index_3/D``
+     - 0.685 ns
+     - ``u_timebase_trig_index_7/D``
    * - timebase to macro
      - setup, slow
-     - 1.123 ns
+     - 1.043 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
-     - 0.157 ns
+     - 0.171 ns
      - ``u_timebase_trig_frac_valid/D``
    * - timebase to macro
      - hold, fast
-     - 0.189 ns
+     - 0.229 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
 1 ns earlier than the table under Clocks asks, where setup from the macro's
-outputs must fail. It fails at -0.232 ns (``u_timebase_trig_index_3/D``).
+outputs must fail. It fails at -0.265 ns (``u_timebase_trig_index_7/D``).
 
 Placement
 ---------
@@ -186,16 +190,17 @@ The macro is placed in orientation N and in no other, so that its pin sides
 keep their meaning to the chip. The samples enter on the west edge and the
 timebase interface is on the east edge, both at the height of the spine, and
 the clock, the resets, AXI4-Lite and scan are on the north edge. The south
-edge has no signal pins. Turned by 90 degrees, the macro's TopMetal1 straps
-would also run parallel to the chip's TopMetal2 straps instead of across
-them.
+edge has no signal pins. Turned by 90 degrees, the macro's TopMetal2 supply
+straps would also run north to south and no longer continue the chip's
+east-to-west TopMetal2 straps.
 
 The abstract's origin lies 0.24 um west of the die's south-west corner, so
 the abstract is 2124.24 um wide and the west pins start 0.24 um inside its
 west edge. All positions in these notes are in the abstract's coordinates.
 
 We suggest a halo of 10 um on every side, free of the chip's cells and
-macros. The macro's signal pins and TopMetal1 straps reach right to its edge,
+macros. The macro's signal pins, TopMetal1 straps and TopMetal2 supply pins
+reach right to its edge,
 while its fill stops 1 um inside the edge on Metal1 to Metal5 and Activ and
 3 um inside on TopMetal1 (*Albertite-TRG floorplan*, section Density fill).
 The chip's own wires must therefore keep the kit's spacing from the outline
@@ -205,8 +210,8 @@ from its cells. That needs 3 um. The rest of the halo gives the chip's router
 room to fan the pins out before any cell is in the way, since the west edge
 has 81 pins at a pitch of 1.68 um and the east edge 45 at 2.94 um, all on
 Metal3. The top keeps the same 10.08 um around its own SRAMs and above the
-tiles for that reason. The chip's TopMetal2 straps and wires may cross the
-halo.
+tiles for that reason. The chip's TopMetal2 straps cross the halo to meet
+the macro's (see Power).
 
 The front end belongs west of the macro, facing the sample pins 741.30 to
 875.70 um above the south edge, and the timebase east of it, facing the pins
@@ -231,8 +236,9 @@ budgets from ``s_axi_aclk`` at its pin. In shift mode every port has 20 ns
 outside (half of 40 ns), against ``clk``.
 
 Edges, layers and positions come from the abstract ``albertite_trg.lef``
-(layout albertite_trg-10). Positions are pin centres, x along the north edge
-and y along the west and east edges. Bit 0 of a bus is its westmost or
+(layout albertite_trg-11, whose signal pins equal those of
+albertite_trg-10). Positions are pin centres, x along the north edge and y
+along the west and east edges. Bit 0 of a bus is its westmost or
 lowest pin.
 
 .. list-table::
@@ -310,25 +316,35 @@ the chip's side counts against the budget.
 Power
 -----
 
-The macro's supply pins are its TopMetal1 straps, 27 of VDD and 28 of VSS,
-each 6 um wide and running north to south across the whole die. VDD and VSS
-alternate 37.8 um apart, so each net repeats every 75.6 um. The first VSS
-strap is centred at x = 35.36 um and the first VDD strap at x = 73.16 um. Two
-shorter VSS straps over the tile row (x = 537.68 and 1595.60 um, y = 14.90 to
-784.82 um) are pins as well. The SRAMs' array supply is tied to VDD inside,
-so there are no other supply pins.
+The macro's supply pins are its TopMetal2 straps, 16 of VDD and 16 of VSS,
+each 20 um wide and running east to west across the whole die, from the
+die's west edge (x = 0.24 um, 0.24 um inside the abstract's outline) to the
+east edge of the outline (x = 2124.24 um). VSS and VDD alternate 44.1 um
+apart, so each net repeats every 88.2 um: the VSS straps are centred at
+y = 23.31 + 88.2 k um and the VDD straps at y = 67.41 + 88.2 k um, for k = 0
+to 15 (the last VDD strap at 1390.41 um). Inside, TopVia2 arrays join them
+to the macro's TopMetal1 straps (6 um wide, 75.6 um pitch, north to south),
+which are not pins. The SRAMs' array supply is tied to VDD inside, so there
+are no other supply pins. Why this width and pitch is in *Albertite-TRG
+floorplan*, Power grid.
 
-The chip's grid must cross the macro with TopMetal2 straps, which run east to
-west over the TopMetal1 straps, and put TopVia2 vias on every crossing of a
-strap of the same net. TopMetal2 is not used inside the macro and the
-abstract has no obstruction on it. Sign-off took every TopMetal1 strap as an
-ideal supply along its whole length, so the chip's straps should cross the
-macro at the grid's regular pitch and not only near its edges.
-
+The chip's grid continues these straps at the macro's east and west edges:
+each of the chip's TopMetal2 straps that meets the macro runs onto the pin
+of its net at the same height and width, across the halo, and overlaps the
+pin at the edge (at the west edge the pin starts 0.24 um inside the
+outline). Where the chip's own TopMetal2 pitch differs, its straps are
+brought to the macro's heights in the halo or beyond it, not over the
+macro. The chip routes nothing else over the macro on TopMetal2: the
+abstract shows the straps as pins and leaves the rest of that layer open,
+but the macro's TopMetal2 density (45.3%, see Fill and density) and its
+supply are reckoned without any other shape there. Sign-off fed each net
+over all its TopMetal2 pin shapes at once, so the chip should continue
+every strap, on both edges where it can, and not only a few.
 The power figure is the mean over the workload run of the bench
 (``case=traffic``, ``mode=workload``, 208 us) at the typical corner, from the
-power check of run signoff-01. Its activity comes from a simulation without
-cell delays, so glitch power is left out.
+power check of run signoff-03, whose cells are timed and powered with the
+kit's own Liberty. Its activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -337,24 +353,25 @@ cell delays, so glitch power is left out.
      - Value
      - Source
    * - Power, typical corner (1.20 V, 25 C)
-     - 52.1 mW
-     - power check, run signoff-01
+     - 53.4 mW
+     - power check, run signoff-03
    * - of which the four tiles
-     - 26.3 mW, 6.585 mW each
-     - the tile's power check, run signoff-01
+     - 26.9 mW, 6.728 mW each
+     - the tile's power check, run signoff-03
    * - of which the four SRAMs
      - 0.04 mW
-     - instance table of the power check, run signoff-01
+     - instance table of the power check, run signoff-03
    * - Mean supply current at 1.20 V
-     - 43.4 mA
-     - 52.1 mW over 1.20 V
+     - 44.5 mA
+     - 53.4 mW over 1.20 V
 
 The specification's limit on static IR drop is 3% of the supply per rail
-(36 mV at 1.20 V), from the macro's TopMetal1 straps to its cells. It is
-split as 1.5% in the tile and 1.5% at the top. The drop in the chip's grid
-down to the straps is not part of it and must fit the chip's own budget.
-Sign-off measured the drops below in run signoff-01 (ir check, static, with
-ideal supplies on the pins of each level).
+(36 mV at 1.20 V), from the macro's supply pins to its cells. It is split as
+1.5% in the tile (from its Metal5 pins) and 1.5% at the top (from its
+TopMetal2 straps). The drop in the chip's grid down to the straps is not
+part of it and must fit the chip's own budget. Sign-off measured the drops
+below in run signoff-03 (ir check, static, with ideal supplies on the pins
+of each level: at the top, every TopMetal2 pin shape of the net).
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +381,13 @@ ideal supplies on the pins of each level).
      - Top, limit 1.5%
      - Together, limit 3%
    * - VDD
-     - 0.028% (0.331 mV)
-     - 0.069% (0.824 mV)
-     - 0.096%
+     - 0.028% (0.335 mV)
+     - 0.074% (0.885 mV)
+     - 0.102%
    * - VSS
-     - 0.029% (0.353 mV)
-     - 0.058% (0.700 mV)
-     - 0.088%
+     - 0.030% (0.357 mV)
+     - 0.061% (0.734 mV)
+     - 0.091%
 
 Dynamic drop and the current during scan shift were not analysed.
 
@@ -396,35 +413,35 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
      - ``clk``, as sign-off counts it, ns
      - ``axi_clk``, as sign-off counts it, ns
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
-     - 1.384
-     - 1.594
-     - 1.673
+     - 1.409
+     - 1.681
+     - 1.728
    * - typical (1.20 V, 25 C)
-     - 0.897
-     - 1.007
-     - 1.031
+     - 0.902
+     - 1.056
+     - 1.068
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
      - 0.617
-     - 0.674
-     - 0.667
+     - 0.703
+     - 0.696
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
 buffer's delay and by the slower first stage of the tree behind its slew,
-0.210 ns at the slow corner, 0.110 ns at the typical one and 0.057 ns at the
+0.272 ns at the slow corner, 0.154 ns at the typical one and 0.086 ns at the
 fast one. The second and third columns come from the clocks check of run
-signoff-01, on layout albertite_trg-10. The first was timed on the same
-layout and parasitics with the driver taken off and is printed by
-``make handoff-files`` (lines ``insertion <corner>``).
+signoff-03, on layout albertite_trg-11, with the kit's own cell Liberty.
+The first was timed on the same layout and parasitics with the driver taken
+off and is printed by ``make handoff-files`` (lines ``insertion <corner>``).
 
 For example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.384 ns after the edge at the
+``trig_strobe`` must see its ``clk`` edge 1.409 ns after the edge at the
 macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 65% of the period (4.62 ns) for its wires and logic, and the macro's
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
-timebase's budget. The port registers of ``clk`` lie within 0.093 ns of
-their mean at the slow corner (clocks check of run signoff-01).
+timebase's budget. The port registers of ``clk`` lie within 0.069 ns of
+their mean at the slow corner (clocks check of run signoff-03).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
@@ -434,7 +451,9 @@ that time. As sign-off counts it, from the input of the driver on ``clk``,
 ``s_axi_aclk`` leaves its pin 1.92 to 2.12 ns after the ``clk`` edge at the
 slow corner, 1.18 to 1.31 ns at the typical corner and 0.76 to 0.84 ns at
 the fast corner, early and late derating included (functional timing
-reports of run signoff-01). A host that runs on a divided clock of its own
+reports of run signoff-01, on layout albertite_trg-10; not measured again on
+the layout of run signoff-03, whose AXI port registers are clocked 0.03 to
+0.06 ns later by the clocks check). A host that runs on a divided clock of its own
 would have to cover this delay itself.
 
 ``axi_clk`` is ``clk`` divided by two in a register that has no reset, so
@@ -506,9 +525,10 @@ reset synchronizers are bypassed.
 
 The macro has 24 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Bits
 4c to 4c+3 are the four chains inside channel tile c, and bits 16 to 23 the
-eight chains of the top. The lengths come from the scan chain reports of
-layouts trg_channel-05 and albertite_trg-10, and all 24 chains passed a flush
-in run signoff-01 (``make check-scan``, SCAN-SHIFT PASS: 24 chains).
+eight chains of the top. The lengths come from the floorplan check's chain
+traces of layouts trg_channel-05 and albertite_trg-11, and all 24 chains
+passed a flush in run signoff-03 (``make check-scan``, SCAN-SHIFT PASS: 24
+chains).
 
 .. list-table::
    :header-rows: 1
@@ -556,11 +576,12 @@ Both levels are filled in their own GDS to the kit's density rules, as
 *Albertite-TRG floorplan*, section Density fill, describes. The fill lies on
 the kit's filler datatype in the top cell of each level and keeps 1 um from
 the die's edge (3 um on TopMetal1). The macro fills Metal1 to Metal5,
-TopMetal1 over the whole die and Activ where no cell stands. TopMetal2 is
-left empty for the chip, whose grid and fill over the macro must bring it to
-the kit's global minimum of 25%. That minimum stands in sign-off's pending
-list for this reason. The densities of the filled macro, tiles
-included, are from the fill report of run fill-01:
+TopMetal1 over the whole die and Activ where no cell stands. TopMetal2 holds
+the supply straps and nothing else; at 45.3% they meet the kit's global
+density of 25% to 70% on that layer without fill, which is why the chip
+must put nothing else there. Sign-off judges the densities on the top's GDS,
+tiles included (drc with the density deck, run signoff-03). The densities
+of the filled macro are from the top's fill report of run signoff-03:
 
 .. list-table::
    :header-rows: 1
@@ -573,28 +594,33 @@ included, are from the fill report of run fill-01:
      - 50.2%
    * - Metal2
      - 27.9%
-     - 42.3%
+     - 42.2%
    * - Metal3
-     - 31.4%
-     - 41.8%
+     - 31.2%
+     - 41.9%
    * - Metal4
      - 33.2%
-     - 45.7%
+     - 45.5%
    * - Metal5
-     - 33.4%
-     - 43.3%
+     - 33.6%
+     - 43.0%
    * - TopMetal1
-     - 19.1%
-     - 47.8%
+     - 19.6%
+     - 48.2%
+   * - TopMetal2
+     - 45.3%
+     - 45.3% (straps, no fill)
    * - Activ
      - 33.2%
-     - 37.7%
+     - 37.4%
 
 The fill is not in the layout database, so neither the parasitics and
 timing models of the hand-off nor the clock latency under Clocks include it.
-Timed with the fill of run fill-01 as grounded wires (``make fill-timing``,
-nominal RC), the worst setup slack at the slow corner fell by 60 ps at the
-top and by 145 ps in the tile, and hold moved by less than 3 ps. In the tile
-the fill moves the port registers' mean clock arrival 121 ps later; at the
-top, and so for the insertion under Clocks, this was not measured.
+Timed with the fill as grounded wires (``make fill-timing`` in run
+signoff-03, the flow's rules at nominal RC), the worst setup slack at the
+slow corner fell by 77.5 ps at the top, on the SRAM read paths, and by
+132.0 ps in the tile, and hold moved by 8.2 ps at the top and 3.8 ps in the
+tile. Taken from sign-off's slacks, that leaves about +0.014 ns of setup at
+the top and +0.20 ns in the tile. The fill's effect on the clock insertion
+under Clocks was not measured.
 ``albertite_trg.gds`` of the hand-off is the filled layout.
