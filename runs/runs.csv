@@ -22,3 +22,8 @@ signoff-02,trg_channel,final (clean make signoff; fill),0.47,0.00,0.09,0,2,21843
 signoff-02,albertite_trg,final (clean make signoff; fill),0.10,0.00,0.05,0,1,539142
 release-01,trg_channel,final (make release),0.47,0.00,0.09,0,2,218434
 release-01,albertite_trg,final (make release),0.10,0.00,0.05,0,1,539142
+albertite_trg-11,albertite_trg,11_eco (TopMetal2 straps; kit Liberty),0.09,0.00,0.04,0,0,538213
+signoff-03,trg_channel,final (clean make signoff; density judged at the top),0.33,0.00,0.05,0,0,218434
+signoff-03,albertite_trg,final (clean make signoff; density judged at the top),0.09,0.00,0.04,0,0,538213
+release-02,trg_channel,final (make release),0.33,0.00,0.05,0,0,218434
+release-02,albertite_trg,final (make release),0.09,0.00,0.04,0,0,538213
