@@ -166,7 +166,7 @@ TopVia2 arrays join each TopMetal2 strap to every TopMetal1 strap of its net
   needs one, and no plate of 35 by 35 um arises (Slt.i).
 * Spacing: lines wider than 5 um keep 5 um from each other over a parallel
   run of more than 50 um (TM2.bR). The straps stand 24.1 um apart.
-* Width: at least 2 um (TM2.a); 20 um carries the macro's 43.4 mA many
+* Width: at least 2 um (TM2.a); 20 um carries the macro's 44.5 mA many
   times within the layer's limit of 16 mA per um.
 * TopVia2: cuts 0.9 um square, 1.06 um apart (TV2.a, TV2.b), enclosed by
   0.5 um of TopMetal1 and TopMetal2 (TV2.c, TV2.d). The flow's via rule
