@@ -185,4 +185,5 @@ a unit test of the reference model.
        top draws the chip grid's TopMetal2 straps (20 um at 88.2 um, 45.3%
        of the layer) in its power-grid stage as its supply pins.
      - Sign-off's drc with density at the top and the release runs
-       (runs signoff-03 and release-02); the top's fill report.
+       (runs signoff-03, signoff-04, release-02 and release-03); the top's
+       fill report.

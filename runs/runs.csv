@@ -29,3 +29,5 @@ release-02,trg_channel,final (make release),0.33,0.00,0.05,0,0,218434
 release-02,albertite_trg,final (make release),0.09,0.00,0.04,0,0,538213
 signoff-04,trg_channel,final (clean make signoff of the release commit),0.33,0.00,0.05,0,0,218434
 signoff-04,albertite_trg,final (clean make signoff of the release commit),0.09,0.00,0.04,0,0,538213
+release-03,trg_channel,final (make release after signoff-04),0.33,0.00,0.05,0,0,218434
+release-03,albertite_trg,final (make release after signoff-04),0.09,0.00,0.04,0,0,538213
