@@ -240,10 +240,16 @@ Top
 Deskew
 ~~~~~~
 
-Each channel has a delay line of 16 gated pair registers behind the spine
-register and a tap multiplexer that feeds the tile input register. Deskew d
-(0 to 16) selects the spine register itself for d = 0 and the d-th line
-register otherwise, so the tile sees input pair p-d as pair p.
+Each channel has a ring of 16 pair registers (entries 0 to 15) behind the
+spine register, a 4-bit write pointer and a tap multiplexer that feeds the
+tile input register. On each advance the spine register's pair is written to
+the entry that the write pointer names, and the pointer counts on modulo 16;
+no other entry loads. Deskew d (0 to 16, larger values act as 16) selects the
+spine register itself for d = 0 and otherwise the entry written d advances
+before the current one, at (pointer - d) mod 16, so the tile sees input pair
+p-d as pair p. The entries and the pointer clear on reset, so pairs before a
+channel's first input read zero, as in a line of shift registers of the same
+depth.
 
 Threshold tracker
 ~~~~~~~~~~~~~~~~~
@@ -271,8 +277,9 @@ saturating, reset to 65535) and k = min(max(floor(log2(max(I, 1))),
 
 Shifts of negative differences round towards minus infinity. k, the timeout
 test and every right-hand side use the values from before the step. While
-``TRK_EN`` is 0, and in the first cycle after a core reset, F and P load
-256 × ``FLOOR_INIT`` and 256 × ``PEAK_INIT`` in every clock cycle. They reset
+``TRK_EN`` is 0, and in the first cycle after a core reset, F and P hold
+256 × ``FLOOR_INIT`` and 256 × ``PEAK_INIT``, loading them at every clock
+edge that their gate passes (section Clock gating and power). They reset
 to zero.
 
 The threshold register loads on the next advance (edge 12+K)::
@@ -376,6 +383,120 @@ commit passes into the core domain and is pipelined with equal depth to the
 four tiles, whose active-set registers load in the same clock cycle. From the
 commit's handshake until its write response, which comes only after the
 load, the slave keeps ``awready`` and ``wready`` low.
+
+Clock gating and power
+----------------------
+
+Release 1.0 drew 53.4 mW on the workload run at the typical corner (sign-off's
+power check). The four tiles took 6.73 mW each and the SRAMs 0.04 mW, so the
+top's own cells took 26.5 mW: flip-flops 18.0 mW, clock tree buffers 6.8 mW,
+other cells 1.6 mW. Of the flip-flops' share, the deskew lines took 4.1 mW,
+since all 16 stages shifted on every advance; registers that change only on a
+host write, a burst end, a record write or a host read took most of the rest,
+since they sat on the free-running clock and reloaded their own value every
+cycle through an enable multiplexer. Release 1.1 gives those registers clock
+gates. It adds no function, removes none, and leaves every output, latency and
+register value in every cycle as in 1.0.
+
+Rules
+~~~~~
+
+- Every gate is a ``trg_clock_gate`` whose test enable is ``scan_en``, so in
+  ``shift`` mode every gate passes the clock, as before.
+- A gate's enable is the load condition of the registers behind it, or of
+  each of them ORed where several share it. A register that loads under a
+  narrower condition keeps that condition inside the gate, so it loads in
+  exactly the cycles in which it loaded in 1.0; in every other cycle its 1.0
+  next state equals its present value, and the gate may close.
+- A gate on ``clk`` whose registers clear on the core reset opens while the
+  core is in reset (its enable includes ``!rst_n`` or ``!core_ready``); one on
+  ``axi_clk`` opens in the AXI reset. A reset that is already low when a
+  simulation starts has no falling edge, so the gate must let clock edges
+  through to clear the registers.
+- Each gate sits at the root of its group: its output drives only the
+  registers of its group, through a subtree of its own that the tree builder
+  makes below it. A closed gate so stops the group's leaf buffers as well as
+  its flip-flops. No gate drives another gate.
+
+Groups
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, per channel unless said
+     - Registers behind the gate
+     - Gate enable
+     - Clock
+   * - Deskew, 16 gates
+     - entry k (20 bits)
+     - advance and write pointer = k, or core reset
+     - ``clk``
+   * - Deskew
+     - write pointer (4 bits), on the channel's existing advance gate
+     - advance, or core reset
+     - ``clk``
+   * - Record writer
+     - pending record: start index, peak, width, qualified (58 bits)
+     - a burst end has loaded the qualifier register (``new_record``), or
+       core reset
+     - ``clk``
+   * - Record writer
+     - write address, write data, record pointer, wrap flag (81 bits)
+     - write request (``write_go``), or core reset
+     - ``clk``
+   * - Record writer
+     - capture register at the SRAM data pins (64 bits)
+     - SRAM read done in the previous cycle (``capture_q``), or core reset
+     - ``clk``
+   * - Register file
+     - the channel's settings: deskew, release shift, tracker control,
+       initial values, fractions, timeout, width and gap bounds (163 bits)
+     - host write to the channel's block, or AXI reset
+     - ``axi_clk``
+   * - Register file, one gate
+     - shadow coefficients (``NCOEF`` x 12 bits)
+     - host write to the coefficient block, or AXI reset
+     - ``axi_clk``
+   * - Qualifier
+     - copies of WMIN, WMAX, GMIN, GMAX on ``clk`` (64 bits)
+     - settings written (below), or core not ready
+     - ``clk``
+   * - Tracker
+     - copies of KMIN, KMAX, FRAC_HIGH, FRAC_LOW, TRK_TIMEOUT (40 bits)
+     - settings written, or core not ready
+     - ``clk``
+   * - Tracker
+     - floor and peak averages (40 bits)
+     - advance, or settings written, or core not ready
+     - ``clk``
+
+*Settings written* is one register per channel on ``axi_clk`` in the register
+file. It loads in every ``axi_clk`` cycle whether that cycle writes the
+channel's block, and sets to 1 in the AXI reset. It is high for the one
+``axi_clk`` cycle (two ``clk`` edges) after each edge at which the channel's
+settings may change: a host write to the block, and the AXI reset, which
+returns the settings to their reset values. The ``clk`` copies so load the new
+values at both ``clk`` edges of that cycle, as they did in 1.0 at every edge.
+After a core reset the copies and the averages load at the edge at which
+``core_ready`` is still low, which is the cycle in which the averages take
+their initial values in 1.0; the settings in the AXI domain stay as the host
+wrote them. While ``TRK_EN`` is 0 the averages hold 256 x ``FLOOR_INIT`` and
+256 x ``PEAK_INIT``: they reload those on every advance, and the values
+change only at a settings write, an AXI reset or a core reset, at each of
+which the gate opens.
+
+Registers that stay on the free-running clock: the west input and spine
+registers, the enable registers, the deskew tap and read address (9 bits), the
+pending and write-request flags, the start-fraction hold, the host read
+handshake, the trigger state, the commit pipeline, the AXI slave, the reset
+synchronizers and the clock divider.
+
+Expected effect, from 1.0's power per flip-flop (about 5.9 uW on ``clk``
+and 3.0 uW on ``axi_clk`` when loaded every cycle): deskew about 3.5 mW,
+record writers about 3.9 mW, register file about 1.8 mW, copies and averages
+about 3.3 mW, plus the leaf buffers below the closed gates, against the 8.4
+mW that the release's power goal (45.0 mW) asks of the top.
 
 RTL freeze
 ----------
