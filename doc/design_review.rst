@@ -5,7 +5,10 @@ The plan was reviewed against the customer's requirements before design
 work, by readings that worked concrete cases through it: ordinary operation,
 limits with errors and mode changes, and budgets. A second reading of the
 plan added the rows PR-1 to PR-5, and the closure of the layouts added PR-6
-to PR-8. Each row gives the failing case, its
+to PR-8. The clock gating of release 1.1 was reviewed as a plan, from the
+requirements and the specification alone, with the faults sought at enables,
+resets and mode changes (rows CG-1 to CG-8), and its layout added CG-9 to
+CG-11. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. "Bench" names a run of the top-level testbench by its plusargs, "model"
 a unit test of the reference model.
@@ -187,3 +190,107 @@ a unit test of the reference model.
      - Sign-off's drc with density at the top and the release runs
        (runs signoff-03, signoff-04, release-02 and release-03); the top's
        fill report.
+   * - CG-1
+     - The plan's reset term was not defined. Read as the ``rst_n`` pin, about
+       100 gate latches would take an unsynchronized input, and with
+       ``!core_ready`` on every gate the pointer, record pointer and capture
+       register would load at the first edge after the release (first record
+       in slot 1, nonzero pairs at deskew 16).
+     - serious
+     - Gates whose registers clear on a reset open on the synchronized reset
+       of that domain; only the copies and averages, which keep their own
+       load condition, use ``!core_ready``, which the specification now
+       defines. No reset pin reaches a gate.
+     - Bench ``+case=core_reset`` and ``+case=core_reset +rate=burst``;
+       ``make check-compare`` (core resets at random times against 1.0, every
+       SRAM port and tile input step compared); sign-off's crossings check.
+   * - CG-2
+     - The deskew read address had no next-state rule. Registered from the
+       tap register's output, a change from 0 to 5 at full rate lets the tile
+       take entry ``pointer`` (pair n-16) for one step, and an address from
+       the registered pointer reads pair n-d-1 in steady state.
+     - serious
+     - The address loads (pointer after the edge - min(DESKEW, 16)) mod 16
+       at every edge, with the clamp before the subtraction.
+     - ``make check-compare`` (deskew 0 to 31 written at random times, at
+       full rate, one in three and random valid); its bad input, the address
+       taken from the tap register, fails it (``make check-compare-bad``).
+   * - CG-3
+     - The write pointer was put on the channel's existing advance gate,
+       whose enable the table gave as advance or core reset.
+     - minor
+     - The pointer has a gate of its own; the existing advance gates are
+       unchanged (advance or synchronized core reset, as in 1.0).
+     - RTL as built; ``make check-compare``.
+   * - CG-4
+     - Each new gate sits at the root of its subtree, so its clock arrives
+       early, and its enable (the pointer decode, the settings flag from
+       ``axi_clk``) has less than a period. The capture register at the SRAM
+       pins moves to a subtree of its own.
+     - minor
+     - No change to the plan; the gating checks and the SRAM read paths are
+       timed in sign-off at every corner.
+     - Sign-off's slack check, gating setup and hold included, in both
+       modes and at every corner (run albertite_trg-12).
+   * - CG-5
+     - The AXI reset sets *settings written* through the register's clear
+       pin, an arc that sign-off times only for recovery and removal, so a
+       late arrival would not be seen.
+     - minor
+     - No change: the settings themselves reach the copies through the same
+       kind of arc, as in 1.0. The copies load at two ``clk`` edges of the
+       ``axi_clk`` cycle after the reset's edge, the second a full
+       ``axi_clk`` period after it. Listed as an open point.
+     - Bench ``+case=axi_reset +rate=burst``; ``make check-compare`` (AXI
+       resets at random times). Not timed.
+   * - CG-6
+     - After shift mode without a reset, 1.0's copies followed the register
+       file within a cycle, and 1.1's keep their scan data until a write.
+     - minor
+     - The specification requires both resets after shift mode; every
+       register holds scan data then, the register file included.
+     - Specification, section Clock gating and power. Not simulated.
+   * - CG-7
+     - With both resets low at time zero and the AXI reset released first,
+       the AXI synchronizer sees no clock edge until the core reset ends
+       and the divider runs. This holds for 1.0 as well.
+     - minor
+     - No change; the interface's reset sequence releases the core first.
+     - ``make check-x`` (both resets from time zero). Not run with the
+       other order.
+   * - CG-8
+     - The plan's power estimate was not founded: 1,280 deskew flops at 5.9
+       uW would be 7.6 mW, not 4.1, and the valid rate of the workload was
+       not stated.
+     - minor
+     - The specification gives the workload (valid in 28% of its cycles)
+       and the measured figures.
+     - Power tables of runs signoff-04 and albertite_trg-12.
+   * - CG-9
+     - Measured on the first 1.1 layout, the deskew rings drew 4.2 mW, as
+       much as the 1.0 lines: the front end's samples change in every
+       cycle, and an entry whose clock is held low still draws power on
+       every change at D, since its master latch is open.
+     - serious
+     - The west sample registers load with ``smp_valid`` and the spine
+       registers with the registered valid, each behind a gate, so the rings
+       and tile inputs see new data only on steps.
+     - Power tables of run albertite_trg-12; bench and ``make
+       check-compare`` (tile input compared on steps).
+   * - CG-10
+     - A leaf of a gated group's tree took sinks north and south of the
+       SRAM block, 300 um apart, and its TopMetal1 wire over the SRAMs left
+       a spacing marker beside a strap that rerouting did not clear.
+     - minor
+     - Sink clusters span 200 um at most, and the router's mending closes a
+       marker's box while its nets are routed again.
+     - Runs albertite_trg-12; sign-off's routing check.
+   * - CG-11
+     - In shift mode the AXI domain takes ``clk`` ahead of the divider, and
+       the settings copies behind their gates missed hold by up to 31 ps at
+       the fast corner (28 ends), which the flow's functional timing did not
+       see.
+     - serious
+     - The routed ECO times shift mode at the fast corner, and each copy
+       with less than 0.1 ns of hold there gets a delay cell (19).
+     - Sign-off's slack check in shift mode (run albertite_trg-12).

@@ -71,15 +71,17 @@ Steps and the advance enable
 ----------------------------
 
 The front end asserts ``smp_valid`` with each sample pair, on slow timebases
-only one cycle in N. The west input registers take samples and valid in
-every cycle. The registered valid drives one register per region of the top
-and one inside each tile at its pin, and each of those registers is the
-*advance enable* of its region. Every pipeline register of the four tiles and
-of the top's channel logic loads only in a cycle in which its advance enable
-is high, through clock gates (``trg_clock_gate``). One such cycle is a
-*step*. The samples pass one free-running spine register that matches the
-level of the enable registers, so the first gated register sees each pair in
-the cycle in which its enable is high.
+only one cycle in N. The west input registers take valid in every cycle and
+the samples in each cycle in which valid is high. The registered valid drives
+one register per region of the top and one inside each tile at its pin, and
+each of those registers is the *advance enable* of its region. Every
+pipeline register of the four tiles and of the top's channel logic loads only
+in a cycle in which its advance enable is high, through clock gates
+(``trg_clock_gate``). One such cycle is a *step*. The samples pass one spine
+register, which loads with the registered valid and so matches the level of
+the enable registers, and the first gated register sees each pair in the
+cycle in which its enable is high. Between steps the spine register, and the
+tile input it feeds at deskew 0, hold the last valid pair.
 
 Because every pipeline advances only on steps, the outputs in steps do not
 depend on the valid pattern. The reference model runs in steps, and the
@@ -391,12 +393,24 @@ Release 1.0 drew 53.4 mW on the workload run at the typical corner (sign-off's
 power check). The four tiles took 6.73 mW each and the SRAMs 0.04 mW, so the
 top's own cells took 26.5 mW: flip-flops 18.0 mW, clock tree buffers 6.8 mW,
 other cells 1.6 mW. Of the flip-flops' share, the deskew lines took 4.1 mW,
-since all 16 stages shifted on every advance; registers that change only on a
-host write, a burst end, a record write or a host read took most of the rest,
-since they sat on the free-running clock and reloaded their own value every
-cycle through an enable multiplexer. Release 1.1 gives those registers clock
-gates. It adds no function, removes none, and leaves every output, latency and
-register value in every cycle as in 1.0.
+since all 16 stages shifted on every advance, and the input stage 1.5 mW.
+Registers that change only on a host write, a burst end, a record write or a
+host read took most of the rest, since they sat on the free-running clock and
+reloaded their own value every cycle through an enable multiplexer. Release
+1.1 gives those registers clock gates, and the sample registers load only
+with valid. It adds no function, removes none, and leaves every output,
+latency and register value as in 1.0 in every cycle; the only internal value
+that differs is the one that the spine register and the tile inputs hold
+between steps.
+
+The workload (``+case=traffic +mode=workload``) streams 8,200 pairs at full
+rate and then reads records back, so valid is high in 28% of its 29,300
+cycles. The front end's samples change in every cycle, valid or not, and a
+flip-flop whose clock is stopped low still draws power when its D input
+toggles, since its master latch is open. So a gate saves most where the
+register's input is quiet too: the register file and the record writers'
+groups, whose inputs change only on their events, and the deskew ring only
+once the spine register stops following invalid samples.
 
 Rules
 ~~~~~
@@ -408,15 +422,23 @@ Rules
   narrower condition keeps that condition inside the gate, so it loads in
   exactly the cycles in which it loaded in 1.0; in every other cycle its 1.0
   next state equals its present value, and the gate may close.
-- A gate on ``clk`` whose registers clear on the core reset opens while the
-  core is in reset (its enable includes ``!rst_n`` or ``!core_ready``); one on
-  ``axi_clk`` opens in the AXI reset. A reset that is already low when a
-  simulation starts has no falling edge, so the gate must let clock edges
-  through to clear the registers.
+- Core reset below means the synchronized core reset, the net on the clear
+  pins of the core's registers, and AXI reset the synchronized AXI reset;
+  neither reset pin reaches a gate. ``core_ready`` is the register on ``clk``
+  that the synchronized core reset clears and that loads 1 at every edge, so
+  it is low in reset and at the first edge after the release.
+- A gate whose registers clear on a reset opens while that reset is active.
+  A reset that is already low when a simulation starts has no falling edge,
+  so the gate must let clock edges through to clear the registers. The
+  registers that keep their own load condition (the copies and the averages)
+  use ``!core_ready`` instead, which also opens their gates at the first
+  edge after the release, where 1.0 reloaded them.
 - Each gate sits at the root of its group: its output drives only the
   registers of its group, through a subtree of its own that the tree builder
   makes below it. A closed gate so stops the group's leaf buffers as well as
   its flip-flops. No gate drives another gate.
+- After ``shift`` mode every register holds scan data, so both resets must be
+  applied before functional use, as in 1.0.
 
 Groups
 ~~~~~~
@@ -428,12 +450,20 @@ Groups
      - Registers behind the gate
      - Gate enable
      - Clock
+   * - Input stage, one gate
+     - west sample registers (80 bits)
+     - ``smp_valid``, or core reset
+     - ``clk``
+   * - Input stage, one gate a channel
+     - spine register (20 bits)
+     - registered valid, or core reset
+     - ``clk``
    * - Deskew, 16 gates
      - entry k (20 bits)
      - advance and write pointer = k, or core reset
      - ``clk``
-   * - Deskew
-     - write pointer (4 bits), on the channel's existing advance gate
+   * - Deskew, a gate of its own
+     - write pointer (4 bits)
      - advance, or core reset
      - ``clk``
    * - Record writer
@@ -447,11 +477,12 @@ Groups
      - ``clk``
    * - Record writer
      - capture register at the SRAM data pins (64 bits)
-     - SRAM read done in the previous cycle (``capture_q``), or core reset
+     - the SRAM read issued in the previous cycle (``capture_q``), or core
+       reset
      - ``clk``
    * - Register file
      - the channel's settings: deskew, release shift, tracker control,
-       initial values, fractions, timeout, width and gap bounds (163 bits)
+       initial values, fractions, timeout, width and gap bounds (138 bits)
      - host write to the channel's block, or AXI reset
      - ``axi_clk``
    * - Register file, one gate
@@ -460,43 +491,51 @@ Groups
      - ``axi_clk``
    * - Qualifier
      - copies of WMIN, WMAX, GMIN, GMAX on ``clk`` (64 bits)
-     - settings written (below), or core not ready
+     - settings written (below), or ``!core_ready``
      - ``clk``
    * - Tracker
      - copies of KMIN, KMAX, FRAC_HIGH, FRAC_LOW, TRK_TIMEOUT (40 bits)
-     - settings written, or core not ready
+     - settings written, or ``!core_ready``
      - ``clk``
    * - Tracker
      - floor and peak averages (40 bits)
-     - advance, or settings written, or core not ready
+     - advance, or settings written, or ``!core_ready``
      - ``clk``
 
 *Settings written* is one register per channel on ``axi_clk`` in the register
 file. It loads in every ``axi_clk`` cycle whether that cycle writes the
-channel's block, and sets to 1 in the AXI reset. It is high for the one
-``axi_clk`` cycle (two ``clk`` edges) after each edge at which the channel's
-settings may change: a host write to the block, and the AXI reset, which
-returns the settings to their reset values. The ``clk`` copies so load the new
-values at both ``clk`` edges of that cycle, as they did in 1.0 at every edge.
-After a core reset the copies and the averages load at the edge at which
-``core_ready`` is still low, which is the cycle in which the averages take
-their initial values in 1.0; the settings in the AXI domain stay as the host
-wrote them. While ``TRK_EN`` is 0 the averages hold 256 x ``FLOOR_INIT`` and
-256 x ``PEAK_INIT``: they reload those on every advance, and the values
-change only at a settings write, an AXI reset or a core reset, at each of
-which the gate opens.
+channel's block, and the AXI reset sets it to 1. It is high for the
+``axi_clk`` cycle after each edge at which the channel's settings may change:
+a host write to the block, and the AXI reset, which returns the settings to
+their reset values. The ``clk`` copies so load the new values at every
+``clk`` edge of that cycle (two, or three in the stretched cycle after a core
+reset), as they did in 1.0 at every edge. After a core reset the copies and
+the averages load at the edge at which ``core_ready`` is still low, which is
+the cycle in which the averages take their initial values in 1.0, while the
+settings in the AXI domain stay as the host wrote them. While ``TRK_EN`` is 0
+the averages hold 256 x ``FLOOR_INIT`` and 256 x ``PEAK_INIT``: they reload
+those on every advance, and the values change only at a settings write, an
+AXI reset or a core reset, at each of which the gate opens.
 
-Registers that stay on the free-running clock: the west input and spine
-registers, the enable registers, the deskew tap and read address (9 bits), the
-pending and write-request flags, the start-fraction hold, the host read
-handshake, the trigger state, the commit pipeline, the AXI slave, the reset
-synchronizers and the clock divider.
+The deskew ring's read address is a register on ``clk`` that loads at every
+edge with (pointer after the edge - min(``DESKEW``, 16)) mod 16, where the
+pointer after the edge is the pointer plus 1 if the edge is an advance. The
+tap register loads min(``DESKEW``, 16) at the same edge as in 1.0, and tap 0
+selects the spine register. The clamp comes before the subtraction, so that
+17 and above act as 16, whose address is the write pointer itself: the entry
+written 16 advances ago, which the next advance overwrites.
 
-Expected effect, from 1.0's power per flip-flop (about 5.9 uW on ``clk``
-and 3.0 uW on ``axi_clk`` when loaded every cycle): deskew about 3.5 mW,
-record writers about 3.9 mW, register file about 1.8 mW, copies and averages
-about 3.3 mW, plus the leaf buffers below the closed gates, against the 8.4
-mW that the release's power goal (45.0 mW) asks of the top.
+Registers that stay on the free-running clock: the valid and enable
+registers, the deskew tap and read address (9 bits), the pending and
+write-request flags, the start-fraction hold, the host read handshake, the
+trigger state, the commit pipeline, the AXI slave, the reset synchronizers
+and the clock divider.
+
+Two paths that the flags and copies use are timed only in part, as in 1.0.
+The AXI reset sets *settings written* and clears the settings through the
+registers' clear pins, and sign-off times clear and preset pins for recovery
+and removal, not as arcs to Q. The copies load at two ``clk`` edges after the
+AXI reset's edge, the second a full ``axi_clk`` period after it.
 
 RTL freeze
 ----------
