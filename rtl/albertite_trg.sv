@@ -107,6 +107,7 @@ module albertite_trg (
   logic                  commit_start;
   logic                  commit_ack;
 
+  logic [3:0]            settings_written;
   logic [3:0]            ch_en;
   logic [12*NCOEF-1:0]   coef;
   logic [3:0][4:0]       deskew;
@@ -162,6 +163,7 @@ module albertite_trg (
   trg_input_stage u_input_stage (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
     .valid_west      (valid_west),
@@ -200,6 +202,7 @@ module albertite_trg (
     .frac_end       (frac_end[0]),
     .thr_high       (thr_high[0]),
     .thr_low        (thr_low[0]),
+    .settings_written (settings_written[0]),
     .deskew         (deskew[0]),
     .trk_en         (trk_en[0]),
     .kmin           (kmin[0]),
@@ -281,6 +284,7 @@ module albertite_trg (
     .frac_end       (frac_end[1]),
     .thr_high       (thr_high[1]),
     .thr_low        (thr_low[1]),
+    .settings_written (settings_written[1]),
     .deskew         (deskew[1]),
     .trk_en         (trk_en[1]),
     .kmin           (kmin[1]),
@@ -362,6 +366,7 @@ module albertite_trg (
     .frac_end       (frac_end[2]),
     .thr_high       (thr_high[2]),
     .thr_low        (thr_low[2]),
+    .settings_written (settings_written[2]),
     .deskew         (deskew[2]),
     .trk_en         (trk_en[2]),
     .kmin           (kmin[2]),
@@ -443,6 +448,7 @@ module albertite_trg (
     .frac_end       (frac_end[3]),
     .thr_high       (thr_high[3]),
     .thr_low        (thr_low[3]),
+    .settings_written (settings_written[3]),
     .deskew         (deskew[3]),
     .trk_en         (trk_en[3]),
     .kmin           (kmin[3]),
@@ -582,6 +588,7 @@ module albertite_trg (
   ) u_register_file (
     .axi_clk        (axi_clk),
     .rst_n          (axi_rst_n),
+    .scan_en        (scan_en),
     .address        (register_address),
     .write          (register_write),
     .write_data     (register_write_data),
@@ -595,6 +602,7 @@ module albertite_trg (
     .record_pointer (record_pointer),
     .wrapped        (wrapped),
     .tile_threshold (tile_threshold),
+    .settings_written (settings_written),
     .ch_en          (ch_en),
     .coef           (coef),
     .deskew         (deskew),

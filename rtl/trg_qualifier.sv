@@ -4,13 +4,15 @@ module trg_qualifier (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        advance,
+  input  logic        core_ready,
 
   // Tile output register
   input  logic        ev_start,
   input  logic        ev_end,
   input  logic        ev_half,
 
-  // Settings (axi_clk)
+  // Settings (axi_clk) and their write flag
+  input  logic        settings_written,
   input  logic [15:0] wmin,
   input  logic [15:0] wmax,
   input  logic [15:0] gmin,
@@ -23,6 +25,7 @@ module trg_qualifier (
 );
 
   logic        gated_clk;
+  logic        bounds_clk;
 
   logic [15:0] wmin_q;
   logic [15:0] wmax_q;
@@ -36,7 +39,7 @@ module trg_qualifier (
   logic        width_ok;
   logic        gap_ok;
 
-  // The gate also opens in reset. A reset that is already low when a
+  // The gates also open in reset. A reset that is already low when a
   // simulation starts has no falling edge, so only clock edges clear these.
   trg_clock_gate u_clock_gate (
     .clk         (clk),
@@ -45,8 +48,17 @@ module trg_qualifier (
     .gated_clk   (gated_clk)
   );
 
+  // The bounds change only after a host write or either reset, and reload
+  // at the first clk edge after a core reset, when core_ready is still low.
+  trg_clock_gate u_bounds_gate (
+    .clk         (clk),
+    .enable      (settings_written || !core_ready),
+    .test_enable (scan_en),
+    .gated_clk   (bounds_clk)
+  );
+
   // Bounds, registered on clk
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bounds_clk or negedge rst_n) begin
     if (!rst_n) begin
       wmin_q <= 16'h0001;
       wmax_q <= 16'hFFFF;

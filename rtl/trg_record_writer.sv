@@ -42,6 +42,9 @@ module trg_record_writer (
 );
 
   logic        gated_clk;
+  logic        pending_clk;
+  logic        write_clk;
+  logic        capture_clk;
 
   logic [31:0] start_index_q;
   logic [11:0] peak_q;
@@ -65,13 +68,34 @@ module trg_record_writer (
   logic        read_issued_q;
   logic        capture_q;
 
-  // The gate also opens in reset. A reset that is already low when a
+  // The gates also open in reset. A reset that is already low when a
   // simulation starts has no falling edge, so only clock edges clear these.
   trg_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  trg_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (new_record || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  trg_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_go || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  trg_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
   );
 
   // Start index and peak, on the advance with the qualifier
@@ -115,43 +139,53 @@ module trg_record_writer (
     end
   end
 
-  // Pending record, which a new one may replace as it is written
+  // Pending flag, and the record that a new one may replace as it is written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_q           <= 1'b0;
+      pending_q <= 1'b0;
+    end else if (new_record) begin
+      pending_q <= 1'b1;
+    end else if (write_go) begin
+      pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_index_q     <= '0;
       pending_peak_q      <= '0;
       pending_width_q     <= '0;
       pending_qualified_q <= 1'b0;
-    end else if (new_record) begin
-      pending_q           <= 1'b1;
+    end else begin
       pending_index_q     <= start_index_q;
       pending_peak_q      <= peak_q;
       pending_width_q     <= (width > 16'd8191) ? 13'h1FFF : width[12:0];
       pending_qualified_q <= qualified;
-    end else if (write_go) begin
-      pending_q           <= 1'b0;
     end
   end
 
   // Write request of one cycle, ring pointer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q         <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      write_q <= write_go;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address_q <= '0;
       ram_write_data  <= '0;
       record_pointer  <= '0;
       wrapped         <= 1'b0;
     end else begin
-      write_q <= write_go;
-      if (write_go) begin
-        write_address_q <= record_pointer;
-        ram_write_data  <= {pending_qualified_q, pending_width_q, pending_peak_q,
-                            start_frac, pending_index_q};
-        record_pointer  <= record_pointer + 8'd1;
-        if (record_pointer == 8'hFF) begin
-          wrapped <= 1'b1;
-        end
+      write_address_q <= record_pointer;
+      ram_write_data  <= {pending_qualified_q, pending_width_q, pending_peak_q,
+                          start_frac, pending_index_q};
+      record_pointer  <= record_pointer + 8'd1;
+      if (record_pointer == 8'hFF) begin
+        wrapped <= 1'b1;
       end
     end
   end
@@ -175,10 +209,10 @@ module trg_record_writer (
   end
 
   // Capture register at the SRAM data pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (capture_q) begin
+    end else begin
       read_data <= ram_read_data;
     end
   end

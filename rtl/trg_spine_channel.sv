@@ -22,7 +22,8 @@ module trg_spine_channel (
   output logic [11:0] thr_high,
   output logic [11:0] thr_low,
 
-  // Settings (axi_clk)
+  // Settings (axi_clk) and their write flag
+  input  logic        settings_written,
   input  logic [4:0]  deskew,
   input  logic        trk_en,
   input  logic [3:0]  kmin,
@@ -78,6 +79,7 @@ module trg_spine_channel (
     .scan_en        (scan_en),
     .advance        (advance),
     .core_ready     (core_ready),
+    .settings_written (settings_written),
     .env_y          (env_y),
     .burst          (burst),
     .ev_start       (ev_start),
@@ -99,6 +101,8 @@ module trg_spine_channel (
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .advance   (advance),
+    .core_ready (core_ready),
+    .settings_written (settings_written),
     .ev_start  (ev_start),
     .ev_end    (ev_end),
     .ev_half   (ev_half),

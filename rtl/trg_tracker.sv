@@ -2,7 +2,7 @@
 // follow the tile's y between and during bursts, with a shift k taken from the
 // interval between burst starts, and the threshold register places high and
 // low at programmed fractions between them. The averages load their initial
-// values in every clock cycle while tracking is off, so they sit on clk.
+// values while tracking is off, at every edge that their gate passes.
 module trg_tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,7 +15,8 @@ module trg_tracker (
   input  logic        burst,
   input  logic        ev_start,
 
-  // Settings (axi_clk)
+  // Settings (axi_clk) and their write flag
+  input  logic        settings_written,
   input  logic        trk_en,
   input  logic [3:0]  kmin,
   input  logic [3:0]  kmax,
@@ -31,6 +32,9 @@ module trg_tracker (
 );
 
   logic        gated_clk;
+  logic        settings_load;
+  logic        settings_clk;
+  logic        average_clk;
 
   logic [3:0]  kmin_q;
   logic [3:0]  kmax_q;
@@ -70,10 +74,29 @@ module trg_tracker (
     .gated_clk   (gated_clk)
   );
 
+  // The settings change only after a host write or either reset. Both gates
+  // pass the first clk edge after a core reset, when core_ready is still low,
+  // which reloads the copies and the initial averages.
+  assign settings_load = settings_written || !core_ready;
+
+  trg_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  trg_clock_gate u_average_gate (
+    .clk         (clk),
+    .enable      (advance || settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (average_clk)
+  );
+
   // Settings that feed arithmetic, registered on clk. FRAC_LOW is clamped to
   // FRAC_HIGH here, which gives exactly min(low, high) for the same F and D
   // and keeps the compare out of the multiply stage.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       kmin_q      <= 4'd4;
       kmax_q      <= 4'd12;
@@ -113,7 +136,7 @@ module trg_tracker (
   assign timed_out = (timeout_q != 16'd0) && (count_q >= timeout_q);
   assign load_init = !core_ready || !trk_en;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge average_clk or negedge rst_n) begin
     if (!rst_n) begin
       floor_q <= '0;
       peak_q  <= '0;
