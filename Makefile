@@ -462,7 +462,7 @@ CHECK_VIEWS_trg_channel   :=
 CHECK_VIEWS_albertite_trg  = $(TILE_VIEWS)/trg_channel_slow.lib
 
 .PHONY: checks signoff check-level-files check-floorplan-layout check-flat check-flat-bad check-scan check-scan-bad \
-    check-x check-x-bad check-targets check-targets-bad
+    check-x check-x-bad check-compare check-compare-bad check-targets check-targets-bad
 
 # Netlist and parasitics of a level's layout, made again when the layout is newer
 define check_level_files
@@ -547,8 +547,8 @@ check-scan-bad: check-level-files $(CHECKS)/cells.v
 	grep -E '^SCAN-SHIFT FAIL: 1 of 24 chains' $(CHECKS)/scan_shift_bad.txt
 
 # No control output unknown once both resets have acted, on the RTL
-X_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))") \
-    $(wildcard tb/models/*.v) $(SRAM_MODELS) checks/x_after_reset_tb.sv
+X_DESIGN := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))")
+X_FILES = $(X_DESIGN) $(wildcard tb/models/*.v) $(SRAM_MODELS) checks/x_after_reset_tb.sv
 check-x:
 	@mkdir -p $(CHECKS)
 	$(call check_sim_run,x_after_reset_tb,$(X_FILES),) 2>&1 | tee $(CHECKS)/x_after_reset.txt | grep -E '^(X-CHECK|unknown|ERROR)'
@@ -556,6 +556,33 @@ check-x-bad:
 	@mkdir -p $(CHECKS)
 	! $(call check_sim_run,x_after_reset_tb,$(X_FILES),+skip_core_reset) > $(CHECKS)/x_after_reset_bad.txt 2>&1
 	grep -E '^X-CHECK FAIL' $(CHECKS)/x_after_reset_bad.txt
+
+# Every output, tile input step and SRAM port equal to release 1.0's RTL in
+# every cycle, on random stimulus; 1.0's RTL comes from its freeze commit
+# with its modules renamed. The bad input reads the deskew ring's address
+# from the old tap setting.
+RELEASE_1_0_RTL := 109a51b
+COMPARE         := $(CHECKS)/release_compare
+COMPARE_SEEDS   := 1 2 3 4
+define release_1_0_rtl
+rm -rf $(COMPARE)/r10 && mkdir -p $(COMPARE)/r10
+git archive $(RELEASE_1_0_RTL) rtl | tar -x -C $(COMPARE)/r10
+sed -E -i 's/\b(trg_[a-z_]+|albertite_trg)\b/r10_\1/g' $(COMPARE)/r10/rtl/*.sv
+endef
+COMPARE_FILES = $(wildcard tb/models/*.v) $(SRAM_MODELS) $(COMPARE)/r10/rtl/*.sv checks/release_compare_tb.sv
+check-compare:
+	$(release_1_0_rtl)
+	@status=0; for seed in $(COMPARE_SEEDS); do \
+	    $(call check_sim_run,release_compare_tb,$(X_DESIGN) $(COMPARE_FILES),+seed=$$seed) > $(COMPARE)/seed_$$seed.txt 2>&1 || status=1; \
+	    grep -E '^(compared|COMPARE)' $(COMPARE)/seed_$$seed.txt || { tail -n 3 $(COMPARE)/seed_$$seed.txt; status=1; }; \
+	done; exit $$status
+check-compare-bad:
+	$(release_1_0_rtl)
+	rm -rf $(COMPARE)/bad && mkdir -p $(COMPARE)/bad && cp rtl/*.sv $(COMPARE)/bad/
+	sed -i 's/- tap_next\[3:0\]/- tap_q[3:0]/' $(COMPARE)/bad/trg_deskew.sv
+	grep -q -- '- tap_q\[3:0\]' $(COMPARE)/bad/trg_deskew.sv
+	! $(call check_sim_run,release_compare_tb,$(subst rtl/,$(COMPARE)/bad/,$(X_DESIGN)) $(COMPARE_FILES),+seed=1) > $(COMPARE)/bad.txt 2>&1
+	grep -E '^COMPARE FAIL: [0-9]+ cycles differ' $(COMPARE)/bad.txt
 
 # The tile's own clock insertion from its layout's report, and the two
 # levels' static IR drop added up from their sign-off reports
@@ -674,8 +701,9 @@ fill-timing-bad:
 # Every check and its bad input; each runs, and the target fails if any
 # failed. The bad floorplan settings are tried on the tile's checked layout,
 # so that no stage is built again.
-CHECK_RUNS := check-floorplan-layout check-flat check-scan check-x check-targets worst-paths fill-timing \
-    check-floorplan-bad check-flat-bad check-scan-bad check-x-bad check-targets-bad worst-paths-bad fill-timing-bad
+CHECK_RUNS := check-floorplan-layout check-flat check-scan check-x check-compare check-targets worst-paths fill-timing \
+    check-floorplan-bad check-flat-bad check-scan-bad check-x-bad check-compare-bad check-targets-bad worst-paths-bad \
+    fill-timing-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
