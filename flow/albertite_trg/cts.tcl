@@ -5,7 +5,15 @@
 # into them as well. With the tiles' pins 2.4 um apart such a net overflowed
 # its gcell at global route, so only the upper half of the tree gets the
 # wide rule.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr half
+#
+# The registers behind a clock gate can lie on both sides of the SRAM block:
+# a record writer's write data and capture register sit partly at its SRAM's
+# pins and partly at the AXI slave in the north strip. Unbounded, a leaf of
+# such a gate's tree took sinks 300 um apart, and its wire over the SRAMs
+# broke TopMetal1 spacing beside the straps. A cluster spans at most 200 um,
+# less than the 290 um from the spine to the north strip; nine in ten leaves
+# of release 1.0's tree spanned under 91 um.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.15 -apply_ndr half
 set_propagated_clock [all_clocks]
 
 # The divider register of axi_clk goes onto the clock pin's own net, ahead

@@ -53,6 +53,14 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
+
+# The first route's markers stay in the database, and the router writes them
+# into the next report, so that the count after the repair would read the
+# first route's overflow. Remove them, so that the count is this route's.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL" && $markers ne ""} {
+    odb::dbMarkerCategory_destroy $markers
+}
 route_global $stage 150 1 incremental
 
 repair_antennas sg13g2_antennanp -ratio_margin 10

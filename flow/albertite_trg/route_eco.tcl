@@ -3,46 +3,7 @@
 # with 1.12 times the capacitance of the rules, so the repair keeps that in
 # hand. Fill goes back once the new cells have their places.
 
-# Markers that a detailed route leaves on a few nets: those nets' wires are
-# destroyed and routed again, up to the given number of rounds. Supply nets
-# are never touched; a marker without a signal or clock net among its
-# sources ends the mending, and route_check then fails the stage.
-proc route_mend {stage {rounds 3}} {
-    global reports
-    set block [ord::get_db_block]
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set handle [open $reports/$stage.drc.rpt]
-        set text [read $handle]
-        close $handle
-        set markers [regexp -all -line {^violation type:} $text]
-        if {!$markers} {
-            return
-        }
-        set nets {}
-        foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-            foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && $name ni $nets} {
-                    lappend nets $name
-                }
-            }
-        }
-        if {![llength $nets]} {
-            puts "route: $markers markers on no signal or clock net; nothing to mend"
-            return
-        }
-        puts "route: mending round $round, $markers markers, wires of [join $nets {, }] routed again"
-        global_route -start_incremental
-        foreach name $nets {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental
-        detailed_route -output_drc $reports/$stage.drc.rpt
-    }
-}
+source flow/albertite_trg/mend.tcl
 
 remove_fillers
 
@@ -165,6 +126,39 @@ foreach net [get_nets -quiet clknet_leaf_*] {
     }
 }
 puts "eco: $split leaf drivers added"
+
+# Shift mode gives the AXI domain clk through the test clock mux, ahead of
+# the divider, so its registers are clocked about 0.2 ns earlier there than
+# in functional mode. The clk copies of the settings sit behind their own
+# gates and read the register file directly, and sign-off found 28 of those
+# paths short of hold in shift mode at the fast corner, by up to 31 ps,
+# where the flow's timing read the worst one 67 ps better. A general hold
+# repair with that margin in shift mode took 2,037 buffers for 181 ends,
+# most of them ports and SRAM inputs that sign-off passes. So shift mode is
+# timed at the fast corner beside functional mode, and each copy whose hold
+# slack there is under 0.1 ns gets a delay cell at its D input.
+set_mode func
+flow_constraints
+read_sdc -mode shift constraints/albertite_trg.shift.sdc
+define_scene shift_fast -mode shift -liberty [concat [list $cell_lib(fast)] $macro_libs(fast)]
+set_mode shift
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing
+set copies [get_pins -quiet {u_spine*/u_qualifier/?m??_q*/D u_spine*/u_tracker/k???_q*/D
+    u_spine*/u_tracker/frac_*_q*/D u_spine*/u_tracker/timeout_q*/D}]
+set padded 0
+foreach pin $copies {
+    if {[get_property $pin slack_min] >= 0.1} {
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -buffer_name copy_hold_$padded -net_name copy_hold_$padded
+    incr padded
+}
+puts "eco: [llength $copies] settings copies, $padded delay cells where shift-mode hold was under 0.1 ns"
+set_mode func
+flow_constraints
+
 global_connect
 detailed_placement
 global_route -end_incremental
@@ -218,6 +212,80 @@ if {[llength $resized]} {
     foreach item $resized {
         replace_cell {*}$item
     }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/$stage.drc.rpt
+}
+
+# The synchronized resets reach their clear pins through trees of 800 and
+# 3,900 loads, and the few gates that take a reset as data hang at their
+# ends. The routed repair deepens the trees: the AXI reset's AND into the
+# commit pipeline's first stage sat 23 buffers down before it and 28 after,
+# with 1.0 and 0.3 ns of slack, and sign-off read that path at +0.080 ns,
+# 105 ps less with fill. So after the repair each such data load with under
+# 0.5 ns of setup slack is taken off the tree and fed by a buffer of its
+# own from the synchronizer's output.
+extract_parasitics -for_timing
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tapped 0
+foreach sync {u_axi_reset_sync u_core_reset_sync} {
+    set root ""
+    foreach inst [$block getInsts] {
+        if {[string match "*${sync}*" [$inst getName]] && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+            set root_driver $inst
+            set root [[$inst findITerm X] getNet]
+        }
+    }
+    if {$root eq ""} {
+        error "eco: no output multiplexer found in $sync"
+    }
+    set front [list $root]
+    set late {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set terminal [[$iterm getMTerm] getName]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif {$terminal ni {RESET_B SET_B} && $net ne $root} {
+                    set pin [get_pins -quiet "[$inst getName]/$terminal"]
+                    if {$pin ne "" && [get_property $pin slack_max] < 0.5} {
+                        lappend late $iterm
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $late] && !$tapped} {
+        global_route -start_incremental
+    }
+    set box [$root_driver getBBox]
+    foreach iterm $late {
+        set tap [odb::dbInst_create $block $tap_master reset_tap_$tapped]
+        $tap setLocation [$box xMin] [$box yMin]
+        $tap setPlacementStatus PLACED
+        set tap_net [odb::dbNet_create $block reset_tap_net_$tapped]
+        [$tap findITerm A] connect $root
+        $iterm disconnect
+        $iterm connect $tap_net
+        [$tap findITerm X] connect $tap_net
+        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from the output of $sync"
+        incr tapped
+    }
+}
+puts "eco: $tapped reset data loads fed from their synchronizers"
+if {$tapped} {
+    global_connect
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/$stage.drc.rpt
