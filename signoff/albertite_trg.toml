@@ -26,6 +26,12 @@ name = "fast_1p32V_m40C"
 role = "fast"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
+# Release 1.1's power goal on the workload at the typical corner: 45.0 mW,
+# with the tiles at their own run's figure, from 53.4 mW in release 1.0
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/albertite_trg.func.sdc"]
