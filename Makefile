@@ -698,12 +698,21 @@ fill-timing-bad:
 	grep -q '^FAIL no fill on Metal2' $(FILL_TIMING)/bad.txt
 	grep -q '^FAIL 1 fill shapes on Metal1 touch drawn metal' $(FILL_TIMING)/bad.txt
 
+# Power by cell class and unit from sign-off's per-instance report; a row
+# with a field missing must stop the tables
+.PHONY: power-tables-bad
+power-tables-bad:
+	@mkdir -p $(CHECKS)
+	! python3 checks/power_by_unit.py --run bad tests/cases/power_bad/instances.tsv \
+	    --out $(CHECKS)/power_bad.rst > $(CHECKS)/power_bad.txt 2>&1
+	grep -E '^FAIL .*:3: 5 fields' $(CHECKS)/power_bad.txt
+
 # Every check and its bad input; each runs, and the target fails if any
 # failed. The bad floorplan settings are tried on the tile's checked layout,
 # so that no stage is built again.
 CHECK_RUNS := check-floorplan-layout check-flat check-scan check-x check-compare check-targets worst-paths fill-timing \
     check-floorplan-bad check-flat-bad check-scan-bad check-x-bad check-compare-bad check-targets-bad worst-paths-bad \
-    fill-timing-bad
+    fill-timing-bad power-tables-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
