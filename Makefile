@@ -559,8 +559,11 @@ check-x-bad:
 
 # Every output, tile input step and SRAM port equal to release 1.0's RTL in
 # every cycle, on random stimulus; 1.0's RTL comes from its freeze commit
-# with its modules renamed. The bad input reads the deskew ring's address
-# from the old tap setting.
+# with its modules renamed. Three bad inputs must fail it: the deskew ring's
+# address read from the old tap setting, and two mutants that the bench
+# leaves alive in sign-off (drawn there in one channel, made here in all
+# four): entry 4's gate open in every cycle outside reset, and the
+# qualifier's bounds gate with its enable inverted.
 RELEASE_1_0_RTL := 109a51b
 COMPARE         := $(CHECKS)/release_compare
 COMPARE_SEEDS   := 1 2 3 4
@@ -578,11 +581,19 @@ check-compare:
 	done; exit $$status
 check-compare-bad:
 	$(release_1_0_rtl)
-	rm -rf $(COMPARE)/bad && mkdir -p $(COMPARE)/bad && cp rtl/*.sv $(COMPARE)/bad/
-	sed -i 's/- tap_next\[3:0\]/- tap_q[3:0]/' $(COMPARE)/bad/trg_deskew.sv
-	grep -q -- '- tap_q\[3:0\]' $(COMPARE)/bad/trg_deskew.sv
-	! $(call check_sim_run,release_compare_tb,$(subst rtl/,$(COMPARE)/bad/,$(X_DESIGN)) $(COMPARE_FILES),+seed=1) > $(COMPARE)/bad.txt 2>&1
-	grep -E '^COMPARE FAIL: [0-9]+ cycles differ' $(COMPARE)/bad.txt
+	@status=0; for bad in tap entry bounds; do \
+	    rm -rf $(COMPARE)/bad_$$bad && mkdir -p $(COMPARE)/bad_$$bad && cp rtl/*.sv $(COMPARE)/bad_$$bad/ || exit 1; \
+	    case $$bad in \
+	    tap) sed -i 's/- tap_next\[3:0\]/- tap_q[3:0]/' $(COMPARE)/bad_$$bad/trg_deskew.sv ;; \
+	    entry) sed -i "s/== 4'(index)) || !rst_n)/== 4'(index)) || (index == 4 ? rst_n : !rst_n))/" $(COMPARE)/bad_$$bad/trg_deskew.sv ;; \
+	    bounds) sed -i 's/(settings_written || !core_ready),/(!(settings_written || !core_ready)),/' $(COMPARE)/bad_$$bad/trg_qualifier.sv ;; \
+	    esac; \
+	    if cmp -s rtl/trg_deskew.sv $(COMPARE)/bad_$$bad/trg_deskew.sv && cmp -s rtl/trg_qualifier.sv $(COMPARE)/bad_$$bad/trg_qualifier.sv; then \
+	        echo "check-compare-bad: the $$bad change found nothing to change"; status=1; continue; fi; \
+	    ! $(call check_sim_run,release_compare_tb,$(subst rtl/,$(COMPARE)/bad_$$bad/,$(X_DESIGN)) $(COMPARE_FILES),+seed=1) \
+	        > $(COMPARE)/bad_$$bad.txt 2>&1 || status=1; \
+	    grep -E '^COMPARE FAIL: [0-9]+ cycles differ' $(COMPARE)/bad_$$bad.txt | sed "s/^/$$bad: /" || status=1; \
+	done; exit $$status
 
 # The tile's own clock insertion from its layout's report, and the two
 # levels' static IR drop added up from their sign-off reports
