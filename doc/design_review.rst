@@ -8,7 +8,7 @@ plan added the rows PR-1 to PR-5, and the closure of the layouts added PR-6
 to PR-8. The clock gating of release 1.1 was reviewed as a plan, from the
 requirements and the specification alone, with the faults sought at enables,
 resets and mode changes (rows CG-1 to CG-8), and its layout added CG-9 to
-CG-11. Each row gives the failing case, its
+CG-12. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. "Bench" names a run of the top-level testbench by its plusargs, "model"
 a unit test of the reference model.
@@ -294,3 +294,14 @@ a unit test of the reference model.
      - The routed ECO times shift mode at the fast corner, and each copy
        with less than 0.1 ns of hold there gets a delay cell (19).
      - Sign-off's slack check in shift mode (run albertite_trg-12).
+   * - CG-12
+     - With five gates in the register file, the tree builder hung them next
+       to the root of the ``axi_clk`` tree and balanced its free branches to
+       them, so every AXI register was clocked about 0.3 ns later than in
+       1.0, and the flat skew over both clocks read 0.653 ns against the
+       specification's 0.6 ns (first clean run, signoff-05). Taking out the
+       tree's first buffer did not help.
+     - serious
+     - The register file stays ungated (1.9 mW); its settings-written flags
+       stay. Flat skew 0.214 ns.
+     - ``make check-flat`` (both modes and corners), run signoff-06.

@@ -588,7 +588,6 @@ module albertite_trg (
   ) u_register_file (
     .axi_clk        (axi_clk),
     .rst_n          (axi_rst_n),
-    .scan_en        (scan_en),
     .address        (register_address),
     .write          (register_write),
     .write_data     (register_write_data),

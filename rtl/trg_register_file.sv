@@ -4,7 +4,6 @@ module trg_register_file #(
 ) (
   input  logic                  axi_clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
 
   // Word address of the transfer in progress
   input  logic [11:0]           address,
@@ -72,8 +71,6 @@ module trg_register_file #(
   logic [1:0]  channel;
   logic [3:0]  offset;
 
-  logic                  coef_write;
-  logic                  coef_clk;
   logic [11:0]           coef_q [NCOEF];
   logic [11:0]           coef_read;
   logic [3:0][31:0]      channel_read;
@@ -107,26 +104,15 @@ module trg_register_file #(
   end
 
   // Shadow coefficients
-  assign coef_write = write && coef_block;
-
-  // The gates also open in reset. A reset that is already low when a
-  // simulation starts has no falling edge, so only clock edges clear these.
-  trg_clock_gate u_coef_gate (
-    .clk         (axi_clk),
-    .enable      (coef_write || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (coef_clk)
-  );
-
   for (genvar index = 0; index < NCOEF; index++) begin : g_coef
     logic [31:0] merged;
 
     assign merged = merge({20'h0, coef_q[index]}, write_data, strobe_mask);
 
-    always_ff @(posedge coef_clk or negedge rst_n) begin
+    always_ff @(posedge axi_clk or negedge rst_n) begin
       if (!rst_n) begin
         coef_q[index] <= '0;
-      end else if (coef_index == 3'(index)) begin
+      end else if (write && coef_block && coef_index == 3'(index)) begin
         coef_q[index] <= merged[11:0];
       end
     end
@@ -137,7 +123,6 @@ module trg_register_file #(
   // Channel settings
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic        selected;
-    logic        channel_clk;
     logic [31:0] deskew_word;
     logic [31:0] release_word;
     logic [31:0] trk_ctrl_word;
@@ -191,13 +176,6 @@ module trg_register_file #(
       endcase
     end
 
-    trg_clock_gate u_channel_gate (
-      .clk         (axi_clk),
-      .enable      (selected || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (channel_clk)
-    );
-
     always_ff @(posedge axi_clk or negedge rst_n) begin
       if (!rst_n) begin
         settings_written[c] <= 1'b1;
@@ -206,7 +184,7 @@ module trg_register_file #(
       end
     end
 
-    always_ff @(posedge channel_clk or negedge rst_n) begin
+    always_ff @(posedge axi_clk or negedge rst_n) begin
       if (!rst_n) begin
         deskew[c]        <= 5'd0;
         release_shift[c] <= 4'd4;
@@ -222,7 +200,7 @@ module trg_register_file #(
         wmax[c]          <= 16'hFFFF;
         gmin[c]          <= 16'h0000;
         gmax[c]          <= 16'hFFFF;
-      end else begin
+      end else if (selected) begin
         case (offset)
           OffDeskew:  deskew[c] <= deskew_new[4:0];
           OffRelease: release_shift[c] <= release_new[3:0];
