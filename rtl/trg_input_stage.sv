@@ -1,5 +1,5 @@
 // West input registers, spine register and advance-enable registers. The
-// sample registers load only with a valid pair, so that the samples, which
+// spine register loads only with a valid pair, so that the samples, which
 // the front end may change in every cycle, reach the deskew rings and the
 // tile inputs only on steps.
 module trg_input_stage (
@@ -17,32 +17,16 @@ module trg_input_stage (
 );
 
   logic [79:0] data_west;
-  logic        west_clk;
   logic [3:0]  spine_clk;
 
-  // The gates also open in reset. A reset that is already low when a
-  // simulation starts has no falling edge, so only clock edges clear these.
-  trg_clock_gate u_west_gate (
-    .clk         (clk),
-    .enable      (smp_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (west_clk)
-  );
-
-  // West input registers
+  // West input registers, every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      data_west  <= '0;
       valid_west <= 1'b0;
     end else begin
+      data_west  <= smp_data;
       valid_west <= smp_valid;
-    end
-  end
-
-  always_ff @(posedge west_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_west <= '0;
-    end else begin
-      data_west <= smp_data;
     end
   end
 
@@ -57,6 +41,8 @@ module trg_input_stage (
     end
   end
 
+  // The gates also open in reset. A reset that is already low when a
+  // simulation starts has no falling edge, so only clock edges clear these.
   for (genvar channel = 0; channel < 4; channel++) begin : g_spine
     trg_clock_gate u_spine_gate (
       .clk         (clk),

@@ -33,6 +33,26 @@ if {[llength [$leaf_net getITerms]] == 1} {
 }
 puts "cts: [$divider getName] clocked from the clock pin"
 
+# The placer puts the divider among its logic, which in release 1.1 lay 265
+# um west of the pin, and the pin's net then reached its clock pin with 173
+# ps of slew at the typical corner against sign-off's 150 ps (144 ps in
+# release 1.0, 60 um from the pin). A buffer beside the pin drives that
+# branch. Moving the divider to the pin instead lengthened the wire behind
+# it, and the AXI registers came 0.27 ns later, at 0.595 ns of flat skew
+# over both clocks against the specification's 0.6 ns.
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_divider_buffer]
+$branch setLocation [$clock_pin xCenter] [expr {[$clock_pin yMin] - round(20 * [$block getDbUnitsPerMicron])}]
+$branch setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block clock_divider_net]
+$branch_net setSigType CLOCK
+$divider_clock disconnect
+$divider_clock connect $branch_net
+[$branch findITerm A] connect [[$block findBTerm clk] getNet]
+[$branch findITerm X] connect $branch_net
+global_connect
+detailed_placement
+
 # Port budgets now follow the tree's mean arrival
 set ::clock_tree_built 1
 flow_constraints
