@@ -8,7 +8,7 @@ plan added the rows PR-1 to PR-5, and the closure of the layouts added PR-6
 to PR-8. The clock gating of release 1.1 was reviewed as a plan, from the
 requirements and the specification alone, with the faults sought at enables,
 resets and mode changes (rows CG-1 to CG-8), and its layout added CG-9 to
-CG-12. Each row gives the failing case, its
+CG-14. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. "Bench" names a run of the top-level testbench by its plusargs, "model"
 a unit test of the reference model.
@@ -272,9 +272,10 @@ a unit test of the reference model.
        cycle, and an entry whose clock is held low still draws power on
        every change at D, since its master latch is open.
      - serious
-     - The west sample registers load with ``smp_valid`` and the spine
-       registers with the registered valid, each behind a gate, so the rings
-       and tile inputs see new data only on steps.
+     - The spine registers load with the registered valid, behind a gate
+       for each channel, so the rings and tile inputs see new data only on
+       steps. A gate on the west registers as well was tried and taken out
+       again (CG-13).
      - Power tables of run albertite_trg-12; bench and ``make
        check-compare`` (tile input compared on steps).
    * - CG-10
@@ -303,5 +304,24 @@ a unit test of the reference model.
        tree's first buffer did not help.
      - serious
      - The register file stays ungated (1.9 mW); its settings-written flags
-       stay. Flat skew 0.214 ns.
+       stay. Flat skew 0.556 ns on the final layout.
      - ``make check-flat`` (both modes and corners), run signoff-06.
+   * - CG-13
+     - A gate on the west sample registers, opened by ``smp_valid``, clocked
+       them later than the mean arrival that the sample ports' budget counts
+       from. Hold repair put 63 buffers on the sample inputs, and the routed
+       top stood at 61.0% utilization, over the floorplan check's window of
+       51 to 61%.
+     - minor
+     - The west registers load in every cycle as in 1.0; the spine registers
+       keep their gates. 60.8%.
+     - ``make check-floorplan-layout``, run signoff-06.
+   * - CG-14
+     - The placer put the divider of ``axi_clk`` 265 um from the ``clk``
+       pin, whose net clocks it directly, and its clock pin read 173 ps of
+       slew at the typical corner against sign-off's 150 ps. Moving the
+       divider to the pin made the AXI tree 0.27 ns later (flat skew 0.595
+       ns).
+     - minor
+     - A buffer beside the pin drives the divider's branch of the pin's net.
+     - Sign-off's clocks check, run signoff-06.

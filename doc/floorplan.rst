@@ -196,8 +196,11 @@ tile registers. Timed flat with sign-off's extraction at the slow corner
 stays within its budget of 1.3 ns (0.71 to 0.94 ns in its own run,
 trg_channel-05).
 
-The divider register of ``axi_clk`` is clocked straight from the clock
-pin's net, ahead of the root buffer. The tree builder balances the AXI tree
+The divider register of ``axi_clk`` is clocked from the clock pin's net,
+ahead of the root buffer, through a buffer beside the pin that drives only
+the divider: in release 1.1 the placer put the divider 265 um from the pin,
+and the pin's net alone reached its clock pin with 173 ps of slew at the
+typical corner, against sign-off's limit of 150 ps. The tree builder balances the AXI tree
 on its own, and with the divider on a leaf of the core tree the AXI
 registers came 0.4 ns after the core's. From the pin they land among the
 core registers, at about 1.72 to 1.80 ns, so the flat skew over every
@@ -212,6 +215,19 @@ The upper half of the tree has double-width wires. The nets into the tiles
 do not, because the tiles' pins are 2.4 um apart and a wide clock wire
 overflowed its gcell there.
 
+Since release 1.1 the top has 109 clock gates (*Albertite-TRG
+specification*, Clock gating and power). Each drives a subtree of its own,
+which the tree builder balances against the free-running leaves. Some
+gated groups lie on both sides of the SRAM block: a record writer's write
+data and capture register sit partly at its SRAM's pins and partly at the
+AXI slave in the north strip. A sink cluster therefore spans at most 200 um,
+less than the 290 um from the spine to the north strip, so that no leaf
+wire crosses the SRAMs. The tree builder made 976 buffers, against 778 in
+release 1.0 (run albertite_trg-12). The register file stays ungated: with
+its five gates next to the root of the AXI tree, the tree builder delayed
+every AXI register by about 0.3 ns to match them, and the flat skew went
+over 0.6 ns (run signoff-05).
+
 Routing
 -------
 
@@ -223,7 +239,10 @@ and its mouths by 805 tracks, Metal2 keeps half its tracks only over the
 spine and the north strip, Metal2 and Metal3 keep 0.15 elsewhere, Metal4 and
 Metal5 0.05, and TopMetal1, the one vertical layer over the SRAMs, nothing.
 A stage stops if its final global route has any overflow, and detailed
-routing starts only from such a route.
+routing starts only from such a route. The router keeps the first route's
+congestion markers in the database and writes them into later reports, so
+the top's global-route stage removes them before its route after repair,
+and the count is that route's own.
 
 Repair on the global routes reroutes only the nets that it touches. Antenna
 violations are cured with ``sg13g2_antennanp`` diodes after global routing
@@ -251,7 +270,30 @@ a leaf of the tree, whose slew at the slow corner tops 0.18 ns, a copy of
 the leaf's driver at the group's centre, fed from the net above: in run
 albertite_trg-11 a leaf inverter in the spine also clocked three AXI-slave
 flops across the SRAM block, at 234 ps of slew at the typical corner
-against sign-off's 150 ps. Two leaves got such a driver.
+against sign-off's 150 ps. Two leaves got such a driver there; on the 1.1
+layout none needed one.
+
+Two steps came with the clock gates of release 1.1 (run albertite_trg-12).
+In shift mode the AXI domain takes ``clk`` through the test clock mux,
+ahead of the divider, so the register file is clocked about 0.2 ns earlier
+than in functional mode, which is all the flow times; the settings copies
+behind their gates read it directly and missed hold there by up to 31 ps.
+The ECO stage therefore times shift mode at the fast corner beside
+functional mode and puts a delay cell before each copy with under 0.1 ns of
+hold there (19 of 416 on the first 1.1 layouts, none on the final one).
+And the gates that take a synchronized reset as data (the commit
+pipeline's first stage, a few gate enables) hang at the
+ends of reset trees of 800 and 3,900 loads, which the routed repair deepens
+to 28 buffers. After the repair, each such gate with under 0.5 ns of setup
+slack is fed by a buffer of its own from its synchronizer (two on an earlier
+1.1 layout, where the commit pipeline's AND sat 30 buffers down the AXI
+reset's tree; none on the final one).
+
+The detailed router can leave a marker that routing its nets again does
+not clear: over the SRAMs, TopMetal1 jogs between neighbouring tracks beside
+the straps came back at the same places. The mending of the detailed-route
+and ECO stages therefore closes each marker's box, widened by 1 um, on its
+layer while it routes the nets again, and opens it afterwards.
 
 The last routed stage (10_fill for the tile, 11_eco for the top) is copied
 to ``build/<level>/final.def``, ``final.odb`` and ``final.v``.

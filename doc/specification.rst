@@ -71,8 +71,8 @@ Steps and the advance enable
 ----------------------------
 
 The front end asserts ``smp_valid`` with each sample pair, on slow timebases
-only one cycle in N. The west input registers take valid in every cycle and
-the samples in each cycle in which valid is high. The registered valid drives
+only one cycle in N. The west input registers take samples and valid in
+every cycle. The registered valid drives
 one register per region of the top and one inside each tile at its pin, and
 each of those registers is the *advance enable* of its region. Every
 pipeline register of the four tiles and of the top's channel logic loads only
@@ -397,7 +397,7 @@ since all 16 stages shifted on every advance, and the input stage 1.5 mW.
 Registers that change only on a host write, a burst end, a record write or a
 host read took most of the rest, since they sat on the free-running clock and
 reloaded their own value every cycle through an enable multiplexer. Release
-1.1 gives most of those registers clock gates, and the sample registers load
+1.1 gives most of those registers clock gates, and the spine registers load
 only with valid. It adds no function, removes none, and leaves every output,
 latency and register value as in 1.0 in every cycle; the only internal value
 that differs is the one that the spine register and the tile inputs hold
@@ -450,10 +450,6 @@ Groups
      - Registers behind the gate
      - Gate enable
      - Clock
-   * - Input stage, one gate
-     - west sample registers (80 bits)
-     - ``smp_valid``, or core reset
-     - ``clk``
    * - Input stage, one gate a channel
      - spine register (20 bits)
      - registered valid, or core reset
@@ -516,8 +512,8 @@ selects the spine register. The clamp comes before the subtraction, so that
 17 and above act as 16, whose address is the write pointer itself: the entry
 written 16 advances ago, which the next advance overwrites.
 
-Registers that stay on the free-running clock: the valid and enable
-registers, the deskew tap and read address (9 bits), the pending and
+Registers that stay on the free-running clock: the west input registers,
+the valid and enable registers, the deskew tap and read address (9 bits), the pending and
 write-request flags, the start-fraction hold, the host read handshake, the
 trigger state, the commit pipeline, the AXI slave, the register file, the
 reset synchronizers and the clock divider.
@@ -528,8 +524,15 @@ one for the coefficients, the tree builder put those five gates next to the
 root of the ``axi_clk`` tree and balanced its free branches to the gated
 ones, so that every AXI register was clocked about 0.3 ns later than in 1.0.
 Timed flat over both clocks, the skew then read 0.653 ns against the
-specification's 0.6 ns (run signoff-05). Without them it reads 0.214 ns
-(run albertite_trg-12).
+specification's 0.6 ns (run signoff-05). Without them it reads 0.556 ns on
+the final layout (run signoff-06).
+
+The west input registers stay ungated too. Behind a gate opened by
+``smp_valid`` their clock came later than the mean arrival that the sample
+ports' budget counts from, and hold repair put 63 buffers on the sample
+inputs, which took the routed top over its utilization window (run
+albertite_trg-12). The spine registers behind them load with valid, so the
+deskew rings and tile inputs still see new samples only on steps.
 
 Two paths that the flags and copies use are timed only in part, as in 1.0.
 The AXI reset sets *settings written* and clears the settings through the
@@ -540,13 +543,13 @@ AXI reset's edge, the second a full ``axi_clk`` period after it.
 Result
 ~~~~~~
 
-On the same workload, sign-off's power check reads 36.6 mW for release 1.1
-(run albertite_trg-12, and the clean sign-off run signoff-05), against the
-specification's goal of 45.0 mW. The tiles take 6.667 mW each, a little less
-than before since their inputs now hold between steps, and the top's own
-cells 9.9 mW against 26.5: flip-flops 5.2 mW, clock tree buffers 3.3 mW,
-clock gates 0.3 mW and other cells 1.1 mW. The record *power-01* in
-``runs/`` gives the figures by unit for both releases.
+On the same workload, sign-off's power check reads 39.6 mW for release 1.1
+(clean sign-off run signoff-06), against the goal of 45.0 mW. The tiles
+take 6.667 mW each, a little less than before since their inputs now hold
+between steps, and the top's own cells 12.9 mW against 26.5: flip-flops 7.6
+mW, clock tree buffers 3.9 mW, clock gates 0.3 mW and other cells 1.2 mW.
+The record *power-01* in ``runs/`` gives the figures by unit for both
+releases.
 
 RTL freeze
 ----------
@@ -563,5 +566,5 @@ hold this outline as a goal on ``die_area_um2`` at each level: at most
 The freeze was lifted for release 1.1 alone, with the power breakdown of
 release 1.0 (section Clock gating and power) as its reason, and for the
 clock gating of the top alone: the tile's RTL is unchanged. The RTL is
-frozen again at commit ``d70db21``, the last one to change ``rtl/``. The
+frozen again at commit ``52d4d2c``, the last one to change ``rtl/``. The
 outline is unchanged.

@@ -31,3 +31,7 @@ signoff-04,trg_channel,final (clean make signoff of the release commit),0.33,0.0
 signoff-04,albertite_trg,final (clean make signoff of the release commit),0.09,0.00,0.04,0,0,538213
 release-03,trg_channel,final (make release after signoff-04),0.33,0.00,0.05,0,0,218434
 release-03,albertite_trg,final (make release after signoff-04),0.09,0.00,0.04,0,0,538213
+albertite_trg-12,albertite_trg,11_eco (clock-gated RTL of release 1.1),0.01,0.00,0.03,0,0,539619
+signoff-05,albertite_trg,final (clean make signoff of 1b3738e; flat skew 0.653 ns failed),0.22,0.00,0.02,0,0,539369
+signoff-06,trg_channel,final (clean make signoff of the release 1.1 commit),0.33,0.00,0.05,0,0,218434
+signoff-06,albertite_trg,final (clean make signoff of the release 1.1 commit),0.01,0.00,0.03,0,0,539619
