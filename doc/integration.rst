@@ -95,7 +95,7 @@ register's late and early arrival at the corner, add them to the input
 delays and take them from the output delays, late for ``-max`` and early for
 ``-min``. They read in any timer without the sign-off installation. For
 example, the slow functional file that ``make handoff-files`` wrote from run
-signoff-03 has 1.806 ns late and 1.557 ns early, and the samples' maximum
+signoff-06 has 1.871 ns late and 1.634 ns early, and the samples' maximum
 input delay is 2.85 ns plus the late arrival. Like the
 project's constraints they keep the ``sg13g2_buf_4`` on every input, so their
 arrivals count from that buffer's input and are larger than the insertion
@@ -236,8 +236,8 @@ budgets from ``s_axi_aclk`` at its pin. In shift mode every port has 20 ns
 outside (half of 40 ns), against ``clk``.
 
 Edges, layers and positions come from the abstract ``albertite_trg.lef``
-(layout albertite_trg-11, whose signal pins equal those of
-albertite_trg-10). Positions are pin centres, x along the north edge and y
+(layout albertite_trg-12, whose signal pins equal those of
+albertite_trg-10 and -11). Positions are pin centres, x along the north edge and y
 along the west and east edges. Bit 0 of a bus is its westmost or
 lowest pin.
 
@@ -342,7 +342,7 @@ over all its TopMetal2 pin shapes at once, so the chip should continue
 every strap, on both edges where it can, and not only a few.
 The power figure is the mean over the workload run of the bench
 (``case=traffic``, ``mode=workload``, 208 us) at the typical corner, from the
-power check of run signoff-03, whose cells are timed and powered with the
+power check of run signoff-06, whose cells are timed and powered with the
 kit's own Liberty. Its activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -353,24 +353,29 @@ delays, so glitch power is left out.
      - Value
      - Source
    * - Power, typical corner (1.20 V, 25 C)
-     - 53.4 mW
-     - power check, run signoff-03
+     - 39.6 mW (53.4 mW in release 1.0)
+     - power check, run signoff-06
    * - of which the four tiles
-     - 26.9 mW, 6.728 mW each
-     - the tile's power check, run signoff-03
+     - 26.7 mW, 6.667 mW each
+     - the tile's power check, run signoff-06
    * - of which the four SRAMs
      - 0.04 mW
-     - instance table of the power check, run signoff-03
+     - instance table of the power check, run signoff-06
    * - Mean supply current at 1.20 V
-     - 44.5 mA
-     - 53.4 mW over 1.20 V
+     - 33.0 mA (44.5 mA in release 1.0)
+     - 39.6 mW over 1.20 V
+
+In this workload valid is high in 28% of the cycles. The top's clock gates
+and its spine registers save most between steps, so a front end that
+delivers pairs at full rate throughout draws more than this figure; that
+case was not measured.
 
 The specification's limit on static IR drop is 3% of the supply per rail
 (36 mV at 1.20 V), from the macro's supply pins to its cells. It is split as
 1.5% in the tile (from its Metal5 pins) and 1.5% at the top (from its
 TopMetal2 straps). The drop in the chip's grid down to the straps is not
 part of it and must fit the chip's own budget. Sign-off measured the drops
-below in run signoff-03 (ir check, static, with ideal supplies on the pins
+below in run signoff-06 (ir check, static, with ideal supplies on the pins
 of each level: at the top, every TopMetal2 pin shape of the net).
 
 .. list-table::
@@ -382,12 +387,12 @@ of each level: at the top, every TopMetal2 pin shape of the net).
      - Together, limit 3%
    * - VDD
      - 0.028% (0.335 mV)
-     - 0.074% (0.885 mV)
-     - 0.102%
+     - 0.056% (0.672 mV)
+     - 0.084%
    * - VSS
      - 0.030% (0.357 mV)
-     - 0.061% (0.734 mV)
-     - 0.091%
+     - 0.044% (0.530 mV)
+     - 0.074%
 
 Dynamic drop and the current during scan shift were not analysed.
 
@@ -413,48 +418,55 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
      - ``clk``, as sign-off counts it, ns
      - ``axi_clk``, as sign-off counts it, ns
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
-     - 1.409
-     - 1.681
-     - 1.728
+     - 1.506
+     - 1.753
+     - 1.932
    * - typical (1.20 V, 25 C)
-     - 0.902
-     - 1.056
-     - 1.068
+     - 0.960
+     - 1.099
+     - 1.209
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
-     - 0.617
-     - 0.703
-     - 0.696
+     - 0.650
+     - 0.728
+     - 0.802
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
-buffer's delay and by the slower first stage of the tree behind its slew,
-0.272 ns at the slow corner, 0.154 ns at the typical one and 0.086 ns at the
-fast one. The second and third columns come from the clocks check of run
-signoff-03, on layout albertite_trg-11, with the kit's own cell Liberty.
-The first was timed on the same layout and parasitics with the driver taken
-off and is printed by ``make handoff-files`` (lines ``insertion <corner>``).
+buffer's delay and by the slower first stages of the tree behind its slew,
+0.247 ns at the slow corner, 0.139 ns at the typical one and 0.078 ns at the
+fast one. The driver's own delay, as sign-off's functional setup reports
+give it at the ``clk`` pin, is 0.153 to 0.175 ns at the slow corner, 0.093
+to 0.108 ns at the typical one and 0.059 to 0.069 ns at the fast one (early
+to late), so its slew makes the macro's tree about 0.07 to 0.09 ns, 0.03 to
+0.05 ns and 0.01 to 0.02 ns slower (release 1.0's notes gave about 37 ps
+at the slow corner, on an earlier layout). The second and third
+columns come from the clocks check of run signoff-06, on layout
+albertite_trg-12, with the kit's own cell Liberty. The first was timed on
+the same layout and parasitics with the driver taken off and is printed by
+``make handoff-files`` (lines ``insertion <corner>``).
 
 For example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.409 ns after the edge at the
+``trig_strobe`` must see its ``clk`` edge 1.506 ns after the edge at the
 macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 65% of the period (4.62 ns) for its wires and logic, and the macro's
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
-timebase's budget. The port registers of ``clk`` lie within 0.069 ns of
-their mean at the slow corner (clocks check of run signoff-03).
+timebase's budget. The port registers of ``clk`` lie within 0.124 ns of
+their mean at the slow corner (clocks check of run signoff-06).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
 on the divided clock, whose cycle is 14.222 ns, and the host has 7.1 ns of
 it on either side. The host's own clock tree behind the pin counts within
 that time. As sign-off counts it, from the input of the driver on ``clk``,
-``s_axi_aclk`` leaves its pin 1.92 to 2.12 ns after the ``clk`` edge at the
-slow corner, 1.18 to 1.31 ns at the typical corner and 0.76 to 0.84 ns at
-the fast corner, early and late derating included (functional timing
-reports of run signoff-01, on layout albertite_trg-10; not measured again on
-the layout of run signoff-03, whose AXI port registers are clocked 0.03 to
-0.06 ns later by the clocks check). A host that runs on a divided clock of its own
-would have to cover this delay itself.
+``s_axi_aclk`` leaves its pin 2.11 to 2.42 ns after the ``clk`` edge at the
+slow corner, 1.32 to 1.52 ns at the typical corner and 0.87 to 1.01 ns at
+the fast corner, early and late derating included. These are the arrivals
+at the pin on the capture side of the AXI output paths in the functional
+setup (early) and hold (late) reports of run signoff-06, on layout
+albertite_trg-12; release 1.0 gave 1.92 to 2.12, 1.18 to 1.31 and 0.76 to
+0.84 ns. A host that runs on a divided clock of its own would have to
+cover this delay itself.
 
 ``axi_clk`` is ``clk`` divided by two in a register that has no reset, so
 ``s_axi_aclk`` keeps running while either reset is asserted. When the core
@@ -526,8 +538,8 @@ reset synchronizers are bypassed.
 The macro has 24 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Bits
 4c to 4c+3 are the four chains inside channel tile c, and bits 16 to 23 the
 eight chains of the top. The lengths come from the floorplan check's chain
-traces of layouts trg_channel-05 and albertite_trg-11, and all 24 chains
-passed a flush in run signoff-03 (``make check-scan``, SCAN-SHIFT PASS: 24
+traces of layouts trg_channel-05 and albertite_trg-12, and all 24 chains
+passed a flush in run signoff-06 (``make check-scan``, SCAN-SHIFT PASS: 24
 chains).
 
 .. list-table::
@@ -542,15 +554,15 @@ chains).
    * - 4c+1 to 4c+3
      - tile ``u_channel<c>``
      - 359
-   * - 16 to 18, 20 to 22
+   * - 16, 20
      - top
-     - 569
-   * - 19, 23
+     - 574
+   * - 17 to 19, 21 to 23
      - top
-     - 568
+     - 573
 
-That makes 10,298 scan flops, and a full load takes 569 shift cycles
-(22.8 us at 25 MHz). The divider register of ``axi_clk`` is a scan flop but
+That makes 10,334 scan flops, and a full load takes 574 shift cycles
+(23.0 us at 25 MHz). The divider register of ``axi_clk`` is a scan flop but
 stays off the chains, because as a chain member its output net would carry
 both shift data and the source of the divided clock. It holds its state
 during shift. A core reset after test restarts its phase for functional use.
@@ -580,8 +592,8 @@ TopMetal1 over the whole die and Activ where no cell stands. TopMetal2 holds
 the supply straps and nothing else; at 45.3% they meet the kit's global
 density of 25% to 70% on that layer without fill, which is why the chip
 must put nothing else there. Sign-off judges the densities on the top's GDS,
-tiles included (drc with the density deck, run signoff-03). The densities
-of the filled macro are from the top's fill report of run signoff-03:
+tiles included (drc with the density deck, run signoff-06). The densities
+of the filled macro are from the top's fill report of run signoff-06:
 
 .. list-table::
    :header-rows: 1
@@ -593,34 +605,37 @@ of the filled macro are from the top's fill report of run signoff-03:
      - 38.3%
      - 50.2%
    * - Metal2
-     - 27.9%
-     - 42.2%
+     - 27.8%
+     - 42.4%
    * - Metal3
-     - 31.2%
+     - 31.4%
      - 41.9%
    * - Metal4
      - 33.2%
-     - 45.5%
+     - 45.6%
    * - Metal5
-     - 33.6%
+     - 33.8%
      - 43.0%
    * - TopMetal1
-     - 19.6%
-     - 48.2%
+     - 19.8%
+     - 48.1%
    * - TopMetal2
      - 45.3%
      - 45.3% (straps, no fill)
    * - Activ
      - 33.2%
-     - 37.4%
+     - 37.3%
 
 The fill is not in the layout database, so neither the parasitics and
 timing models of the hand-off nor the clock latency under Clocks include it.
 Timed with the fill as grounded wires (``make fill-timing`` in run
-signoff-03, the flow's rules at nominal RC), the worst setup slack at the
-slow corner fell by 77.5 ps at the top, on the SRAM read paths, and by
-132.0 ps in the tile, and hold moved by 8.2 ps at the top and 3.8 ps in the
-tile. Taken from sign-off's slacks, that leaves about +0.014 ns of setup at
-the top and +0.20 ns in the tile. The fill's effect on the clock insertion
+signoff-06, the flow's rules at nominal RC), the worst setup slack at the
+slow corner fell by 25.5 ps at the top, on the SRAM read path of channel 2
+that is also sign-off's worst, and by 132.0 ps in the tile; among the top's
+ten worst endpoints one read path of channel 1 lost 154 ps and kept +0.074
+ns in that timing. Hold moved by +1.5 ps at the top and 3.8 ps in the tile.
+Taken from sign-off's slacks, that leaves about -0.014 ns of setup at the
+top and +0.20 ns in the tile: by that estimate, which bounds floating fill
+from above, the top's worst SRAM read path misses with the fill. The fill's effect on the clock insertion
 under Clocks was not measured.
 ``albertite_trg.gds`` of the hand-off is the filled layout.
