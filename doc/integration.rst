@@ -153,7 +153,7 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that ``make handoff-budget`` printed on the
-views of layout albertite_trg-11 and run signoff-03.
+views of layout albertite_trg-12 and run signoff-06.
 
 .. list-table::
    :header-rows: 1
@@ -164,24 +164,24 @@ views of layout albertite_trg-11 and run signoff-03.
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 0.685 ns
-     - ``u_timebase_trig_index_7/D``
+     - 0.757 ns
+     - ``u_timebase_trig_index_6/D``
    * - timebase to macro
      - setup, slow
-     - 1.043 ns
+     - 1.038 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
-     - 0.171 ns
-     - ``u_timebase_trig_frac_valid/D``
+     - 0.137 ns
+     - ``u_timebase_trig_frac_1/D``
    * - timebase to macro
      - hold, fast
-     - 0.229 ns
+     - 0.215 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
 1 ns earlier than the table under Clocks asks, where setup from the macro's
-outputs must fail. It fails at -0.265 ns (``u_timebase_trig_index_7/D``).
+outputs must fail. It fails at -0.193 ns (``u_timebase_trig_index_6/D``).
 
 Placement
 ---------

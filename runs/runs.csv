@@ -35,3 +35,5 @@ albertite_trg-12,albertite_trg,11_eco (clock-gated RTL of release 1.1),0.01,0.00
 signoff-05,albertite_trg,final (clean make signoff of 1b3738e; flat skew 0.653 ns failed),0.22,0.00,0.02,0,0,539369
 signoff-06,trg_channel,final (clean make signoff of the release 1.1 commit),0.33,0.00,0.05,0,0,218434
 signoff-06,albertite_trg,final (clean make signoff of the release 1.1 commit),0.01,0.00,0.03,0,0,539619
+release-04,trg_channel,final (make release after signoff-06),0.33,0.00,0.05,0,0,218434
+release-04,albertite_trg,final (make release after signoff-06),0.01,0.00,0.03,0,0,539619
