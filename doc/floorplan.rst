@@ -347,7 +347,8 @@ channels, the halos and the die's margin), 1.5 um clear of every cell
 outline, which also clears the cells' wells. The densities before and after
 fill, from ``build/<level>/reports/fill.txt`` (the tile's from run fill-01,
 the top's from run albertite_trg-11, the first layout with the TopMetal2
-straps), are:
+straps; the 1.1 layout's are in *Albertite-TRG integration notes*, Fill
+and density, within 0.2 points of these), are:
 
 .. list-table::
    :header-rows: 1
@@ -407,13 +408,15 @@ Sign-off extracts the database, so it times the layout without the fill.
 layout as wires of a grounded net, which bounds the capacitance that
 floating fill adds, extracts the layout with and without it (the flow's
 rules at nominal RC), and times the worst paths both ways. In run
-signoff-03 the fill added 14.4% of wire capacitance in the tile and 7.8% at
+signoff-06 the fill added 14.4% of wire capacitance in the tile and 7.7% at
 the top. Setup slack fell by 116 to 166 ps on the tile's ten worst endpoints
 (the Hilbert multiply-adds, the fraction divider and reset recovery), which
 takes its sign-off slack of +0.331 ns to about +0.20 ns. At the top it fell
-by 21 to 78 ps on the ten worst endpoints (the SRAM read paths of channel
-2), which takes the top's sign-off slack of +0.091 ns to about +0.014 ns.
-Hold moved by 3.8 ps in the tile and 8.2 ps at the top, and stayed positive.
+by 17 to 154 ps on the ten worst endpoints (the SRAM read paths of channels
+1 and 2), by 25.5 ps on sign-off's worst path, which takes the top's
+sign-off slack of +0.012 ns to about -0.014 ns (release 1.0: +0.091 ns to
+about +0.014 ns). Hold moved by 3.8 ps in the tile and 1.5 ps at the top,
+and stayed positive.
 The top's ECO stage keeps a fill share for this in its last repair (see
 Routing). The top's measurement leaves out the
 fill inside the tiles, whose views carry none, and shift mode was not
