@@ -56,7 +56,7 @@ FINAL_STAGE_albertite_trg := 11_eco
 # stages' inputs
 FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
+.PHONY: all tile top eco-gds sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -147,6 +147,8 @@ $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
 	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb $(BUILD)/$(1)/final.odb
 	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).v $(BUILD)/$(1)/final.v
 	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def $$@
+endef
+define gds_rules
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def flow/lib/gds.py $(GDS_IN_$(1)) FORCE
 	$$(call update_stamp,$$(filter-out FORCE,$$^),$$(shell klayout -v))
 $(BUILD)/$(1)/routed.gds: $(BUILD)/$(1)/gds.stamp
@@ -159,11 +161,33 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
 	    -rd report=$(BUILD)/$(1)/reports/fill.txt $(FILL_ARGS_$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/fill.log
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call final_rules,$(level))))
+GDS_IN_albertite_trg_eco    := $(GDS_IN_albertite_trg)
+FILL_ARGS_albertite_trg_eco := $(FILL_ARGS_albertite_trg)
+LEFS_albertite_trg_eco       = $(LEFS_albertite_trg)
+$(foreach level,trg_channel albertite_trg albertite_trg_eco,$(eval $(call gds_rules,$(level))))
 
 tile-gds: $(BUILD)/trg_channel/final.gds
 top-gds:
 	$(MAKE) views
 	$(MAKE) $(BUILD)/albertite_trg/final.gds
+
+# Timing ECO on release 1.1's routed top, in a folder of its own: the
+# script edits and routes the database, which is then streamed and filled
+# as the top is
+ECO := $(BUILD)/albertite_trg_eco
+ECO_SCRIPTS := eco/albertite_trg.tcl eco/capture.tcl
+$(ECO)/eco.stamp: $(BUILD)/albertite_trg/final.def $(ECO_SCRIPTS) flow/albertite_trg/setup.tcl flow/albertite_trg/scan.tcl \
+        $(FLOW_LIB) constraints/albertite_trg.func.sdc $(LAYOUT_DEPS_albertite_trg) FORCE
+	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+$(ECO)/final.def: $(ECO)/eco.stamp
+	@mkdir -p $(ECO)/logs
+	ECO_BUILD=$(ECO) $(call pnr_run,albertite_trg,eco,$(FINAL_STAGE_albertite_trg),-,eco/albertite_trg.tcl) \
+	    2>&1 | tee $(ECO)/logs/eco.log > /dev/null
+	$(call pnr_unmatched_constraints,$(ECO)/logs/eco.log)
+	test -s $@
+eco-gds:
+	$(MAKE) top-gds
+	$(MAKE) $(ECO)/final.gds
 
 # Hand-off of the macro: GDS, abstract, timing models with the clock
 # insertion from the clk pin and sign-off's parasitics by corner, both
