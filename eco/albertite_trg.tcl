@@ -1,5 +1,5 @@
-# Timing ECO of release 1.1's routed top: the record writers' capture
-# registers go to their SRAM's data pins
+# Timing ECO of release 1.1's routed top: the SRAM read paths to the
+# record writers' capture registers
 
 source flow/lib/setup.tcl
 source flow/lib/reports.tcl
@@ -20,25 +20,15 @@ eco_slack_report $reports/start.timing.rpt
 remove_fillers
 global_route -start_incremental
 
-# Capture registers of the south-facing SRAMs
-set moved {}
+# Read paths of every SRAM whose capture register stands more than 50 um
+# from its pin
+set buffered 0
 foreach sram [eco_srams $block $sram] {
-    if {[$sram getOrient] ne "R0"} {
-        continue
-    }
-    set captures [eco_capture_registers $sram]
-    puts "eco: [$sram getName]: [llength $captures] capture registers, [eco_remove_buffers $captures] buffers taken off their data inputs"
-    eco_place_at_pins $block $sram $captures
-    eco_regroup_clock $block $sram $captures
-    set channel [regexp -inline {\d+} [$sram getName]]
-    eco_local_feed $block $sram $captures RESET_B eco_reset_$channel
-    eco_local_feed $block $sram $captures SCE eco_scan_enable_$channel
-    lappend moved {*}$captures
+    incr buffered [eco_read_buffers $block $sram [eco_capture_registers $sram] 50]
 }
-puts "eco: [llength $moved] capture registers moved, $::eco_removed_buffers buffers left without loads removed"
-puts "eco: [eco_scan_links $block $moved] scan links across the SRAMs buffered"
+puts "eco: $buffered read paths buffered at their SRAM pins"
 
-# Only the moved and new cells find their sites
+# Only the new cells find their sites
 proc eco_legalize {block names} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -59,21 +49,6 @@ global_connect
 global_route -end_incremental
 detailed_route -output_drc $reports/eco.drc.rpt
 route_mend eco 3
-
-# Drivers near their load or slew limit
-eco_signoff_parasitics $build/routed.spef
-set resized [eco_resize_near_limits]
-puts "eco: [llength $resized] drivers near their load or slew limit resized"
-if {[llength $resized]} {
-    global_route -start_incremental
-    foreach item $resized {
-        replace_cell {*}[lrange $item 0 1]
-    }
-    eco_legalize $block [lmap item $resized {lindex $item 2}]
-    global_route -end_incremental
-    detailed_route -output_drc $reports/eco.drc.rpt
-    route_mend eco 3
-}
 
 # Hold in both modes at the fast corner
 eco_signoff_parasitics $build/resized.spef
@@ -96,12 +71,49 @@ puts "eco: [llength $pins] inputs short of 0.05 ns of hold at the fast corner"
 if {[llength $pins]} {
     global_route -start_incremental
     set index 0
-    set names {}
     foreach pin $pins {
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-        lappend names eco_hold_$index
         incr index
+    }
+    eco_legalize $block [lmap inst [$block getInsts] {
+        if {[string match eco_hold_* [$inst getName]]} {$inst getName} else continue
+    }]
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco.drc.rpt
+    route_mend eco 3
+}
+
+# Drivers near their load or slew limit, in up to three rounds, since
+# each route can stretch a few nets that cross the SRAM block
+for {set round 1} {$round <= 3} {incr round} {
+    eco_signoff_parasitics $build/limits.spef
+    set resized [eco_resize_near_limits]
+    puts "eco: round $round, [llength $resized] drivers near their load or slew limit"
+    if {![llength $resized]} {
+        break
+    }
+    global_route -start_incremental
+    set names {}
+    foreach item $resized {
+        lassign $item name master db_name
+        if {$master ne ""} {
+            replace_cell $name $master
+            lappend names $db_name
+            continue
+        }
+        set driver [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_drive_${round}_[llength $names] \
+            -net_name eco_drive_net_${round}_[llength $names]
+        lappend names {}
+    }
+    foreach inst [$block getInsts] {
+        if {[string match eco_drive_${round}_* [$inst getName]]} {
+            set box [[[eco_output_driver [[eco_input $inst] getNet]] getInst] getBBox]
+            eco_place $inst [$box xCenter] [$box yMin]
+            lappend names [$inst getName]
+        }
     }
     eco_legalize $block $names
     global_route -end_incremental
