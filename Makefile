@@ -189,6 +189,11 @@ eco-gds:
 	$(MAKE) top-gds
 	$(MAKE) $(ECO)/final.gds
 
+# The released top is the ECO's; the project's checks and the hand-off read
+# it. A configuration's design is its name without _eco.
+TOP := albertite_trg_eco
+design_of = $(patsubst %_eco,%,$(1))
+
 # Hand-off of the macro: GDS, abstract, timing models with the clock
 # insertion from the clk pin and sign-off's parasitics by corner, both
 # levels' netlists, constraints by corner and mode with the clock arrival as
@@ -207,7 +212,7 @@ HANDOFF_SIGNOFF_slow := slow_1p08V_125C
 HANDOFF_SIGNOFF_typ  := typ_1p20V_25C
 HANDOFF_SIGNOFF_fast := fast_1p32V_m40C
 HANDOFF_LAYOUT_trg_channel   := $(BUILD)/trg_channel/final.odb $(BUILD)/trg_channel/final.def
-HANDOFF_LAYOUT_albertite_trg  = $(BUILD)/albertite_trg/final.odb $(BUILD)/albertite_trg/final.def $(LAYOUT_DEPS_albertite_trg) \
+HANDOFF_LAYOUT_albertite_trg  = $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.def $(LAYOUT_DEPS_albertite_trg) \
     $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/trg_channel_$(corner).lib)
 handoff_parasitics = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef)
 handoff_corner     = $(firstword $(subst ., ,$(1)))
@@ -217,7 +222,7 @@ HANDOFF_FILES := albertite_trg.gds albertite_trg.lef $(foreach corner,$(HANDOFF_
     albertite_trg.v trg_channel.v \
     $(foreach level,albertite_trg trg_channel,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
     $(HANDOFF_SDC) trg_channel_pins.csv
-HANDOFF_COPIES := $(BUILD)/albertite_trg/final.gds:albertite_trg.gds $(BUILD)/albertite_trg/final.v:albertite_trg.v \
+HANDOFF_COPIES := $(BUILD)/$(TOP)/final.gds:albertite_trg.gds $(BUILD)/$(TOP)/final.v:albertite_trg.v \
     $(BUILD)/trg_channel/final.v:trg_channel.v $(TILE_VIEWS)/trg_channel_pins.csv:trg_channel_pins.csv
 
 # The top as sign-off times it, by corner: the kit's cells and SRAM, the
@@ -228,32 +233,37 @@ HANDOFF_LIBS_typ  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
     $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/trg_channel_typ.lib
 HANDOFF_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/trg_channel_fast.lib
-HANDOFF_TIMED := $(HANDOFF_RUNS)/albertite_trg/layout/final.odb
+HANDOFF_TIMED := $(HANDOFF_RUNS)/$(TOP)/layout/final.odb
 
 # Parasitics of each level as its sign-off run extracted them, which must be
-# a run of the level's current layout
+# a run of the level's current layout; the top's come from the released
+# configuration
+HANDOFF_CONFIG_trg_channel   := trg_channel
+HANDOFF_CONFIG_albertite_trg := $(TOP)
 define handoff_rules
 $(HANDOFF_WORK)/$(1).stamp: flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/setup.tcl flow/$(1)/setup.tcl \
         flow/$(1)/scan.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) FORCE
-	@for file in $(HANDOFF_LAYOUT_$(1)) $(call handoff_parasitics,$(1)); do \
+	@for file in $(HANDOFF_LAYOUT_$(1)) $(call handoff_parasitics,$(HANDOFF_CONFIG_$(1))); do \
 	    test -s $$$$file || { echo "$(1): no $$$$file, make top-gds and run sign-off first"; exit 1; }; \
 	done
-	@test -n "$$(call signoff_current,$(1))" || { \
-	    echo "$(1): the sign-off run in $(HANDOFF_RUNS)/$(1) was not made on the current $(BUILD)/$(1)/final.def; run sign-off again"; \
+	@test -n "$$(call signoff_current,$(HANDOFF_CONFIG_$(1)))" || { \
+	    echo "$(1): the sign-off run in $(HANDOFF_RUNS)/$(HANDOFF_CONFIG_$(1)) was not made on the current $(BUILD)/$(HANDOFF_CONFIG_$(1))/final.def; run sign-off again"; \
 	    exit 1; }
-	$$(call update_stamp,$$(filter-out FORCE,$$^) $(HANDOFF_LAYOUT_$(1)) $(call handoff_parasitics,$(1)),$$(TOOL_VERSIONS))
+	$$(call update_stamp,$$(filter-out FORCE,$$^) $(HANDOFF_LAYOUT_$(1)) $(call handoff_parasitics,$(HANDOFF_CONFIG_$(1))),$$(TOOL_VERSIONS))
 $(HANDOFF)/$(1)_fast.spef: $(HANDOFF_WORK)/$(1).stamp
 	@mkdir -p $(HANDOFF)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef $(HANDOFF)/$(1)_$(corner).spef;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUNS)/$(HANDOFF_CONFIG_$(1))/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef $(HANDOFF)/$(1)_$(corner).spef;)
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call handoff_rules,$(level))))
 
 # Timing models and abstract of the top from the layout and those
-# parasitics, one corner a session
+# parasitics, one corner a session. The session loads its database relative
+# to the design's own build folder.
+HANDOFF_PREVIOUS := $(if $(filter albertite_trg,$(TOP)),final,../$(TOP)/final)
 $(HANDOFF)/albertite_trg.lef: $(HANDOFF)/albertite_trg_fast.spef
 	rm -f $@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albertite_trg_$(corner).lib)
 	for corner in $(HANDOFF_CORNERS); do \
-	    PARASITICS=$(HANDOFF)/albertite_trg_$$corner.spef $(call handoff_run,albertite_trg,$$corner,final,$(HANDOFF)) \
+	    PARASITICS=$(HANDOFF)/albertite_trg_$$corner.spef $(call handoff_run,albertite_trg,$$corner,$(HANDOFF_PREVIOUS),$(HANDOFF)) \
 	        > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -312,7 +322,7 @@ handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOF
 	grep -E '^(pass|netlist|hand-off)' $(BUILD)/checks/handoff.txt
 	grep -h '^insertion' $(HANDOFF_INSERTION)
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-handoff: top-gds
+handoff: eco-gds
 	$(MAKE) handoff-files
 	$(MAKE) handoff-budget handoff-budget-bad
 
@@ -371,7 +381,7 @@ CHECK_STAGE ?= 5_repair
 LEFS_trg_channel   = $(LAYOUT_TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 LEFS_albertite_trg = $(LEFS_trg_channel) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE_VIEWS)/trg_channel.lef
 check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb
-	LEVEL=$* DEF=$(BUILD)/$*/$(CHECK_STAGE).def LEFS="$(LEFS_$*)" \
+	LEVEL=$(call design_of,$*) DEF=$(BUILD)/$*/$(CHECK_STAGE).def LEFS="$(LEFS_$*)" \
 	    openroad -exit checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/$*/reports/floorplan_check.txt | grep -E '^(pass|FAIL|chain|utilization|floorplan)'
 check-floorplan: check-floorplan-trg_channel check-floorplan-albertite_trg
 check-floorplan-bad: $(BUILD)/trg_channel/$(CHECK_STAGE).odb
@@ -396,10 +406,12 @@ runs/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
 # The top's picture leaves its TopMetal2 straps out, which would cover the
 # floorplan; a second picture shows them
 PICTURE_HIDE_albertite_trg := TopMetal2
+PICTURE_RESOLUTION_albertite_trg_eco := $(PICTURE_RESOLUTION_albertite_trg)
+PICTURE_HIDE_albertite_trg_eco       := $(PICTURE_HIDE_albertite_trg)
 runs/albertite_trg_grid.png: $(BUILD)/albertite_trg/final.def flow/lib/picture.tcl
 	LEFS="$(LEFS_albertite_trg)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_albertite_trg) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
-pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png
+pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png runs/albertite_trg_eco.png
 
 # Pictures of a stage: make picture-trg_channel-5_repair
 RESOLUTION ?= 1.0
@@ -484,6 +496,7 @@ CHECK_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 CHECK_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 CHECK_VIEWS_trg_channel   :=
 CHECK_VIEWS_albertite_trg  = $(TILE_VIEWS)/trg_channel_slow.lib
+CHECK_VIEWS_albertite_trg_eco = $(CHECK_VIEWS_albertite_trg)
 
 .PHONY: checks signoff check-level-files check-floorplan-layout check-flat check-flat-bad check-scan check-scan-bad \
     check-x check-x-bad check-compare check-compare-bad check-targets check-targets-bad
@@ -495,19 +508,19 @@ mkdir -p $(CHECKS)/$(1)
 if [ ! -s $(CHECKS)/$(1)/$(2).spef ] || [ $(BUILD)/$(1)/$(2).def -nt $(CHECKS)/$(1)/$(2).spef ]; then \
     rm -f $(CHECKS)/$(1)/$(2).spef $(CHECKS)/$(1)/$(2).v; \
     LEFS="$(LEFS_$(1))" LIBS="$(CHECK_LIBS_slow) $(CHECK_VIEWS_$(1))" DEF=$(BUILD)/$(1)/$(2).def \
-        SDC=constraints/$(1).func.sdc ROUTED=$(if $(filter final,$(2)),1,0) OUT=$(CHECKS)/$(1)/$(2) \
+        SDC=constraints/$(call design_of,$(1)).func.sdc ROUTED=$(if $(filter final,$(2)),1,0) OUT=$(CHECKS)/$(1)/$(2) \
         $(CHECK_PIN) openroad -threads $(CHECK_THREADS) -exit checks/level_parasitics.tcl > $(CHECKS)/$(1)/$(2).log 2>&1 \
         || { tail -n 20 $(CHECKS)/$(1)/$(2).log; rm -f $(CHECKS)/$(1)/$(2).spef; exit 1; }; \
 fi
 endef
 check-level-files:
 	$(call check_level_files,trg_channel,$(call check_layout,trg_channel))
-	$(call check_level_files,albertite_trg,$(call check_layout,albertite_trg))
+	$(call check_level_files,$(TOP),$(call check_layout,$(TOP)))
 
 # Floorplan and scan targets on the layouts that the other checks read
 check-floorplan-layout:
 	$(MAKE) check-floorplan-trg_channel CHECK_STAGE=$(call check_layout,trg_channel)
-	$(MAKE) check-floorplan-albertite_trg CHECK_STAGE=$(call check_layout,albertite_trg)
+	$(MAKE) check-floorplan-$(TOP) CHECK_STAGE=$(call check_layout,$(TOP))
 
 # Flat timing, in the timer alone, which joins each tile's parasitics to the
 # top's at the tile pins. It reads sign-off's own netlist and extraction of a
@@ -525,9 +538,9 @@ flat_source  = $(if $(call signoff_current,$(1)),extracted by its sign-off run,$
 # Mode, corner, override file, output
 define flat_timing_run
 MODE=$(1) CORNER=$(2) OVERRIDE=$(3) LIBS="$(CHECK_LIBS_$(2))" \
-    TOP_NETLIST=$(call flat_netlist,albertite_trg) TOP_SPEF=$(call flat_spef,albertite_trg,$(2)) \
+    TOP_NETLIST=$(call flat_netlist,$(TOP)) TOP_SPEF=$(call flat_spef,$(TOP),$(2)) \
     TILE_NETLIST=$(call flat_netlist,trg_channel) TILE_SPEF=$(call flat_spef,trg_channel,$(2)) \
-    PARASITICS="top $(call flat_source,albertite_trg); tile $(call flat_source,trg_channel)" \
+    PARASITICS="top $(call flat_source,$(TOP)); tile $(call flat_source,trg_channel)" \
     $(CHECK_PIN) sta -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl > $(4) 2>&1; \
 status=$$?; \
 grep -E '^(pass|FAIL|note|clock|flat|netlists|parasitics|override)' $(4); \
@@ -558,7 +571,7 @@ awk 'NR > 1 { match($$2, /[0-9]+/); print substr($$2, RSTART, RLENGTH), $$4 }' \
     $(BUILD)/albertite_trg/reports/scan_chains.txt >> $(1)
 endef
 SCAN_FILES = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
-    $(CHECKS)/trg_channel/$(call check_layout,trg_channel).v $(CHECKS)/albertite_trg/$(call check_layout,albertite_trg).v \
+    $(CHECKS)/trg_channel/$(call check_layout,trg_channel).v $(CHECKS)/$(TOP)/$(call check_layout,$(TOP)).v \
     checks/scan_shift_tb.sv
 check-scan: check-level-files $(CHECKS)/cells.v
 	$(call scan_lengths,$(CHECKS)/scan_lengths.txt)
@@ -625,7 +638,7 @@ check-targets:
 	python3 checks/level_targets.py \
 	    --tile-latency $(BUILD)/trg_channel/reports/$(call check_stage,trg_channel).latency_slow.rpt \
 	    --tile-report $(SIGNOFF_OUT)/trg_channel/report.json --tile-layout $(BUILD)/trg_channel/final.def \
-	    --top-report $(SIGNOFF_OUT)/albertite_trg/report.json --top-layout $(BUILD)/albertite_trg/final.def
+	    --top-report $(SIGNOFF_OUT)/$(TOP)/report.json --top-layout $(BUILD)/$(TOP)/final.def
 check-targets-bad:
 	! python3 checks/level_targets.py --tile-latency tests/cases/targets_bad/trg_channel.latency.rpt \
 	    --tile-report tests/cases/targets_bad/trg_channel.report.json --tile-layout tests/cases/targets_bad/trg_channel.def \
@@ -643,16 +656,16 @@ WORST_PATHS := $(CHECKS)/worst_paths
 WORST_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 WORST_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-worst_libs = $(WORST_LIBS_$(2)) $(if $(filter albertite_trg,$(1)),$(TILE_VIEWS)/trg_channel_$(2).lib)
+worst_libs = $(WORST_LIBS_$(2)) $(if $(filter albertite_trg%,$(1)),$(TILE_VIEWS)/trg_channel_$(2).lib)
 WORST_SESSIONS := trg_channel-func-slow-setup-5 trg_channel-func-slow-setupreg-5 trg_channel-func-fast-hold-1 \
-    trg_channel-shift-fast-hold-1 albertite_trg-func-slow-setup-5 albertite_trg-func-slow-setupreg-5 \
-    albertite_trg-func-fast-hold-1 albertite_trg-shift-fast-hold-1
+    trg_channel-shift-fast-hold-1 $(TOP)-func-slow-setup-5 $(TOP)-func-slow-setupreg-5 \
+    $(TOP)-func-fast-hold-1 $(TOP)-shift-fast-hold-1
 
 .PHONY: worst-paths worst-paths-current worst-paths-bad
 
 # Level, mode, corner, check, path count, parasitics, output without suffix
 define worst_paths_run
-LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
+LEVEL=$(call design_of,$(1)) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
     NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v SPEF=$(6) \
     SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/$(patsubst setupreg,setup,$(4)).rpt OUT=$(7).rpt \
     $(CHECK_PIN) sta -no_init -threads $(CHECK_THREADS) -exit checks/worst_paths.tcl > $(7).log 2>&1; \
@@ -665,11 +678,11 @@ worst-paths:
 	done; exit $$status
 	python3 checks/worst_paths.py --out runs/worst_paths.rst \
 	    --liberty $(word 1,$(WORST_LIBS_slow)) $(CELL_LIB_SLOW) \
-	    --layout trg_channel $(BUILD)/trg_channel/final.def --layout albertite_trg $(BUILD)/albertite_trg/final.def \
+	    --layout trg_channel $(BUILD)/trg_channel/final.def --layout $(TOP) $(BUILD)/$(TOP)/final.def \
 	    $(foreach session,$(WORST_SESSIONS),--session $(subst -, ,$(session)) $(WORST_PATHS)/$(session))
 worst-paths-current:
 	@mkdir -p $(WORST_PATHS)
-	@$(if $(and $(call signoff_current,trg_channel),$(call signoff_current,albertite_trg)),true, \
+	@$(if $(and $(call signoff_current,trg_channel),$(call signoff_current,$(TOP))),true, \
 	    echo "worst paths: sign-off's last run is not of each level's current layout"; exit 1)
 worst-paths-%: worst-paths-current
 	$(call worst_paths_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(word 4,$(subst -, ,$*)),$(word 5,$(subst -, ,$*)),$(SIGNOFF_OUT)/$(word 1,$(subst -, ,$*))/parasitics/$(SIGNOFF_CORNER_$(word 3,$(subst -, ,$*))).spef,$(WORST_PATHS)/$*)
@@ -711,15 +724,17 @@ checks:
 	        || { echo "checks: $$target failed"; status=1; }; \
 	done; exit $$status
 
-# Both levels from synthesis to GDS, sign-off of the tile and then the top,
-# and the project's checks; every step runs, and the target fails if any failed
+# Both levels from synthesis to GDS and the top's ECO, sign-off of the tile,
+# release 1.1's top and the ECO's, and the project's checks; every step
+# runs, and the target fails if any failed
 SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) tile-gds
-	$(MAKE) top-gds
+	$(MAKE) eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -729,8 +744,9 @@ signoff:
 .PHONY: release
 release:
 	$(MAKE) tile-gds
-	$(MAKE) top-gds
+	$(MAKE) eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/trg_channel.release || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg.release || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg_eco.release || status=1; \
 	exit $$status

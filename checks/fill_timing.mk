@@ -6,7 +6,7 @@
 # scale from its SPEF, so that the unfilled sessions reproduce its slack.
 FILL_TIMING := $(BUILD)/fill_timing
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-FILL_TOP ?= albertite_trg
+FILL_TOP ?= $(TOP)
 
 # Configurations: design, layout folder, sign-off run
 FILL_DESIGN_albertite_trg_eco  ?= albertite_trg
