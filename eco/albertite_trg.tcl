@@ -11,11 +11,13 @@ source eco/capture.tcl
 set build $::env(ECO_BUILD)
 set reports $build/reports
 file mkdir $reports
+file delete $reports/steps.txt
 set block [ord::get_db_block]
 
 # Start, timed on sign-off's extraction
 eco_signoff_parasitics $build/start.spef
 eco_slack_report $reports/start.timing.rpt
+eco_step "release 1.1"
 
 remove_fillers
 global_route -start_incremental
@@ -51,7 +53,8 @@ detailed_route -output_drc $reports/eco.drc.rpt
 route_mend eco 3
 
 # Hold in both modes at the fast corner
-eco_signoff_parasitics $build/resized.spef
+eco_signoff_parasitics $build/routed.spef
+eco_step "read buffers routed"
 set pins [eco_hold_pins fast 0.05]
 set_mode func
 flow_constraints
@@ -59,7 +62,7 @@ read_sdc -mode shift constraints/albertite_trg.shift.sdc
 define_scene shift_fast -mode shift -liberty [concat [list $cell_lib(fast)] $macro_libs(fast)]
 set_mode shift
 set_propagated_clock [all_clocks]
-read_spef -corner shift_fast $build/resized.spef.fast
+read_spef -corner shift_fast $build/routed.spef.fast
 foreach pin [eco_hold_pins shift_fast 0.05] {
     if {$pin ni $pins} {
         lappend pins $pin
@@ -88,6 +91,7 @@ if {[llength $pins]} {
 # each route can stretch a few nets that cross the SRAM block
 for {set round 1} {$round <= 3} {incr round} {
     eco_signoff_parasitics $build/limits.spef
+    eco_step "load limits, round $round"
     set resized [eco_resize_near_limits]
     puts "eco: round $round, [llength $resized] drivers near their load or slew limit"
     if {![llength $resized]} {
@@ -129,6 +133,7 @@ check_supplies $supply_nets
 route_check eco
 eco_signoff_parasitics $build/final.spef
 eco_slack_report $reports/end.timing.rpt
+eco_step "end"
 
 write_db $build/final.odb
 write_def $build/final.def

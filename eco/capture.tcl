@@ -268,3 +268,18 @@ proc eco_read_buffers {block sram captures reach} {
     puts "eco: [$sram getName]: [llength $captures] capture registers, $count driven by a buffer at the pin in place of $removed cells"
     return $count
 }
+
+# Worst setup and hold over both corners, for the record
+proc eco_step {name} {
+    global reports
+    with_output_to_variable setup {report_worst_slack -max -digits 4}
+    with_output_to_variable hold {report_worst_slack -min -digits 4}
+    regexp {(-?[0-9.]+)\s*$} [string trim $setup] -> setup
+    regexp {(-?[0-9.]+)\s*$} [string trim $hold] -> hold
+    set line [format "eco step %-22s setup %+.4f ns  hold %+.4f ns  cells %d" $name $setup $hold \
+        [llength [[ord::get_db_block] getInsts]]]
+    puts $line
+    set handle [open $reports/steps.txt a]
+    puts $handle $line
+    close $handle
+}
