@@ -22,11 +22,18 @@ eco_step "release 1.1"
 remove_fillers
 global_route -start_incremental
 
-# Read paths of every SRAM whose capture register stands more than 50 um
-# from its pin
-set buffered 0
+# Read paths of every SRAM under 0.5 ns of setup slack whose capture
+# register stands more than 50 um from its pin
+set picked {}
 foreach sram [eco_srams $block $sram] {
-    incr buffered [eco_read_buffers $block $sram [eco_capture_registers $sram] 50]
+    set captures [eco_capture_registers $sram]
+    set slow [eco_slow_captures $block $captures 50 0.5]
+    puts "eco: [$sram getName]: [llength $captures] capture registers, [llength $slow] far from their pins under 0.5 ns"
+    lappend picked $sram $slow
+}
+set buffered 0
+foreach {sram captures} $picked {
+    incr buffered [eco_read_buffers $block $sram $captures]
 }
 puts "eco: $buffered read paths buffered at their SRAM pins"
 

@@ -217,12 +217,36 @@ proc eco_hold_pins {corner margin} {
 # A capture register away from its SRAM's pin was reached through small
 # buffers or inverter pairs placed along the way, the first of them
 # driving the long wire (in release 1.1's worst path a buf_2 at the pin
-# drove 0.23 pF with 0.72 ns of slew). That chain goes, and one buf_8
-# beside the pin, just outside the SRAM's halo, drives the whole wire.
-proc eco_read_buffers {block sram captures reach} {
+# drove 0.23 pF with 0.72 ns of slew). The paths farther than the reach
+# with less setup slack than the bound are picked before any edit.
+proc eco_slow_captures {block captures reach bound} {
+    set micron [$block getDbUnitsPerMicron]
+    set picked {}
+    foreach capture $captures {
+        lassign $capture pin register buffers
+        set box [$pin getBBox]
+        set place [$register getBBox]
+        if {abs([$place xMin] - [$box xCenter]) + abs([$place yMin] - [$box yCenter]) <= $reach * $micron} {
+            continue
+        }
+        set data_pin [get_pins -quiet [$register getName]/D]
+        if {$data_pin eq ""} {
+            error "eco: no timer pin for [$register getName]/D"
+        }
+        if {[get_property $data_pin slack_max] < $bound} {
+            lappend picked $capture
+        }
+    }
+    return $picked
+}
+
+# Each picked path loses its chain, and one buf_4 beside the pin, just
+# outside the SRAM's halo, drives the whole wire. A buf_8 would gain little
+# more and take the top over its utilization window.
+proc eco_read_buffers {block sram captures} {
     global sram_halo
     set micron [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
     set channel [regexp -inline {\d+} [$sram getName]]
     set halo [expr {round($sram_halo * $micron)}]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -233,10 +257,6 @@ proc eco_read_buffers {block sram captures reach} {
         set box [$pin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set place [$register getBBox]
-        if {abs([$place xMin] - $x) + abs([$place yMin] - $y) <= $reach * $micron} {
-            continue
-        }
         foreach buffer $buffers {
             set net [[eco_output $buffer] getNet]
             foreach iterm [$net getITerms] {
@@ -265,7 +285,7 @@ proc eco_read_buffers {block sram captures reach} {
         eco_place $buffer $x $row
         incr count
     }
-    puts "eco: [$sram getName]: [llength $captures] capture registers, $count driven by a buffer at the pin in place of $removed cells"
+    puts "eco: [$sram getName]: $count read paths driven by a buffer at the pin in place of $removed cells"
     return $count
 }
 
