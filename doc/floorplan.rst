@@ -295,8 +295,23 @@ the straps came back at the same places. The mending of the detailed-route
 and ECO stages therefore closes each marker's box, widened by 1 um, on its
 layer while it routes the nets again, and opens it afterwards.
 
-The last routed stage (10_fill for the tile, 11_eco for the top) is copied
-to ``build/<level>/final.def``, ``final.odb`` and ``final.v``.
+Release 1.2 adds a timing ECO on the top's routed database, a script of its
+own (``eco/albertite_trg.tcl``) that make runs after 11_eco into
+``build/albertite_trg_eco``, so that release 1.1's top is still built
+exactly. The capture registers of the SRAMs of channels 1 and 2, whose pins
+face the spine, mostly stand in the north strip, next to the AXI slave that
+reads them, and their read data crossed the SRAM block through a buf_2 at
+the pin and a second buffer near the register. The ECO gives each read path
+with under 0.5 ns of setup slack and its register more than 50 um from the
+pin one buf_4 beside the pin in place of that chain (67 paths), pads hold
+under 0.05 ns in either mode with delay cells, and resizes or buffers
+drivers near their limits, each step on an extraction made as sign-off's.
+Moving the registers to their pins instead took their scan links across
+the SRAMs and stretched the other nets there (run albertite_trg_eco-01).
+
+The last routed stage (10_fill for the tile, 11_eco for the top, and the
+ECO for the released top) is copied to ``build/<level>/final.def``,
+``final.odb`` and ``final.v``.
 ``flow/lib/gds.py`` streams the DEF in KLayout with every LEF named by its
 path, so that the vias stay, and merges in the kit's cell GDS, the SRAM's
 and, at the top, the tile's ``final.gds``.
@@ -404,23 +419,45 @@ straps alone and gets no fill; the top's fill report gives their density.
 The tile has neither TopMetal1 nor TopMetal2, which the top draws over it.
 
 Sign-off extracts the database, so it times the layout without the fill.
-``make fill-timing`` measures the difference. It adds the fill to the routed
-layout as wires of a grounded net, which bounds the capacitance that
-floating fill adds, extracts the layout with and without it (the flow's
-rules at nominal RC), and times the worst paths both ways. In run
-signoff-06 the fill added 14.4% of wire capacitance in the tile and 7.7% at
-the top. Setup slack fell by 116 to 166 ps on the tile's ten worst endpoints
-(the Hilbert multiply-adds, the fraction divider and reset recovery), which
-takes its sign-off slack of +0.331 ns to about +0.20 ns. At the top it fell
-by 17 to 154 ps on the ten worst endpoints (the SRAM read paths of channels
-1 and 2), by 25.5 ps on sign-off's worst path, which takes the top's
-sign-off slack of +0.012 ns to about -0.014 ns (release 1.0: +0.091 ns to
-about +0.014 ns). Hold moved by 3.8 ps in the tile and 1.5 ps at the top,
-and stayed positive.
-The top's ECO stage keeps a fill share for this in its last repair (see
-Routing). The top's measurement leaves out the
-fill inside the tiles, whose views carry none, and shift mode was not
-measured.
+``make fill-timing`` measures the difference on each level's sign-off run.
+It adds the fill of the GDS to the routed DEF as wires of a grounded net of
+their own, which bounds the capacitance that floating fill adds, with the
+tiles' fill at the top moved to the tiles' places, and extracts the layout
+with and without it as that run does: the rules, the process corner and the
+via resistances come from the run's extraction script and each corner's
+capacitance scale from its SPEF, so the unfilled sessions give sign-off's
+slack on every endpoint (0.0 ps apart in every session of both levels).
+Every endpoint is timed both ways, setup in functional mode at the slow
+corner and hold in both modes at the fast corner. The figure of an endpoint
+is sign-off's setup slack less the fill's delay there, and it must be at
+least +0.030 ns on each. The fill adds 14.4% of wire capacitance in the tile
+and 7.7% at the top. In a probe on release 1.1's top, the tiles' fill
+added at most 13.6 ps at any endpoint, since only TopMetal1 crosses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup figure with fill
+     - Hold with fill, func, shift
+   * - Tile (``0061c8b1``)
+     - +0.177 ns (``u_mac`` ``low_half[1][22]``, 187 ps of fill delay)
+     - +0.045, +0.045 ns
+   * - Top, release 1.1 (``61161bb6``)
+     - -0.020 ns (``u_spine1`` ``read_data[53]``, 172.5 ps), 2 endpoints below the bar
+     - +0.032, +0.032 ns
+   * - Top, release 1.2 ECO (``ed559ffc``)
+     - +0.263 ns (``u_sample_counter`` ``index_base[30]``, 317 ps)
+     - +0.046, +0.053 ns
+
+The fill delay is largest on long wires behind weak drivers: up to 445 ps
+into a tile's sample input, which keeps 2 ns, and on the SRAM read paths
+of release 1.1, where a buf_2 drove the wire across the SRAM block. After
+the ECO the worst read path keeps +0.440 ns with fill. Activ fill and the
+coupling between signals through floating fill are not counted, nor the
+fill inside a tile on its own arcs at the top, since the top times the
+tiles by their views; the tile's own measurement times those arcs in the
+tile alone.
 
 Scan
 ----

@@ -568,3 +568,7 @@ release 1.0 (section Clock gating and power) as its reason, and for the
 clock gating of the top alone: the tile's RTL is unchanged. The RTL is
 frozen again at commit ``52d4d2c``, the last one to change ``rtl/``. The
 outline is unchanged.
+
+Release 1.2 changes no RTL. It is a timing ECO on release 1.1's routed top
+(*Albertite-TRG floorplan*, section Routing), so the RTL stays frozen at
+``52d4d2c`` and release 1.1's layouts are still built from it.
