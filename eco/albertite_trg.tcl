@@ -59,7 +59,8 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco.drc.rpt
 route_mend eco 3
 
-# Hold in both modes at the fast corner
+# Hold in both modes at the fast corner, shift mode in a scene of its own
+# as sign-off times it
 eco_signoff_parasitics $build/routed.spef
 eco_step "read buffers routed"
 set pins [eco_hold_pins fast 0.05]

@@ -106,7 +106,7 @@ proc eco_input {inst} {
     error "eco: [$inst getName] has no input"
 }
 
-# How far the legaliser put each placed cell from where the ECO asked
+# Where the legalizer put each cell that the ECO placed
 proc eco_report_moves {block file} {
     set handle [open $file w]
     set micron [$block getDbUnitsPerMicron]
@@ -154,7 +154,7 @@ proc eco_resize_near_limits {} {
     return $resized
 }
 
-# Worst setup paths and the capture registers' slack
+# Worst setup and hold paths
 proc eco_slack_report {file} {
     report_worst_slack -max -digits 4 > $file
     report_worst_slack -min -digits 4 >> $file
@@ -193,15 +193,8 @@ proc eco_signoff_parasitics {file} {
     }
 }
 
-proc eco_distance {first second} {
-    set a [$first getBBox]
-    set b [$second getBBox]
-    return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
-}
-
-# Delay cells at the inputs that sign-off's extraction reads short of the
-# hold margin in either mode at the fast corner, where setup leaves room.
-# The shift mode is timed in a scene of its own, as sign-off times it.
+# Inputs that the extraction reads short of the hold margin at the fast
+# corner of the mode in force, where setup keeps 1 ns for a delay cell
 proc eco_hold_pins {corner margin} {
     set found {}
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
