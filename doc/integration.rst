@@ -17,7 +17,13 @@ Hand-off views
 ``make handoff`` builds the views of the macro from a clean checkout. It
 first brings the layout of both levels up to date, then writes the views into
 ``build/handoff/`` from each level's final routed database and its sign-off
-run, checks the folder and ends with the timebase budget run below. The
+run, checks the folder and ends with the timebase budget run below. Since
+release 1.2 the top's views come from the layout of its timing ECO
+(``build/albertite_trg_eco``, ``final.def`` ``ed559ffc``, run
+albertite_trg_eco-01) and its sign-off run, the tile's from the tile of
+release 1.1, which is unchanged. The ECO kept the ports, pin shapes and
+outline, and the abstract LEF is the same file as release 1.1's (SHA-256
+``c30ad5a6cc6bb2ba``). The
 views are written only from a sign-off run of the current layout, and
 ``make handoff-files`` stops when the layout has changed since that run.
 
@@ -95,7 +101,7 @@ register's late and early arrival at the corner, add them to the input
 delays and take them from the output delays, late for ``-max`` and early for
 ``-min``. They read in any timer without the sign-off installation. For
 example, the slow functional file that ``make handoff-files`` wrote from run
-signoff-06 has 1.871 ns late and 1.634 ns early, and the samples' maximum
+signoff-07 has 1.892 ns late and 1.645 ns early, and the samples' maximum
 input delay is 2.85 ns plus the late arrival. Like the
 project's constraints they keep the ``sg13g2_buf_4`` on every input, so their
 arrivals count from that buffer's input and are larger than the insertion
@@ -153,7 +159,7 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that ``make handoff-budget`` printed on the
-views of layout albertite_trg-12 and run signoff-06.
+views of layout albertite_trg_eco-01 and run signoff-07.
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +170,19 @@ views of layout albertite_trg-12 and run signoff-06.
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 0.757 ns
+     - 0.764 ns
      - ``u_timebase_trig_index_6/D``
    * - timebase to macro
      - setup, slow
-     - 1.038 ns
+     - 1.029 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
-     - 0.137 ns
+     - 0.133 ns
      - ``u_timebase_trig_frac_1/D``
    * - timebase to macro
      - hold, fast
-     - 0.215 ns
+     - 0.219 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
@@ -236,8 +242,8 @@ budgets from ``s_axi_aclk`` at its pin. In shift mode every port has 20 ns
 outside (half of 40 ns), against ``clk``.
 
 Edges, layers and positions come from the abstract ``albertite_trg.lef``
-(layout albertite_trg-12, whose signal pins equal those of
-albertite_trg-10 and -11). Positions are pin centres, x along the north edge and y
+(layouts albertite_trg-12 and albertite_trg_eco-01, whose signal pins
+equal those of albertite_trg-10 and -11). Positions are pin centres, x along the north edge and y
 along the west and east edges. Bit 0 of a bus is its westmost or
 lowest pin.
 
@@ -342,7 +348,7 @@ over all its TopMetal2 pin shapes at once, so the chip should continue
 every strap, on both edges where it can, and not only a few.
 The power figure is the mean over the workload run of the bench
 (``case=traffic``, ``mode=workload``, 208 us) at the typical corner, from the
-power check of run signoff-06, whose cells are timed and powered with the
+power check of run signoff-07, whose cells are timed and powered with the
 kit's own Liberty. Its activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -354,13 +360,13 @@ delays, so glitch power is left out.
      - Source
    * - Power, typical corner (1.20 V, 25 C)
      - 39.6 mW (53.4 mW in release 1.0)
-     - power check, run signoff-06
+     - power check, run signoff-07
    * - of which the four tiles
      - 26.7 mW, 6.667 mW each
-     - the tile's power check, run signoff-06
+     - the tile's power check, run signoff-07
    * - of which the four SRAMs
      - 0.04 mW
-     - instance table of the power check, run signoff-06
+     - instance table of the power check, run signoff-07
    * - Mean supply current at 1.20 V
      - 33.0 mA (44.5 mA in release 1.0)
      - 39.6 mW over 1.20 V
@@ -375,7 +381,7 @@ The specification's limit on static IR drop is 3% of the supply per rail
 1.5% in the tile (from its Metal5 pins) and 1.5% at the top (from its
 TopMetal2 straps). The drop in the chip's grid down to the straps is not
 part of it and must fit the chip's own budget. Sign-off measured the drops
-below in run signoff-06 (ir check, static, with ideal supplies on the pins
+below in run signoff-07 (ir check, static, with ideal supplies on the pins
 of each level: at the top, every TopMetal2 pin shape of the net).
 
 .. list-table::
@@ -391,7 +397,7 @@ of each level: at the top, every TopMetal2 pin shape of the net).
      - 0.084%
    * - VSS
      - 0.030% (0.357 mV)
-     - 0.044% (0.530 mV)
+     - 0.044% (0.533 mV)
      - 0.074%
 
 Dynamic drop and the current during scan shift were not analysed.
@@ -418,53 +424,56 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
      - ``clk``, as sign-off counts it, ns
      - ``axi_clk``, as sign-off counts it, ns
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
-     - 1.506
-     - 1.753
-     - 1.932
+     - 1.518
+     - 1.768
+     - 1.947
    * - typical (1.20 V, 25 C)
-     - 0.960
-     - 1.099
-     - 1.209
+     - 0.968
+     - 1.109
+     - 1.218
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
-     - 0.650
-     - 0.728
-     - 0.802
+     - 0.656
+     - 0.735
+     - 0.807
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
 buffer's delay and by the slower first stages of the tree behind its slew,
-0.247 ns at the slow corner, 0.139 ns at the typical one and 0.078 ns at the
+0.250 ns at the slow corner, 0.141 ns at the typical one and 0.079 ns at the
 fast one. The driver's own delay, as sign-off's functional setup reports
 give it at the ``clk`` pin, is 0.153 to 0.175 ns at the slow corner, 0.093
 to 0.108 ns at the typical one and 0.059 to 0.069 ns at the fast one (early
 to late), so its slew makes the macro's tree about 0.07 to 0.09 ns, 0.03 to
 0.05 ns and 0.01 to 0.02 ns slower (release 1.0's notes gave about 37 ps
 at the slow corner, on an earlier layout). The second and third
-columns come from the clocks check of run signoff-06, on layout
-albertite_trg-12, with the kit's own cell Liberty. The first was timed on
+columns come from the clocks check of run signoff-07, on layout
+albertite_trg_eco-01, with the kit's own cell Liberty (release 1.1 gave
+1.506, 0.960 and 0.650 ns in the first column; the ECO's rerouted
+neighbours of the clock nets add 6 to 12 ps). The first was timed on
 the same layout and parasitics with the driver taken off and is printed by
 ``make handoff-files`` (lines ``insertion <corner>``).
 
 For example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.506 ns after the edge at the
+``trig_strobe`` must see its ``clk`` edge 1.518 ns after the edge at the
 macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 65% of the period (4.62 ns) for its wires and logic, and the macro's
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
-timebase's budget. The port registers of ``clk`` lie within 0.124 ns of
-their mean at the slow corner (clocks check of run signoff-06).
+timebase's budget. The port registers of ``clk`` lie within 0.114 ns of
+their mean at the slow corner (clocks check of run signoff-07).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
 on the divided clock, whose cycle is 14.222 ns, and the host has 7.1 ns of
 it on either side. The host's own clock tree behind the pin counts within
 that time. As sign-off counts it, from the input of the driver on ``clk``,
-``s_axi_aclk`` leaves its pin 2.11 to 2.42 ns after the ``clk`` edge at the
-slow corner, 1.32 to 1.52 ns at the typical corner and 0.87 to 1.01 ns at
+``s_axi_aclk`` leaves its pin 2.13 to 2.45 ns after the ``clk`` edge at the
+slow corner, 1.33 to 1.53 ns at the typical corner and 0.87 to 1.02 ns at
 the fast corner, early and late derating included. These are the arrivals
 at the pin on the capture side of the AXI output paths in the functional
-setup (early) and hold (late) reports of run signoff-06, on layout
-albertite_trg-12; release 1.0 gave 1.92 to 2.12, 1.18 to 1.31 and 0.76 to
+setup (early) and hold (late) reports of run signoff-07, on layout
+albertite_trg_eco-01; release 1.1 gave 2.11 to 2.42, 1.32 to 1.52 and 0.87
+to 1.01 ns, and release 1.0 gave 1.92 to 2.12, 1.18 to 1.31 and 0.76 to
 0.84 ns. A host that runs on a divided clock of its own would have to
 cover this delay itself.
 
@@ -538,8 +547,9 @@ reset synchronizers are bypassed.
 The macro has 24 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Bits
 4c to 4c+3 are the four chains inside channel tile c, and bits 16 to 23 the
 eight chains of the top. The lengths come from the floorplan check's chain
-traces of layouts trg_channel-05 and albertite_trg-12, and all 24 chains
-passed a flush in run signoff-06 (``make check-scan``, SCAN-SHIFT PASS: 24
+traces of layouts trg_channel-05 and albertite_trg-12, whose chains the ECO
+keeps, and all 24 chains passed a flush of the ECO's netlist in run
+signoff-07 (``make check-scan``, SCAN-SHIFT PASS: 24
 chains).
 
 .. list-table::
@@ -592,8 +602,8 @@ TopMetal1 over the whole die and Activ where no cell stands. TopMetal2 holds
 the supply straps and nothing else; at 45.3% they meet the kit's global
 density of 25% to 70% on that layer without fill, which is why the chip
 must put nothing else there. Sign-off judges the densities on the top's GDS,
-tiles included (drc with the density deck, run signoff-06). The densities
-of the filled macro are from the top's fill report of run signoff-06:
+tiles included (drc with the density deck, run signoff-07). The densities
+of the filled macro are from the top's fill report of run signoff-07:
 
 .. list-table::
    :header-rows: 1
@@ -606,19 +616,19 @@ of the filled macro are from the top's fill report of run signoff-06:
      - 50.2%
    * - Metal2
      - 27.8%
-     - 42.4%
+     - 42.3%
    * - Metal3
      - 31.4%
-     - 41.9%
+     - 41.8%
    * - Metal4
      - 33.2%
      - 45.6%
    * - Metal5
      - 33.8%
-     - 43.0%
+     - 42.9%
    * - TopMetal1
      - 19.8%
-     - 48.1%
+     - 48.2%
    * - TopMetal2
      - 45.3%
      - 45.3% (straps, no fill)
@@ -628,14 +638,13 @@ of the filled macro are from the top's fill report of run signoff-06:
 
 The fill is not in the layout database, so neither the parasitics and
 timing models of the hand-off nor the clock latency under Clocks include it.
-Timed with the fill as grounded wires (``make fill-timing`` in run
-signoff-06, the flow's rules at nominal RC), the worst setup slack at the
-slow corner fell by 25.5 ps at the top, on the SRAM read path of channel 2
-that is also sign-off's worst, and by 132.0 ps in the tile; among the top's
-ten worst endpoints one read path of channel 1 lost 154 ps and kept +0.074
-ns in that timing. Hold moved by +1.5 ps at the top and 3.8 ps in the tile.
-Taken from sign-off's slacks, that leaves about -0.014 ns of setup at the
-top and +0.20 ns in the tile: by that estimate, which bounds floating fill
-from above, the top's worst SRAM read path misses with the fill. The fill's effect on the clock insertion
-under Clocks was not measured.
+``make fill-timing`` times each level with its fill as grounded wires,
+which bounds floating fill from above, extracted as sign-off extracts (run
+signoff-07). On the released top, the tiles' fill included, every endpoint
+keeps at least +0.263 ns of setup at the slow corner with the fill, against
++0.415 ns without it (the sample counter's ``index_base[30]``, whose long
+wire takes 317 ps), and hold at the fast corner stays at +0.046 ns or more
+in both modes. The tile keeps +0.177 ns with its fill. Release 1.1's top
+stood at -0.020 ns with its fill, on an SRAM read path of channel 1. The
+fill's effect on the clock insertion under Clocks was not measured.
 ``albertite_trg.gds`` of the hand-off is the filled layout.
