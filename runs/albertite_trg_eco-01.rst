@@ -231,5 +231,9 @@ Sign-off
 In the working build the ECO's whole sign-off passed, 32 checks, with its
 goals (setup +0.415 ns against at least +0.100 ns, hold +0.049 ns against
 at least +0.028 ns, 39.60 mW against at most 45.0 mW). Its figures were
-recorded in ``runs/signoff.csv`` with ``--record``. The clean runs of the
-release are signoff-07 and release-05.
+recorded in ``runs/signoff.csv`` with ``--record``. The clean run
+signoff-07 built the same ``final.def`` and passed again, and the project's
+checks passed on it: flat setup +0.342 ns, flat hold +0.038 ns, flat skew
+0.583 ns (release 1.1: 0.556 ns) and insertion 2.278 ns (2.242 ns), since
+three nets of the AXI tree carry 8 to 10 fF more wire after the ECO's
+routing. The release run is release-05.

@@ -37,3 +37,13 @@ signoff-06,trg_channel,final (clean make signoff of the release 1.1 commit),0.33
 signoff-06,albertite_trg,final (clean make signoff of the release 1.1 commit),0.01,0.00,0.03,0,0,539619
 release-04,trg_channel,final (make release after signoff-06),0.33,0.00,0.05,0,0,218434
 release-04,albertite_trg,final (make release after signoff-06),0.01,0.00,0.03,0,0,539619
+albertite_trg_eco-01,albertite_trg_eco,eco first form (capture registers moved to their pins),0.02,0.00,0.01,0,not run,538443
+albertite_trg_eco-01,albertite_trg_eco,eco first form with scan links buffered and hold padded,-2.19,-3.20,0.04,0,not run,540702
+albertite_trg_eco-01,albertite_trg_eco,eco with a buf_8 on 224 read paths (utilization 61.3%),0.42,0.00,0.04,0,0,543542
+albertite_trg_eco-01,albertite_trg_eco,eco final (a buf_4 on 67 read paths),0.42,0.00,0.05,0,0,540412
+signoff-07,trg_channel,final (clean make signoff of the release 1.2 commit),0.33,0.00,0.05,0,0,218434
+signoff-07,albertite_trg,final (clean make signoff of the release 1.2 commit; release 1.1's top),0.01,0.00,0.03,0,0,539619
+signoff-07,albertite_trg_eco,final (clean make signoff of the release 1.2 commit; the ECO's top),0.42,0.00,0.05,0,0,540412
+release-05,trg_channel,final (make release after signoff-07),0.33,0.00,0.05,0,0,218434
+release-05,albertite_trg,final (make release after signoff-07; release 1.1's top),0.01,0.00,0.03,0,0,539619
+release-05,albertite_trg_eco,final (make release after signoff-07; the ECO's top),0.42,0.00,0.05,0,0,540412
