@@ -9,12 +9,12 @@ synth = "build/albertite_trg/0_synth.v"
 def = "build/albertite_trg_eco/final.def"
 gds = "build/albertite_trg_eco/final.gds"
 
-# The ECO moves the capture registers of the south-facing SRAMs to their
-# pins and gives them clock leaves, reset and scan-enable buffers of their
-# own there; it keeps every port, pin shape and place, the outline and the
-# logic up to buffers and sizes. The clock tree changes under the two
-# capture gates, and the moved cells and the buffers near them leave their
-# places.
+# The ECO drives 67 SRAM read paths from a buffer at the SRAM's pin in
+# place of their chains, pads hold with delay cells and resizes or buffers
+# drivers near their limits. It keeps every port, pin shape, the pin order,
+# the outline and the logic up to buffers and sizes. Placement and base
+# layers are not kept, since cells are added and legalized and the router
+# reroutes wires on every layer.
 [frozen]
 start = "build/albertite_trg/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
