@@ -42,3 +42,8 @@ ECO's filled GDS.
 
 CI (``.ci/run``, ``make ci``) passed in a fresh clone of ``8073321`` with no
 ``HOME`` set, in 3.4 minutes.
+
+The comment over the ECO configuration's frozen table still described the
+ECO's first form; it was mended in ``ce425e1``, and on the same build
+``signoff run signoff/albertite_trg_eco.toml`` and its ``--release`` run
+were repeated with that configuration: SIGNOFF PASS both times, 32 checks.
