@@ -225,6 +225,29 @@ Global registers
      - --
      - Writing 1 to bit 0 (with ``wstrb[0]``) loads the shadow set into every
        tile. Other writes are ignored. Reads return 0.
+   * - 0x0014
+     - ``MBIST_CTRL``
+     - WO, *core*
+     - --
+     - Writing 1 to bit 0 (with ``wstrb[0]``) starts the memory test unless
+       one runs. Other writes, and a start while one runs, are ignored.
+       Reads return 0.
+   * - 0x0018
+     - ``MBIST_STATUS``
+     - RO, *core*
+     - 0
+     - [0] ``BUSY``: a test runs. [1] ``DONE``: a test has ended since the
+       last start or core reset, and the results hold. [7:4] ``FAIL``: bit
+       4+c is SRAM c's ``FAIL`` (valid with ``DONE``).
+   * - 0x0020 + 4c
+     - ``MBIST_RESULT[c]``
+     - RO, *core*
+     - 0
+     - SRAM c (0 to 3), valid with ``DONE``. [31] ``FAIL``. For the first
+       failing read: [7:0] address, [14:8] the number of bits in which the
+       word differed (1 to 64), [18:16] March element (0 to 5), [19]
+       background (0 solid, 1 checkerboard). Bits 30:0 read 0 while
+       ``FAIL`` is 0.
    * - 0x0040 + 4(j-1)
      - ``COEF[j]``
      - RW
@@ -324,6 +347,76 @@ offset 8r. Accesses to the windows are *core*. Writes are ignored with OKAY.
 
 The SRAM is not cleared by reset, so slots not yet written read whatever they
 hold.
+
+Memory test registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The memory test is described in *Albertite-TRG specification*, section
+Memory test. The host runs it so:
+
+#. Write 1 to ``MBIST_CTRL``. The response is OKAY; SLVERR if the core is in
+   reset, and then nothing starts.
+#. Poll ``MBIST_STATUS`` until ``DONE`` reads 1 (``BUSY`` then reads 0).
+#. Read ``MBIST_STATUS[7:4]``, and ``MBIST_RESULT[c]`` for each failing SRAM.
+
+Let W be the ``axi_clk`` edge at which the start's write handshake completes.
+The SRAMs sample the test's first operation at ``clk`` edge W+4 and its last
+(operation 5,120) at W+5123. ``BUSY`` is set at edge W+3 and reads 1 to
+every read whose data is registered from then on; ``DONE``, ``FAIL`` and the
+results are set, and ``BUSY`` cleared, at edge W+5126. The test takes 5,126
+``clk`` cycles from the handshake, 36.45 us at 140.625 MHz, and a status
+read issued after that returns ``DONE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - The test meets
+     - Outcome
+   * - Samples while it runs
+     - The channels, qualifiers and trigger run on: ``trig_*`` are as
+       without a test.
+   * - A burst end, or a record pending, while it runs
+     - No record is written. From edge W+3 the record writers drop a pending
+       record and hold their ring pointers and wrapped flags at 0, so
+       ``REC_PTR`` reads 0 during and after the test.
+   * - A host read of a record window while it runs
+     - SLVERR at once, read data 0, no SRAM access, and the latched high
+       word keeps its value. This holds for every record read whose
+       handshake comes at or after the start's write response and before a
+       status read can return ``DONE``.
+   * - A second start while it runs
+     - Ignored; the write answers OKAY.
+   * - A start after a test has ended
+     - A new test: ``DONE``, ``FAIL`` and the results clear at W+3.
+   * - ``rst_n`` low in mid-test
+     - The test ends at once. ``BUSY``, ``DONE``, ``FAIL`` and the results
+       clear from the first edge of the core reset; the SRAMs hold what the
+       test had written; the record writers take the SRAM ports back.
+   * - ``s_axi_aresetn`` low in mid-test
+     - The test runs on and ends as usual. Accesses wait for the AXI domain
+       to leave reset; ``DONE`` and the results can then be read.
+   * - An access in the first cycle after a core reset
+     - The memory test registers are *core*: SLVERR until the AXI side sees
+       the core out of reset. The first start that answers OKAY runs a full
+       test.
+   * - An access in the first cycle after an AXI reset
+     - The first handshake (at RA+3) reads ``MBIST_STATUS`` as the core
+       holds it, and a start there runs a test if none runs.
+   * - ``test_mode`` high with ``scan_en`` low
+     - No functional use. The controller runs on ``clk`` as in functional
+       use, and the register file on ``clk`` through the test clock mux.
+   * - ``scan_en`` high
+     - Every flop of the controller, its comparators and results is on the
+       top's scan chains and shifts. A test that runs is lost, and the SRAMs
+       may see accesses that the shifted states make. Functional use after
+       shift starts with a core reset (section Resets), which clears the
+       controller.
+
+After a test every ring reads as empty (``REC_PTR`` 0, not wrapped), and
+every slot holds the checkerboard background's "0" word: reading record r
+returns 0xAAAA_AAAA for both words where r is even and 0x5555_5555 where r is
+odd. Records written before the test are lost.
 
 Transfers and where requests meet
 ---------------------------------

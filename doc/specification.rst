@@ -373,8 +373,9 @@ Memories and the register file
 ------------------------------
 
 Each channel has one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind the wrapper
-``trg_record_ram``, as a ring of 256 records. BIST inputs are tied off,
-``A_BM`` is all ones and ``A_DLY`` is tied high. Read data appears about 5.3
+``trg_record_ram``, as a ring of 256 records. The SRAM's own BIST inputs are
+tied off (section Memory test reaches the array through the functional
+port), ``A_BM`` is all ones and ``A_DLY`` is tied high. Read data appears about 5.3
 ns after the clock at the slow corner, so it is captured by a register placed
 at the data pins and used one cycle later. A record is read as two 32-bit
 words, and reading the low word latches the high word for the following
@@ -385,6 +386,119 @@ commit passes into the core domain and is pipelined with equal depth to the
 four tiles, whose active-set registers load in the same clock cycle. From the
 commit's handshake until its write response, which comes only after the
 load, the slave keeps ``awready`` and ``wready`` low.
+
+Memory test
+-----------
+
+From release 1.3 the top holds a memory BIST controller, ``trg_mbist``,
+which tests every address and every bit of the four SRAMs at the core clock.
+The host starts it and reads its results through the register file
+(*Albertite-TRG interface*, section Memory test registers). No port of the
+macro is added or changed.
+
+Algorithm. The test is March C- over two data backgrounds, solid and
+checkerboard, with the four SRAMs tested side by side: the same operation
+goes to all four in the same cycle. For a background B, "0" at address a is
+the word B(a) and "1" is its complement. Solid: B(a) = 0. Checkerboard: bit
+i of B(a) is a[0] XOR i[0], so even addresses hold 0xAAAA_AAAA_AAAA_AAAA and
+odd ones 0x5555_5555_5555_5555 as "0". Each background runs the six
+elements
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations at each address
+     - Cycles
+   * - 0
+     - up
+     - write 0
+     - 256
+   * - 1
+     - up
+     - read 0, write 1
+     - 512
+   * - 2
+     - up
+     - read 1, write 0
+     - 512
+   * - 3
+     - down
+     - read 0, write 1
+     - 512
+   * - 4
+     - down
+     - read 1, write 0
+     - 512
+   * - 5
+     - up
+     - read 0
+     - 256
+
+one operation a clock cycle, so a background takes 2,560 cycles (10N for
+N = 256) and the test 5,120 operations in 5,120 consecutive ``clk`` cycles,
+the solid background first. "Up" runs the addresses from 0 to 255 and "down"
+from 255 to 0. The test finds stuck-at faults, transition faults, address
+decoder faults (two addresses that reach one word, or an address that
+reaches none) and coupling faults between cells of different words; the
+checkerboard background adds coupling between neighbouring bits of a word
+that a solid background writes alike. Its exact cycles from the start to the
+results are in *Albertite-TRG interface*, section Memory test registers.
+
+Path to the arrays. The controller reaches each SRAM through its functional
+port, behind a multiplexer in ``trg_record_ram`` that gives the controller
+the SRAM's enable, write enable, address and write data while the test runs,
+and reads through the capture register of the record writer at the SRAM's
+data pins, the register that host reads use. The SRAM's own BIST port stays
+tied off, for these reasons: the SRAM's Liberty times ``A_DOUT`` from
+``A_CLK`` alone and gives ``A_BIST_EN`` no arc, so a read through the BIST
+port, clocked on ``A_BIST_CLK``, would have no timed read path; the BIST
+port needs a second clock pin on each SRAM and a second clock tree leaf to
+balance against the first; the functional port's inputs had at least
+1.6 ns of setup slack at the slow corner in release 1.2 (address 1.63 ns,
+enables 2.51 ns, write data 5.05 ns, timed on the netlist and extraction of
+run signoff-07), room for one multiplexer; and the functional port tests the pins, wrapper and
+capture register that function uses. *Albertite-TRG floorplan*, section Top,
+gives the placement that this choice asks for.
+
+Compare and results. Each SRAM has a comparator beside its capture register.
+A read's data is captured one cycle after the SRAM samples the read and
+compared with the expected word the cycle after that, so the controller
+keeps each read's expected word, address, element and background for two
+cycles. For each SRAM the controller keeps, from the start until the next
+start or a core reset:
+
+* ``FAIL``: some read returned a word other than the expected one;
+* the first failing read's address, element (0 to 5) and background, and the
+  number of bits (1 to 64) in which its word differed.
+
+``DONE`` is common to the four SRAMs and is set with the results after the
+last read's compare. The test runs to its end whatever it finds.
+
+Other use while it runs. The controller owns the four SRAM ports from the
+start until ``DONE``. The channels, the qualifiers and the trigger run on as
+usual, so ``trig_*`` are as they would be without a test. A burst that ends
+while the test runs writes no record, the four record writers hold their
+ring pointers and wrapped flags at 0 from the start, and a host read of a
+record window completes at once with SLVERR. So after a test every ring is
+empty (``REC_PTR`` reads 0) and every slot holds the checkerboard
+background's "0" word; records written before the test are lost. The full
+list of meeting cases is in *Albertite-TRG interface*.
+
+Reset, clock and gating. The controller, its comparators and its results are
+in the core reset domain and run on ``clk``: a core reset ends a test at
+once and clears its results, and an AXI reset leaves it running. The start
+crosses from the AXI domain as the commit does, as a synchronous path. The
+controller and the comparators sit behind clock gates that open only from
+the start to ``DONE`` (and in reset); the result registers load only on a
+start and on a first failure. Every flop of the controller is a scan flop on
+the top's chains.
+
+Reference model. ``model/trg_mbist.py`` runs the test on a model of the four
+arrays with the same fault kinds, and gives each SRAM's results, the test's
+cycles and the rings' contents afterwards. The bench's memory test cases
+take their expected results from it.
 
 Clock gating and power
 ----------------------
