@@ -36,7 +36,8 @@ TILE_VIEWS := $(BUILD)/trg_channel/views
 MACRO_LIBS_trg_channel   :=
 MACRO_LIBS_albertite_trg  = $(SRAM_LIB_SLOW) $(wildcard $(TILE_VIEWS)/trg_channel_slow.lib)
 LAYOUT_DEPS_trg_channel   :=
-LAYOUT_DEPS_albertite_trg := $(TILE_VIEWS)/trg_channel.lef flow/albertite_trg/mend.tcl
+LAYOUT_DEPS_albertite_trg := $(TILE_VIEWS)/trg_channel.lef flow/albertite_trg/mend.tcl \
+    flow/albertite_trg/capture_place.tcl flow/albertite_trg/spares.tcl
 
 SCRIPT_1_floorplan := floorplan.tcl
 SCRIPT_2_pdn       := pdn.tcl

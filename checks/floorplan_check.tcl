@@ -62,11 +62,20 @@ if {[llength $scan_inputs] != [dict get $target chains] || [llength $scan_output
 
 # Utilization: the level's own cells over its rows, which the floorplan cut
 # away from macros, their halos and the channels between tiles
+# Spare cells (spare_*) are counted apart
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
-        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spare_count
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
 }
 set free 0.0
@@ -78,6 +87,8 @@ set utilization [expr {$cell_area / $free}]
 set goal [dict get $target utilization]
 puts [format "utilization: cells %.0f um2 over %.0f um2, %.1f%% (plan %.0f%%, repair and scan buffers on top)" \
     $cell_area $free [expr {100 * $utilization}] [expr {100 * $goal}]]
+puts [format "utilization: %d spare cells %.0f um2 apart, %.2f%% of the rows; %.1f%% with them" \
+    $spare_count $spare_area [expr {100 * $spare_area / $free}] [expr {100 * ($cell_area + $spare_area) / $free}]]
 if {$utilization < $goal - 0.02 || $utilization > $goal + 0.08} {
     fail "utilization [format %.3f $utilization] outside [expr {$goal - 0.02}] to [expr {$goal + 0.08}]"
 } else {
@@ -151,14 +162,33 @@ foreach net [$block getNets] {
 pass "supply wires checked up to [dict get $target supply_layer]"
 
 # Scan chains: every flop a scan flop, each chain traced from its scan_in
+# Spare flops stay off the chains, their scan and data inputs tied
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $name]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match sg13g2_*df* $name]} {
+            incr spare_flops
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie* [$net getName]])} {
+                    fail "spare flop [$inst getName] pin [[$iterm getMTerm] getName] not tied"
+                }
+            }
+            set q [[$inst findITerm Q] getNet]
+            if {$q ne "NULL" && [llength [$q getITerms]] > 1} {
+                fail "spare flop [$inst getName] drives [$q getName]"
+            }
+        }
+    } elseif {[string match sg13g2_sdf* $name]} {
         dict set flops [$inst getName] 0
     } elseif {[string match sg13g2_df* $name]} {
         fail "flop [$inst getName] is no scan flop ($name)"
     }
+}
+if {$spare_count} {
+    pass "$spare_flops spare flops tied and off the chains"
 }
 # Scan inputs and ports that a net reaches, through the buffers, delay cells
 # and inverter pairs that repair added; a scan input behind an odd number of
