@@ -238,16 +238,16 @@ Global registers
      - 0
      - [0] ``BUSY``: a test runs. [1] ``DONE``: a test has ended since the
        last start or core reset, and the results hold. [7:4] ``FAIL``: bit
-       4+c is SRAM c's ``FAIL`` (valid with ``DONE``).
+       4+c is SRAM c's ``FAIL``; reads 0 while ``DONE`` is 0.
    * - 0x0020 + 4c
      - ``MBIST_RESULT[c]``
      - RO, *core*
      - 0
-     - SRAM c (0 to 3), valid with ``DONE``. [31] ``FAIL``. For the first
-       failing read: [7:0] address, [14:8] the number of bits in which the
-       word differed (1 to 64), [18:16] March element (0 to 5), [19]
-       background (0 solid, 1 checkerboard). Bits 30:0 read 0 while
-       ``FAIL`` is 0.
+     - SRAM c (0 to 3). [31] ``FAIL``. For the first failing read: [7:0]
+       address, [14:8] the number of bits in which the word differed (1 to
+       64), [18:16] March element (1 to 5), [19] background (0 solid, 1
+       checkerboard). Reads 0 while ``DONE`` is 0, and bits 30:0 read 0
+       while ``FAIL`` is 0.
    * - 0x0040 + 4(j-1)
      - ``COEF[j]``
      - RW
@@ -354,18 +354,24 @@ Memory test registers
 The memory test is described in *Albertite-TRG specification*, section
 Memory test. The host runs it so:
 
-#. Write 1 to ``MBIST_CTRL``. The response is OKAY; SLVERR if the core is in
-   reset, and then nothing starts.
-#. Poll ``MBIST_STATUS`` until ``DONE`` reads 1 (``BUSY`` then reads 0).
-#. Read ``MBIST_STATUS[7:4]``, and ``MBIST_RESULT[c]`` for each failing SRAM.
+#. Write 1 to ``MBIST_CTRL``. The response is OKAY, or SLVERR if the core
+   is in reset, and then nothing starts.
+#. Poll ``MBIST_STATUS`` until ``BUSY`` reads 0. It reads 1 from the first
+   read after the write response, and the test takes 36.46 us.
+#. ``DONE`` 1 means the test ended: read ``MBIST_STATUS[7:4]``, and
+   ``MBIST_RESULT[c]`` for each failing SRAM. ``DONE`` 0 means a core reset
+   ended or cancelled it.
 
-Let W be the ``axi_clk`` edge at which the start's write handshake completes.
-The SRAMs sample the test's first operation at ``clk`` edge W+4 and its last
-(operation 5,120) at W+5123. ``BUSY`` is set at edge W+3 and reads 1 to
-every read whose data is registered from then on; ``DONE``, ``FAIL`` and the
-results are set, and ``BUSY`` cleared, at edge W+5126. The test takes 5,126
-``clk`` cycles from the handshake, 36.45 us at 140.625 MHz, and a status
-read issued after that returns ``DONE``.
+Let W be the ``clk`` edge of the ``axi_clk`` edge at which the start's write
+handshake completes. The write's response follows as for any register
+write. The stages of the test are given in *Albertite-TRG specification*,
+section Memory test: ``BUSY`` is set and ``DONE``, ``FAIL`` and the results
+clear at edge W+2, the SRAMs sample operation k at W+4+k (the last at
+W+5123), and ``DONE`` is set and ``BUSY`` cleared at W+5127. A status read
+returns the values that the core holds at the ``axi_clk`` edge that
+registers its data, so the first status read that returns ``DONE`` is one
+whose data is registered at W+5128. The test takes 5,127 ``clk`` cycles from
+the handshake, 36.46 us at 140.625 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -377,24 +383,41 @@ read issued after that returns ``DONE``.
      - The channels, qualifiers and trigger run on: ``trig_*`` are as
        without a test.
    * - A burst end, or a record pending, while it runs
-     - No record is written. From edge W+3 the record writers drop a pending
-       record and hold their ring pointers and wrapped flags at 0, so
-       ``REC_PTR`` reads 0 during and after the test.
+     - No record is written. At every edge from W+3 to W+5127, at which
+       ``BUSY`` is 1, the record writers drop a pending record and load 0
+       into their ring pointers and wrapped flags, ahead of any record
+       write, so ``REC_PTR`` reads 0 during and after the test. A record
+       write that the writer made before W+2 may be overwritten by the
+       test.
    * - A host read of a record window while it runs
      - SLVERR at once, read data 0, no SRAM access, and the latched high
-       word keeps its value. This holds for every record read whose
-       handshake comes at or after the start's write response and before a
-       status read can return ``DONE``.
+       word keeps its value. The slave decides on the ``BUSY`` value of the
+       edge that registers the read's response, the value that a status read
+       registered at that edge returns. A read whose response would be
+       registered at W+5128 or later is served.
+   * - A write to a record window while it runs
+     - Ignored with OKAY, as at any time.
    * - A second start while it runs
-     - Ignored; the write answers OKAY.
+     - Ignored; the write answers OKAY. A start whose strobe reaches the
+       start register while ``BUSY`` is 1 (at an edge up to W+5127) is
+       ignored; one that reaches it later starts a new test.
    * - A start after a test has ended
-     - A new test: ``DONE``, ``FAIL`` and the results clear at W+3.
+     - A new test: ``DONE``, ``FAIL`` and the results clear at its W+2.
    * - ``rst_n`` low in mid-test
-     - The test ends at once. ``BUSY``, ``DONE``, ``FAIL`` and the results
-       clear from the first edge of the core reset; the SRAMs hold what the
-       test had written; the record writers take the SRAM ports back.
+     - Let T+1 be the first edge at which the core is in reset. The test
+       ends there: ``BUSY``, ``DONE``, ``FAIL`` and the results clear, and
+       the record writers take the SRAM ports back. The operations that the
+       SRAMs sampled up to edge T are done and none after; the word
+       accessed at T+1 is not defined, since the clear reaches the SRAM pins
+       through the multiplexer with no setup time. ``DONE`` stays 0 until
+       the next test.
+   * - ``rst_n`` low between the handshake and W+2
+     - The start is cancelled: the write may answer OKAY, and ``BUSY`` and
+       ``DONE`` then read 0.
    * - ``s_axi_aresetn`` low in mid-test
-     - The test runs on and ends as usual. Accesses wait for the AXI domain
+     - The test runs on and ends as usual. An AXI reset never cancels a
+       start whose handshake has completed; it drops the write's response
+       if it begins before the response. Accesses wait for the AXI domain
        to leave reset; ``DONE`` and the results can then be read.
    * - An access in the first cycle after a core reset
      - The memory test registers are *core*: SLVERR until the AXI side sees
@@ -408,15 +431,15 @@ read issued after that returns ``DONE``.
        use, and the register file on ``clk`` through the test clock mux.
    * - ``scan_en`` high
      - Every flop of the controller, its comparators and results is on the
-       top's scan chains and shifts. A test that runs is lost, and the SRAMs
-       may see accesses that the shifted states make. Functional use after
-       shift starts with a core reset (section Resets), which clears the
-       controller.
+       top's scan chains and shifts. A test that runs is lost. ``A_MEN`` is
+       held low, so the SRAMs see no access while the chains shift.
+       Functional use after shift starts with both resets (section Resets),
+       which clear the controller.
 
-After a test every ring reads as empty (``REC_PTR`` 0, not wrapped), and
-every slot holds the checkerboard background's "0" word: reading record r
-returns 0xAAAA_AAAA for both words where r is even and 0x5555_5555 where r is
-odd. Records written before the test are lost.
+After a test every ring reads as empty (``REC_PTR`` 0, not wrapped), and in
+a fault-free SRAM every slot holds the checkerboard background's "0" word:
+reading record r returns 0xAAAA_AAAA for both words where r is even and
+0x5555_5555 where r is odd. Records written before the test are lost.
 
 Transfers and where requests meet
 ---------------------------------

@@ -439,12 +439,53 @@ elements
 one operation a clock cycle, so a background takes 2,560 cycles (10N for
 N = 256) and the test 5,120 operations in 5,120 consecutive ``clk`` cycles,
 the solid background first. "Up" runs the addresses from 0 to 255 and "down"
-from 255 to 0. The test finds stuck-at faults, transition faults, address
-decoder faults (two addresses that reach one word, or an address that
-reaches none) and coupling faults between cells of different words; the
-checkerboard background adds coupling between neighbouring bits of a word
-that a solid background writes alike. Its exact cycles from the start to the
-results are in *Albertite-TRG interface*, section Memory test registers.
+from 255 to 0. BIST writes keep ``A_REN`` low, so no write is a
+write-through. The test finds stuck-at faults, transition faults, two
+addresses decoded as one, and coupling faults between a cell and the same
+bit of the next word. The checkerboard background also finds coupling
+between neighbouring bits of one word where the aggressor's write acts on
+the victim after the word is written, which a solid background writes alike.
+Neighbouring here means logical bit and address order. The SRAM's 2:1 column
+multiplexer puts logical neighbours apart in the array, so the checkerboard
+is a logical pattern, not a physical one. The fault models that the model
+and the bench inject are defined in ``model/trg_mbist.py``.
+
+The test takes its first operation from the start register and its results
+through a pipeline of fixed depth, where W is the ``clk`` edge of the start's
+``axi_clk`` handshake edge and k (0 to 5119) the operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - W+1
+     - start register takes the start strobe, once (rising edge only)
+   * - W+2
+     - the sequencer runs; ``BUSY`` is set, and ``DONE``, ``FAIL`` and the
+       results clear
+   * - W+3+k
+     - operation k in the registers that drive the four wrappers
+   * - W+4+k
+     - the SRAMs sample operation k
+   * - W+5+k
+     - the capture registers take a read's data
+   * - W+6+k
+     - compare register: read flag, mismatch, and the differing bits counted
+       in two halves of 32
+   * - W+7+k
+     - result registers take a first failure
+   * - W+5127
+     - ``DONE`` is set and ``BUSY`` cleared, one edge after the last
+       operation's results
+
+So ``BUSY`` is 1 for 5,125 cycles and the test takes 5,127 ``clk`` cycles
+from the handshake, 36.46 us at 140.625 MHz. A read flag travels with each
+operation, so only reads are compared. ``DONE`` and ``BUSY`` change at
+W+5127, between two ``axi_clk`` edges, so the register file samples them
+one way in simulation and on silicon (the ``axi_clk`` edges fall on W+2n,
+where a value that ``clk`` changes at the same edge would be taken new in a
+zero-delay simulation and old on silicon, as its hold check requires).
 
 Path to the arrays. The controller reaches each SRAM through its functional
 port, behind a multiplexer in ``trg_record_ram`` that gives the controller
@@ -462,38 +503,58 @@ run signoff-07), room for one multiplexer; and the functional port tests the pin
 capture register that function uses. *Albertite-TRG floorplan*, section Top,
 gives the placement that this choice asks for.
 
-Compare and results. Each SRAM has a comparator beside its capture register.
-A read's data is captured one cycle after the SRAM samples the read and
-compared with the expected word the cycle after that, so the controller
-keeps each read's expected word, address, element and background for two
-cycles. For each SRAM the controller keeps, from the start until the next
-start or a core reset:
+Compare and results. Every word of the test has all even bits equal and
+all odd bits equal, so the controller sends each wrapper two data bits, the
+even and the odd value, and each wrapper and comparator widens them to 64.
+Each SRAM has a comparator beside its capture register, which keeps its
+input straight from ``A_DOUT``: the test opens the register's clock gate for
+its reads and adds no multiplexer there. The expected values travel two
+stages behind the operation, and the address, element, background and read
+flag three. For each SRAM the controller keeps, from the start until the
+next start or a core reset:
 
 * ``FAIL``: some read returned a word other than the expected one;
-* the first failing read's address, element (0 to 5) and background, and the
-  number of bits (1 to 64) in which its word differed.
+* the first failing read's address, element (1 to 5, since element 0 has no
+  read) and background, and the number of bits (1 to 64) in which its word
+  differed.
 
-``DONE`` is common to the four SRAMs and is set with the results after the
-last read's compare. The test runs to its end whatever it finds.
+``DONE`` is common to the four SRAMs and is set after the last read's
+compare. The test runs to its end whatever it finds. While ``DONE`` is 0,
+the register file reads ``FAIL`` and the results as 0, so a host never sees
+a partial result.
 
-Other use while it runs. The controller owns the four SRAM ports from the
-start until ``DONE``. The channels, the qualifiers and the trigger run on as
-usual, so ``trig_*`` are as they would be without a test. A burst that ends
-while the test runs writes no record, the four record writers hold their
-ring pointers and wrapped flags at 0 from the start, and a host read of a
-record window completes at once with SLVERR. So after a test every ring is
-empty (``REC_PTR`` reads 0) and every slot holds the checkerboard
-background's "0" word; records written before the test are lost. The full
-list of meeting cases is in *Albertite-TRG interface*.
+Other use while it runs. The controller owns the four SRAM ports while
+``BUSY`` is 1. The channels, the qualifiers and the trigger run on as
+usual, so ``trig_*`` are as they would be without a test. While ``BUSY`` is
+1 the record writers drop any pending record and hold their ring pointers
+and wrapped flags at 0, which takes priority over a record write, and a host
+read of a record window completes at once with SLVERR. The slave decides a
+record read on the same ``BUSY`` value that a status read at that edge
+returns. The high word latch of the record windows sits in the slave, apart
+from the capture registers, and the test leaves it as it was. So after a
+test every ring is empty (``REC_PTR`` reads 0) and, in fault-free SRAMs,
+every slot holds the checkerboard background's "0" word; records written
+before the test are lost. Starting a test is the host's choice, so this loss
+is expected. The full list of meeting cases is in *Albertite-TRG
+interface*.
+
+Scan shift. ``A_MEN`` of every SRAM is low while ``scan_en`` is high, so the
+SRAMs see no access while the chains shift, although the flops that drive
+their ports shift random states. This keeps the arrays as they were and
+saves the accesses' current during shift.
 
 Reset, clock and gating. The controller, its comparators and its results are
 in the core reset domain and run on ``clk``: a core reset ends a test at
 once and clears its results, and an AXI reset leaves it running. The start
-crosses from the AXI domain as the commit does, as a synchronous path. The
-controller and the comparators sit behind clock gates that open only from
-the start to ``DONE`` (and in reset); the result registers load only on a
-start and on a first failure. Every flop of the controller is a scan flop on
-the top's chains.
+strobe crosses from the AXI domain as the commit's does, as a synchronous
+path, into a start register in the core reset domain, so an AXI reset never
+cancels a start that the core has taken. The sequencer, the pipeline and
+``BUSY`` and ``DONE`` sit behind a clock gate whose enable is the start
+register, the sequencer's running state or the core reset, so it passes
+every edge from W+2 to W+5127 and the pipeline is empty when it closes. The
+result registers sit behind gates that open on an accepted start, on a
+first failure or in the core reset, so an ignored start never touches them.
+Every flop of the controller is a scan flop on the top's chains.
 
 Reference model. ``model/trg_mbist.py`` runs the test on a model of the four
 arrays with the same fault kinds, and gives each SRAM's results, the test's
