@@ -57,7 +57,7 @@ FINAL_STAGE_albertite_trg := 11_eco
 # stages' inputs
 FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: all tile top eco-gds sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
+.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -162,38 +162,15 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
 	    -rd report=$(BUILD)/$(1)/reports/fill.txt $(FILL_ARGS_$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/fill.log
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call final_rules,$(level))))
-GDS_IN_albertite_trg_eco    := $(GDS_IN_albertite_trg)
-FILL_ARGS_albertite_trg_eco := $(FILL_ARGS_albertite_trg)
-LEFS_albertite_trg_eco       = $(LEFS_albertite_trg)
-$(foreach level,trg_channel albertite_trg albertite_trg_eco,$(eval $(call gds_rules,$(level))))
+$(foreach level,trg_channel albertite_trg,$(eval $(call gds_rules,$(level))))
 
 tile-gds: $(BUILD)/trg_channel/final.gds
 top-gds:
 	$(MAKE) views
 	$(MAKE) $(BUILD)/albertite_trg/final.gds
 
-# Timing ECO on release 1.1's routed top, in a folder of its own: the
-# script edits and routes the database, which is then streamed and filled
-# as the top is
-ECO := $(BUILD)/albertite_trg_eco
-ECO_SCRIPTS := eco/albertite_trg.tcl eco/capture.tcl
-$(ECO)/eco.stamp: $(BUILD)/albertite_trg/final.def $(ECO_SCRIPTS) flow/albertite_trg/setup.tcl flow/albertite_trg/scan.tcl \
-        $(FLOW_LIB) constraints/albertite_trg.func.sdc $(LAYOUT_DEPS_albertite_trg) FORCE
-	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
-$(ECO)/final.def: $(ECO)/eco.stamp
-	@mkdir -p $(ECO)/logs
-	ECO_BUILD=$(ECO) $(call pnr_run,albertite_trg,eco,$(FINAL_STAGE_albertite_trg),-,eco/albertite_trg.tcl) \
-	    2>&1 | tee $(ECO)/logs/eco.log > /dev/null
-	$(call pnr_unmatched_constraints,$(ECO)/logs/eco.log)
-	test -s $@
-eco-gds:
-	$(MAKE) top-gds
-	$(MAKE) $(ECO)/final.gds
-
-# The released top is the ECO's; the project's checks and the hand-off read
-# it. A configuration's design is its name without _eco.
-TOP := albertite_trg_eco
-design_of = $(patsubst %_eco,%,$(1))
+# The released top; the project's checks and the hand-off read it
+TOP := albertite_trg
 
 # Hand-off of the macro: GDS, abstract, timing models with the clock
 # insertion from the clk pin and sign-off's parasitics by corner, both
@@ -260,7 +237,7 @@ $(foreach level,trg_channel albertite_trg,$(eval $(call handoff_rules,$(level)))
 # Timing models and abstract of the top from the layout and those
 # parasitics, one corner a session. The session loads its database relative
 # to the design's own build folder.
-HANDOFF_PREVIOUS := $(if $(filter albertite_trg,$(TOP)),final,../$(TOP)/final)
+HANDOFF_PREVIOUS := final
 $(HANDOFF)/albertite_trg.lef: $(HANDOFF)/albertite_trg_fast.spef
 	rm -f $@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albertite_trg_$(corner).lib)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -323,7 +300,7 @@ handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOF
 	grep -E '^(pass|netlist|hand-off)' $(BUILD)/checks/handoff.txt
 	grep -h '^insertion' $(HANDOFF_INSERTION)
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-handoff: eco-gds
+handoff: top-gds
 	$(MAKE) handoff-files
 	$(MAKE) handoff-budget handoff-budget-bad
 
@@ -382,7 +359,7 @@ CHECK_STAGE ?= 5_repair
 LEFS_trg_channel   = $(LAYOUT_TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 LEFS_albertite_trg = $(LEFS_trg_channel) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE_VIEWS)/trg_channel.lef
 check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb
-	LEVEL=$(call design_of,$*) DEF=$(BUILD)/$*/$(CHECK_STAGE).def LEFS="$(LEFS_$*)" \
+	LEVEL=$* DEF=$(BUILD)/$*/$(CHECK_STAGE).def LEFS="$(LEFS_$*)" \
 	    openroad -exit checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/$*/reports/floorplan_check.txt | grep -E '^(pass|FAIL|chain|utilization|floorplan)'
 check-floorplan: check-floorplan-trg_channel check-floorplan-albertite_trg
 check-floorplan-bad: $(BUILD)/trg_channel/$(CHECK_STAGE).odb
@@ -407,12 +384,10 @@ runs/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
 # The top's picture leaves its TopMetal2 straps out, which would cover the
 # floorplan; a second picture shows them
 PICTURE_HIDE_albertite_trg := TopMetal2
-PICTURE_RESOLUTION_albertite_trg_eco := $(PICTURE_RESOLUTION_albertite_trg)
-PICTURE_HIDE_albertite_trg_eco       := $(PICTURE_HIDE_albertite_trg)
 runs/albertite_trg_grid.png: $(BUILD)/albertite_trg/final.def flow/lib/picture.tcl
 	LEFS="$(LEFS_albertite_trg)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_albertite_trg) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
-pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png runs/albertite_trg_eco.png
+pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png
 
 # Pictures of a stage: make picture-trg_channel-5_repair
 RESOLUTION ?= 1.0
@@ -474,7 +449,6 @@ model-test:
 ci-bench: model-test
 	$(SIGNOFF) run signoff/albertite_trg.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.ci
 	$(SIGNOFF) run signoff/trg_channel.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.ci
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg_eco.ci
 
 ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
 	$(SIGNOFF) run signoff/trg_channel.toml --early $(BUILD)/trg_channel/4_gplace.def -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.early
@@ -498,7 +472,6 @@ CHECK_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 CHECK_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 CHECK_VIEWS_trg_channel   :=
 CHECK_VIEWS_albertite_trg  = $(TILE_VIEWS)/trg_channel_slow.lib
-CHECK_VIEWS_albertite_trg_eco = $(CHECK_VIEWS_albertite_trg)
 
 .PHONY: checks signoff check-level-files check-floorplan-layout check-flat check-flat-bad check-scan check-scan-bad \
     check-x check-x-bad check-compare check-compare-bad check-targets check-targets-bad
@@ -510,7 +483,7 @@ mkdir -p $(CHECKS)/$(1)
 if [ ! -s $(CHECKS)/$(1)/$(2).spef ] || [ $(BUILD)/$(1)/$(2).def -nt $(CHECKS)/$(1)/$(2).spef ]; then \
     rm -f $(CHECKS)/$(1)/$(2).spef $(CHECKS)/$(1)/$(2).v; \
     LEFS="$(LEFS_$(1))" LIBS="$(CHECK_LIBS_slow) $(CHECK_VIEWS_$(1))" DEF=$(BUILD)/$(1)/$(2).def \
-        SDC=constraints/$(call design_of,$(1)).func.sdc ROUTED=$(if $(filter final,$(2)),1,0) OUT=$(CHECKS)/$(1)/$(2) \
+        SDC=constraints/$(1).func.sdc ROUTED=$(if $(filter final,$(2)),1,0) OUT=$(CHECKS)/$(1)/$(2) \
         $(CHECK_PIN) openroad -threads $(CHECK_THREADS) -exit checks/level_parasitics.tcl > $(CHECKS)/$(1)/$(2).log 2>&1 \
         || { tail -n 20 $(CHECKS)/$(1)/$(2).log; rm -f $(CHECKS)/$(1)/$(2).spef; exit 1; }; \
 fi
@@ -667,7 +640,7 @@ WORST_SESSIONS := trg_channel-func-slow-setup-5 trg_channel-func-slow-setupreg-5
 
 # Level, mode, corner, check, path count, parasitics, output without suffix
 define worst_paths_run
-LEVEL=$(call design_of,$(1)) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
+LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
     NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v SPEF=$(6) \
     SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/$(patsubst setupreg,setup,$(4)).rpt OUT=$(7).rpt \
     $(CHECK_PIN) sta -no_init -threads $(CHECK_THREADS) -exit checks/worst_paths.tcl > $(7).log 2>&1; \
@@ -726,17 +699,15 @@ checks:
 	        || { echo "checks: $$target failed"; status=1; }; \
 	done; exit $$status
 
-# Both levels from synthesis to GDS and the top's ECO, sign-off of the tile,
-# release 1.1's top and the ECO's, and the project's checks; every step
-# runs, and the target fails if any failed
+# Both levels from synthesis to GDS, sign-off of each, and the project's
+# checks; every step runs, and the target fails if any failed
 SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) tile-gds
-	$(MAKE) eco-gds
+	$(MAKE) top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -746,9 +717,8 @@ signoff:
 .PHONY: release
 release:
 	$(MAKE) tile-gds
-	$(MAKE) eco-gds
+	$(MAKE) top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/trg_channel.release || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg.release || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg_eco.release || status=1; \
 	exit $$status

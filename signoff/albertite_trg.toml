@@ -32,6 +32,15 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 figure = "power_mw"
 max = 45.0
 
+# Release 1.2's timing margins, kept
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.028
+
 [[mode]]
 name = "func"
 sdc = ["constraints/albertite_trg.func.sdc"]
