@@ -523,7 +523,7 @@ if grep -E '^Warning (36[0-9]|471|16[0-9][0-9]):' $(4) | head -5; then \
     echo "$(4): a constraint or a parasitic matches nothing"; status=1; fi; \
 exit $$status
 endef
-FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast capture-slow capture-fast
 check-flat:
 	@status=0; for run in $(FLAT_RUNS); do \
 	    $(MAKE) --no-print-directory check-flat-$$run || status=1; \
@@ -678,6 +678,9 @@ worst-paths-bad: worst-paths-current
 # Timing effect of the metal fill: make fill-timing
 include checks/fill_timing.mk
 
+# Scan capture and the exit from shift mode: make check-capture check-shift-exit
+include checks/capture.mk
+
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables
 .PHONY: power-tables-bad
@@ -690,9 +693,9 @@ power-tables-bad:
 # Every check and its bad input; each runs, and the target fails if any
 # failed. The bad floorplan settings are tried on the tile's checked layout,
 # so that no stage is built again.
-CHECK_RUNS := check-floorplan-layout check-flat check-scan check-x check-compare check-targets worst-paths fill-timing \
-    check-floorplan-bad check-flat-bad check-scan-bad check-x-bad check-compare-bad check-targets-bad worst-paths-bad \
-    fill-timing-bad power-tables-bad
+CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-shift-exit check-x check-compare \
+    check-targets worst-paths fill-timing check-floorplan-bad check-flat-bad check-scan-bad check-capture-bad \
+    check-shift-exit-bad check-x-bad check-compare-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \

@@ -118,9 +118,9 @@ proc rise_arrivals {pin} {
 # through the divider, as the timer traces its source latency
 
 # Registers, the SRAMs' clock pins, and what is left out: clock gates and
-# clock dividers. A divider is found behind a generated clock, and in shift
-# mode, which has none, by the scan settings that keep it off the chains as a
-# clock source.
+# clock dividers. A divider is found behind a generated clock, and in the
+# test modes, which have none, by the scan settings that keep it off the
+# chains as a clock source.
 set dividers {}
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {

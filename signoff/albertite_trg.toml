@@ -49,6 +49,10 @@ sdc = ["constraints/albertite_trg.func.sdc"]
 name = "shift"
 sdc = ["constraints/albertite_trg.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/albertite_trg.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -76,6 +80,9 @@ scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "in shift mode the synchronizers are bypassed and the resets act directly"
+
+# Capture mode holds both resets high by case analysis, so it has no reset
+# crossing and no entry here
 
 # The register file is 32 bits wide and word aligned
 [[allow]]
