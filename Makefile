@@ -681,6 +681,9 @@ include checks/fill_timing.mk
 # Scan capture and the exit from shift mode: make check-capture check-shift-exit
 include checks/capture.mk
 
+# Supply current from simulated activity: make power-shift, power-mbist
+include checks/power.mk
+
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables
 .PHONY: power-tables-bad
