@@ -14,6 +14,7 @@
     "rtl/trg_commit_pipe.sv",
     "rtl/trg_deskew.sv",
     "rtl/trg_input_stage.sv",
+    "rtl/trg_mbist.sv",
     "rtl/trg_qualifier.sv",
     "rtl/trg_record_ram.sv",
     "rtl/trg_record_writer.sv",

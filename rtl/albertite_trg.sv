@@ -94,6 +94,21 @@ module albertite_trg (
   logic [3:0][63:0]      ram_write_data;
   logic [3:0][63:0]      ram_read_data;
 
+  // Memory test
+  logic                  mbist_start;
+  logic                  mbist_busy;
+  logic                  mbist_done;
+  logic                  bist_enable;
+  logic                  bist_write;
+  logic [7:0]            bist_address;
+  logic [1:0]            bist_data;
+  logic                  bist_capture;
+  logic [3:0]            mbist_fail;
+  logic [3:0][7:0]       mbist_address;
+  logic [3:0][6:0]       mbist_bits;
+  logic [3:0][2:0]       mbist_element;
+  logic [3:0]            mbist_background;
+
   // Register file
   logic [11:0]           register_address;
   logic                  register_write;
@@ -226,6 +241,8 @@ module albertite_trg (
     .read_slot      (record_slot),
     .read_done      (record_done[0]),
     .read_data      (record_data[0]),
+    .bist_active    (mbist_busy),
+    .bist_capture   (bist_capture),
     .ram_enable     (ram_enable[0]),
     .ram_write      (ram_write[0]),
     .ram_address    (ram_address[0]),
@@ -258,11 +275,17 @@ module albertite_trg (
 
   trg_record_ram u_record_ram0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (ram_enable[0]),
     .write_enable (ram_write[0]),
     .address      (ram_address[0]),
     .write_data   (ram_write_data[0]),
-    .read_data    (ram_read_data[0])
+    .read_data    (ram_read_data[0]),
+    .bist_active  (mbist_busy),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_data    (bist_data)
   );
 
   // Channel 1
@@ -308,6 +331,8 @@ module albertite_trg (
     .read_slot      (record_slot),
     .read_done      (record_done[1]),
     .read_data      (record_data[1]),
+    .bist_active    (mbist_busy),
+    .bist_capture   (bist_capture),
     .ram_enable     (ram_enable[1]),
     .ram_write      (ram_write[1]),
     .ram_address    (ram_address[1]),
@@ -340,11 +365,17 @@ module albertite_trg (
 
   trg_record_ram u_record_ram1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (ram_enable[1]),
     .write_enable (ram_write[1]),
     .address      (ram_address[1]),
     .write_data   (ram_write_data[1]),
-    .read_data    (ram_read_data[1])
+    .read_data    (ram_read_data[1]),
+    .bist_active  (mbist_busy),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_data    (bist_data)
   );
 
   // Channel 2
@@ -390,6 +421,8 @@ module albertite_trg (
     .read_slot      (record_slot),
     .read_done      (record_done[2]),
     .read_data      (record_data[2]),
+    .bist_active    (mbist_busy),
+    .bist_capture   (bist_capture),
     .ram_enable     (ram_enable[2]),
     .ram_write      (ram_write[2]),
     .ram_address    (ram_address[2]),
@@ -422,11 +455,17 @@ module albertite_trg (
 
   trg_record_ram u_record_ram2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (ram_enable[2]),
     .write_enable (ram_write[2]),
     .address      (ram_address[2]),
     .write_data   (ram_write_data[2]),
-    .read_data    (ram_read_data[2])
+    .read_data    (ram_read_data[2]),
+    .bist_active  (mbist_busy),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_data    (bist_data)
   );
 
   // Channel 3
@@ -472,6 +511,8 @@ module albertite_trg (
     .read_slot      (record_slot),
     .read_done      (record_done[3]),
     .read_data      (record_data[3]),
+    .bist_active    (mbist_busy),
+    .bist_capture   (bist_capture),
     .ram_enable     (ram_enable[3]),
     .ram_write      (ram_write[3]),
     .ram_address    (ram_address[3]),
@@ -504,11 +545,17 @@ module albertite_trg (
 
   trg_record_ram u_record_ram3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (ram_enable[3]),
     .write_enable (ram_write[3]),
     .address      (ram_address[3]),
     .write_data   (ram_write_data[3]),
-    .read_data    (ram_read_data[3])
+    .read_data    (ram_read_data[3]),
+    .bist_active  (mbist_busy),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_data    (bist_data)
   );
 
   // Combine and trigger (east)
@@ -544,6 +591,28 @@ module albertite_trg (
     .commit_ack   (commit_ack)
   );
 
+  // Memory test of the four SRAMs
+  trg_mbist u_mbist (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .core_ready      (core_ready),
+    .start_strobe    (mbist_start),
+    .busy            (mbist_busy),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_data       (bist_data),
+    .bist_capture    (bist_capture),
+    .read_data       (record_data),
+    .done            (mbist_done),
+    .fail            (mbist_fail),
+    .fail_address    (mbist_address),
+    .fail_bits       (mbist_bits),
+    .fail_element    (mbist_element),
+    .fail_background (mbist_background)
+  );
+
   // AXI4-Lite slave and register file (north)
   trg_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
@@ -577,6 +646,8 @@ module albertite_trg (
     .commit_busy    (commit_busy),
     .commit_start   (commit_start),
     .commit_ack     (commit_ack),
+    .mbist_start    (mbist_start),
+    .mbist_busy     (mbist_busy),
     .record_read    (record_read),
     .record_slot    (record_slot),
     .record_done    (record_done),
@@ -601,6 +672,13 @@ module albertite_trg (
     .record_pointer (record_pointer),
     .wrapped        (wrapped),
     .tile_threshold (tile_threshold),
+    .mbist_busy     (mbist_busy),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .mbist_address  (mbist_address),
+    .mbist_bits     (mbist_bits),
+    .mbist_element  (mbist_element),
+    .mbist_background (mbist_background),
     .settings_written (settings_written),
     .ch_en          (ch_en),
     .coef           (coef),

@@ -2,7 +2,8 @@
 // for one cycle from idle, the handshake captures the address and data, and
 // the transfer executes at the next edge. A commit starts the core-side
 // pipeline at its handshake edge and is answered four cycles later, after the
-// load, while a low-word record read waits for the channel's SRAM port.
+// load, while a low-word record read waits for the channel's SRAM port. Record
+// reads are refused while the memory test owns the SRAMs.
 module trg_axi_slave (
   input  logic                 axi_clk,
   input  logic                 rst_n,
@@ -41,6 +42,10 @@ module trg_axi_slave (
   output logic                 commit_start,
   input  logic                 commit_ack,
 
+  // Memory test
+  output logic                 mbist_start,
+  input  logic                 mbist_busy,
+
   // Record reads
   output logic [3:0]           record_read,
   output logic [7:0]           record_slot,
@@ -61,6 +66,7 @@ module trg_axi_slave (
   } state_t;
 
   localparam logic [11:0] AddrCommit = 12'h004;
+  localparam logic [11:0] AddrMbist  = 12'h005;
   localparam logic [1:0]  RespOkay   = 2'b00;
   localparam logic [1:0]  RespSlverr = 2'b10;
 
@@ -111,6 +117,7 @@ module trg_axi_slave (
       write_data     <= '0;
       write_strobe   <= '0;
       commit_start   <= 1'b0;
+      mbist_start    <= 1'b0;
       commit_wait_q  <= '0;
       record_read_q  <= 1'b0;
       high_word_q    <= '0;
@@ -123,6 +130,7 @@ module trg_axi_slave (
       write_ready_q <= 1'b0;
       read_ready_q  <= 1'b0;
       commit_start  <= 1'b0;
+      mbist_start   <= 1'b0;
 
       case (state_q)
         // A read that lost to a write goes next
@@ -145,6 +153,8 @@ module trg_axi_slave (
             write_strobe <= s_axi_wstrb;
             blocked_q    <= core_in_reset;
             commit_start <= (s_axi_awaddr[13:2] == AddrCommit) && s_axi_wstrb[0] &&
+                            s_axi_wdata[0] && !core_in_reset;
+            mbist_start  <= (s_axi_awaddr[13:2] == AddrMbist) && s_axi_wstrb[0] &&
                             s_axi_wdata[0] && !core_in_reset;
             state_q      <= WriteExecute;
           end else begin
@@ -193,6 +203,12 @@ module trg_axi_slave (
 
         ReadExecute: begin
           if (core_access && blocked_q) begin
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp  <= RespSlverr;
+            s_axi_rdata  <= '0;
+            state_q      <= ReadResponse;
+          end else if (record_access && mbist_busy) begin
+            // Decided on the BUSY that a status read registered here returns
             s_axi_rvalid <= 1'b1;
             s_axi_rresp  <= RespSlverr;
             s_axi_rdata  <= '0;

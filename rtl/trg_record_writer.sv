@@ -2,7 +2,8 @@
 // output on the advance, and a burst end seen at the qualifier becomes a
 // pending record. It is written with a request of one clock cycle once the
 // start fraction has come from the tile. Host reads share the SRAM port, wait
-// one cycle behind a write, and are captured at the SRAM pins.
+// one cycle behind a write, and are captured at the SRAM pins. While the
+// memory test runs, it owns the port and the ring is held empty.
 module trg_record_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,6 +34,10 @@ module trg_record_writer (
   output logic [7:0]  record_pointer,
   output logic        wrapped,
 
+  // Memory test
+  input  logic        bist_active,
+  input  logic        bist_capture,
+
   // SRAM port
   output logic        ram_enable,
   output logic        ram_write,
@@ -61,6 +66,8 @@ module trg_record_writer (
   logic [5:0]  start_frac_q;
   logic [5:0]  start_frac;
   logic        write_go;
+  logic        dropped_q;
+  logic        record_write;
   logic        write_q;
   logic [7:0]  write_address_q;
 
@@ -86,14 +93,14 @@ module trg_record_writer (
 
   trg_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_go || !rst_n),
+    .enable      (record_write || bist_active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   trg_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_q || !rst_n),
+    .enable      (capture_q || bist_capture || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -164,12 +171,27 @@ module trg_record_writer (
     end
   end
 
-  // Write request of one cycle, ring pointer
+  // A record pending while the memory test runs is dropped. It still takes
+  // its start fraction, so that the fractions after the test stay with their
+  // own bursts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_q <= 1'b0;
+    end else if (new_record) begin
+      dropped_q <= bist_active;
+    end else if (bist_active) begin
+      dropped_q <= 1'b1;
+    end
+  end
+
+  assign record_write = write_go && !bist_active && !dropped_q;
+
+  // Write request of one cycle, ring pointer, which the test holds at 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
     end else begin
-      write_q <= write_go;
+      write_q <= record_write;
     end
   end
 
@@ -177,6 +199,9 @@ module trg_record_writer (
     if (!rst_n) begin
       write_address_q <= '0;
       ram_write_data  <= '0;
+      record_pointer  <= '0;
+      wrapped         <= 1'b0;
+    end else if (bist_active) begin
       record_pointer  <= '0;
       wrapped         <= 1'b0;
     end else begin
@@ -191,7 +216,7 @@ module trg_record_writer (
   end
 
   // SRAM port, where a write wins and the host read goes next
-  assign read_issue  = read_request && !read_issued_q && !write_q;
+  assign read_issue  = read_request && !read_issued_q && !write_q && !bist_active;
   assign ram_enable  = write_q || read_issue;
   assign ram_write   = write_q;
   assign ram_address = write_q ? write_address_q : read_slot;
@@ -208,7 +233,7 @@ module trg_record_writer (
     end
   end
 
-  // Capture register at the SRAM data pins
+  // Capture register at the SRAM data pins, for host reads and test reads
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
@@ -216,5 +241,12 @@ module trg_record_writer (
       read_data <= ram_read_data;
     end
   end
+
+`ifndef SYNTHESIS
+  // The slave refuses record reads while the test runs, so none reaches here
+  no_read_in_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                    !(bist_active && read_request))
+    else $error("record writer: host read request while the memory test runs");
+`endif
 
 endmodule

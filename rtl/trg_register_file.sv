@@ -22,6 +22,15 @@ module trg_register_file #(
   input  logic [3:0]            wrapped,
   input  logic [3:0][23:0]      tile_threshold,
 
+  // Memory test
+  input  logic                  mbist_busy,
+  input  logic                  mbist_done,
+  input  logic [3:0]            mbist_fail,
+  input  logic [3:0][7:0]       mbist_address,
+  input  logic [3:0][6:0]       mbist_bits,
+  input  logic [3:0][2:0]       mbist_element,
+  input  logic [3:0]            mbist_background,
+
   // Settings, and a flag for each channel's block that is high for the
   // axi_clk cycle after a write to it or in reset
   output logic [3:0]            settings_written,
@@ -44,12 +53,15 @@ module trg_register_file #(
 );
 
   // Word addresses
-  localparam logic [11:0] AddrId     = 12'h000;
-  localparam logic [11:0] AddrCtrl   = 12'h001;
-  localparam logic [11:0] AddrStatus = 12'h002;
-  localparam logic [11:0] AddrCommit = 12'h004;
-  localparam logic [8:0]  BlockCoef  = 9'h002;
-  localparam logic [5:0]  BlockChan  = 6'h01;
+  localparam logic [11:0] AddrId          = 12'h000;
+  localparam logic [11:0] AddrCtrl        = 12'h001;
+  localparam logic [11:0] AddrStatus      = 12'h002;
+  localparam logic [11:0] AddrCommit      = 12'h004;
+  localparam logic [11:0] AddrMbistCtrl   = 12'h005;
+  localparam logic [11:0] AddrMbistStatus = 12'h006;
+  localparam logic [9:0]  BlockResult     = 10'h002;
+  localparam logic [8:0]  BlockCoef       = 9'h002;
+  localparam logic [5:0]  BlockChan       = 6'h01;
 
   localparam logic [3:0] OffDeskew  = 4'h0;
   localparam logic [3:0] OffRelease = 4'h1;
@@ -74,6 +86,8 @@ module trg_register_file #(
   logic [11:0]           coef_q [NCOEF];
   logic [11:0]           coef_read;
   logic [3:0][31:0]      channel_read;
+  logic                  result_block;
+  logic [3:0][31:0]      result_word;
 
   // Decode
   assign strobe_mask   = {{8{write_strobe[3]}}, {8{write_strobe[2]}},
@@ -84,8 +98,11 @@ module trg_register_file #(
   assign channel       = address[5:4];
   assign offset        = address[3:0];
 
+  assign result_block  = (address[11:2] == BlockResult);
+
   assign record_access = address[11];
   assign core_access   = (address == AddrCommit) || record_access ||
+                         (address == AddrMbistCtrl) || (address == AddrMbistStatus) || result_block ||
                          (channel_block && (offset == OffRecPtr || offset == OffThresh));
 
   function automatic logic [31:0] merge(input logic [31:0] old_value,
@@ -232,7 +249,13 @@ module trg_register_file #(
     end
   end
 
-  // Read mux, where record windows and COMMIT read 0
+  // MBIST_RESULT words
+  for (genvar c = 0; c < 4; c++) begin : g_result
+    assign result_word[c] = {mbist_fail[c], 11'h0, mbist_background[c], mbist_element[c], 1'b0,
+                             mbist_bits[c], mbist_address[c]};
+  end
+
+  // Read mux, where record windows, COMMIT and MBIST_CTRL read 0
   always_comb begin
     read_data = '0;
     if (address == AddrId) begin
@@ -241,6 +264,10 @@ module trg_register_file #(
       read_data = {28'h0, ch_en};
     end else if (address == AddrStatus) begin
       read_data = {29'h0, commit_busy, armed && !core_in_reset, core_in_reset};
+    end else if (address == AddrMbistStatus) begin
+      read_data = {24'h0, mbist_done ? mbist_fail : 4'h0, 2'h0, mbist_done, mbist_busy};
+    end else if (result_block) begin
+      read_data = mbist_done ? result_word[address[1:0]] : '0;
     end else if (coef_block) begin
       read_data = {20'h0, coef_read};
     end else if (channel_block) begin

@@ -52,6 +52,10 @@ module trg_spine_channel (
   output logic        read_done,
   output logic [63:0] read_data,
 
+  // Memory test
+  input  logic        bist_active,
+  input  logic        bist_capture,
+
   // SRAM port
   output logic        ram_enable,
   output logic        ram_write,
@@ -138,6 +142,8 @@ module trg_spine_channel (
     .read_data      (read_data),
     .record_pointer (record_pointer),
     .wrapped        (wrapped),
+    .bist_active    (bist_active),
+    .bist_capture   (bist_capture),
     .ram_enable     (ram_enable),
     .ram_write      (ram_write),
     .ram_address    (ram_address),
