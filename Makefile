@@ -678,6 +678,9 @@ worst-paths-bad: worst-paths-current
 # Timing effect of the metal fill: make fill-timing
 include checks/fill_timing.mk
 
+# Memory test bench and the test-only SRAM model: make check-mbist, check-sram-model
+include checks/mbist.mk
+
 # Scan capture and the exit from shift mode: make check-capture check-shift-exit
 include checks/capture.mk
 

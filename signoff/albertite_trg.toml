@@ -53,8 +53,12 @@ sdc = ["constraints/albertite_trg.shift.sdc"]
 name = "capture"
 sdc = ["constraints/albertite_trg.capture.sdc"]
 
+# The SRAMs simulate with a test-only copy of the kit's model, which can
+# inject a fault into one cell or address by plusargs and is otherwise the
+# kit's (make check-sram-model)
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/mbist/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 
 [[macro]]
 name = "trg_channel"
@@ -67,6 +71,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched after global placement"
+
+# The memory test's runs: a fault-free run and one a fault kind, each in
+# another SRAM, injected by the test-only SRAM model (make check-mbist)
+[[extra_bench]]
+top = "albertite_trg_mbist_tb"
+files = ["tb/mbist/albertite_trg_mbist_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=clean",
+    "+case=sa0 +mbist_fault0=sa0 +mbist_addr0=37 +mbist_bit0=5",
+    "+case=sa1 +mbist_fault1=sa1 +mbist_addr1=200 +mbist_bit1=63",
+    "+case=tf +mbist_fault2=tf_rise +mbist_addr2=99 +mbist_bit2=17",
+    "+case=adf +mbist_fault3=adf +mbist_addr3=200 +mbist_word3=77",
+    "+case=cf +mbist_fault1=cf +mbist_addr1=150 +mbist_bit1=40 +mbist_edge1=rise +mbist_effect1=invert",
+    "+case=cfw +mbist_fault2=cfw +mbist_addr2=9 +mbist_bit2=20 +mbist_edge2=rise +mbist_effect2=1",
+    "+case=multi +mbist_fault0=tf_fall +mbist_addr0=0 +mbist_bit0=0 +mbist_fault1=sa1 +mbist_addr1=5 +mbist_bit1=3 +mbist_width1=37 +mbist_fault2=sa1 +mbist_addr2=5 +mbist_bit2=20 +mbist_width2=26 +mbist_fault3=cf +mbist_addr3=254 +mbist_bit3=0 +mbist_edge3=rise +mbist_effect3=0",
+    "+case=last +mbist_fault1=cf +mbist_addr1=254 +mbist_bit1=0 +mbist_edge1=fall +mbist_effect1=1 +mbist_fault3=upset +mbist_addr3=255 +mbist_bit3=7 +mbist_count3=10",
+    "+case=records",
+    "+case=resets +mbist_fault3=sa1 +mbist_addr3=0 +mbist_bit3=0",
+]
 
 # Reset pins, synchronized on both edges
 [[crossing]]
