@@ -22,7 +22,40 @@ set_propagated_clock [all_clocks]
 # came 0.4 ns after the core's and the flat skew over both passed 0.6 ns.
 set block [ord::get_db_block]
 set divided [sta::sta_to_db_inst [get_cells u_clock_div/u_divided_buffer]]
-set divider [[[[$divided findITerm A] getNet] getFirstOutput] getInst]
+
+# With the memory test's RTL the tree builder also took the divider
+# register's output for a clock and put two inverters between it and the
+# buffer, which only delay axi_clk. They are taken out again.
+set source_net [[$divided findITerm A] getNet]
+set inserted {}
+while {[string match clkbuf_* [[[$source_net getFirstOutput] getInst] getName]]} {
+    set inverter [[$source_net getFirstOutput] getInst]
+    lappend inserted $inverter
+    set source_net [[$inverter findITerm A] getNet]
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+foreach inverter $inserted {
+    set output_net [output_net $inverter]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $source_net
+        }
+    }
+}
+foreach inverter $inserted {
+    set output_net [output_net $inverter]
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $output_net
+}
+puts "cts: [llength $inserted] cells taken off the divider's output"
+set divider [[$source_net getFirstOutput] getInst]
 set divider_clock [$divider findITerm CLK]
 set leaf_net [$divider_clock getNet]
 $divider_clock disconnect

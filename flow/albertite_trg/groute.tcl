@@ -35,10 +35,18 @@ lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
 
 # The rows along the SRAM block, one gcell of 7.2 um deep, keep Metal2 at
 # the small cut: every wire into the SRAM pins and through the gap turns
-# there
+# there. The regions end on the gcell grid, which starts at the die's
+# corner, since a gcell that a region only touches takes its cut too. At
+# the north mouth of the gap that left 3 um at the small cut, and the gcell
+# above it overflowed.
 set gcell 7.2
-set spine [list $core_west $tile_top $core_east [expr {$sram_bottom - $gcell}]]
-set north_strip [list $core_west [expr {$sram_top + $gcell}] $core_east $core_top]
+set die [$block getDieArea]
+set grid_y [expr {[$die yMin] / $micron}]
+set spine_top [expr {$grid_y + (floor(($sram_bottom - $grid_y) / $gcell) - 1) * $gcell}]
+set strip_bottom [expr {$grid_y + (ceil(($sram_top - $grid_y) / $gcell) + 1) * $gcell}]
+set spine [list $core_west $tile_top $core_east $spine_top]
+set north_strip [list $core_west $strip_bottom $core_east $core_top]
+puts "groute: Metal2 cut below [format %.2f $spine_top] um and above [format %.2f $strip_bottom] um"
 set crowded [list $spine $north_strip]
 foreach region $crowded {
     set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.41

@@ -20,6 +20,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
 lappend spare_groups registers "u_register_file/*"
 lappend spare_groups slave "u_axi_slave/*"
 lappend spare_groups trigger "u_trigger/*"
+lappend spare_groups mbist "u_mbist/*"
 
 # The group's anchor is the cell of its logic nearest the logic's centre, so
 # that a centre that falls on an SRAM or a tile still gets a free site near
