@@ -8,10 +8,16 @@ plan added the rows PR-1 to PR-5, and the closure of the layouts added PR-6
 to PR-8. The clock gating of release 1.1 was reviewed as a plan, from the
 requirements and the specification alone, with the faults sought at enables,
 resets and mode changes (rows CG-1 to CG-8), and its layout added CG-9 to
-CG-14. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. "Bench" names a run of the top-level testbench by its plusargs, "model"
-a unit test of the reference model.
+CG-14. The memory test of release 1.3 was reviewed the same way from its
+plan, before any RTL, with the faults sought in its pipeline, gates, resets
+and host accesses, and rows MB-1 to MB-16 give the fixes now in
+*Albertite-TRG specification*, section Memory test, and *Albertite-TRG
+interface*, section Memory test registers. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. "Bench" names a run of the top-level testbench by its
+plusargs, "memory bench" a case of the memory test's testbench as
+``make check-mbist`` runs it on the RTL and both netlists, and "model" a
+unit test of the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +255,14 @@ a unit test of the reference model.
      - minor
      - The specification requires both resets after shift mode; every
        register holds scan data then, the register file included.
-     - Specification, section Clock gating and power. Not simulated.
+     - ``make check-shift-exit`` on the final netlists of both levels. After
+       640 shift cycles of random scan data and an exit with both resets,
+       every output matches that of a copy after a normal power-up at
+       every ``clk`` edge, through register reads, samples, the traffic
+       case's settings and record reads (seeds 1 and 2, the second with the
+       reset synchronizers' stages loaded high). Exits with no reset and with
+       the AXI reset alone must differ, and ``make check-shift-exit-bad``
+       requires the core reset alone to fail the comparison.
    * - CG-7
      - With both resets low at time zero and the AXI reset released first,
        the AXI synchronizer sees no clock edge until the core reset ends
@@ -325,3 +338,243 @@ a unit test of the reference model.
      - minor
      - A buffer beside the pin drives the divider's branch of the pin's net.
      - Sign-off's clocks check, run signoff-06.
+   * - MB-1
+     - The plan compared "each read", but no flag told a read from a write
+       down the pipeline, and the result's element field even allowed
+       element 0, which only writes. The wrapper keeps ``A_REN`` low on a
+       write, so ``A_DOUT`` holds the previous read's word. Compared at
+       every operation, each write of "1" in element 1 follows a read of "0"
+       and differs in all 64 bits of a fault-free SRAM.
+     - serious
+     - A read flag travels with each operation and only reads are compared.
+       The element of a failure is 1 to 5.
+     - Memory bench ``+case=clean`` (records written and read before the
+       test, no failure in any SRAM) and the first failures of every fault
+       case, all in elements 1 to 5.
+   * - MB-2
+     - The test read through the record writer's capture register, whose
+       gate opens only for a host read, and host reads are refused while
+       the test runs. The register would keep the record read last before
+       the test, so the first read of a fault-free SRAM ("0" at address 0
+       in solid element 1) fails in every bit where that record holds a 1.
+     - serious
+     - The test opens the capture register's gate for its own reads. The
+       register's input stays straight from ``A_DOUT``, with no
+       multiplexer.
+     - Memory bench ``+case=clean``, which reads a record of channel 0 just
+       before the test and expects no failure; the first failure and bit
+       count of every fault case.
+   * - MB-3
+     - The specification compared a read in the cycle after its capture and
+       kept its tags for two cycles, while the interface set the results at
+       W+5126, three edges after the last read was sampled at W+5123. At the
+       interface's edge the tags have moved on by one operation, so a
+       failure found at address 255 of solid element 5 (operation 2559)
+       would be reported at address 0 of the checkerboard's element 0. At
+       the specification's edge one cycle holds a 64-bit compare, the count
+       of 64 bits and the first-failure load.
+     - serious
+     - A compare register takes the read flag, the mismatch and the
+       differing bits counted in two halves of 32, and the result registers
+       add the halves one edge later. The expected values travel two stages
+       behind the operation, and the address, element, background and read
+       flag three.
+     - Memory bench ``+case=last`` (first failures at operations 2559 and
+       5119, reported at address 255 of element 5 in each background) and
+       ``+case=multi`` (37 and 26 differing bits, across both halves); model
+       test ``test_last_reads``.
+   * - MB-4
+     - The controller sent each wrapper a 64-bit write word and kept a 64-bit
+       expected word for each read for two cycles, so 64 write data nets
+       ran to the four wrappers and 128 flops fed the four comparators,
+       though every word of the test repeats one even and one odd bit.
+     - minor
+     - The controller sends each wrapper two data bits, the even and the odd
+       value, and each wrapper and comparator widens them to 64.
+     - Memory bench, every case, which reads both words of every slot of
+       the four rings back against the model after the test; faults at
+       bits 0, 5, 17, 40 and 63 found with their bit counts.
+   * - MB-5
+     - ``DONE`` was set and ``BUSY`` cleared at W+5126, and the ``axi_clk``
+       edges fall on W+2n. A status read registered at W+5126 would return
+       ``DONE`` in a zero-delay simulation and ``BUSY`` on silicon, where the
+       register file's hold check makes it take the old value.
+     - minor
+     - ``DONE`` is set and ``BUSY`` cleared at W+5127, one edge after the
+       last results and between two ``axi_clk`` edges. The first status
+       read that returns ``DONE`` is registered at W+5128.
+     - Memory bench ``+case=last`` (status reads registered at W+5118,
+       W+5126 and W+5134, and at W+5128 in its second test) and
+       ``+case=sa1`` (W+5124 and W+5132), each against its edge's value;
+       model tests ``test_stages`` and ``test_register_reads``. The bench
+       runs without delays, so the silicon side rests on the hold timing.
+   * - MB-6
+     - ``FAIL`` and the results were "valid with ``DONE``" but could be read
+       while the test ran. A first failure loads at W+7+k, an ``axi_clk``
+       edge for every odd operation k (W+2566 for SRAM 1's coupling fault
+       in ``+case=last``), so a read registered there saw the new value in
+       simulation and the old one on silicon, and a host that read early
+       saw a partial result.
+     - minor
+     - While ``DONE`` is 0 the register file reads ``FAIL`` and the results
+       as 0.
+     - Memory bench, every case, whose status and result reads during the
+       test expect ``BUSY`` alone and 0; ``+case=last``, where SRAM 3's
+       result loads at W+5126 and the status read registered there shows
+       ``BUSY`` alone; model test ``test_register_reads``.
+   * - MB-7
+     - The controller's gates were to open "from the start to ``DONE``",
+       with no enable given. Taken as ``BUSY``, the enable is low before
+       W+3, the edge that had to set ``BUSY`` and load operation 0, so that
+       edge never reaches the controller and no test starts. Nothing tied
+       the gate's closing to the last read's compare either.
+     - serious
+     - The sequencer, the pipeline, ``BUSY`` and ``DONE`` sit behind one
+       gate, enabled by the start register, the running state or the core
+       reset. It passes every edge from W+2 to W+5127, and the pipeline is
+       empty when it closes.
+     - Memory bench ``+case=clean`` (operation 0 writes over a record in
+       slot 0 of channel 0, and no SRAM fails) and ``+case=last`` (the last
+       read's failure loads at W+5126 and ``DONE`` reads 1 from W+5128).
+   * - MB-8
+     - The result registers loaded "on a start", and a second start while a
+       test runs was to be ignored. In ``+case=sa0`` the stuck-at-0 of SRAM
+       0 first fails in solid element 2, and a second start soon after
+       would clear the result, so the next failing read, in element 4,
+       would take its place. No edge said up to when a start counts as
+       "while it runs".
+     - serious
+     - The result gates open only on an accepted start, on a first failure
+       or in the core reset. A start that reaches the start register while
+       ``BUSY`` is 1, at an edge up to W+5127, is ignored, and a later one
+       starts a new test.
+     - Memory bench ``+case=sa0`` (second starts after the first failure
+       and at W+5124 leave 0x80020125), ``+case=multi``, ``+case=tf`` and
+       ``+case=cfw`` (starts at W+5120, W+5122 and W+5126 ignored) and
+       ``+case=sa1`` (a start at W+5128 begins a new test); model test
+       ``test_second_start_window``.
+   * - MB-9
+     - From W+3 the record writers were to "hold" their ring pointers and
+       wrapped flags at 0, but the pointer sits behind a gate that opens
+       only for a record write, and nothing said which wins when a record
+       write falls on the edge where the hold begins. A ring with
+       ``REC_PTR`` 17 and no burst during the test would still read 17
+       after it, with slot 16 holding the checkerboard word.
+     - serious
+     - At every edge at which ``BUSY`` is 1, the writers drop a pending
+       record and load 0 into their ring pointers and wrapped flags, ahead
+       of any record write. A record written before W+2 may be overwritten
+       by the test.
+     - Memory bench ``+case=records`` (burst ends at W+1 to W+4 of one test
+       and at W+5125 to W+5128 of another; after the second only channel
+       3's record, taken at W+5128, is written) and ``+case=clean`` (rings
+       that held records read ``REC_PTR`` 0 after the test); model test
+       ``test_record_window``.
+   * - MB-10
+     - Record reads were refused from the start's response until "a status
+       read can return ``DONE``", counted from the read's handshake. A read
+       handshaken at W+5124 has its response registered at W+5126, the edge
+       of MB-5, and the slave decides when it registers the response. A
+       write to a record window during the test had no outcome.
+     - minor
+     - The slave decides a record read on the ``BUSY`` value of the edge
+       that registers its response, which a status read registered there
+       returns, so a response registered at W+5128 or later is served. A
+       write to a record window is ignored with OKAY, as at any time. The
+       high word latch sits in the slave, and the test leaves it as it was.
+     - Memory bench ``+case=clean`` (refused up to the read handshaken at
+       W+5124; the high word latched before the test read after it),
+       ``+case=cf``, ``+case=multi``, ``+case=tf`` and ``+case=adf``
+       (served from handshakes at W+5126, W+5128, W+5130 and W+5132); the
+       record writer's assertion that no host read reaches it during the
+       test; model test ``test_record_read_window``. Writes to a record
+       window during the test are not simulated.
+   * - MB-11
+     - The host polled until ``DONE`` read 1. A core reset in mid-test
+       clears ``DONE`` until the next test, and one that begins just after
+       the start's handshake cancels the start while the write can still
+       answer OKAY, so in both cases the host polls forever.
+     - serious
+     - The host polls until ``BUSY`` reads 0. ``DONE`` 1 then means the test
+       ended, and ``DONE`` 0 that a core reset ended or cancelled it. A core
+       reset between the handshake and W+2 cancels the start
+       (*Albertite-TRG interface*, section Memory test registers).
+     - Memory bench ``+case=resets`` (starts with the core in reset from W,
+       W+1, W+2 and W+3, each followed by ``MBIST_STATUS`` 0, and a core
+       reset from W+5126, one edge before ``DONE``) and ``+case=tf`` (core
+       resets from W+460 and W+561). The bench polls ``BUSY`` as the host
+       does.
+   * - MB-12
+     - A core reset was to end the test at once, with the SRAMs holding
+       what it had written. The clear reaches the SRAM pins through the
+       multiplexer at the first edge in reset with no setup time, so the
+       operation sampled there is not defined. A core reset from W+561
+       meets the write of "1" to address 150.
+     - minor
+     - The operations that the SRAMs sampled before the first edge in reset
+       are done and none after, and the word accessed at that edge is not
+       defined.
+     - Memory bench ``+case=tf`` (after core resets from W+460 and W+561,
+       every slot of the four rings but addresses 100 and 150 read back
+       against the model); model test ``test_interrupted``.
+   * - MB-13
+     - The start was to cross "as the commit does", and an AXI reset that
+       begins by W+5 cancels a commit. By that rule an AXI reset just after
+       the start's handshake could cancel the test as well as drop the
+       write's response, while the table said an AXI reset leaves a test
+       running, and the host had no way to tell.
+     - minor
+     - The strobe goes into a start register in the core reset domain at
+       W+1, so an AXI reset never cancels a start whose handshake has
+       completed. It drops the write's response if it begins before the
+       response.
+     - Memory bench ``+case=resets`` (AXI resets sampled at W-2, where
+       nothing starts, and at W and W+2, where the test runs) and
+       ``+case=adf`` (an AXI reset in mid-test, after which the test ends
+       as usual).
+   * - MB-14
+     - The plan let the SRAMs see whatever accesses the shifted states
+       make. With random scan data the flops that drive the enables,
+       address and data take new bits at every shift edge, so the SRAMs
+       would be read and written at random addresses through the shift. That
+       overwrites records the host has not read and adds the accesses'
+       current to the shift current.
+     - minor
+     - ``A_MEN`` of every SRAM is low while ``scan_en`` is high.
+     - Not simulated. ``make power-shift`` counts each SRAM's reads and
+       writes in its shift activity but sets no limit on them, so no run
+       fails on an access during shift.
+   * - MB-15
+     - The interface started functional use after shift with a core reset
+       alone, which leaves the register file with its scan data, against
+       *Albertite-TRG specification*, section Clock gating and power
+       (CG-6).
+     - minor
+     - Functional use after shift starts with both resets, which clear the
+       controller (*Albertite-TRG interface*, section Memory test
+       registers).
+     - ``make check-shift-exit`` (exits with both resets match a normal
+       power-up, with the AXI reset alone they differ) and
+       ``make check-shift-exit-bad`` (the core reset alone must fail).
+   * - MB-16
+     - The plan claimed address faults where an address reaches no word,
+       coupling between any cells of different words and between
+       neighbouring bits of a word, and the checkerboard word in every slot
+       after a test. No fault model said what a read of no word returns, a
+       coupling within a word shows only where it acts after the word's own
+       write, the 2:1 column multiplexer puts logical neighbours apart in
+       the array, and a stuck-at-1 at bit 0 of address 4 leaves that slot at
+       0xAAAA_AAAA_AAAA_AAAB.
+     - minor
+     - The test finds stuck-at and transition faults, two addresses decoded
+       as one, and coupling between a cell and the same bit of the next
+       word. The checkerboard adds coupling within a word, in logical order,
+       where the aggressor acts after the word is written. Only fault-free
+       SRAMs are left with the checkerboard word. BIST writes keep
+       ``A_REN`` low.
+     - Model tests ``test_stuck_at`` to ``test_coupling_within_a_word`` and
+       ``test_stuck_cells_after_the_test``; memory bench ``+case=sa0``,
+       ``sa1``, ``tf``, ``adf``, ``cf``, ``cfw`` (found only by the
+       checkerboard) and ``multi``, each reading its rings back against the
+       model; ``make check-sram-model`` (the bench's SRAM model against the
+       kit's). No run checks ``A_REN`` on BIST writes.
