@@ -243,8 +243,13 @@ module trg_record_writer (
   end
 
 `ifndef SYNTHESIS
-  // The slave refuses record reads while the test runs, so none reaches here
-  no_read_in_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The slave refuses record reads while the test runs, so none reaches here.
+  // The check waits for the first reset, since registers that start at 1
+  // before it can show both requests at once.
+  logic reset_seen = 1'b0;
+  always @(negedge rst_n) reset_seen <= 1'b1;
+
+  no_read_in_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                                     !(bist_active && read_request))
     else $error("record writer: host read request while the memory test runs");
 `endif
