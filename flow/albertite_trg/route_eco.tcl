@@ -156,6 +156,36 @@ foreach pin $copies {
     incr padded
 }
 puts "eco: [llength $copies] settings copies, $padded delay cells where shift-mode hold was under 0.1 ns"
+
+# Capture mode clocks the AXI domain with clk through the test clock mux,
+# about 0.17 ns after the core registers whose mean arrival the tester's
+# input budgets reference. Sign-off read hold at the fast corner down to
+# +0.004 ns on AXI slave registers fed from the s_axi ports (run
+# albertite_trg-13), where the flow's extraction read 44 ps more. So capture
+# mode is timed at the fast corner too, and each AXI slave register with an
+# input port in its fan-in whose hold keeps under 0.1 ns gets a delay cell
+# at its D input. Those inputs keep half the AXI clock's period for setup
+# in functional mode.
+read_sdc -mode capture constraints/albertite_trg.capture.sdc
+define_scene capture_fast -mode capture -liberty [concat [list $cell_lib(fast)] $macro_libs(fast)]
+set_mode capture
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing
+set captured 0
+foreach pin [get_pins -quiet u_axi_slave/*/D] {
+    if {[get_property $pin slack_min] >= 0.1} {
+        continue
+    }
+    set ports [lsearch -all -inline [lmap start [get_fanin -to $pin -startpoints_only -flat] {
+        get_property $start is_port }] 1]
+    if {![llength $ports]} {
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -buffer_name capture_hold_$captured -net_name capture_hold_$captured
+    incr captured
+}
+puts "eco: $captured delay cells where capture-mode hold from a port was under 0.1 ns"
 set_mode func
 flow_constraints
 
