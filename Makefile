@@ -416,10 +416,12 @@ equiv-%: $(BUILD)/%/$(EQUIV_STAGE).odb
 	$(call equiv_run,$(BUILD)/$*/equiv)
 
 # One run of the top's testbench in the simulator, with the files that the
-# design description names: make sim RUN="+case=traffic +rate=3"
+# design description names: make sim RUN="+case=traffic +rate=3". The SRAMs
+# take the test-only model that sign-off names for the macro, so that the
+# memory test runs can inject their faults.
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs/albertite_trg.json')); print(' '.join(d['files'] + d['bench']['files']))") \
-    $(wildcard tb/models/*.v) $(SRAM_MODELS)
+    $(wildcard tb/models/*.v) $(MBIST_MODEL)
 RUN ?= +case=traffic +mode=workload
 sim:
 	$(call sim_run,albertite_trg_tb,$(BENCH_FILES),$(RUN) +period_ns=7.111)

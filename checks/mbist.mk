@@ -30,13 +30,16 @@ MBIST_TILE          = $(CHECKS)/trg_channel/$(call check_layout,trg_channel).v
 MBIST_RTL          ?= $(X_DESIGN)
 MBIST_FILES_rtl     = $(MBIST_RTL) $(wildcard tb/models/*.v) $(MBIST_MODEL) $(MBIST_BENCH)
 MBIST_FILES_synth   = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(MBIST_MODEL) $(MBIST_TILE) \
-    $(BUILD)/$(call design_of,$(TOP))/0_synth.v $(MBIST_BENCH)
+    $(BUILD)/$(TOP)/0_synth.v $(MBIST_BENCH) checks/mbist_power_up.sv
 MBIST_FILES_routed  = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(MBIST_MODEL) $(MBIST_TILE) \
-    $(CHECKS)/$(TOP)/$(call check_layout,$(TOP)).v $(MBIST_BENCH)
+    $(CHECKS)/$(TOP)/$(call check_layout,$(TOP)).v $(MBIST_BENCH) checks/mbist_power_up.sv
+MBIST_TOPS_rtl      :=
+MBIST_TOPS_synth    := --top mbist_power_up
+MBIST_TOPS_routed   := --top mbist_power_up
 
 # Level, case, log, further plusargs
 define mbist_run
-$(call check_sim_run,albertite_trg_mbist_tb,$(MBIST_FILES_$(1)),+case=$(2) $(MBIST_FAULT_$(2)) $(4) +period_ns=7.111) \
+$(call check_sim_run,albertite_trg_mbist_tb,$(MBIST_FILES_$(1)),$(MBIST_TOPS_$(1)) +case=$(2) $(MBIST_FAULT_$(2)) $(4) +period_ns=7.111) \
     > $(3) 2>&1
 endef
 
@@ -47,7 +50,8 @@ $(foreach name,$(MBIST_CASES),$(call mbist_run,$(1),$(name),$(MBIST)/$(1)_$(name
     runs=$$((runs + 1)); if [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); fi;)
 endef
 
-.PHONY: check-mbist check-mbist-rtl check-mbist-bad check-sram-model check-sram-model-bad mbist-extra-bench
+.PHONY: check-mbist check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-sram-model check-sram-model-bad \
+    mbist-extra-bench
 
 check-mbist: check-level-files $(CHECKS)/cells.v
 	@mkdir -p $(MBIST)
@@ -80,6 +84,25 @@ check-mbist-bad:
 	$(call mbist_run,rtl,sa0,$(MBIST_BAD)/sa0.txt,+case_dir=$(MBIST_BAD)/cases)
 	grep -E '^BENCH FAIL MBIST_RESULT\[0\] 0x80020125 response 0 registered at W\+[0-9]+, expected 0x80020126' $(MBIST_BAD)/sa0.txt
 	tail -n 1 $(MBIST_BAD)/sa0.txt | grep -E '^BENCH FAIL 1 errors, the first: MBIST_RESULT\[0\]'
+
+# The top's own bench on a copy of its fault case in which the first test's
+# MBIST_RESULT[2] expects element 1 in place of 3 (bit 17): the run must fail
+# on that read and nowhere else. The bench takes its cases from tests/cases/,
+# so the copy is named by a path from there.
+MBIST_CASES_BAD := $(MBIST)/cases_bad
+MBIST_FAULTS_RUN = $(shell python3 -c "import json; print(next(p for p in json.load(open('designs/albertite_trg.json'))['bench']['plusargs'] \
+    if p.startswith('+case=mbist_faults ')))")
+check-mbist-cases-bad:
+	rm -rf $(MBIST_CASES_BAD)
+	mkdir -p $(MBIST_CASES_BAD)
+	cp -r tests/cases/mbist_faults $(MBIST_CASES_BAD)/mbist_faults
+	sed -i 's/^\(02[0-9a-f]\{6\}01000028\)8003015c$$/\18001015c/' $(MBIST_CASES_BAD)/mbist_faults/ops.hex
+	test "$$(cmp -l tests/cases/mbist_faults/ops.hex $(MBIST_CASES_BAD)/mbist_faults/ops.hex | wc -l)" -eq 1
+	$(call check_sim_run,albertite_trg_tb,$(BENCH_FILES),$(subst +case=mbist_faults,+case=$(shell realpath -ms --relative-to=tests/cases $(MBIST_CASES_BAD)/mbist_faults),$(MBIST_FAULTS_RUN)) +period_ns=7.111) \
+	    > $(MBIST_CASES_BAD)/run.txt 2>&1
+	grep -E '^BENCH FAIL read of 0x0028: 0x8003015c, expected 0x8001015c' $(MBIST_CASES_BAD)/run.txt
+	test "$$(grep -c '^BENCH FAIL' $(MBIST_CASES_BAD)/run.txt)" -eq 1
+	! grep -q '^BENCH PASS' $(MBIST_CASES_BAD)/run.txt
 
 # The test-only SRAM model and a renamed copy of the kit's, side by side on
 # random stimulus, in the project's simulator and, with the kit's behavioural
