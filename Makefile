@@ -702,8 +702,9 @@ power-tables-bad:
 # failed. The bad floorplan settings are tried on the tile's checked layout,
 # so that no stage is built again.
 CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-shift-exit check-x check-compare \
-    check-targets worst-paths fill-timing check-floorplan-bad check-flat-bad check-scan-bad check-capture-bad \
-    check-shift-exit-bad check-x-bad check-compare-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad
+    check-mbist check-sram-model check-targets worst-paths fill-timing check-floorplan-bad check-flat-bad check-scan-bad \
+    check-capture-bad check-shift-exit-bad check-x-bad check-compare-bad check-mbist-bad check-mbist-cases-bad \
+    check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
