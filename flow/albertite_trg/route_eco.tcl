@@ -253,8 +253,11 @@ if {[llength $resized]} {
 # commit pipeline's first stage sat 23 buffers down before it and 28 after,
 # with 1.0 and 0.3 ns of slack, and sign-off read that path at +0.080 ns,
 # 105 ps less with fill. So after the repair each such data load with under
-# 0.5 ns of setup slack is taken off the tree and fed by a buffer of its
-# own from the synchronizer's output.
+# 1.0 ns of setup slack is taken off the tree and fed by a buffer of its
+# own from the synchronizer's output. With the memory test the core reset's
+# tree reached 26 buffers, and two record writer gate enables that the flow
+# read at +0.75 ns and more read +0.157 and +0.25 ns at sign-off, and -0.002
+# ns with fill (run albertite_trg-13), under the earlier bound of 0.5 ns.
 extract_parasitics -for_timing
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tapped 0
@@ -288,7 +291,7 @@ foreach sync {u_axi_reset_sync u_core_reset_sync} {
                     }
                 } elseif {$terminal ni {RESET_B SET_B} && $net ne $root} {
                     set pin [get_pins -quiet "[$inst getName]/$terminal"]
-                    if {$pin ne "" && [get_property $pin slack_max] < 0.5} {
+                    if {$pin ne "" && [get_property $pin slack_max] < 1.0} {
                         lappend late $iterm
                     }
                 }
