@@ -184,7 +184,9 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/checks/handoff
 HANDOFF_RUNS    := $(BUILD)/signoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift capture
+HANDOFF_MODES_trg_channel   := func shift
+HANDOFF_MODES_albertite_trg := $(HANDOFF_MODES)
 HANDOFF_STEMS   := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner).$(mode)))
 HANDOFF_SIGNOFF_slow := slow_1p08V_125C
 HANDOFF_SIGNOFF_typ  := typ_1p20V_25C
@@ -220,7 +222,7 @@ HANDOFF_CONFIG_trg_channel   := trg_channel
 HANDOFF_CONFIG_albertite_trg := $(TOP)
 define handoff_rules
 $(HANDOFF_WORK)/$(1).stamp: flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/setup.tcl flow/$(1)/setup.tcl \
-        flow/$(1)/scan.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) FORCE
+        flow/$(1)/scan.tcl $(foreach mode,$(HANDOFF_MODES_$(1)),constraints/$(1).$(mode).sdc) FORCE
 	@for file in $(HANDOFF_LAYOUT_$(1)) $(call handoff_parasitics,$(HANDOFF_CONFIG_$(1))); do \
 	    test -s $$$$file || { echo "$(1): no $$$$file, make top-gds and run sign-off first"; exit 1; }; \
 	done

@@ -18,11 +18,13 @@ FILL_LAYERS_albertite_trg := $(FILL_LAYERS_trg_channel) TopMetal1
 FILL_TILES_trg_channel    :=
 FILL_TILES_albertite_trg  := trg_channel
 FILL_VIEWS_trg_channel    :=
+FILL_HOLD_MODES_trg_channel   := func shift
+FILL_HOLD_MODES_albertite_trg := func shift capture
 FILL_VIEWS_albertite_trg   = $(TILE_VIEWS)/trg_channel.lef $(TILE_VIEWS)/trg_channel_slow.lib $(TILE_VIEWS)/trg_channel_fast.lib
 
 # Files that sign-off's run must have read as they stand: configuration
 fill_inputs = $(call fill_layout,$(1))/final.def $(call fill_layout,$(1))/final.gds \
-    constraints/$(call fill_design,$(1)).func.sdc constraints/$(call fill_design,$(1)).shift.sdc \
+    $(foreach mode,$(FILL_HOLD_MODES_$(call fill_design,$(1))),constraints/$(call fill_design,$(1)).$(mode).sdc) \
     $(FILL_VIEWS_$(call fill_design,$(1)))
 
 .PHONY: fill-timing fill-timing-bad
@@ -76,11 +78,15 @@ fill-timing-%:
 	$(foreach corner,slow fast,$(foreach state,base fill,$(call fill_scale,$(FILL_TIMING)/$*,$(corner),$(state)) &&)) true
 	$(call fill_timing_run,$*,$(FILL_TIMING)/$*,func,slow,max,base)
 	$(call fill_timing_run,$*,$(FILL_TIMING)/$*,func,slow,max,fill)
-	$(call fill_timing_run,$*,$(FILL_TIMING)/$*,func,fast,min,base)
-	$(call fill_timing_run,$*,$(FILL_TIMING)/$*,func,fast,min,fill)
-	$(call fill_timing_run,$*,$(FILL_TIMING)/$*,shift,fast,min,base)
-	$(call fill_timing_run,$*,$(FILL_TIMING)/$*,shift,fast,min,fill)
+	$(foreach mode,$(FILL_HOLD_MODES_$(call fill_design,$*)),$(call fill_hold_runs,$*,$(mode)))
 	$(call fill_report,$*,$(FILL_TIMING)/$*,$(CHECKS)/fill_timing_$*.txt)
+
+# Hold at the fast corner in one mode, without and with fill
+define fill_hold_runs
+	$(call fill_timing_run,$(1),$(FILL_TIMING)/$(1),$(2),fast,min,base)
+	$(call fill_timing_run,$(1),$(FILL_TIMING)/$(1),$(2),fast,min,fill)
+
+endef
 
 # Configuration, work folder, report
 define fill_report
@@ -89,7 +95,8 @@ $(CHECK_PIN) python3 checks/fill_timing.py report --config $(1) --level $(call f
     --settings $(2)/signoff.txt --shapes $(2)/shapes.txt --extraction-base $(2)/base.txt --extraction-fill $(2)/fill.txt \
     --spef-base $(2)/base.spef --spef-fill $(2)/fill.spef \
     --compare-spef slow=$(2)/slow.base.spef --compare-spef fast=$(2)/fast.base.spef \
-    $(foreach session,func:slow:max func:fast:min shift:fast:min,$(foreach state,base fill,--session \
+    --hold-modes $(FILL_HOLD_MODES_$(call fill_design,$(1))) \
+    $(foreach session,func:slow:max $(addsuffix :fast:min,$(FILL_HOLD_MODES_$(call fill_design,$(1)))),$(foreach state,base fill,--session \
         $(session):$(state):$(2)/$(subst :,.,$(session)).$(state).txt)) \
     --out $(3)
 endef

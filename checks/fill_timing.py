@@ -706,7 +706,8 @@ def report(args):
         if os.path.basename(session["spef"]) != f"{role}.{state}.spef":
             raise CheckError(f"{path}: parasitics {session['spef']}, {role}.{state}.spef expected")
         sessions[(mode, role, side, state)] = session
-    for key in (("func", "slow", "max"), ("func", "fast", "min"), ("shift", "fast", "min")):
+    keys = [("func", "slow", "max")] + [(mode, "fast", "min") for mode in args.hold_modes]
+    for key in keys:
         for state in ("base", "fill"):
             if key + (state,) not in sessions:
                 raise CheckError(f"no {state} session of {' '.join(key)}")
@@ -714,7 +715,7 @@ def report(args):
     lines.append("endpoint slacks: one path to each endpoint from find_timing_paths -endpoint_path_count 1 "
                  "-unique_paths_to_endpoint, -group_path_count above the number of pins and ports")
     results = {}
-    for mode, role, side in (("func", "slow", "max"), ("func", "fast", "min"), ("shift", "fast", "min")):
+    for mode, role, side in keys:
         corner = settings["corners"][role][0]
         base = sessions[(mode, role, side, "base")]
         filled = sessions[(mode, role, side, "fill")]
@@ -778,8 +779,8 @@ def report(args):
                      f"endpoint; {len(below)} endpoints below it")
     lines.append("")
 
-    # Hold at the fast corner, both modes
-    for mode in ("func", "shift"):
+    # Hold at the fast corner, every mode
+    for mode in args.hold_modes:
         corner, base, filled, signoff_slacks, common = results[(mode, "fast", "min")]
         rows = sorted((filled["endpoints"][name], name, signoff_slacks[name], base["endpoints"][name])
                       for name in common)
@@ -859,6 +860,7 @@ def main():
     write.add_argument("--spef-fill", required=True)
     write.add_argument("--session", action="append", required=True)
     write.add_argument("--compare-spef", action="append", default=[])
+    write.add_argument("--hold-modes", nargs="+", required=True)
     write.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "report":

@@ -47,6 +47,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     error "no count in the parasitic annotation report: $annotation"
 }
 set open_ports {}
+set spare_outputs {}
 set missing {}
 set listing 0
 foreach line [split $annotation \n] {
@@ -58,6 +59,8 @@ foreach line [split $annotation \n] {
         set port [get_ports -quiet $driver]
         if {$port ne "" && [llength [get_fanout -from $port -flat]] <= 1} {
             lappend open_ports $driver
+        } elseif {[string match spare_* $driver] && [llength [get_fanout -from [get_pins $driver] -flat]] <= 1} {
+            lappend spare_outputs $driver
         } else {
             lappend missing $driver
         }
@@ -65,6 +68,9 @@ foreach line [split $annotation \n] {
 }
 if {[llength $open_ports]} {
     puts "note: [llength $open_ports] input ports drive nothing and have no parasitics: [join $open_ports {, }]"
+}
+if {[llength $spare_outputs]} {
+    puts "note: [llength $spare_outputs] spare cell outputs drive nothing and have no parasitics"
 }
 if {[llength $missing] || $partial} {
     fail "parasitics: [llength $missing] drivers unannotated, such as [lindex $missing 0], $partial in part"
@@ -137,11 +143,17 @@ foreach pattern $scan_unchained {
         lappend dividers [get_full_name $cell]
     }
 }
+# Spare flops have their clock pins tied and are left out
 set sinks {}
 set left_out {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
+    if {[string match spare_* $name]} {
+        incr spare_flops
+        continue
+    }
     set drives_clock [expr {$name in $dividers}]
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[llength [get_property $output clocks]]} {
@@ -169,7 +181,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_
 if {$srams != 4} {
     fail "$srams SRAM clock pins found, the design has four"
 }
-puts "clock sinks: [llength $sinks] register and SRAM clock pins; left out as clock gates or dividers: [llength $left_out]"
+puts "clock sinks: [llength $sinks] register and SRAM clock pins; left out as clock gates or dividers: [llength $left_out], as tied spare flops: $spare_flops"
 
 # Insertion from clk to every sink, by group: top, SRAMs, each tile
 set insertion {}

@@ -343,8 +343,16 @@ def main():
             chained[key] = bit
     tiles = [name for name, (cell, pins) in top.module.instances.items() if cell == "trg_channel"]
     every = set(top.scan_flops()) | {f"{name}/{flop}" for name in tiles for flop in tile.scan_flops()}
+
+    # Spare flops are tied and stay off the chains and out of the function
+    spares = sorted(name for name in every if name.startswith("spare_"))
+    for name in spares:
+        if name in chained:
+            failures.append(f"spare flop {name} is on chain {chained[name]}")
+    every -= set(spares)
     unchained = sorted(every - set(chained))
-    print(f"chains: 24 traced, {len(chained)} scan flops on them, kept off: {', '.join(unchained) or 'none'}")
+    print(f"chains: 24 traced, {len(chained)} scan flops on them, {len(spares)} spare scan flops left out, "
+          f"kept off: {', '.join(unchained) or 'none'}")
 
     # The flow's reports: lengths and end flops
     reported = report_chains(options.top_report)
