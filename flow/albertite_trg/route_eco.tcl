@@ -260,7 +260,9 @@ if {[llength $resized]} {
 # ns with fill (run albertite_trg-13), under the earlier bound of 0.5 ns.
 extract_parasitics -for_timing
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_root_master [[ord::get_db] findMaster sg13g2_buf_16]
 set tapped 0
+set roots 0
 foreach sync {u_axi_reset_sync u_core_reset_sync} {
     set root ""
     foreach inst [$block getInsts] {
@@ -302,13 +304,29 @@ foreach sync {u_axi_reset_sync u_core_reset_sync} {
     if {[llength $late] && !$tapped} {
         global_route -start_incremental
     }
+    # The taps hang on buf_16 roots of seven taps each beside the
+    # synchronizer, so that its multiplexer keeps the fanout limit of 8 and
+    # the tree's own loads see one pin more a root
     set box [$root_driver getBBox]
+    set tap_root ""
+    set on_root 0
     foreach iterm $late {
+        if {$tap_root eq "" || $on_root == 7} {
+            set root_inst [odb::dbInst_create $block $tap_root_master reset_tap_root_$roots]
+            $root_inst setLocation [$box xMin] [$box yMin]
+            $root_inst setPlacementStatus PLACED
+            set tap_root [odb::dbNet_create $block reset_tap_root_net_$roots]
+            [$root_inst findITerm A] connect $root
+            [$root_inst findITerm X] connect $tap_root
+            incr roots
+            set on_root 0
+        }
         set tap [odb::dbInst_create $block $tap_master reset_tap_$tapped]
         $tap setLocation [$box xMin] [$box yMin]
         $tap setPlacementStatus PLACED
         set tap_net [odb::dbNet_create $block reset_tap_net_$tapped]
-        [$tap findITerm A] connect $root
+        [$tap findITerm A] connect $tap_root
+        incr on_root
         $iterm disconnect
         $iterm connect $tap_net
         [$tap findITerm X] connect $tap_net
@@ -316,7 +334,7 @@ foreach sync {u_axi_reset_sync u_core_reset_sync} {
         incr tapped
     }
 }
-puts "eco: $tapped reset data loads fed from their synchronizers"
+puts "eco: $tapped reset data loads fed from their synchronizers through $roots roots"
 if {$tapped} {
     global_connect
     detailed_placement
