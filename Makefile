@@ -706,7 +706,9 @@ power-tables-bad:
 CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-shift-exit check-x check-compare \
     check-mbist check-sram-model check-targets worst-paths fill-timing check-floorplan-bad check-flat-bad check-scan-bad \
     check-capture-bad check-shift-exit-bad check-x-bad check-compare-bad check-mbist-bad check-mbist-cases-bad \
-    check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad
+    check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad \
+    power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
+    power-mbist-estimate-bad power-parasitics-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \

@@ -57,13 +57,16 @@ if {[llength $tiles] != 4} {
     fail "[llength $tiles] tile instances linked, the floorplan has four"
 }
 
-# Every loaded driver annotated, top and tiles alike
+# Every loaded driver annotated, top and tiles alike. A driver whose fanout
+# is itself alone, an unused input port or a spare cell's output, has no
+# net to extract.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "no count in the parasitic annotation report: $annotation"
 }
 set missing 0
+set unloaded 0
 set listing 0
 foreach text [split $annotation \n] {
     if {[regexp {^Found \d+ unannotated} $text]} {
@@ -71,8 +74,13 @@ foreach text [split $annotation \n] {
     } elseif {[regexp {^Found} $text]} {
         set listing 0
     } elseif {$listing && [regexp {^ (\S+)$} $text -> driver]} {
-        set port [get_ports -quiet $driver]
-        if {$port eq "" || [llength [get_fanout -from $port -flat]] > 1} {
+        set object [get_ports -quiet $driver]
+        if {$object eq ""} {
+            set object [get_pins -quiet $driver]
+        }
+        if {$object ne "" && [llength [get_fanout -from $object -flat]] <= 1} {
+            incr unloaded
+        } else {
             incr missing
         }
     }
@@ -80,7 +88,7 @@ foreach text [split $annotation \n] {
 if {$missing || $partial} {
     fail "parasitics: $missing loaded drivers unannotated, $partial in part"
 } else {
-    pass "parasitics: every loaded driver annotated"
+    pass "parasitics: every loaded driver annotated ($unloaded drivers without a load)"
 }
 
 set ::clock_tree_built 1

@@ -2,8 +2,7 @@
 # The simulator runs both levels' routed netlists with the cell models made
 # from the Liberty, and the timer reads the top with its four tiles linked
 # as modules, sign-off's typical parasitics and the activity file. The
-# memory test's run takes its testbench once the BIST exists; until then its
-# SRAM share comes from the SRAM's Liberty.
+# memory test's SRAM share is also estimated from the SRAM's Liberty alone.
 POWER         := $(CHECKS)/power
 POWER_SUPPLY  := 1.20
 SRAM_LIB_TYP   = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -26,8 +25,8 @@ POWER_SEED    ?= 1
 POWER_MIN_ANNOTATED := 95
 POWER_BIN     := 0.1
 
-.PHONY: power-shift power-shift-random power-shift-toggle power-shift-bad power-mbist power-mbist-estimate \
-    power-mbist-estimate-bad
+.PHONY: power-shift power-shift-random power-shift-toggle power-shift-bad power-parasitics-bad power-mbist power-mbist-stream \
+    power-mbist-bad power-mbist-estimate power-mbist-estimate-bad
 
 # Testbench top, files, plusargs, activity file (written as .vcd, kept as .vcd.gz), log
 define power_sim
@@ -100,27 +99,77 @@ power-shift-bad: check-level-files
 	grep -E '^FAIL read_vcd .*vcd period .* differs from SDC clock period' $(POWER)/bad_mode.txt
 	@echo "power-shift-bad: both bad inputs failed as they must"
 
-# The memory test's run on a later netlist, once its testbench exists:
+# The tiles' parasitics cut after their first net, so that the tiles' other
+# loaded drivers are unannotated: the report must stop
+POWER_BAD_TILE_SPEF := $(POWER)/tile_one_net.spef
+power-parasitics-bad: POWER_TILE_SPEF = $(POWER_BAD_TILE_SPEF)
+power-parasitics-bad: check-level-files
+	test -s $(POWER)/shift_random.vcd.gz || $(MAKE) --no-print-directory power-shift-random
+	awk '{ print } /^\*END/ { exit }' $(call flat_spef,trg_channel,typ) > $(POWER_BAD_TILE_SPEF)
+	! ( $(call power_run,bad_parasitics,shift,40,$(POWER)/shift_random.vcd.gz,shift_power_tb/dut,,$(POWER)/bad_parasitics.txt) )
+	grep -E '^FAIL parasitics: [0-9]+ loaded drivers unannotated' $(POWER)/bad_parasitics.txt
+	! grep -E '^total ' $(POWER)/bad_parasitics.txt
+	rm -f $(POWER_BAD_TILE_SPEF)
+
+# The memory test started through the register file, with the samples held
+# as on a tester (MBIST_SAMPLES=held) or streamed at full rate through the
+# test (stream). Another testbench can stand in:
 #   make power-mbist MBIST_TB="tb/FILE.sv" POWER_TOP_NETLIST=... POWER_TOP_SPEF=...
 # The testbench instantiates albertite_trg as dut, takes +vcd=FILE, opens
 # the dump ($$dumpvars(0, dut, marker)) at a time when nothing switches and
 # changes its marker when the window closes; it never turns the dump off.
-MBIST_TB       ?=
-MBIST_TB_TOP   ?= $(basename $(notdir $(firstword $(MBIST_TB))))
-MBIST_PLUSARGS ?=
-MBIST_MODE     ?= func
-MBIST_PERIOD   ?= 7.111
-MBIST_CYCLES   ?= 20
-MBIST_REPORT   ?= $(CHECKS)/power_mbist.txt
+# The file is cut where the marker changes, since the bench runs on to read
+# the results.
+MBIST_TB          ?= checks/mbist_power_tb.sv
+MBIST_TB_TOP      ?= $(basename $(notdir $(firstword $(MBIST_TB))))
+MBIST_PASS        ?= ^MBIST-POWER PASS
+MBIST_MARKER      ?= window_end
+MBIST_SAMPLES     ?= held
+MBIST_PLUSARGS    ?= +period_ns=$(MBIST_PERIOD) +samples=$(MBIST_SAMPLES)
+MBIST_SRAM_MODELS ?= $(SRAM_MODELS)
+MBIST_SIM_FILES    = $(filter-out $(SRAM_MODELS),$(POWER_SIM_FILES)) $(MBIST_SRAM_MODELS) $(MBIST_TB)
+MBIST_MODE        ?= func
+MBIST_PERIOD      ?= 7.111
+MBIST_CYCLES      ?= 20
+MBIST_STEM        ?= mbist$(if $(filter-out held,$(MBIST_SAMPLES)),_$(MBIST_SAMPLES))
+MBIST_REPORT      ?= $(CHECKS)/power_$(MBIST_STEM).txt
 power-mbist: check-level-files $(CHECKS)/cells.v
-	@test -n "$(MBIST_TB)" || { echo "FAIL power-mbist: no MBIST_TB, the memory test's testbench; make power-mbist-estimate gives the SRAMs' share from the Liberty"; exit 1; }
+	@test -s $(firstword $(MBIST_TB)) || { echo "FAIL power-mbist: no testbench $(MBIST_TB)"; exit 1; }
 	@mkdir -p $(POWER)
-	$(call power_sim,$(MBIST_TB_TOP),$(POWER_SIM_FILES) $(MBIST_TB),$(MBIST_PLUSARGS),$(POWER)/mbist.vcd,$(POWER)/mbist_sim.log)
-	$(call power_cycles,$(POWER)/mbist.vcd,$(MBIST_PERIOD),$(MBIST_CYCLES),$(POWER)/mbist_cycle)
-	gzip -1 -f $(POWER)/mbist.vcd
-	$(call power_run,mbist,$(MBIST_MODE),$(MBIST_PERIOD),$(POWER)/mbist.vcd.gz,$(MBIST_TB_TOP)/dut,$$(ls $(POWER)/mbist_cycle_*.vcd.gz 2> /dev/null),$(MBIST_REPORT))
-	rm -f $(POWER)/mbist_cycle_*.vcd.gz
-	$(call power_sram,$(POWER)/mbist.vcd.gz,$(MBIST_REPORT))
+	rm -f $(MBIST_REPORT) $(POWER)/$(MBIST_STEM).vcd.gz
+	$(call power_sim,$(MBIST_TB_TOP),$(MBIST_SIM_FILES),$(MBIST_PLUSARGS),$(POWER)/$(MBIST_STEM).vcd,$(POWER)/$(MBIST_STEM)_sim.log)
+	grep -q -E '$(MBIST_PASS)' $(POWER)/$(MBIST_STEM)_sim.log || { echo "FAIL power-mbist: no pass line in $(POWER)/$(MBIST_STEM)_sim.log"; exit 1; }
+	$(CHECK_PIN) python3 checks/vcd_window.py --vcd $(POWER)/$(MBIST_STEM).vcd --marker $(MBIST_MARKER)
+	$(call power_cycles,$(POWER)/$(MBIST_STEM).vcd,$(MBIST_PERIOD),$(MBIST_CYCLES),$(POWER)/$(MBIST_STEM)_cycle)
+	gzip -1 -f $(POWER)/$(MBIST_STEM).vcd
+	$(call power_run,$(MBIST_STEM),$(MBIST_MODE),$(MBIST_PERIOD),$(POWER)/$(MBIST_STEM).vcd.gz,$(MBIST_TB_TOP)/dut,$$(ls $(POWER)/$(MBIST_STEM)_cycle_*.vcd.gz 2> /dev/null),$(MBIST_REPORT))
+	rm -f $(POWER)/$(MBIST_STEM)_cycle_*.vcd.gz
+	$(call power_sram,$(POWER)/$(MBIST_STEM).vcd.gz,$(MBIST_REPORT))
+power-mbist-stream:
+	$(MAKE) --no-print-directory power-mbist MBIST_SAMPLES=stream
+
+# Three bad inputs, each of which must stop the run before a report: a
+# stuck-at cell in SRAM 2 (the test-only model), a window that closes after
+# the test has ended, and the activity file without its marker's change
+power-mbist-bad: check-level-files $(CHECKS)/cells.v
+	@mkdir -p $(POWER)
+	! $(MAKE) --no-print-directory power-mbist MBIST_STEM=mbist_bad_sram MBIST_SRAM_MODELS=tb/mbist/$(SRAM).v \
+	    MBIST_PLUSARGS="+period_ns=$(MBIST_PERIOD) +mbist_fault2=sa1 +mbist_addr2=100 +mbist_bit2=9" \
+	    > $(POWER)/mbist_bad_sram.txt 2>&1
+	grep -E '^MBIST-POWER FAIL MBIST_STATUS 0x00000042 names failing SRAMs' $(POWER)/mbist_bad_sram_sim.log
+	test ! -e $(CHECKS)/power_mbist_bad_sram.txt
+	! $(MAKE) --no-print-directory power-mbist MBIST_STEM=mbist_bad_window \
+	    MBIST_PLUSARGS="+period_ns=$(MBIST_PERIOD) +window=4870" > $(POWER)/mbist_bad_window.txt 2>&1
+	grep -E '^MBIST-POWER FAIL MBIST_STATUS 0x00000002 after the window, which must close before the test ends' \
+	    $(POWER)/mbist_bad_window_sim.log
+	test ! -e $(CHECKS)/power_mbist_bad_window.txt
+	test -s $(POWER)/mbist.vcd.gz || $(MAKE) --no-print-directory power-mbist
+	zcat $(POWER)/mbist.vcd.gz | head -n -2 > $(POWER)/mbist_bad_marker.vcd
+	! $(CHECK_PIN) python3 checks/vcd_window.py --vcd $(POWER)/mbist_bad_marker.vcd --marker $(MBIST_MARKER) \
+	    > $(POWER)/mbist_bad_marker.txt 2>&1
+	grep -E '^FAIL .*$(MBIST_MARKER) never changes after the file opens' $(POWER)/mbist_bad_marker.txt
+	rm -f $(POWER)/mbist_bad_marker.vcd $(POWER)/mbist_bad_sram.vcd $(POWER)/mbist_bad_window.vcd
+	@echo "power-mbist-bad: all three bad inputs failed as they must"
 
 # The memory test's SRAM share from the typical Liberty: March C- on all
 # four SRAMs, one operation a cycle
