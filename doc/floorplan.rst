@@ -182,6 +182,71 @@ supply pin shapes in the database; sign-off's IR analysis feeds the nets on
 their highest pin layer, TopMetal2, and the abstract of the hand-off leaves
 those ends out.
 
+Memory test path
+~~~~~~~~~~~~~~~~
+
+The memory test controller reaches each SRAM through its functional port,
+behind the multiplexer of its record wrapper, and reads through the record
+writer's capture register, which now stands under the SRAM's data pins.
+The SRAM's own BIST port stays tied off. The floorplan and the paths'
+timing decide it:
+
+* The SRAM's Liberty times ``A_DOUT`` from ``A_CLK`` alone. A read through
+  the BIST port, clocked on ``A_BIST_CLK``, would have no timed read path,
+  and the BIST clock would need a second tree leaf at every SRAM, balanced
+  against the first across the SRAM block.
+* The BIST pins lie on the same pin edge as the functional ones, so they
+  save no wire, and the functional port's inputs had at least 1.6 ns of
+  setup slack at the slow corner in release 1.2 (run signoff-07), room for
+  one multiplexer. In this layout, with the multiplexer, the address keeps
+  2.01 ns, the enables 1.20 ns and the write data 0.57 ns (run
+  albertite_trg-13).
+* The read path is the one that binds. Through the functional port the
+  test reads the same capture registers and wires that host reads use, so
+  it tests the pins, the wrapper and those registers as well, and adds no
+  second 64-bit path from the pins.
+
+The controller itself (215 cells) sits in the north strip, west of the
+gap's north mouth. It sends each wrapper an address, enables and two data bits,
+and each SRAM's comparator stands beside its capture register, so that only
+a few wires per SRAM cross the gap.
+
+Spare cells
+~~~~~~~~~~~
+
+After stitching, the flow adds 224 spare cells in 16 groups of 14 for a
+later metal-only change, inputs tied, outputs open, marked ``dont_touch``
+but for the flops, which the tree builder must be free to pass. Each group
+stands at the free site nearest the centre of the logic it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Near
+   * - ``spine0`` to ``spine3``
+     - each channel's deskew ring and tracker
+   * - ``qualifier0`` to ``qualifier3``
+     - each channel's qualifier
+   * - ``writer0`` to ``writer3``
+     - each channel's record writer
+   * - ``registers``, ``slave``
+     - the register file and the AXI slave
+   * - ``trigger``
+     - the combine and trigger at the spine's east end
+   * - ``mbist``
+     - the memory test controller
+
+Each group holds two flops (``sg13g2_dfrbpq_1`` and the scan flop
+``sg13g2_sdfrbpq_1``), two each of ``nand2_1``, ``nor2_1`` and ``inv_1``,
+one each of ``mux2_1``, ``xor2_1``, ``a21o_1`` and ``a22oi_1`` (AND-OR),
+and the tie-low and tie-high cells that hold their inputs: enough for a
+small state machine or a gate-level fix. All 224
+take 3,570.7 um2, 0.40% of the top's rows. The spare flops stay off the
+chains and their clock pins are tied, and the floorplan check counts the
+spares apart from the utilization. Their places are in
+``reports/spares.txt``.
+
 Clock tree
 ----------
 
@@ -295,22 +360,33 @@ the straps came back at the same places. The mending of the detailed-route
 and ECO stages therefore closes each marker's box, widened by 1 um, on its
 layer while it routes the nets again, and opens it afterwards.
 
-Release 1.2 adds a timing ECO on the top's routed database, a script of its
-own (``eco/albertite_trg.tcl``) that make runs after 11_eco into
-``build/albertite_trg_eco``, so that release 1.1's top is still built
-exactly. The capture registers of the SRAMs of channels 1 and 2, whose pins
-face the spine, mostly stand in the north strip, next to the AXI slave that
-reads them, and their read data crossed the SRAM block through a buf_2 at
-the pin and a second buffer near the register. The ECO gives each read path
-with under 0.5 ns of setup slack and its register more than 50 um from the
-pin one buf_4 beside the pin in place of that chain (67 paths), pads hold
-under 0.05 ns in either mode with delay cells, and resizes or buffers
-drivers near their limits, each step on an extraction made as sign-off's.
-Moving the registers to their pins instead took their scan links across
-the SRAMs and stretched the other nets there (run albertite_trg_eco-01).
+In release 1.1's top the capture registers of the SRAMs of channels 1 and
+2, whose pins face the spine, mostly stood in the north strip next to the
+AXI slave that reads them, and their read data crossed the SRAM block
+through two buffers (+0.012 ns, record albertite_trg_eco-01). Release 1.2
+mended that by an ECO on the routed database. Release 1.3 fixes it in the
+flow itself: after the first global placement each SRAM's 64 capture
+registers are placed in two rows under its data pins, in bit order, and
+held there while the chains are stitched and the rest is placed again, so
+that the chains stay local (``reports/capture_registers.txt``). The worst
+read path of the four channels then keeps +0.691 ns at sign-off's slow
+corner (run albertite_trg-13).
 
-The last routed stage (10_fill for the tile, 11_eco for the top, and the
-ECO for the released top) is copied to ``build/<level>/final.def``,
+The Metal2 cuts over the spine and the north strip end on the gcell grid,
+which starts at the die's corner, one whole gcell away from the SRAM
+halos. A gcell that a region only touches takes the region's cut, and with
+the cut starting 3 um into the first gcell row above the SRAM block the
+north mouth of the gap overflowed by one track once the memory test's
+wires went down the gap.
+
+In capture mode ``clk`` reaches the AXI slave's registers through the test
+clock mux, about 0.17 ns after the core registers whose mean arrival the
+port budgets reference. The routed ECO stage times capture mode at the fast
+corner and gives each AXI slave register with a port in its fan-in and
+under 0.1 ns of hold there a delay cell at D (21 in run albertite_trg-13),
+as it does for the settings copies in shift mode.
+
+The last routed stage (10_fill for the tile, 11_eco for the top) is copied to ``build/<level>/final.def``,
 ``final.odb`` and ``final.v``.
 ``flow/lib/gds.py`` streams the DEF in KLayout with every LEF named by its
 path, so that the vias stay, and merges in the kit's cell GDS, the SRAM's
@@ -536,13 +612,22 @@ rows is about 2% high, since the floorplan rounds the core down to whole
 rows and cuts rows at the halos' edges. After placement, with repair and the
 scan enable's tree, the tile stands at 59.4% and the top at 57.9%.
 
+Release 1.3 keeps the locked outline and adds the memory test to the top.
+Its cells then fill 58.3% of the same 887,209 um2 of rows at the floorplan
+(517,224 um2), 60.4% after global placement and 65.2% routed, or 65.6% with
+the spare cells (run albertite_trg-13). The settings keep 53% as the plan
+of the outline, and the floorplan check centres its bounds for the top on
+58%, the starting figure that the outline now gives. Routed, the top lies
+0.8 points under the upper bound.
+
 Checks
 ------
 
 ``make check-floorplan`` reads each level's placed DEF in OpenROAD and holds
 it, and the flow's settings, to these targets: utilization (58% for the
-tile, 53% for the top, 2 points under to 8 over, for repair and scan
-buffers), the routing layers (Metal5 and TopMetal1) of pins and supply
+tile, 58% for the top since release 1.3, 2 points under to 8 over, for
+repair and scan buffers, with spare cells counted apart), the tied spare
+flops off the chains, the routing layers (Metal5 and TopMetal1) of pins and supply
 wires, the pin sides, the chain count, that every scan flop is in exactly one
 chain and the chains are within 10% of each other, that no chain ends on a
 synchronizer's first stage, the fanout of the ``scan_en`` tree, and at the

@@ -538,18 +538,25 @@ their domains, so they must be held high while the chains shift.
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be low in functional use. In shift mode
-both are high: ``clk`` runs at 25 MHz (40 ns), the test clock multiplexer
-gives the AXI domain ``clk`` in place of ``axi_clk``, every clock gate passes
-the clock (``scan_en`` is also the test enable of every clock gate) and the
-reset synchronizers are bypassed.
+``test_mode`` and ``scan_en`` must be low in functional use. The macro has
+three test functions: scan shift and capture through 24 chains, a memory
+test of the four record SRAMs that the host starts, and spare cells for a
+later metal-only change.
 
-The macro has 24 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Bits
-4c to 4c+3 are the four chains inside channel tile c, and bits 16 to 23 the
-eight chains of the top. The lengths come from the floorplan check's chain
-traces of layouts trg_channel-05 and albertite_trg-12, whose chains the ECO
-keeps, and all 24 chains passed a flush of the ECO's netlist in run
-signoff-07 (``make check-scan``, SCAN-SHIFT PASS: 24
+Scan shift
+~~~~~~~~~~
+
+In shift mode ``test_mode`` and ``scan_en`` are high: ``clk`` runs at
+25 MHz (40 ns), the test clock multiplexer gives the AXI domain ``clk`` in
+place of ``axi_clk``, every clock gate passes the clock (``scan_en`` is
+also the test enable of every clock gate) and the reset synchronizers are
+bypassed.
+
+The chains run from ``scan_in[n]`` to ``scan_out[n]``. Bits 4c to 4c+3 are
+the four chains inside channel tile c, and bits 16 to 23 the eight chains
+of the top. The lengths come from the floorplan check's chain traces of
+layouts trg_channel-05 and albertite_trg-13, and all 24 chains passed a
+flush of the final netlists (``make check-scan``, SCAN-SHIFT PASS: 24
 chains).
 
 .. list-table::
@@ -564,32 +571,98 @@ chains).
    * - 4c+1 to 4c+3
      - tile ``u_channel<c>``
      - 359
-   * - 16, 20
+   * - 16
      - top
-     - 574
-   * - 17 to 19, 21 to 23
+     - 601
+   * - 17 to 23
      - top
-     - 573
+     - 600
 
-That makes 10,334 scan flops, and a full load takes 574 shift cycles
-(23.0 us at 25 MHz). The divider register of ``axi_clk`` is a scan flop but
-stays off the chains, because as a chain member its output net would carry
-both shift data and the source of the divided clock. It holds its state
-during shift. A core reset after test restarts its phase for functional use.
+That makes 10,549 scan flops, the memory test's registers among them, and a
+full load takes 601 shift cycles (24.0 us at 25 MHz). The divider register
+of ``axi_clk`` is a scan flop but stays off the chains, because as a chain
+member its output net would carry both shift data and the source of the
+divided clock. It holds its state during shift. The SRAMs see no access
+while the chains shift, since ``A_MEN`` is held low whenever ``scan_en`` is
+high.
 
-Of the test modes, the constraints and checks cover shift only. A capture
-with ``test_mode`` high and ``scan_en`` low is neither constrained nor
-simulated, and no test patterns or fault coverage exist for the macro.
+Scan capture
+~~~~~~~~~~~~
 
-The four SRAMs (``RM_IHPSG13_1P_256x64_c2_bm_bist``) have a second port for
-an external BIST controller, which is tied off inside the macro
-(``A_BIST_EN`` low), and the macro holds no BIST controller. The arrays are
-not in the scan chains, although the registers that capture their read data
-are. So nothing inside the macro tests the arrays. They can only be reached
-in functional use, where bursts on the samples write records into every slot
-of each ring and the host reads them back through the record windows. The
-host cannot write the SRAMs, so such a test cannot choose its data patterns
-and is no March test.
+In capture mode ``test_mode`` is high and ``scan_en`` low. ``clk`` gives
+the capture pulse at the shift rate (40 ns), the AXI domain takes ``clk``
+through the test clock multiplexer, every flop takes its functional input
+and every clock gate follows its own enable. The tester holds ``rst_n`` and
+``s_axi_aresetn`` high through the capture, because with the synchronizers
+bypassed a low reset would clear its domain at once. The other inputs are
+set before the capture edge and held, with half the 40 ns period outside
+the macro, as in shift mode. ``constraints/albertite_trg.capture.sdc``
+states this, and the hand-off gives it per corner as
+``albertite_trg_<corner>.capture.sdc``.
+
+Sign-off times capture mode at every corner. In run albertite_trg-13 its
+worst setup slack was +16.9 ns at the slow corner and its worst hold slack
++0.043 ns at the fast corner, on an AXI slave register fed from a port.
+Flat timing over both levels (``make check-flat``) covers it too.
+
+``make check-capture`` loads every chain of the final netlists of both
+levels with a random state, gives one capture pulse, unloads, and compares
+every scan flop with what the functional netlists compute from the same
+state. One flipped expected bit and a wrong chain length must fail it
+(``make check-capture-bad``).
+
+After shift or capture, functional use starts with both resets as in the
+power-up order above. ``make check-shift-exit`` shows on the final netlists
+that this equals a normal power-up in every output, and that leaving shift
+mode without them does not (review row CG-6).
+
+At-speed capture at the functional period (7.111 ns) is not part of this
+release: capture mode is constrained and timed at 40 ns only, and no test
+patterns or fault coverage exist for the macro.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- over a solid and a checkerboard background
+on all four SRAMs at once, at the core clock, through each SRAM's
+functional port (*Albertite-TRG specification*, section Memory test). The
+SRAMs' own BIST port stays tied off (``A_BIST_EN`` low). The host starts it
+and reads its results through the register file (*Albertite-TRG
+interface*, section Memory test registers):
+
+#. Write 1 to ``MBIST_CTRL`` (0x14, bit 0).
+#. Poll ``MBIST_STATUS`` (0x18) until ``BUSY`` reads 0. The test takes
+   5,127 ``clk`` cycles from the write handshake, 36.46 us at 140.625 MHz.
+#. With ``DONE`` 1, ``MBIST_STATUS[7:4]`` gives FAIL for each SRAM, and
+   ``MBIST_RESULT[c]`` the first failing read of SRAM c: its address,
+   element, background and the number of failing bits.
+
+While the test runs the channels and the trigger run on, but no record is
+written and host reads of the record windows answer SLVERR. After the test
+every ring reads empty (``REC_PTR`` 0), and the records written before it
+are lost, since the test overwrote every word. Only a core reset cancels a
+test; a second start while it runs is ignored.
+
+``make check-mbist`` runs the memory test bench on the RTL and on the top's
+synthesized and routed netlists, with fault-free SRAMs and with faults that
+a test-only copy of the SRAM model injects (stuck-at 0 and 1, transition,
+two addresses decoded as one, coupling between neighbouring cells, each in
+another SRAM). Each fault fails exactly its SRAM with the expected address
+and bits (33 of 33 runs pass). The same cases run in sign-off's bench, and
+two runs of the top's own testbench start the test over AXI with a fault in
+every SRAM.
+
+Spare cells
+~~~~~~~~~~~
+
+224 spare cells stand in the top's rows in 16 groups of 14, beside each
+channel's deskew ring and tracker, qualifier and record writer, the
+register file, the AXI slave, the trigger and the memory test controller
+(*Albertite-TRG floorplan*, section Spare cells). Each group has two flops
+(one with scan), two each of NAND2, NOR2 and inverters, a MUX2, an XOR2, an
+AND-OR and an AND-OR-invert cell, and its own tie cells. Their inputs are
+tied, their outputs open, and they are in no chain, so a metal-only change
+can rewire them. Their places are in the layout's ``reports/spares.txt``.
 
 Fill and density
 ----------------

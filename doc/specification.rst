@@ -745,5 +745,14 @@ frozen again at commit ``52d4d2c``, the last one to change ``rtl/``. The
 outline is unchanged.
 
 Release 1.2 changes no RTL. It is a timing ECO on release 1.1's routed top
-(*Albertite-TRG floorplan*, section Routing), so the RTL stays frozen at
-``52d4d2c`` and release 1.1's layouts are still built from it.
+(*Albertite-TRG floorplan*, section Routing), so the RTL stayed frozen at
+``52d4d2c``.
+
+The freeze was lifted for release 1.3 alone, for the memory test of the
+SRAMs (section Memory test), whose plan, review and model came before the
+RTL. The tile's RTL is unchanged. The top met timing at placement with the
+new RTL (+0.41 ns of setup and +0.03 ns of hold in the flow's timing after
+the clock tree, run albertite_trg-13), and the RTL is frozen again at
+commit ``a77e0ce``, the last one to change ``rtl/``. That commit only made
+an assertion wait for the first reset, after the tile's sign-off failed on
+it; the synthesized netlist did not change. The outline is unchanged.
