@@ -255,6 +255,16 @@ module shift_exit_tb;
     end
   endtask
 
+  // The divider register of axi_clk has no reset, so that axi_clk runs
+  // while the core is in reset. From X it would first toggle when the core
+  // reset ends, after the memory test's start register has taken the AXI
+  // domain's unknown strobe. Silicon powers up with some value: 0 here, in
+  // both copies.
+  initial begin
+    normal.\u_clock_div/divider_q$_SDFF_PP0_ .IQ = 1'b0;
+    tested.\u_clock_div/divider_q$_SDFF_PP0_ .IQ = 1'b0;
+  end
+
   initial begin
     string exit_name;
     string expect_name;
