@@ -685,6 +685,9 @@ include checks/fill_timing.mk
 # Memory test bench and the test-only SRAM model: make check-mbist, check-sram-model
 include checks/mbist.mk
 
+# The top's pins against release 1.2's: make check-pins-1.2
+include checks/pins.mk
+
 # Scan capture and the exit from shift mode: make check-capture check-shift-exit
 include checks/capture.mk
 
@@ -708,7 +711,7 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     check-capture-bad check-shift-exit-bad check-x-bad check-compare-bad check-mbist-bad check-mbist-cases-bad \
     check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad \
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
-    power-mbist-estimate-bad power-parasitics-bad
+    power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
