@@ -441,7 +441,7 @@ clean-%:
 FORCE:
 
 # Continuous integration, the README's test command: the bench with coverage
-# and mutants, the tile through global placement with its checks and the
+# and mutants, the memory test's cases on the RTL with their bad inputs, the tile through global placement with its checks and the
 # equivalence proof, and the early sign-off of both levels
 SIGNOFF  ?= signoff
 CI_CORES ?= 8
@@ -459,6 +459,7 @@ ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
 	$(SIGNOFF) run signoff/albertite_trg.toml --early $(BUILD)/albertite_trg/0_synth.v -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.early
 
 ci: ci-bench
+	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad check-flow-bad
 	$(MAKE) ci-early
