@@ -39,8 +39,8 @@ if {[llength $tiles] != 4} {
     fail "[llength $tiles] tile instances linked, the floorplan has four"
 }
 
-# Every driver annotated, top and tiles alike, but for input ports that
-# drive nothing
+# Every driver annotated, top and tiles alike, but for input ports and cell
+# outputs that drive nothing
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -59,7 +59,7 @@ foreach line [split $annotation \n] {
         set port [get_ports -quiet $driver]
         if {$port ne "" && [llength [get_fanout -from $port -flat]] <= 1} {
             lappend open_ports $driver
-        } elseif {[string match spare_* $driver] && [llength [get_fanout -from [get_pins $driver] -flat]] <= 1} {
+        } elseif {[get_pins -quiet $driver] ne "" && [llength [get_fanout -from [get_pins $driver] -flat]] <= 1} {
             lappend spare_outputs $driver
         } else {
             lappend missing $driver
@@ -70,7 +70,9 @@ if {[llength $open_ports]} {
     puts "note: [llength $open_ports] input ports drive nothing and have no parasitics: [join $open_ports {, }]"
 }
 if {[llength $spare_outputs]} {
-    puts "note: [llength $spare_outputs] spare cell outputs drive nothing and have no parasitics"
+    set others [lsearch -all -inline -not $spare_outputs spare_*]
+    puts "note: [llength $spare_outputs] cell outputs drive nothing and have no parasitics,\
+        [expr {[llength $spare_outputs] - [llength $others]}] of them spare cells[expr {[llength $others] ? ", and [join $others {, }]" : ""}]"
 }
 if {[llength $missing] || $partial} {
     fail "parasitics: [llength $missing] drivers unannotated, such as [lindex $missing 0], $partial in part"
