@@ -342,6 +342,43 @@ if {$tapped} {
     detailed_route -output_drc $reports/$stage.drc.rpt
 }
 
+# The reset trees end in chains of buf_1 and buf_2 repair buffers with up
+# to eight loads each. In run albertite_trg-13 the recovery paths to
+# channel 1's deskew entries kept +0.22 ns at sign-off, and the fill's
+# wire capacitance took 0.24 ns of it on those weak stages. Every buf_1 and
+# buf_2 between a synchronizer and a clear pin with under 1.0 ns of
+# recovery slack in the flow's timing becomes a buf_4.
+extract_parasitics -for_timing
+set weak {}
+foreach pin [all_registers -async_pins] {
+    if {[get_property $pin slack_max] >= 1.0} {
+        continue
+    }
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} {
+            break
+        }
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2} && [$driver getName] ni $weak} {
+            lappend weak [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "eco: [llength $weak] reset tree buffers on recovery paths under 1.0 ns made buf_4"
+if {[llength $weak]} {
+    global_route -start_incremental
+    foreach name $weak {
+        replace_cell $name sg13g2_buf_4
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/$stage.drc.rpt
+}
+
 # A marker that the router leaves behind (one TopMetal1 spacing marker on a
 # rerouted net in run albertite_trg-11) goes by routing its nets again
 route_mend $stage
