@@ -199,7 +199,7 @@ timing decide it:
   save no wire, and the functional port's inputs had at least 1.6 ns of
   setup slack at the slow corner in release 1.2 (run signoff-07), room for
   one multiplexer. In this layout, with the multiplexer, the address keeps
-  2.01 ns, the enables 1.20 ns and the write data 0.57 ns (run
+  1.97 ns, the enables 1.19 ns and the write data 0.52 ns (run
   albertite_trg-13).
 * The read path is the one that binds. Through the functional port the
   test reads the same capture registers and wires that host reads use, so
@@ -349,10 +349,15 @@ hold there (19 of 416 on the first 1.1 layouts, none on the final one).
 And the gates that take a synchronized reset as data (the commit
 pipeline's first stage, a few gate enables) hang at the
 ends of reset trees of 800 and 3,900 loads, which the routed repair deepens
-to 28 buffers. After the repair, each such gate with under 0.5 ns of setup
-slack is fed by a buffer of its own from its synchronizer (two on an earlier
-1.1 layout, where the commit pipeline's AND sat 30 buffers down the AXI
-reset's tree; none on the final one).
+to 28 buffers. After the repair, each such gate with under 1.0 ns of setup
+slack in the flow's timing is fed by a buffer of its own from its
+synchronizer, seven taps to a buf_16 root so that the synchronizer keeps
+the fanout limit (18 loads on three roots in release 1.3; the flow reads
+these paths up to 0.6 ns better than sign-off). The trees also end in
+chains of buf_1 and buf_2 repair buffers, whose long wires pick up the
+fill's capacitance (0.24 ns on channel 1's deskew entries): every such
+buffer between a synchronizer and a clear pin with under 1.0 ns of
+recovery slack becomes a buf_4 (133 in release 1.3).
 
 The detailed router can leave a marker that routing its nets again does
 not clear: over the SRAMs, TopMetal1 jogs between neighbouring tracks beside
@@ -369,7 +374,7 @@ flow itself: after the first global placement each SRAM's 64 capture
 registers are placed in two rows under its data pins, in bit order, and
 held there while the chains are stitched and the rest is placed again, so
 that the chains stay local (``reports/capture_registers.txt``). The worst
-read path of the four channels then keeps +0.691 ns at sign-off's slow
+read path of the four channels then keeps +0.989 ns at sign-off's slow
 corner (run albertite_trg-13).
 
 The Metal2 cuts over the spine and the north strip end on the gcell grid,
@@ -614,11 +619,11 @@ scan enable's tree, the tile stands at 59.4% and the top at 57.9%.
 
 Release 1.3 keeps the locked outline and adds the memory test to the top.
 Its cells then fill 58.3% of the same 887,209 um2 of rows at the floorplan
-(517,224 um2), 60.4% after global placement and 65.2% routed, or 65.6% with
+(517,224 um2), 60.4% after global placement and 65.3% routed, or 65.7% with
 the spare cells (run albertite_trg-13). The settings keep 53% as the plan
 of the outline, and the floorplan check centres its bounds for the top on
 58%, the starting figure that the outline now gives. Routed, the top lies
-0.8 points under the upper bound.
+0.7 points under the upper bound.
 
 Checks
 ------

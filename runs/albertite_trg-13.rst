@@ -42,6 +42,25 @@ What the layouts showed
    writer's assertion that no host read reaches it during the memory test:
    before any reset both requests read 1. The assertion now waits for the
    first reset (commit ``a77e0ce``); the logic is unchanged.
+#. The fill check then failed on two gate enables of channel 0's record
+   writer that take the core reset as data: +0.157 and +0.25 ns at
+   sign-off, -0.002 ns with the fill, while the flow read them at +0.75 ns
+   and more. The core reset's tree had reached 26 buffers. The ECO stage
+   fed such loads from the synchronizer when the flow read them under 0.5
+   ns; the bound is now 1.0 ns (18 loads). Hung directly on the
+   synchronizer's multiplexer, the taps gave it a fanout of 20 (limit 8)
+   and slowed the whole tree (recovery -0.49 ns); they now hang seven to a
+   buf_16 root (three roots).
+#. The first clean run of ``make signoff`` (layout ``70531644``) passed
+   sign-off on both levels, but the fill check failed on seven recovery
+   paths to channel 1's deskew entries: +0.22 ns at sign-off, of which the
+   fill took 0.24 ns, on a tail of twelve buf_1 and buf_2 repair buffers
+   with up to eight loads each (-0.021 ns against the bar of +0.030 ns).
+   The ECO stage now makes every buf_1 and buf_2 between a synchronizer and
+   a clear pin with under 1.0 ns of recovery slack a buf_4 (133 cells):
+   +0.091 ns with fill (layout ``81bae00d``). The same run's flat timing
+   check failed on one repair buffer left without a load when the taps took
+   its only load; the check now names such outputs in a note.
 
 The read paths before and after
 -------------------------------
@@ -59,23 +78,23 @@ after that. Setup at the slow corner in sign-off, worst of each channel's
 
    * - Channel
      - Release 1.1's top (signoff-06)
-     - This layout (signoff run in the working build)
+     - This layout (``81bae00d``, sign-off's timing in the working build)
    * - 0
      - +0.49 ns or more
-     - +0.691 ns
+     - +1.017 ns
    * - 1
      - under +0.25 ns (one endpoint)
-     - +1.015 ns
+     - +1.013 ns
    * - 2
      - +0.012 ns (14 endpoints under +0.25 ns)
      - +1.056 ns
    * - 3
      - +0.49 ns or more
-     - +0.990 ns
+     - +0.989 ns
 
 Only one endpoint of the top now has less than 0.25 ns of setup at the slow
-corner: the clock gate of channel 0's pending record, whose enable takes
-the synchronized core reset (+0.157 ns).
+corner: the clock gate of channel 1's record writer, whose enable takes the
+synchronized core reset (+0.229 ns).
 
 Utilization and spare cells
 ---------------------------
@@ -99,9 +118,9 @@ and the spare cells apart:
      - 60.4%
      - 60.8%
    * - Routed
-     - 578,266 um2
-     - 65.2%
-     - 65.6%
+     - 579,666 um2
+     - 65.3%
+     - 65.7%
 
 Release 1.1's top, on which release 1.2 was built, stood at 54.0% at the
 floorplan and 60.4% routed (record albertite_trg-12). The
@@ -115,10 +134,10 @@ the logic it serves (``reports/spares.txt``). The floorplan check found all
 Sign-off
 --------
 
-In the working build (``final.def`` ``10102cf2``) sign-off passed every
-check but ``record``, whose figures are release 1.2's: setup +0.157 ns
-(goal +0.100 ns), hold +0.039 ns (goal +0.028 ns), 40.14 mW on the workload
-(goal 45.0 mW), DRC clean in 1,030 s. The top's eight chains hold 601 and
-600 flops. The clean runs are recorded in signoff-08 and release-06.
+The final layout is ``81bae00d``. In the working build sign-off's timing,
+electrical, clock and DRC checks passed on it with setup +0.229 ns (goal
++0.100 ns) and hold +0.043 ns (goal +0.028 ns), and the fill check with
++0.091 ns. The top's eight chains hold 601 and 600 flops. The clean runs
+of this layout are signoff-08 and release-06.
 
 The stricter copy of the kit's antenna deck was not run on this layout.

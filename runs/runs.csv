@@ -47,3 +47,9 @@ signoff-07,albertite_trg_eco,final (clean make signoff of the release 1.2 commit
 release-05,trg_channel,final (make release after signoff-07),0.33,0.00,0.05,0,0,218434
 release-05,albertite_trg,final (make release after signoff-07; release 1.1's top),0.01,0.00,0.03,0,0,539619
 release-05,albertite_trg_eco,final (make release after signoff-07; the ECO's top),0.42,0.00,0.05,0,0,540412
+albertite_trg-13,albertite_trg,8_groute first (memory test RTL; one track of overflow at the gap's north mouth),-0.09,-0.09,0.06,1,not routed,not recorded
+albertite_trg-13,albertite_trg,final 58baf139 (sign-off; capture-mode hold at the fast corner),0.28,0.00,0.00,0,0,581760
+albertite_trg-13,albertite_trg,final 10102cf2 (capture-mode hold padded; sign-off timing),0.16,0.00,0.04,0,0,not recorded
+albertite_trg-13,albertite_trg,final (reset taps on the synchronizer; fanout 20 and recovery -0.49 ns at sign-off),-0.37,-2.20,0.04,0,not run,not recorded
+albertite_trg-13,albertite_trg,final 70531644 (reset taps on buf_16 roots; fill check -0.021 ns),0.22,0.00,0.04,0,0,582326
+albertite_trg-13,albertite_trg,final 81bae00d (weak reset buffers on recovery paths made buf_4; fill check +0.091 ns),0.23,0.00,0.04,0,0,not recorded
