@@ -18,13 +18,13 @@ Hand-off views
 first brings the layout of both levels up to date, then writes the views into
 ``build/handoff/`` from each level's final routed database and its sign-off
 run, checks the folder and ends with the timebase budget run below. Since
-release 1.2 the top's views come from the layout of its timing ECO
-(``build/albertite_trg_eco``, ``final.def`` ``ed559ffc``, run
-albertite_trg_eco-01) and its sign-off run, the tile's from the tile of
-release 1.1, which is unchanged. The ECO kept the ports, pin shapes and
-outline, and the abstract LEF is the same file as release 1.1's (SHA-256
-``c30ad5a6cc6bb2ba``). The
-views are written only from a sign-off run of the current layout, and
+release 1.3 the top's views come from its own routed layout
+(``build/albertite_trg``, ``final.def`` ``81bae00d``, layout
+albertite_trg-13) and its sign-off run, signoff-08. Release 1.3 lays the
+top out again from synthesis on release 1.2's outline, supply grid and pin
+placement, and there is no timing ECO any more. The tile's views come from
+the tile of release 1.1 (``final.def`` ``0061c8b1``), which is unchanged.
+The views are written only from a sign-off run of the current layout, and
 ``make handoff-files`` stops when the layout has changed since that run.
 
 .. list-table::
@@ -45,9 +45,10 @@ views are written only from a sign-off run of the current layout, and
      - ``albertite_trg.v``, ``trg_channel.v``
    * - Parasitics of the top and of the tile, per corner
      - ``albertite_trg_<corner>.spef``, ``trg_channel_<corner>.spef``
-   * - Constraints per corner, functional and scan shift mode
+   * - Constraints per corner, functional, scan shift and scan capture mode
      - ``albertite_trg_<corner>.func.sdc``,
-       ``albertite_trg_<corner>.shift.sdc``
+       ``albertite_trg_<corner>.shift.sdc``,
+       ``albertite_trg_<corner>.capture.sdc``
    * - Tile pin order
      - ``trg_channel_pins.csv``
 
@@ -101,7 +102,7 @@ register's late and early arrival at the corner, add them to the input
 delays and take them from the output delays, late for ``-max`` and early for
 ``-min``. They read in any timer without the sign-off installation. For
 example, the slow functional file that ``make handoff-files`` wrote from run
-signoff-07 has 1.892 ns late and 1.645 ns early, and the samples' maximum
+signoff-08 has 1.931 ns late and 1.714 ns early, and the samples' maximum
 input delay is 2.85 ns plus the late arrival. Like the
 project's constraints they keep the ``sg13g2_buf_4`` on every input, so their
 arrivals count from that buffer's input and are larger than the insertion
@@ -110,6 +111,20 @@ from the pin.
 The pin order has one row a pin of the tile: its order, name, direction,
 edge, center in um and layer, from west to east and, at equal x, from south
 to north.
+
+The abstract LEF is a new file (SHA-256 ``1c4756eab3d24ff3``, against
+``c30ad5a6cc6bb2ba`` in releases 1.1 and 1.2), but its pins are release
+1.2's. ``make check-pins-1.2`` found the routed top's 292 pins equal to
+those of release 1.2's top, rebuilt from its last commit up to its pin
+placement, in name, order, direction, layer, shape and place. The abstract
+of run signoff-08 was then compared with that placement: its 290 signal
+pins have the same names, order, directions, layers and rectangles, and
+each supply pin has the same 48 TopMetal2 shapes (the abstract lists the
+supply pins last and leaves out their TopMetal1 stubs on the north and
+south edges). Its pins also give the edges, layers, positions, width, depth
+and pitches of the table under Ports, and each edge holds its pins in the
+order of the top's pin script. Release 1.2's abstract is not kept, so the
+pins' antenna figures could not be compared with it.
 
 The abstract's obstructions cover each of Metal1 to TopMetal1 over the
 whole outline, the pin shapes included, as the macro's fill fills those
@@ -158,8 +173,9 @@ specification's uncertainty (0.21 ns setup, 0.05 ns hold) and 5% on-chip
 variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
-The worst slacks below are those that ``make handoff-budget`` printed on the
-views of layout albertite_trg_eco-01 and run signoff-07.
+The worst slacks below are those that the sessions of
+``make handoff-budget`` printed on the views of layout albertite_trg-13 that
+run signoff-08 handed off, with the insertion of the table under Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -170,24 +186,24 @@ views of layout albertite_trg_eco-01 and run signoff-07.
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 0.764 ns
-     - ``u_timebase_trig_index_6/D``
+     - 0.601 ns
+     - ``u_timebase_trig_index_17/D``
    * - timebase to macro
      - setup, slow
-     - 1.029 ns
+     - 0.925 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
-     - 0.133 ns
-     - ``u_timebase_trig_frac_1/D``
+     - 0.178 ns
+     - ``u_timebase_trig_frac_valid/D``
    * - timebase to macro
      - hold, fast
-     - 0.219 ns
+     - 0.225 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
 1 ns earlier than the table under Clocks asks, where setup from the macro's
-outputs must fail. It fails at -0.193 ns (``u_timebase_trig_index_6/D``).
+outputs must fail. It fails at -0.349 ns (``u_timebase_trig_index_17/D``).
 
 Placement
 ---------
@@ -242,10 +258,10 @@ budgets from ``s_axi_aclk`` at its pin. In shift mode every port has 20 ns
 outside (half of 40 ns), against ``clk``.
 
 Edges, layers and positions come from the abstract ``albertite_trg.lef``
-(layouts albertite_trg-12 and albertite_trg_eco-01, whose signal pins
-equal those of albertite_trg-10 and -11). Positions are pin centres, x along the north edge and y
-along the west and east edges. Bit 0 of a bus is its westmost or
-lowest pin.
+of run signoff-08 (layout albertite_trg-13, whose pins equal those of
+release 1.2's layouts albertite_trg-12 and albertite_trg_eco-01).
+Positions are pin centres, x along the north edge and y along the west and
+east edges. Bit 0 of a bus is its westmost or lowest pin.
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +362,10 @@ but the macro's TopMetal2 density (45.3%, see Fill and density) and its
 supply are reckoned without any other shape there. Sign-off fed each net
 over all its TopMetal2 pin shapes at once, so the chip should continue
 every strap, on both edges where it can, and not only a few.
+
 The power figure is the mean over the workload run of the bench
 (``case=traffic``, ``mode=workload``, 208 us) at the typical corner, from the
-power check of run signoff-07, whose cells are timed and powered with the
+power check of run signoff-08, whose cells are timed and powered with the
 kit's own Liberty. Its activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -359,17 +376,17 @@ delays, so glitch power is left out.
      - Value
      - Source
    * - Power, typical corner (1.20 V, 25 C)
-     - 39.6 mW (53.4 mW in release 1.0)
-     - power check, run signoff-07
+     - 40.15 mW (39.6 mW in release 1.2, 53.4 mW in release 1.0)
+     - power check, run signoff-08
    * - of which the four tiles
      - 26.7 mW, 6.667 mW each
-     - the tile's power check, run signoff-07
+     - the tile's power check, run signoff-08
    * - of which the four SRAMs
      - 0.04 mW
-     - instance table of the power check, run signoff-07
+     - instance table of the power check, run signoff-08
    * - Mean supply current at 1.20 V
-     - 33.0 mA (44.5 mA in release 1.0)
-     - 39.6 mW over 1.20 V
+     - 33.45 mA (33.0 mA in release 1.2, 44.5 mA in release 1.0)
+     - 40.15 mW over 1.20 V
 
 In this workload valid is high in 28% of the cycles. The top's clock gates
 and its spine registers save most between steps, so a front end that
@@ -381,7 +398,7 @@ The specification's limit on static IR drop is 3% of the supply per rail
 1.5% in the tile (from its Metal5 pins) and 1.5% at the top (from its
 TopMetal2 straps). The drop in the chip's grid down to the straps is not
 part of it and must fit the chip's own budget. Sign-off measured the drops
-below in run signoff-07 (ir check, static, with ideal supplies on the pins
+below in run signoff-08 (ir check, static, with ideal supplies on the pins
 of each level: at the top, every TopMetal2 pin shape of the net).
 
 .. list-table::
@@ -393,14 +410,83 @@ of each level: at the top, every TopMetal2 pin shape of the net).
      - Together, limit 3%
    * - VDD
      - 0.028% (0.335 mV)
-     - 0.056% (0.672 mV)
-     - 0.084%
+     - 0.094% (1.123 mV)
+     - 0.122% (1.458 mV)
    * - VSS
      - 0.030% (0.357 mV)
-     - 0.044% (0.533 mV)
-     - 0.074%
+     - 0.043% (0.514 mV)
+     - 0.073% (0.871 mV)
 
-Dynamic drop and the current during scan shift were not analysed.
+The tester and the chip's grid also see the current of scan shift and of the
+memory test. Both were simulated at the typical corner in run signoff-08
+(``make power-shift``, ``make power-mbist`` and
+``make power-mbist-stream``). The simulator runs both levels' routed
+netlists without cell delays, the timer prices the activity on sign-off's
+netlists and typical parasitics, and the SRAMs are priced by their own reads
+and writes from their Liberty. Scan shift runs 300 cycles at 25 MHz once the
+chains are full. The memory test is started over AXI as
+*Albertite-TRG interface* prescribes and measured over 4,840 cycles of its
+run, in which every SRAM reads or writes in every cycle. The samples are
+either held, as on a tester, or streamed at full rate through the test,
+which the specification allows. Like the workload's figure, these leave out
+glitch power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``clk``
+     - Power
+     - Mean current at 1.20 V
+     - Source, run signoff-08
+   * - Workload (above)
+     - 140.625 MHz
+     - 40.15 mW
+     - 33.45 mA
+     - power check
+   * - Scan shift, random data
+     - 25 MHz
+     - 39.78 mW
+     - 33.15 mA
+     - ``make power-shift``, simulated
+   * - Scan shift, every scan flop changing in every cycle
+     - 25 MHz
+     - 54.54 mW
+     - 45.45 mA
+     - ``make power-shift``, simulated
+   * - Memory test, samples held
+     - 140.625 MHz
+     - 58.18 mW
+     - 48.48 mA
+     - ``make power-mbist``, simulated
+   * - Memory test, samples at full rate
+     - 140.625 MHz
+     - 153.04 mW
+     - 127.53 mA
+     - ``make power-mbist-stream``, simulated
+   * - Memory test, rest of the macro at the workload's figure
+     - 140.625 MHz
+     - 75.8 to 78.1 mW
+     - 63.1 to 65.1 mA
+     - ``make power-mbist-estimate``, estimate
+
+The last row is an estimate, not a simulation. It prices March C- on the
+four SRAMs from their Liberty (33.31 mW), adds 2.30 to 4.62 mW for the
+memory test's controller and takes the workload's 40.15 mW for the rest of
+the macro. With the samples held the four SRAMs draw 36.00 mW of the
+58.18 mW and the tiles sit idle, while at full rate the tiles draw
+82.19 mW, so a host that starts the memory test during traffic draws about
+3.8 times the workload's current.
+
+Within a cycle the current is far above its mean. The timer's current
+profile, itself an estimate that spreads each cell's energy between the
+earliest and latest arrival at its output, gives about 1.05 A over the
+highest 1 ns of a shift cycle with random data and 1.51 A with toggling
+data, against 0.14 A (samples held) and 0.61 A (full rate) in the memory
+test. In shift the tester's supply and its decoupling therefore see a
+pulse at 25 MHz far above the mean. The slow and fast corners were not
+run, and no drop was analysed for these currents. The static drops above
+are the workload's, and dynamic drop was not analysed in any mode.
 
 Clocks
 ------
@@ -424,56 +510,56 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
      - ``clk``, as sign-off counts it, ns
      - ``axi_clk``, as sign-off counts it, ns
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
-     - 1.518
-     - 1.768
-     - 1.947
+     - 1.570
+     - 1.823
+     - 1.938
    * - typical (1.20 V, 25 C)
-     - 0.968
-     - 1.109
-     - 1.218
+     - 0.993
+     - 1.138
+     - 1.216
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
-     - 0.656
-     - 0.735
+     - 0.666
+     - 0.747
      - 0.807
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
 buffer's delay and by the slower first stages of the tree behind its slew,
-0.250 ns at the slow corner, 0.141 ns at the typical one and 0.079 ns at the
+0.253 ns at the slow corner, 0.145 ns at the typical one and 0.081 ns at the
 fast one. The driver's own delay, as sign-off's functional setup reports
-give it at the ``clk`` pin, is 0.153 to 0.175 ns at the slow corner, 0.093
-to 0.108 ns at the typical one and 0.059 to 0.069 ns at the fast one (early
-to late), so its slew makes the macro's tree about 0.07 to 0.09 ns, 0.03 to
-0.05 ns and 0.01 to 0.02 ns slower (release 1.0's notes gave about 37 ps
+give it at the ``clk`` pin, is 0.148 to 0.177 ns at the slow corner, 0.088
+to 0.109 ns at the typical one and 0.053 to 0.069 ns at the fast one (early
+to late), so its slew makes the macro's tree about 0.08 to 0.11 ns, 0.04 to
+0.06 ns and 0.01 to 0.03 ns slower (release 1.0's notes gave about 37 ps
 at the slow corner, on an earlier layout). The second and third
-columns come from the clocks check of run signoff-07, on layout
-albertite_trg_eco-01, with the kit's own cell Liberty (release 1.1 gave
-1.506, 0.960 and 0.650 ns in the first column; the ECO's rerouted
-neighbours of the clock nets add 6 to 12 ps). The first was timed on
+columns come from the clocks check of run signoff-08, on layout
+albertite_trg-13, with the kit's own cell Liberty. The first was timed on
 the same layout and parasitics with the driver taken off and is printed by
-``make handoff-files`` (lines ``insertion <corner>``).
+``make handoff-files`` (lines ``insertion <corner>``, run signoff-08).
+Release 1.2's ECO layout gave 1.518, 0.968 and 0.656 ns in the first
+column.
 
 For example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.518 ns after the edge at the
+``trig_strobe`` must see its ``clk`` edge 1.570 ns after the edge at the
 macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 65% of the period (4.62 ns) for its wires and logic, and the macro's
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
-timebase's budget. The port registers of ``clk`` lie within 0.114 ns of
-their mean at the slow corner (clocks check of run signoff-07).
+timebase's budget. The port registers of ``clk`` lie within 0.062 ns of
+their mean at the slow corner (clocks check of run signoff-08).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
 on the divided clock, whose cycle is 14.222 ns, and the host has 7.1 ns of
 it on either side. The host's own clock tree behind the pin counts within
 that time. As sign-off counts it, from the input of the driver on ``clk``,
-``s_axi_aclk`` leaves its pin 2.13 to 2.45 ns after the ``clk`` edge at the
-slow corner, 1.33 to 1.53 ns at the typical corner and 0.87 to 1.02 ns at
+``s_axi_aclk`` leaves its pin 2.17 to 2.50 ns after the ``clk`` edge at the
+slow corner, 1.36 to 1.58 ns at the typical corner and 0.90 to 1.06 ns at
 the fast corner, early and late derating included. These are the arrivals
 at the pin on the capture side of the AXI output paths in the functional
-setup (early) and hold (late) reports of run signoff-07, on layout
-albertite_trg_eco-01; release 1.1 gave 2.11 to 2.42, 1.32 to 1.52 and 0.87
-to 1.01 ns, and release 1.0 gave 1.92 to 2.12, 1.18 to 1.31 and 0.76 to
+setup (early) and hold (late) reports of run signoff-08, on layout
+albertite_trg-13. Release 1.2 gave 2.13 to 2.45, 1.33 to 1.53 and 0.87
+to 1.02 ns, and release 1.0 gave 1.92 to 2.12, 1.18 to 1.31 and 0.76 to
 0.84 ns. A host that runs on a divided clock of its own would have to
 cover this delay itself.
 
@@ -600,10 +686,14 @@ the macro, as in shift mode. ``constraints/albertite_trg.capture.sdc``
 states this, and the hand-off gives it per corner as
 ``albertite_trg_<corner>.capture.sdc``.
 
-Sign-off times capture mode at every corner. In run albertite_trg-13 its
-worst setup slack was +16.9 ns at the slow corner and its worst hold slack
-+0.043 ns at the fast corner, on an AXI slave register fed from a port.
-Flat timing over both levels (``make check-flat``) covers it too.
+Sign-off times capture mode at every corner. In run signoff-08 its
+worst setup slack was +16.9 ns at the slow corner, on an AXI slave register
+fed from a port, and its worst hold slack +0.044 ns at the fast corner, on
+the scan input of a record writer register of channel 1 fed from channel
+0's tracker (the worst AXI slave register fed from a port has +0.046 ns).
+Flat timing over both levels (``make check-flat``) times it too: in run
+signoff-08 capture mode kept +16.921 ns of setup at the slow corner and
++0.028 ns of hold at the fast one.
 
 ``make check-capture`` loads every chain of the final netlists of both
 levels with a random state, gives one capture pulse, unloads, and compares
@@ -675,8 +765,10 @@ TopMetal1 over the whole die and Activ where no cell stands. TopMetal2 holds
 the supply straps and nothing else; at 45.3% they meet the kit's global
 density of 25% to 70% on that layer without fill, which is why the chip
 must put nothing else there. Sign-off judges the densities on the top's GDS,
-tiles included (drc with the density deck, run signoff-07). The densities
-of the filled macro are from the top's fill report of run signoff-07:
+tiles included (drc with the density deck, run signoff-08). The densities
+before fill are from the fill report of layout albertite_trg-13 as run
+signoff-08 built it, and those after fill from sign-off's density report
+of that run, which gives the fill report's figures to the last digit:
 
 .. list-table::
    :header-rows: 1
@@ -685,39 +777,41 @@ of the filled macro are from the top's fill report of run signoff-07:
      - Before fill
      - After fill
    * - Metal1
-     - 38.3%
-     - 50.2%
+     - 38.74%
+     - 49.74%
    * - Metal2
-     - 27.8%
-     - 42.3%
+     - 28.16%
+     - 41.21%
    * - Metal3
-     - 31.4%
-     - 41.8%
+     - 31.85%
+     - 41.05%
    * - Metal4
-     - 33.2%
-     - 45.6%
+     - 33.52%
+     - 44.95%
    * - Metal5
-     - 33.8%
-     - 42.9%
+     - 34.18%
+     - 43.00%
    * - TopMetal1
-     - 19.8%
-     - 48.2%
+     - 19.83%
+     - 47.68%
    * - TopMetal2
-     - 45.3%
-     - 45.3% (straps, no fill)
+     - 45.27%
+     - 45.27% (straps, no fill)
    * - Activ
-     - 33.2%
-     - 37.3%
+     - 33.38%
+     - 37.53%
 
 The fill is not in the layout database, so neither the parasitics and
 timing models of the hand-off nor the clock latency under Clocks include it.
 ``make fill-timing`` times each level with its fill as grounded wires,
 which bounds floating fill from above, extracted as sign-off extracts (run
-signoff-07). On the released top, the tiles' fill included, every endpoint
-keeps at least +0.263 ns of setup at the slow corner with the fill, against
-+0.415 ns without it (the sample counter's ``index_base[30]``, whose long
-wire takes 317 ps), and hold at the fast corner stays at +0.046 ns or more
-in both modes. The tile keeps +0.177 ns with its fill. Release 1.1's top
-stood at -0.020 ns with its fill, on an SRAM read path of channel 1. The
-fill's effect on the clock insertion under Clocks was not measured.
+signoff-08). It asks for +0.030 ns of setup at the slow corner on every
+endpoint with the fill, the tiles' fill included. Release 1.3's top keeps
++0.091 ns (a clock gate enable of channel 1's record writer, which takes
+the synchronized core reset), and the tile +0.177 ns. Hold at the fast
+corner stays at +0.037 ns or more with the fill in functional, shift and
+capture mode at the top, and +0.045 ns in the tile. Release
+1.2's top kept +0.263 ns with its fill, and release 1.1's stood at
+-0.020 ns. The fill's effect on the clock insertion under Clocks was not
+measured.
 ``albertite_trg.gds`` of the hand-off is the filled layout.
