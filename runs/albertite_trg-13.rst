@@ -1,5 +1,5 @@
 albertite_trg-13: the top of release 1.3, with the memory test and spare cells
-=============================================================================
+==============================================================================
 
 The top's RTL now holds the memory test of the four record SRAMs (commit
 ``97f667b``, *Albertite-TRG specification*, section Memory test), and its

@@ -53,3 +53,7 @@ albertite_trg-13,albertite_trg,final 10102cf2 (capture-mode hold padded; sign-of
 albertite_trg-13,albertite_trg,final (reset taps on the synchronizer; fanout 20 and recovery -0.49 ns at sign-off),-0.37,-2.20,0.04,0,not run,not recorded
 albertite_trg-13,albertite_trg,final 70531644 (reset taps on buf_16 roots; fill check -0.021 ns),0.22,0.00,0.04,0,0,582326
 albertite_trg-13,albertite_trg,final 81bae00d (weak reset buffers on recovery paths made buf_4; fill check +0.091 ns),0.23,0.00,0.04,0,0,not recorded
+signoff-08,trg_channel,final (clean make signoff of the release 1.3 commit),0.33,0.00,0.05,0,0,218434
+signoff-08,albertite_trg,final (clean make signoff of the release 1.3 commit),0.23,0.00,0.04,0,0,583237
+release-06,trg_channel,final (make release after signoff-08),0.33,0.00,0.05,0,0,218434
+release-06,albertite_trg,final (make release after signoff-08),0.23,0.00,0.04,0,0,583237
