@@ -205,8 +205,10 @@ Global registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5447_0000 + NCOEF
-     - Identification; bits 3:0 give ``NCOEF``.
+     - 0x5447_0010 + NCOEF
+     - Identification. [3:0] ``NCOEF``. [7:4] ``REVISION``, the metal
+       revision: 1 from release 1.4, 0 in releases 1.0 to 1.3. At NCOEF 8
+       ``ID`` reads 0x5447_0018.
    * - 0x0004
      - ``CTRL``
      - RW
@@ -218,7 +220,10 @@ Global registers
      - see fields
      - [0] ``CORE_RESET``: the core is in reset (from the AXI side's
        registered copy). [1] ``ARMED``. [2] ``COMMIT_BUSY``: a commit is in
-       progress. ``ARMED`` reads 0 while the core is in reset.
+       progress. [3] ``TRIGGERED`` (from release 1.4): set by the trigger
+       strobe, cleared by the next arm edge that the trigger takes and by a
+       core reset. ``ARMED`` and ``TRIGGERED`` read 0 while the core is in
+       reset.
    * - 0x0010
      - ``COMMIT``
      - WO, *core*
@@ -485,6 +490,17 @@ its handshake.
    * - ``trig_arm`` rising edge while a trigger waits for its fraction
      - The arm is kept and takes effect in the cycle after
        ``trig_frac_valid``.
+   * - ``trig_arm`` rising edge while a trigger waits for its fraction, and
+       ``TRIGGERED``
+     - ``TRIGGERED`` clears at the edge that takes the arm edge, before the
+       trigger is armed again.
+   * - Trigger strobe and an arm edge at the same edge
+     - The strobe wins for ``TRIGGERED``, which stays 1. The arm edge is
+       kept as during the wait, so ``ARMED`` and ``TRIGGERED`` both read 1
+       once the fraction has been given. The next arm edge clears the flag.
+   * - A status read and a change of ``ARMED`` or ``TRIGGERED``
+     - The read returns the flags as they stand at the ``axi_clk`` edge that
+       registers its data.
 
 Resets
 ~~~~~~

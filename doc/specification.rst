@@ -359,6 +359,30 @@ if an arm edge came in the meantime, else idle. The fraction pulse comes in
 the first cycle after the strobe in which that fraction is known, at most 8
 cycles after the strobe.
 
+From release 1.4 the trigger also keeps a flag for the host, ``TRIGGERED``
+(``STATUS[3]``), so that software can tell a trigger that fired from one
+that was never armed. The arm register samples ``trig_arm`` at every edge,
+and an arm edge sampled at edge E (high at E, low at E-1) is taken by the
+trigger at edge E+1, where it arms an idle trigger or is kept by a waiting
+one. The flag works in clock cycles, as the trigger state does:
+
+* It is set at the edge that raises ``trig_strobe``.
+* It is cleared at the edge that takes the next arm edge, in any state of
+  the trigger, so an arm edge taken while the trigger waits for its fraction
+  clears it at once, although the trigger is armed again only in the cycle
+  after ``trig_frac_valid``.
+* An arm edge taken at the edge that raises ``trig_strobe`` leaves the flag
+  set. That arm edge is kept, as any arm edge during the wait is, so the
+  trigger is then armed again with ``TRIGGERED`` still 1.
+* A core reset clears it, and it reads 0 while the core is in reset, as
+  ``ARMED`` does.
+
+Since strobe and arm edges are counted in clock cycles, the flag does not
+depend on the valid pattern. The reference model keeps it at step
+resolution, with the arm edge either between steps or at one of the two
+places named above (at the strobe, or during the wait), as the testbench
+drives it.
+
 Latency
 ~~~~~~~
 
