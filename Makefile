@@ -57,7 +57,7 @@ FINAL_STAGE_albertite_trg := 11_eco
 # stages' inputs
 FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
+.PHONY: all tile top eco-rtl eco-gds equiv-eco sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -162,15 +162,65 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
 	    -rd report=$(BUILD)/$(1)/reports/fill.txt $(FILL_ARGS_$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/fill.log
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call final_rules,$(level))))
-$(foreach level,trg_channel albertite_trg,$(eval $(call gds_rules,$(level))))
+GDS_IN_albertite_trg_eco    := $(GDS_IN_albertite_trg)
+FILL_ARGS_albertite_trg_eco := $(FILL_ARGS_albertite_trg)
+LEFS_albertite_trg_eco       = $(LEFS_albertite_trg)
+$(foreach level,trg_channel albertite_trg albertite_trg_eco,$(eval $(call gds_rules,$(level))))
 
 tile-gds: $(BUILD)/trg_channel/final.gds
 top-gds:
 	$(MAKE) views
 	$(MAKE) $(BUILD)/albertite_trg/final.gds
 
-# The released top; the project's checks and the hand-off read it
-TOP := albertite_trg
+# Release 1.4: a metal-only change of function on release 1.3's routed top,
+# in a folder of its own. Its RTL is release 1.3's with the patch in eco/,
+# applied to a copy and synthesized again for sign-off's equivalence; the
+# script rewires spare cells and routes the changed nets, and the GDS is
+# streamed and filled on the metal layers as the top is.
+ECO := $(BUILD)/albertite_trg_eco
+ECO_SCRIPTS := eco/albertite_trg.tcl eco/patch.tcl
+ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_albertite_trg))
+$(ECO)/rtl.stamp: $(RTL_albertite_trg) eco/rtl.patch FORCE
+	$(call update_stamp,$(filter-out FORCE,$^),)
+$(ECO_RTL) &: $(ECO)/rtl.stamp
+	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
+	cp $(RTL_albertite_trg) $(ECO)/rtl/
+	patch -s -p1 -d $(ECO) < eco/rtl.patch
+	touch $(ECO_RTL)
+eco-rtl: $(ECO_RTL)
+$(ECO)/0_synth.stamp: $(ECO_RTL) constraints/albertite_trg.func.sdc tools/synth.tcl tools/tools.mk $(MACRO_LIBS_albertite_trg) FORCE
+	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+$(ECO)/0_synth.v: $(ECO)/0_synth.stamp
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	$(call synth_run,albertite_trg,$(ECO)/0_synth,constraints/albertite_trg.func.sdc,$(ECO_RTL),$(BOXES_albertite_trg),$(MACRO_LIBS_albertite_trg)) \
+	    2>&1 | tee $(ECO)/logs/0_synth.log > /dev/null
+	cp $(ECO)/0_synth/synth.v $@
+$(ECO)/eco.stamp: $(BUILD)/albertite_trg/final.def $(ECO_SCRIPTS) flow/albertite_trg/setup.tcl flow/albertite_trg/scan.tcl \
+        $(FLOW_LIB) constraints/albertite_trg.func.sdc $(LAYOUT_DEPS_albertite_trg) FORCE
+	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+$(ECO)/final.def: $(ECO)/eco.stamp
+	@mkdir -p $(ECO)/logs
+	ECO_BUILD=$(ECO) $(call pnr_run,albertite_trg,eco,$(FINAL_STAGE_albertite_trg),-,eco/albertite_trg.tcl) \
+	    2>&1 | tee $(ECO)/logs/eco.log > /dev/null
+	$(call pnr_unmatched_constraints,$(ECO)/logs/eco.log)
+	test -s $@
+# The ECO's routed netlist proved against the patched RTL
+equiv-eco: $(ECO)/final.def $(ECO)/0_synth.v
+	rm -rf $(ECO)/equiv
+	mkdir -p $(ECO)/equiv/in
+	$(call equiv_reference,albertite_trg,$(ECO)/equiv/in/ref.v,$(ECO_RTL),$(MACRO_LIBS_albertite_trg),$(BOXES_albertite_trg))
+	$(call equiv_netlist,$(ECO)/final.v,$(ECO)/equiv/in/net.v)
+	cp -r $(ECO)/0_synth/stages $(ECO)/equiv/in/stages
+	$(call equiv_job,albertite_trg,$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(CELL_LIB_SLOW) $(MACRO_LIBS_albertite_trg)),'$(lib)')),$(EQUIV_CLOCKS_albertite_trg),$(EQUIV_HOLD_albertite_trg),$(EQUIV_KEYS_albertite_trg),$(ECO)/equiv/job.yaml)
+	$(call equiv_run,$(ECO)/equiv)
+eco-gds:
+	$(MAKE) top-gds
+	$(MAKE) $(ECO)/0_synth.v $(ECO)/final.gds
+
+# The released top is the ECO's; the project's checks and the hand-off read
+# it. A configuration's design is its name without _eco.
+TOP := albertite_trg_eco
+design_of = $(patsubst %_eco,%,$(1))
 
 # Hand-off of the macro: GDS, abstract, timing models with the clock
 # insertion from the clk pin and sign-off's parasitics by corner, both
@@ -239,7 +289,7 @@ $(foreach level,trg_channel albertite_trg,$(eval $(call handoff_rules,$(level)))
 # Timing models and abstract of the top from the layout and those
 # parasitics, one corner a session. The session loads its database relative
 # to the design's own build folder.
-HANDOFF_PREVIOUS := final
+HANDOFF_PREVIOUS := $(if $(filter albertite_trg,$(TOP)),final,../$(TOP)/final)
 $(HANDOFF)/albertite_trg.lef: $(HANDOFF)/albertite_trg_fast.spef
 	rm -f $@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/albertite_trg_$(corner).lib)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -302,7 +352,7 @@ handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOF
 	grep -E '^(pass|netlist|hand-off)' $(BUILD)/checks/handoff.txt
 	grep -h '^insertion' $(HANDOFF_INSERTION)
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-handoff: top-gds
+handoff: eco-gds
 	$(MAKE) handoff-files
 	$(MAKE) handoff-budget handoff-budget-bad
 
@@ -361,7 +411,7 @@ CHECK_STAGE ?= 5_repair
 LEFS_trg_channel   = $(LAYOUT_TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 LEFS_albertite_trg = $(LEFS_trg_channel) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE_VIEWS)/trg_channel.lef
 check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb
-	LEVEL=$* DEF=$(BUILD)/$*/$(CHECK_STAGE).def LEFS="$(LEFS_$*)" \
+	LEVEL=$(call design_of,$*) DEF=$(BUILD)/$*/$(CHECK_STAGE).def LEFS="$(LEFS_$*)" \
 	    openroad -exit checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/$*/reports/floorplan_check.txt | grep -E '^(pass|FAIL|chain|utilization|floorplan)'
 check-floorplan: check-floorplan-trg_channel check-floorplan-albertite_trg
 check-floorplan-bad: $(BUILD)/trg_channel/$(CHECK_STAGE).odb
@@ -386,10 +436,12 @@ runs/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
 # The top's picture leaves its TopMetal2 straps out, which would cover the
 # floorplan; a second picture shows them
 PICTURE_HIDE_albertite_trg := TopMetal2
+PICTURE_RESOLUTION_albertite_trg_eco := $(PICTURE_RESOLUTION_albertite_trg)
+PICTURE_HIDE_albertite_trg_eco       := $(PICTURE_HIDE_albertite_trg)
 runs/albertite_trg_grid.png: $(BUILD)/albertite_trg/final.def flow/lib/picture.tcl
 	LEFS="$(LEFS_albertite_trg)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_albertite_trg) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
-pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png
+pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png runs/albertite_trg_eco.png
 
 # Pictures of a stage: make picture-trg_channel-5_repair
 RESOLUTION ?= 1.0
@@ -453,6 +505,8 @@ model-test:
 ci-bench: model-test
 	$(SIGNOFF) run signoff/albertite_trg.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.ci
 	$(SIGNOFF) run signoff/trg_channel.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.ci
+	$(MAKE) eco-rtl
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg_eco.ci
 
 ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
 	$(SIGNOFF) run signoff/trg_channel.toml --early $(BUILD)/trg_channel/4_gplace.def -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.early
@@ -477,6 +531,7 @@ CHECK_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 CHECK_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 CHECK_VIEWS_trg_channel   :=
 CHECK_VIEWS_albertite_trg  = $(TILE_VIEWS)/trg_channel_slow.lib
+CHECK_VIEWS_albertite_trg_eco = $(CHECK_VIEWS_albertite_trg)
 
 .PHONY: checks signoff check-level-files check-floorplan-layout check-flat check-flat-bad check-scan check-scan-bad \
     check-x check-x-bad check-compare check-compare-bad check-targets check-targets-bad
@@ -488,7 +543,7 @@ mkdir -p $(CHECKS)/$(1)
 if [ ! -s $(CHECKS)/$(1)/$(2).spef ] || [ $(BUILD)/$(1)/$(2).def -nt $(CHECKS)/$(1)/$(2).spef ]; then \
     rm -f $(CHECKS)/$(1)/$(2).spef $(CHECKS)/$(1)/$(2).v; \
     LEFS="$(LEFS_$(1))" LIBS="$(CHECK_LIBS_slow) $(CHECK_VIEWS_$(1))" DEF=$(BUILD)/$(1)/$(2).def \
-        SDC=constraints/$(1).func.sdc ROUTED=$(if $(filter final,$(2)),1,0) OUT=$(CHECKS)/$(1)/$(2) \
+        SDC=constraints/$(call design_of,$(1)).func.sdc ROUTED=$(if $(filter final,$(2)),1,0) OUT=$(CHECKS)/$(1)/$(2) \
         $(CHECK_PIN) openroad -threads $(CHECK_THREADS) -exit checks/level_parasitics.tcl > $(CHECKS)/$(1)/$(2).log 2>&1 \
         || { tail -n 20 $(CHECKS)/$(1)/$(2).log; rm -f $(CHECKS)/$(1)/$(2).spef; exit 1; }; \
 fi
@@ -548,7 +603,7 @@ define scan_lengths
 awk 'NR > 1 { match($$2, /[0-9]+/); bit = substr($$2, RSTART, RLENGTH); for (tile = 0; tile < 4; tile++) print 4 * tile + bit, $$4 }' \
     $(BUILD)/trg_channel/reports/scan_chains.txt > $(1)
 awk 'NR > 1 { match($$2, /[0-9]+/); print substr($$2, RSTART, RLENGTH), $$4 }' \
-    $(BUILD)/albertite_trg/reports/scan_chains.txt >> $(1)
+    $(BUILD)/$(TOP)/reports/scan_chains.txt >> $(1)
 endef
 SCAN_FILES = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
     $(CHECKS)/trg_channel/$(call check_layout,trg_channel).v $(CHECKS)/$(TOP)/$(call check_layout,$(TOP)).v \
@@ -564,12 +619,12 @@ check-scan-bad: check-level-files $(CHECKS)/cells.v
 	grep -E '^SCAN-SHIFT FAIL: 1 of 24 chains' $(CHECKS)/scan_shift_bad.txt
 
 # No control output unknown once both resets have acted, on the RTL
-X_DESIGN := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))")
+X_DESIGN := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP).json'))['files']))")
 X_FILES = $(X_DESIGN) $(wildcard tb/models/*.v) $(SRAM_MODELS) checks/x_after_reset_tb.sv
-check-x:
+check-x: $(ECO_RTL)
 	@mkdir -p $(CHECKS)
 	$(call check_sim_run,x_after_reset_tb,$(X_FILES),) 2>&1 | tee $(CHECKS)/x_after_reset.txt | grep -E '^(X-CHECK|unknown|ERROR)'
-check-x-bad:
+check-x-bad: $(ECO_RTL)
 	@mkdir -p $(CHECKS)
 	! $(call check_sim_run,x_after_reset_tb,$(X_FILES),+skip_core_reset) > $(CHECKS)/x_after_reset_bad.txt 2>&1
 	grep -E '^X-CHECK FAIL' $(CHECKS)/x_after_reset_bad.txt
@@ -645,7 +700,7 @@ WORST_SESSIONS := trg_channel-func-slow-setup-5 trg_channel-func-slow-setupreg-5
 
 # Level, mode, corner, check, path count, parasitics, output without suffix
 define worst_paths_run
-LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
+LEVEL=$(call design_of,$(1)) MODE=$(2) CORNER=$(3) CHECK=$(4) COUNT=$(5) LIBS="$(call worst_libs,$(1),$(3))" \
     NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v SPEF=$(6) \
     SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/$(patsubst setupreg,setup,$(4)).rpt OUT=$(7).rpt \
     $(CHECK_PIN) sta -no_init -threads $(CHECK_THREADS) -exit checks/worst_paths.tcl > $(7).log 2>&1; \
@@ -719,15 +774,17 @@ checks:
 	        || { echo "checks: $$target failed"; status=1; }; \
 	done; exit $$status
 
-# Both levels from synthesis to GDS, sign-off of each, and the project's
+# Both levels from synthesis to GDS and release 1.3's top, the ECO on it,
+# sign-off of the tile, release 1.3's top and the ECO's, and the project's
 # checks; every step runs, and the target fails if any failed
 SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) tile-gds
-	$(MAKE) top-gds
+	$(MAKE) eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -737,8 +794,9 @@ signoff:
 .PHONY: release
 release:
 	$(MAKE) tile-gds
-	$(MAKE) top-gds
+	$(MAKE) eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/trg_channel.release || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg.release || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg_eco.release || status=1; \
 	exit $$status
