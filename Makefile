@@ -163,9 +163,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call final_rules,$(level))))
 GDS_IN_albertite_trg_eco    := $(GDS_IN_albertite_trg)
-FILL_ARGS_albertite_trg_eco := $(FILL_ARGS_albertite_trg)
+# The ECO's fill is redone on the metal layers alone; the fill below Metal1
+# is release 1.3's, copied from its GDS
+FILL_ARGS_albertite_trg_eco := $(FILL_ARGS_albertite_trg) -rd base_from=$(BUILD)/albertite_trg/final.gds
 LEFS_albertite_trg_eco       = $(LEFS_albertite_trg)
 $(foreach level,trg_channel albertite_trg albertite_trg_eco,$(eval $(call gds_rules,$(level))))
+$(BUILD)/albertite_trg_eco/fill.stamp: $(BUILD)/albertite_trg/final.gds
 
 tile-gds: $(BUILD)/trg_channel/final.gds
 top-gds:
@@ -412,6 +415,7 @@ LEFS_trg_channel   = $(LAYOUT_TECH_LEF) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell
 LEFS_albertite_trg = $(LEFS_trg_channel) $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(TILE_VIEWS)/trg_channel.lef
 check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb
 	LEVEL=$(call design_of,$*) DEF=$(BUILD)/$*/$(CHECK_STAGE).def LEFS="$(LEFS_$*)" \
+	    USED_SPARES="$(if $(filter %_eco,$*),$$(cut -d' ' -f1 $(BUILD)/$*/reports/spares_used.txt))" \
 	    openroad -exit checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/$*/reports/floorplan_check.txt | grep -E '^(pass|FAIL|chain|utilization|floorplan)'
 check-floorplan: check-floorplan-trg_channel check-floorplan-albertite_trg
 check-floorplan-bad: $(BUILD)/trg_channel/$(CHECK_STAGE).odb
@@ -749,6 +753,12 @@ include checks/capture.mk
 
 # Supply current from simulated activity: make power-shift, power-mbist
 include checks/power.mk
+
+# Strict antenna deck on the released top
+include checks/antenna.mk
+
+# Masks below Metal1 of the ECO's top against release 1.3's: make check-base-layers
+include checks/base_layers.mk
 
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables

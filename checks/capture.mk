@@ -12,13 +12,21 @@ CAPTURE_PLACED := $(BUILD)/albertite_trg/4_gplace.v $(BUILD)/trg_channel/4_gplac
 CAPTURE_REPORT_TOP  := $(BUILD)/albertite_trg/reports/scan_chains.txt
 CAPTURE_REPORT_TILE := $(BUILD)/trg_channel/reports/scan_chains.txt
 
+# The released top: its synthesized netlist and chain report, and the spare
+# flops that its metal-only change took into use, by their registers' names
+CAPTURE_REFERENCE_FINAL := $(BUILD)/$(TOP)/0_synth.v
+CAPTURE_REPORT_FINAL    := $(BUILD)/$(TOP)/reports/scan_chains.txt
+CAPTURE_USED_albertite_trg_eco := --used 'spare_trigger_sdfrbpq_1_0=u_trigger/triggered_q$$_DFFE_PN0P_'
+CAPTURE_USED_FINAL = $(CAPTURE_USED_$(TOP))
+
 # Chains, include files and the renamed reference: top and tile netlists,
-# folder, tile report
+# folder, tile report, and for the final netlists the released top's
+# reference, report and spares in use (else release 1.3's)
 define capture_chains
 mkdir -p $(3)
 python3 checks/scan_capture_gen.py --top $(1) --tile $(2) \
-    --reference-top $(BUILD)/albertite_trg/0_synth.v --reference-tile $(BUILD)/trg_channel/0_synth.v \
-    --cells $(CAPTURE_MODELS) --top-report $(CAPTURE_REPORT_TOP) --tile-report $(4) \
+    --reference-top $(or $(5),$(BUILD)/albertite_trg/0_synth.v) --reference-tile $(BUILD)/trg_channel/0_synth.v \
+    --cells $(CAPTURE_MODELS) --top-report $(or $(6),$(CAPTURE_REPORT_TOP)) --tile-report $(4) $(7) \
     --out $(3) > $(3)/chains.txt 2>&1 || { grep -E '^(FAIL|CAPTURE)' $(3)/chains.txt || tail -n 5 $(3)/chains.txt; exit 1; }
 grep -E '^(chains|include)' $(3)/chains.txt
 endef
@@ -42,7 +50,7 @@ endef
 # whose chains were stitched before the clock tree, repair and the ECO. No
 # netlist of synthesis holds scan.
 check-capture: check-level-files $(CHECKS)/cells.v
-	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE))
+	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE),$(CAPTURE_REFERENCE_FINAL),$(CAPTURE_REPORT_FINAL),$(CAPTURE_USED_FINAL))
 	$(call capture_chains,$(word 1,$(CAPTURE_PLACED)),$(word 2,$(CAPTURE_PLACED)),$(CAPTURE)/placed,$(CAPTURE_REPORT_TILE))
 	@status=0; \
 	$(call capture_seeds,FINAL,$(CAPTURE)/final,$(CAPTURE_SEEDS),final netlists); \
@@ -53,7 +61,7 @@ check-capture: check-level-files $(CHECKS)/cells.v
 # with one chain a flop longer must stop the trace
 CAPTURE_FLIP := 18 100
 check-capture-bad: check-level-files $(CHECKS)/cells.v
-	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE))
+	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE),$(CAPTURE_REFERENCE_FINAL),$(CAPTURE_REPORT_FINAL),$(CAPTURE_USED_FINAL))
 	! $(call capture_run,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,+seed=1 \
 	    +flip=$(word 1,$(CAPTURE_FLIP)):$(word 2,$(CAPTURE_FLIP)),$(CAPTURE)/bad_flip.txt)
 	grep -E '^(bad input|mismatch|CAPTURE)' $(CAPTURE)/bad_flip.txt
@@ -63,8 +71,8 @@ check-capture-bad: check-level-files $(CHECKS)/cells.v
 	mkdir -p $(CAPTURE)/bad_report
 	awk '$$1 == 2 { $$4++ } 1' $(CAPTURE_REPORT_TILE) > $(CAPTURE)/bad_report/tile_report.txt
 	! python3 checks/scan_capture_gen.py --top $(word 1,$(CAPTURE_FINAL)) --tile $(word 2,$(CAPTURE_FINAL)) \
-	    --reference-top $(BUILD)/albertite_trg/0_synth.v --reference-tile $(BUILD)/trg_channel/0_synth.v \
-	    --cells $(CAPTURE_MODELS) --top-report $(CAPTURE_REPORT_TOP) --tile-report $(CAPTURE)/bad_report/tile_report.txt \
+	    --reference-top $(CAPTURE_REFERENCE_FINAL) --reference-tile $(BUILD)/trg_channel/0_synth.v $(CAPTURE_USED_FINAL) \
+	    --cells $(CAPTURE_MODELS) --top-report $(CAPTURE_REPORT_FINAL) --tile-report $(CAPTURE)/bad_report/tile_report.txt \
 	    --out $(CAPTURE)/bad_report > $(CAPTURE)/bad_report/chains.txt 2>&1
 	grep -E '^(FAIL chain 2:|CAPTURE)' $(CAPTURE)/bad_report/chains.txt
 	grep -qE '^FAIL chain 2: traced 359 flops' $(CAPTURE)/bad_report/chains.txt
@@ -82,7 +90,7 @@ high=$$([ "$$4" = high ] && echo +high=$(CAPTURE)/final/synchronizers.txt); \
 $(call check_sim_run,shift_exit_tb,$(SHIFT_EXIT_FILES),+exit=$$1 +expect=$$2 +seed=$$3 $$high) > $(SHIFT_EXIT)/$(1).txt 2>&1
 endef
 check-shift-exit: check-level-files $(CHECKS)/cells.v
-	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE))
+	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE),$(CAPTURE_REFERENCE_FINAL),$(CAPTURE_REPORT_FINAL),$(CAPTURE_USED_FINAL))
 	@mkdir -p $(SHIFT_EXIT)
 	@status=0; for run in $(SHIFT_EXIT_RUNS); do \
 	    ( $(call shift_exit_run,$$run) ) || status=1; \
@@ -93,7 +101,7 @@ check-shift-exit: check-level-files $(CHECKS)/cells.v
 # An exit with the core reset alone, expected to equal a normal power-up,
 # must fail
 check-shift-exit-bad: check-level-files $(CHECKS)/cells.v
-	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE))
+	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE),$(CAPTURE_REFERENCE_FINAL),$(CAPTURE_REPORT_FINAL),$(CAPTURE_USED_FINAL))
 	@mkdir -p $(SHIFT_EXIT)
 	! ( $(call shift_exit_run,core-equal-1-high) )
 	grep -E '^(SHIFT-EXIT|shift-exit: [0-9]+ cycles)' $(SHIFT_EXIT)/core-equal-1-high.txt

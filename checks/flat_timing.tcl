@@ -145,14 +145,15 @@ foreach pattern $scan_unchained {
         lappend dividers [get_full_name $cell]
     }
 }
-# Spare flops have their clock pins tied and are left out
+# Spare flops with their clock pins tied are left out; one that a metal
+# change took into use has a clock and counts as a sink
 set sinks {}
 set left_out {}
 set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
-    if {[string match spare_* $name]} {
+    if {[string match spare_* $name] && ![llength [get_property $pin clocks]]} {
         incr spare_flops
         continue
     }

@@ -164,12 +164,19 @@ foreach net [$block getNets] {
 pass "supply wires checked up to [dict get $target supply_layer]"
 
 # Scan chains: every flop a scan flop, each chain traced from its scan_in
-# Spare flops stay off the chains, their scan and data inputs tied
+# Spare flops stay off the chains, their scan and data inputs tied, but for
+# those that a metal-only change took into use (USED_SPARES), which are
+# scan flops like the others
+set used_spares [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : {}}]
 set flops {}
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[$inst getName] in $used_spares && [string match sg13g2_sdf* $name]} {
+        dict set flops [$inst getName] 0
+        incr used_flops
+    } elseif {[string match spare_* [$inst getName]]} {
         if {[string match sg13g2_*df* $name]} {
             incr spare_flops
             foreach iterm [$inst getITerms] {
@@ -190,7 +197,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$spare_count} {
-    pass "$spare_flops spare flops tied and off the chains"
+    pass "$spare_flops spare flops tied and off the chains, $used_flops in use"
 }
 # Scan inputs and ports that a net reaches, through the buffers, delay cells
 # and inverter pairs that repair added; a scan input behind an odd number of

@@ -292,6 +292,15 @@ def hierarchical(root, path):
     return root + "." + ".".join(f"\\{part} " for part in path)
 
 
+# A spare flop that a metal-only change took into use, under its register's
+# name in the functional netlist
+USED = {}
+
+
+def reference_path(path):
+    return [USED.get(path[0], path[0])] + list(path[1:])
+
+
 def rename_reference(source, target, names):
     pattern = re.compile(r"^(\s*(?:module\s+)?)(" + "|".join(names) + r")\b", re.M)
     Path(target).write_text(pattern.sub(lambda match: match.group(1) + "ref_" + match.group(2),
@@ -308,7 +317,15 @@ def main():
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--tile-report", required=True)
     parser.add_argument("--out", required=True, help="folder for the include and the reference")
+    parser.add_argument("--used", action="append", default=[], metavar="SPARE=REGISTER",
+                        help="a spare flop in use and its register in the functional netlist")
     options = parser.parse_args()
+    for item in options.used:
+        spare, _, register = item.partition("=")
+        if not spare.startswith("spare_") or not register:
+            print(f"CAPTURE FAIL: --used {item} names no spare flop and register")
+            return 1
+        USED[spare] = register
 
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -345,7 +362,10 @@ def main():
     every = set(top.scan_flops()) | {f"{name}/{flop}" for name in tiles for flop in tile.scan_flops()}
 
     # Spare flops are tied and stay off the chains and out of the function
-    spares = sorted(name for name in every if name.startswith("spare_"))
+    missing_used = sorted(set(USED) - every)
+    if missing_used:
+        failures.append(f"spare flops {', '.join(missing_used)} named in use are no scan flops of the top")
+    spares = sorted(name for name in every if name.startswith("spare_") and name not in USED)
     for name in spares:
         if name in chained:
             failures.append(f"spare flop {name} is on chain {chained[name]}")
@@ -376,7 +396,7 @@ def main():
     reference_tile = reference_flops(references["trg_channel"])
     missing = [key for key in list(chained) + unchained
                if (key.split("/", 1)[1] not in reference_tile if key.split("/", 1)[0] in tiles
-                   else key not in reference_top)]
+                   else USED.get(key, key) not in reference_top)]
     if missing:
         failures.append(f"{len(missing)} scan flops have no register in the functional netlists, such as {missing[0]}")
     srams = sorted(name for name, (cell, pins) in top.module.instances.items() if cell == SRAM)
@@ -412,13 +432,13 @@ def main():
             tasks["name_flops"].append(f'  names{index} = "{"/".join(path)}";')
             if flop_parity:
                 tasks["set_parities"].append(f"  parity{index} = 1'b1;")
-            tasks["deposit_reference"].append(f"  {hierarchical('reference', path)}.IQ = state{index};")
-            tasks["read_reference"].append(f"  expected{index} = {hierarchical('reference', path)}.IQ;")
+            tasks["deposit_reference"].append(f"  {hierarchical('reference', reference_path(path))}.IQ = state{index};")
+            tasks["read_reference"].append(f"  expected{index} = {hierarchical('reference', reference_path(path))}.IQ;")
             tasks["read_dut"].append(f"  loaded{index} = {hierarchical('dut', path)}.IQ;")
     for index, name in enumerate(unchained):
         path = name.split("/", 1) if name.split("/", 1)[0] in tiles else [name]
-        for root in ("dut", "reference"):
-            tasks["deposit_kept"].append(f"  {hierarchical(root, path)}.IQ = kept[{index}];")
+        for root, named in (("dut", path), ("reference", reference_path(path))):
+            tasks["deposit_kept"].append(f"  {hierarchical(root, named)}.IQ = kept[{index}];")
     for index, name in enumerate(srams):
         for root in ("dut", "reference"):
             tasks["deposit_srams"].append(

@@ -1,12 +1,15 @@
 # Density fill of a routed level's GDS: klayout -zz -r flow/lib/metal_fill.py
 #   -rd design=IN.gds -rd out=OUT.gds -rd report=FILL.txt -rd metals="Metal1 ..."
 #   -rd around="CELL:LAYER ..." -rd activ=0|1 [-rd shown="TopMetal2"]
+#   [-rd base_from=START.gds]
 #
 # Fill goes into the top cell on the kit's filler datatype (22), so the
 # database and its extraction never see it; its effect on timing is measured
 # on its own. A macro named in "around" keeps the top's fill off its area on
 # every layer up to the one given. A layer in "shown" gets no fill, and its
-# drawn density is reported.
+# drawn density is reported. With "base_from", the fill below Metal1 is
+# copied from that GDS's top cell rather than computed, so that a
+# metal-only change keeps an earlier release's base layers.
 
 
 import pya
@@ -170,7 +173,34 @@ for name in (shown.split() if "shown" in globals() else []):
     drawn_density = density(SHOWN[name])
     lines.append(f"{name:10s} {drawn_density:9.2f} {drawn_density:8.2f} {0:8d}")
 
-if activ == "1":
+# Layers of the metal stack; fill on any other layer lies below Metal1
+STACK = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134, 36, 129}
+BASE_NAMES = {1: "Activ", 5: "GatPoly"}
+
+if "base_from" in globals() and base_from:
+    start = pya.Layout()
+    start.read(base_from)
+    start_top = start.top_cell()
+    if start.dbu != dbu or start_top.name != top.name or start_top.bbox() != die:
+        raise RuntimeError(f"fill: {base_from} is not a layout of {top.name} on the same die")
+    copied = {}
+    for index in start.layer_indexes():
+        info = start.get_info(index)
+        if info.datatype != FILLER or info.layer in STACK or start_top.shapes(index).is_empty():
+            continue
+        target = layout.layer(info.layer, FILLER)
+        if not top.shapes(target).is_empty():
+            raise RuntimeError(f"fill: {design} has fill of its own on layer {info.layer}")
+        before = density(info.layer)
+        top.shapes(target).insert(start_top.shapes(index))
+        copied[info.layer] = (before, density(info.layer), start_top.shapes(index).size())
+    if not copied or (activ == "1" and 1 not in copied):
+        raise RuntimeError(f"fill: {base_from} has no fill below Metal1 to copy")
+    for number, (before, after, count) in sorted(copied.items()):
+        name = BASE_NAMES.get(number, f"layer {number}")
+        lines.append(f"{name:10s} {before:9.2f} {after:8.2f} {count:8d}")
+    lines.append(f"fill below Metal1 copied from {base_from}")
+elif activ == "1":
     number, keepout, width, pitch, size = ACTIV
     before = density(number)
     margin = microns(EDGE_MARGIN["Activ"])
