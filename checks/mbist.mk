@@ -6,8 +6,10 @@ MBIST_BENCH := tb/mbist/albertite_trg_mbist_tb.sv
 
 # One run a case of tests/cases/mbist, with the faults that the SRAM model
 # injects, one an SRAM at most (+mbist_fault<SRAM>=kind and the fault's
-# fields with the same suffix); sign-off's extra bench takes the same plusargs
-MBIST_CASES         := clean sa0 sa1 tf adf cf cfw multi last records resets
+# fields with the same suffix); sign-off's extra bench takes the same
+# plusargs. The writes case adds record window writes to the cf case and
+# must end with its files' results and rings.
+MBIST_CASES         := clean sa0 sa1 tf adf cf cfw multi last records resets writes
 MBIST_FAULT_clean   :=
 MBIST_FAULT_sa0     := +mbist_fault0=sa0 +mbist_addr0=37 +mbist_bit0=5
 MBIST_FAULT_sa1     := +mbist_fault1=sa1 +mbist_addr1=200 +mbist_bit1=63
@@ -23,6 +25,7 @@ MBIST_FAULT_last    := +mbist_fault1=cf +mbist_addr1=254 +mbist_bit1=0 +mbist_ed
     +mbist_fault3=upset +mbist_addr3=255 +mbist_bit3=7 +mbist_count3=10
 MBIST_FAULT_records :=
 MBIST_FAULT_resets  := +mbist_fault3=sa1 +mbist_addr3=0 +mbist_bit3=0
+MBIST_FAULT_writes  := $(MBIST_FAULT_cf)
 
 # Netlists run with cell models from the Liberty and the routed tile, as the
 # scan check does; MBIST_RTL names another RTL file list for the first level
@@ -53,12 +56,12 @@ endef
 .PHONY: check-mbist check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-sram-model check-sram-model-bad \
     mbist-extra-bench
 
-check-mbist: check-level-files $(CHECKS)/cells.v
+check-mbist: check-level-files $(CHECKS)/cells.v $(filter $(ECO)/%,$(MBIST_RTL))
 	@mkdir -p $(MBIST)
 	@runs=0; passed=0; $(call mbist_level,rtl) $(call mbist_level,synth) $(call mbist_level,routed) \
 	    echo "MBIST: $$passed of $$runs runs pass"; test $$passed -eq $$runs
 
-check-mbist-rtl:
+check-mbist-rtl: $(filter $(ECO)/%,$(MBIST_RTL))
 	@mkdir -p $(MBIST)
 	@runs=0; passed=0; $(call mbist_level,rtl) echo "MBIST: $$passed of $$runs runs pass"; test $$passed -eq $$runs
 
@@ -75,7 +78,7 @@ mbist-extra-bench:
 # The stuck-at-0 case with its expected first failing address moved by one
 # must fail on the result register, and nowhere earlier
 MBIST_BAD := $(MBIST)/bad
-check-mbist-bad:
+check-mbist-bad: $(filter $(ECO)/%,$(MBIST_RTL))
 	rm -rf $(MBIST_BAD)
 	mkdir -p $(MBIST_BAD)
 	cp -r tests/cases/mbist $(MBIST_BAD)/cases
@@ -92,7 +95,7 @@ check-mbist-bad:
 MBIST_CASES_BAD := $(MBIST)/cases_bad
 MBIST_FAULTS_RUN = $(shell python3 -c "import json; print(next(p for p in json.load(open('designs/albertite_trg.json'))['bench']['plusargs'] \
     if p.startswith('+case=mbist_faults ')))")
-check-mbist-cases-bad:
+check-mbist-cases-bad: $(filter $(ECO)/%,$(MBIST_RTL))
 	rm -rf $(MBIST_CASES_BAD)
 	mkdir -p $(MBIST_CASES_BAD)
 	cp -r tests/cases/mbist_faults $(MBIST_CASES_BAD)/mbist_faults
@@ -137,3 +140,58 @@ check-sram-model-bad: $(SRAM_CHECK)/kit_sram.v
 	! $(call check_sim_run,sram_model_tb,$(SRAM_CHECK)/kit_sram.v $(SRAM_CHECK)/no_write_through.v checks/sram_model_tb.sv,+seed=1) \
 	    > $(SRAM_CHECK)/bad.txt 2>&1
 	grep -E '^SRAM-MODEL FAIL: A_DOUT differs' $(SRAM_CHECK)/bad.txt
+
+# Copies of the RTL with one change each, on one case. The memory test
+# raising A_REN on its writes must fail the write checker on its first
+# write, with no record write blamed. Record window writes that reach SRAM 1
+# while the test runs must fail the writes case on the test's result, with
+# every write answered OKAY.
+mbist_copy_files = $(addprefix $(1)/rtl/,$(notdir $(MBIST_RTL))) $(wildcard tb/models/*.v) $(MBIST_MODEL) $(MBIST_BENCH)
+MBIST_FILES_read_enable_bad = $(call mbist_copy_files,$(MBIST)/read_enable_bad)
+MBIST_FILES_writes_bad      = $(call mbist_copy_files,$(MBIST)/writes_bad)
+
+define mbist_copy
+rm -rf $(1)
+mkdir -p $(1)/rtl
+cp $(MBIST_RTL) $(1)/rtl/
+endef
+
+.PHONY: check-mbist-read-enable-bad check-mbist-writes-bad
+
+check-mbist-read-enable-bad: $(filter $(ECO)/%,$(MBIST_RTL))
+	$(call mbist_copy,$(MBIST)/read_enable_bad)
+	sed -i 's/(sram_enable && !sram_write)/(sram_enable \&\& !(sram_write \&\& !bist_active))/' \
+	    $(MBIST)/read_enable_bad/rtl/trg_record_ram.sv
+	! cmp -s $(filter %/trg_record_ram.sv,$(MBIST_RTL)) $(MBIST)/read_enable_bad/rtl/trg_record_ram.sv
+	$(call mbist_run,read_enable_bad,clean,$(MBIST)/read_enable_bad/clean.txt)
+	grep -E '^BENCH FAIL SRAM [0-3]: memory-test write to address [0-9]+ with A_REN 1' $(MBIST)/read_enable_bad/clean.txt
+	tail -n 1 $(MBIST)/read_enable_bad/clean.txt | grep -E '^BENCH FAIL [0-9]+ errors, the first: SRAM 0: memory-test write to address 0 with A_REN 1'
+	! grep -E '^BENCH FAIL SRAM [0-3]: record write' $(MBIST)/read_enable_bad/clean.txt
+
+check-mbist-writes-bad: $(filter $(ECO)/%,$(MBIST_RTL))
+	$(call mbist_copy,$(MBIST)/writes_bad)
+	patch -s -p1 -d $(MBIST)/writes_bad < tests/cases/mbist_writes_bad/rtl.patch
+	$(call mbist_run,writes_bad,writes,$(MBIST)/writes_bad/writes.txt)
+	grep -E '^BENCH FAIL' $(MBIST)/writes_bad/writes.txt
+	tail -n 1 $(MBIST)/writes_bad/writes.txt | grep -E '^BENCH FAIL [0-9]+ errors, the first: MBIST_(STATUS|RESULT)'
+	! grep -E '^BENCH FAIL record write' $(MBIST)/writes_bad/writes.txt
+
+# The scan shift check on a copy of the top's netlist in which SRAM 2's
+# A_MEN is tied to chain 16's scan output, a net that shifts: the check must
+# fail on that SRAM alone, while every chain still shifts
+SCAN_SRAM_BAD    := $(CHECKS)/scan_sram_bad
+SCAN_TOP_NETLIST  = $(CHECKS)/$(TOP)/$(call check_layout,$(TOP)).v
+
+.PHONY: check-scan-sram-bad
+check-scan-sram-bad: check-level-files $(CHECKS)/cells.v
+	@mkdir -p $(SCAN_SRAM_BAD)
+	$(call scan_lengths,$(SCAN_SRAM_BAD)/scan_lengths.txt)
+	awk '/^ *RM_IHPSG13_1P_256x64_c2_bm_bist .*u_record_ram2/ { sram = 1 } \
+	    sram && /\.A_MEN\(/ { sub(/\.A_MEN\([^)]*\)/, ".A_MEN(scan_out[16])"); sram = 0 } 1' \
+	    $(SCAN_TOP_NETLIST) > $(SCAN_SRAM_BAD)/top.v
+	test "$$(grep -c 'A_MEN(scan_out\[16\])' $(SCAN_SRAM_BAD)/top.v)" -eq 1
+	! $(call check_sim_run,scan_shift_tb,$(subst $(SCAN_TOP_NETLIST),$(SCAN_SRAM_BAD)/top.v,$(SCAN_FILES)),+lengths=$(SCAN_SRAM_BAD)/scan_lengths.txt) \
+	    > $(SCAN_SRAM_BAD)/scan_shift.txt 2>&1
+	grep -E '^sram 2: A_MEN 1 at [1-9]' $(SCAN_SRAM_BAD)/scan_shift.txt
+	grep -E '^SCAN-SHIFT FAIL: A_MEN not 0 at every edge on 1 of 4 SRAMs, 4 checkers bound' $(SCAN_SRAM_BAD)/scan_shift.txt
+	! grep -E '^SCAN-SHIFT FAIL: [0-9]+ of 24 chains' $(SCAN_SRAM_BAD)/scan_shift.txt

@@ -5,7 +5,10 @@
 // output, each tile's valid input, the pair that its input register takes,
 // its thresholds and each record SRAM port are compared at the middle of
 // every clk cycle. Between steps the tile input may differ, since release
-// 1.1 holds the last valid pair there.
+// 1.1 holds the last valid pair there. From release 1.4 (+revision=1) the
+// read data of ID[7:4] and STATUS[3] are compared with REVISION and with
+// TRIGGERED as the specification derives it from the ports, and not with
+// release 1.0.
 module release_compare_tb;
 
   localparam real PERIOD_NS = 7.111;
@@ -124,14 +127,16 @@ module release_compare_tb;
 
   logic [PROBE_BITS-1:0] probe [2];
 
+  // The read data is compared on its own, against release 1.0 outside the
+  // bits that the model gives
   assign probe[0] = {trig_strobe[0], trig_index[0], trig_mask[0], trig_frac[0], trig_frac_valid[0],
                      s_axi_aclk[0], s_axi_awready[0], s_axi_wready[0], s_axi_bresp[0], s_axi_bvalid[0],
-                     s_axi_arready[0], s_axi_rdata[0], s_axi_rresp[0], s_axi_rvalid[0], scan_out[0],
+                     s_axi_arready[0], 32'h0, s_axi_rresp[0], s_axi_rvalid[0], scan_out[0],
                      `CHANNEL_PROBE(dut, 0), `CHANNEL_PROBE(dut, 1), `CHANNEL_PROBE(dut, 2),
                      `CHANNEL_PROBE(dut, 3)};
   assign probe[1] = {trig_strobe[1], trig_index[1], trig_mask[1], trig_frac[1], trig_frac_valid[1],
                      s_axi_aclk[1], s_axi_awready[1], s_axi_wready[1], s_axi_bresp[1], s_axi_bvalid[1],
-                     s_axi_arready[1], s_axi_rdata[1], s_axi_rresp[1], s_axi_rvalid[1], scan_out[1],
+                     s_axi_arready[1], 32'h0, s_axi_rresp[1], s_axi_rvalid[1], scan_out[1],
                      `CHANNEL_PROBE(golden, 0), `CHANNEL_PROBE(golden, 1), `CHANNEL_PROBE(golden, 2),
                      `CHANNEL_PROBE(golden, 3)};
 
@@ -164,14 +169,133 @@ module release_compare_tb;
   int valid_cycles = 0;
   bit done = 1'b0;
 
+  // TRIGGERED by the specification's cycle rules, from rst_n and trig_arm as
+  // each clk edge samples them and trig_strobe after the edge. In the
+  // middle of the cycle after edge n, triggered holds the flag after edge n
+  // and triggered_before the flag after edge n-1. The core is in reset after
+  // edge n when rst_n was sampled low at edge n-1 or n-2.
+  //
+  // A status read registered at edge n returns the flag after edge n here,
+  // because axi_clk rises a delta after clk in a zero-delay simulation. On
+  // silicon the register's hold check makes it take the flag after edge
+  // n-1, so the reads registered at an edge that changes the flag are
+  // counted.
+  int revision = 0;
+  bit triggered = 1'b0;
+  bit triggered_before = 1'b0;
+  bit arm_sampled = 1'b0;
+  bit arm_before = 1'b0;
+  bit strobe_before = 1'b0;
+  logic rst_sampled [3] = '{1'b0, 1'b0, 1'b0};
+  logic arm_next = 1'b0;
+  bit waiting = 1'b0;
+  int strobe_sets = 0;
+  int arm_clears = 0;
+  int wait_clears = 0;
+  int strobe_arms = 0;
+  int reset_clears = 0;
+
+  // After an arm edge at a strobe's edge or during the wait for its
+  // fraction, the arm input rests and STATUS is read next, so that the flag
+  // these edges leave is seen
+  int arm_rest = 0;
+  bit status_wanted = 1'b0;
+  int status_aimed = 0;
+
+  task automatic step_model();
+    bit arm_taken;
+    bit strobe_rise;
+    triggered_before = triggered;
+    if (rst_sampled[1] !== 1'b1 || rst_sampled[2] !== 1'b1) begin
+      if (triggered) reset_clears++;
+      triggered = 1'b0;
+      arm_sampled = 1'b0;
+      arm_before = 1'b0;
+      waiting = 1'b0;
+    end else begin
+      arm_taken = arm_sampled && !arm_before;
+      strobe_rise = trig_strobe[0] === 1'b1 && !strobe_before;
+      if (strobe_rise) begin
+        triggered = 1'b1;
+        strobe_sets++;
+        if (arm_taken) strobe_arms++;
+      end else if (arm_taken) begin
+        if (triggered) arm_clears++;
+        if (triggered && waiting) wait_clears++;
+        triggered = 1'b0;
+      end
+      if (arm_taken && (strobe_rise || waiting)) begin
+        arm_rest = 200;
+        status_wanted = 1'b1;
+      end
+      if (strobe_rise) waiting = 1'b1;
+      else if (trig_frac_valid[0] === 1'b1) waiting = 1'b0;
+      arm_before = arm_sampled;
+      arm_sampled = arm_next;
+    end
+    strobe_before = (trig_strobe[0] === 1'b1);
+
+    // What the next edge samples, driven half a nanosecond after this one
+    rst_sampled[2] = rst_sampled[1];
+    rst_sampled[1] = rst_sampled[0];
+    rst_sampled[0] = rst_n;
+    arm_next = trig_arm;
+  endtask
+
+  // The read whose data s_axi_rdata holds, and the bits of it that the model
+  // gives. The data stays until the next read's response or an AXI reset.
+  logic [13:0] read_address = '0;
+  logic [31:0] model_mask = '0;
+  logic [31:0] model_bits = '0;
+  bit rvalid_before = 1'b0;
+  int model_mismatches = 0;
+  int id_reads = 0;
+  int status_set = 0;
+  int status_clear = 0;
+  int status_at_change = 0;
+
+  task automatic take_response();
+    if (dut.axi_rst_n !== 1'b1) begin
+      model_mask = '0;
+    end else if (s_axi_rvalid[0] === 1'b1 && !rvalid_before) begin
+      model_mask = '0;
+      if (s_axi_rresp[1] === 2'b00 && read_address[13:2] == 12'h000) begin
+        id_reads++;
+        if (revision != 0) begin
+          model_mask = 32'h0000_00F0;
+          model_bits = {24'h0, 4'(revision), 4'h0};
+        end
+      end
+      if (s_axi_rresp[1] === 2'b00 && read_address[13:2] == 12'h002) begin
+        if (triggered && s_axi_rdata[1][0] === 1'b0) status_set++;
+        else status_clear++;
+        if (triggered != triggered_before) status_at_change++;
+        if (revision != 0) begin
+          model_mask = 32'h0000_0008;
+          model_bits = {28'h0, triggered && s_axi_rdata[1][0] === 1'b0, 3'h0};
+        end
+      end
+    end
+    rvalid_before = (s_axi_rvalid[0] === 1'b1);
+  endtask
+
   always @(negedge clk) begin
     cycle++;
-    if (probe[0] !== probe[1]) begin
+    step_model();
+    take_response();
+    if (probe[0] !== probe[1] || (s_axi_rdata[0] & ~model_mask) !== (s_axi_rdata[1] & ~model_mask)) begin
       mismatches++;
       if (mismatches <= 10) begin
         $display("mismatch at cycle %0d: design %h", cycle, probe[0] ^ probe[1]);
         $display("  trig %b/%b index %h/%h rdata %h/%h rvalid %b/%b", trig_strobe[0], trig_strobe[1],
                  trig_index[0], trig_index[1], s_axi_rdata[0], s_axi_rdata[1], s_axi_rvalid[0], s_axi_rvalid[1]);
+      end
+    end
+    if ((s_axi_rdata[0] & model_mask) !== (model_bits & model_mask)) begin
+      model_mismatches++;
+      if (model_mismatches <= 10) begin
+        $display("model mismatch at cycle %0d: read of 0x%04x gave %h, the specification %h in bits %h", cycle,
+                 read_address, s_axi_rdata[0], model_bits, model_mask);
       end
     end
     if (trig_strobe[0] === 1'b1) triggers++;
@@ -222,10 +346,15 @@ module release_compare_tb;
     end
   end
 
-  // Arm input
+  // Arm input, toggled seldom, and in stretches every few cycles, so that
+  // arm edges meet strobes and the waits for a fraction
+  int arm_rate = 300;
+
   always @(posedge clk) begin
     #0.5;
-    if (below(300) == 0) trig_arm = ~trig_arm;
+    if (below(4000) == 0) arm_rate = (arm_rate == 300) ? 4 : 300;
+    if (arm_rest > 0) arm_rest--;
+    else if (below(arm_rate) == 0) trig_arm = ~trig_arm;
   end
 
   // Core reset pulses at any time, also within host transfers
@@ -285,6 +414,7 @@ module release_compare_tb;
     int waited = 0;
     @(posedge s_axi_aclk[0]);
     #0.5;
+    read_address = address;
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     while (!taken) begin
@@ -347,11 +477,13 @@ module release_compare_tb;
     if (offset == 0) deskew_writes++;
   endtask
 
+  // ID and STATUS are read often, so that TRIGGERED is seen both ways
   task automatic random_read();
-    case (below(4))
+    case (below(5))
       0: axi_read(14'(4 * below(4)));
       1: axi_read(14'h0040 + 14'(4 * below(8)));
       2: axi_read(14'h0100 + 14'(64 * below(4) + 4 * below(10)));
+      4: axi_read(below(3) == 0 ? 14'h0000 : 14'h0008);
       default: begin
         int c;
         int slot;
@@ -366,6 +498,7 @@ module release_compare_tb;
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed)) state = 32'(seed) ^ 32'h2545_F491;
+    void'($value$plusargs("revision=%d", revision));
     if (state == 0) state = 32'h1;
     void'($value$plusargs("cycles=%d", cycles));
     $readmemh("tests/cases/traffic/pairs.hex", pairs);
@@ -383,6 +516,11 @@ module release_compare_tb;
 
     while (cycle < cycles) begin
       int choice;
+      if (status_wanted) begin
+        status_wanted = 1'b0;
+        status_aimed++;
+        axi_read(14'h0008);
+      end
       choice = below(100);
       if (choice < 45) random_setting();
       else if (choice < 80) random_read();
@@ -402,22 +540,39 @@ module release_compare_tb;
         repeat (8) @(posedge clk);
         if (below(2) == 0) load_coefficients();
       end else begin
-        repeat (below(3000)) @(posedge clk);
+        repeat (below(3000)) begin
+          @(posedge clk);
+          if (status_wanted) break;
+        end
       end
     end
 
     $display("compared %0d cycles: %0d valid, %0d triggers, %0d record writes, %0d setting writes (%0d deskew), %0d commits, %0d reads, %0d core resets, %0d AXI resets",
              cycle, valid_cycles, triggers, record_writes, setting_writes, deskew_writes, commits, reads,
              core_resets, axi_resets);
-    if (mismatches != 0) begin
-      $display("COMPARE FAIL: %0d cycles differ from release 1.0", mismatches);
-      $fatal(1, "mismatch");
+    $display("compared reads: %0d of ID, %0d of STATUS with TRIGGERED 1 and %0d with TRIGGERED 0 by the specification (%0d at an edge that changed it), %s",
+             id_reads, status_set, status_clear, status_at_change,
+             revision == 0 ? "all bits against release 1.0" : $sformatf("ID[7:4] and STATUS[3] against REVISION %0d and TRIGGERED", revision));
+    $display("TRIGGERED by the specification: set by %0d strobes, %0d of them with an arm edge at the same edge, cleared by %0d arm edges (%0d during the wait for the fraction) and by %0d core resets, %0d STATUS reads after such arm edges",
+             strobe_sets, strobe_arms, arm_clears, wait_clears, reset_clears, status_aimed);
+    if (mismatches != 0) $display("COMPARE FAIL: %0d cycles differ from release 1.0", mismatches);
+    if (model_mismatches != 0) begin
+      $display("COMPARE FAIL: %0d cycles of read data differ from the specification's REVISION and TRIGGERED",
+               model_mismatches);
     end
     if (triggers < 5 || record_writes < 20 || deskew_writes < 10 || core_resets < 2 || axi_resets < 2) begin
       $display("COMPARE FAIL: the stimulus did not reach triggers, records, deskew writes and both resets");
+    end
+    if (id_reads == 0 || status_set == 0 || status_clear == 0) begin
+      $display("COMPARE FAIL: the stimulus did not read ID, and STATUS with TRIGGERED both 1 and 0");
+    end
+    if (mismatches != 0 || model_mismatches != 0) $fatal(1, "mismatch");
+    if (triggers < 5 || record_writes < 20 || deskew_writes < 10 || core_resets < 2 || axi_resets < 2
+        || id_reads == 0 || status_set == 0 || status_clear == 0) begin
       $fatal(1, "thin stimulus");
     end
-    $display("COMPARE PASS: every compared signal equals release 1.0 in every cycle");
+    $display("COMPARE PASS: every compared signal equals release 1.0 in every cycle%s",
+             revision == 0 ? "" : ", and ID[7:4] and STATUS[3] the specification");
     $finish;
   end
 

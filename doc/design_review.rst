@@ -487,8 +487,11 @@ unit test of the reference model.
        ``+case=cf``, ``+case=multi``, ``+case=tf`` and ``+case=adf``
        (served from handshakes at W+5126, W+5128, W+5130 and W+5132); the
        record writer's assertion that no host read reaches it during the
-       test; model test ``test_record_read_window``. Writes to a record
-       window during the test are not simulated.
+       test; model test ``test_record_read_window``. Memory bench
+       ``+case=writes`` (record window writes from the start to W+5134,
+       each answered OKAY, and the result and rings of ``+case=cf`` after
+       the test), and ``make check-mbist-writes-bad``, where writes that
+       reach SRAM 1 must fail it.
    * - MB-11
      - The host polled until ``DONE`` read 1. A core reset in mid-test
        clears ``DONE`` until the next test, and one that begins just after
@@ -541,9 +544,10 @@ unit test of the reference model.
        current to the shift current.
      - minor
      - ``A_MEN`` of every SRAM is low while ``scan_en`` is high.
-     - Not simulated. ``make power-shift`` counts each SRAM's reads and
-       writes in its shift activity but sets no limit on them, so no run
-       fails on an access during shift.
+     - ``make check-scan``, which fails where any SRAM's ``A_MEN`` is not
+       0 at an edge of its clock during the flush of the routed netlists,
+       and ``make check-scan-sram-bad``, where one ``A_MEN`` tied to a
+       chain's scan output must fail it.
    * - MB-15
      - The interface started functional use after shift with a core reset
        alone, which leaves the register file with its scan data, against
@@ -577,4 +581,7 @@ unit test of the reference model.
        ``sa1``, ``tf``, ``adf``, ``cf``, ``cfw`` (found only by the
        checkerboard) and ``multi``, each reading its rings back against the
        model; ``make check-sram-model`` (the bench's SRAM model against the
-       kit's). No run checks ``A_REN`` on BIST writes.
+       kit's). The memory bench checks ``A_REN`` low on every SRAM write in
+       every case, on the RTL and both netlists, and
+       ``make check-mbist-read-enable-bad``, where the test raises
+       ``A_REN`` on its writes, must fail it.

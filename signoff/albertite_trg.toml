@@ -90,6 +90,7 @@ plusargs = [
     "+case=last +mbist_fault1=cf +mbist_addr1=254 +mbist_bit1=0 +mbist_edge1=fall +mbist_effect1=1 +mbist_fault3=upset +mbist_addr3=255 +mbist_bit3=7 +mbist_count3=10",
     "+case=records",
     "+case=resets +mbist_fault3=sa1 +mbist_addr3=0 +mbist_bit3=0",
+    "+case=writes +mbist_fault1=cf +mbist_addr1=150 +mbist_bit1=40 +mbist_edge1=rise +mbist_effect1=invert",
 ]
 
 # Reset pins, synchronized on both edges
