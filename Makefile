@@ -442,6 +442,11 @@ runs/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
 PICTURE_HIDE_albertite_trg := TopMetal2
 PICTURE_RESOLUTION_albertite_trg_eco := $(PICTURE_RESOLUTION_albertite_trg)
 PICTURE_HIDE_albertite_trg_eco       := $(PICTURE_HIDE_albertite_trg)
+# The ECO's picture is drawn from its GDS with the nets that it routed again
+# marked in white
+runs/albertite_trg_eco.png: $(BUILD)/albertite_trg_eco/final.gds flow/lib/picture_marked.py
+	$(PIN) klayout -zz -r flow/lib/picture_marked.py -rd gds=$< -rd def=$(BUILD)/albertite_trg_eco/final.def \
+	    -rd nets=$(BUILD)/albertite_trg_eco/reports/nets_rerouted.txt -rd out=$@ -rd width=1200 -rd hide="TopMetal2"
 runs/albertite_trg_grid.png: $(BUILD)/albertite_trg/final.def flow/lib/picture.tcl
 	LEFS="$(LEFS_albertite_trg)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_albertite_trg) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
@@ -635,40 +640,64 @@ check-x-bad: $(ECO_RTL)
 
 # Every output, tile input step and SRAM port equal to release 1.0's RTL in
 # every cycle, on random stimulus; 1.0's RTL comes from its freeze commit
-# with its modules renamed. Three bad inputs must fail it: the deskew ring's
-# address read from the old tap setting, and two mutants that the bench
-# leaves alive in sign-off (drawn there in one channel, made here in all
-# four): entry 4's gate open in every cycle outside reset, and the
-# qualifier's bounds gate with its enable inverted.
+# with its modules renamed. COMPARE_RELEASE names the RTL compared, release
+# 1.4's unless given. Release 1.4 changes the read data of ID[7:4] and
+# STATUS[3], which the bench compares with REVISION and with TRIGGERED as the
+# specification gives them; release 1.3's RTL runs with no exception. The
+# bad inputs must fail it: the deskew ring's address read from the old tap
+# setting, two mutants that the bench leaves alive in sign-off (drawn there
+# in one channel, made here in all four): entry 4's gate open in every cycle
+# outside reset, and the qualifier's bounds gate with its enable inverted.
+# In release 1.4 two more must fail on the read data alone: TRIGGERED
+# cleared while the arm register holds 1 in place of at an arm edge, and an
+# arm edge at the strobe's edge winning over the strobe.
 RELEASE_1_0_RTL := 109a51b
 COMPARE         := $(CHECKS)/release_compare
 COMPARE_SEEDS   := 1 2 3 4
+COMPARE_RELEASE ?= 1.4
+COMPARE_DESIGN_1.3   := designs/albertite_trg.json
+COMPARE_DESIGN_1.4   := designs/albertite_trg_eco.json
+COMPARE_REVISION_1.3 := 0
+COMPARE_REVISION_1.4 := 1
+COMPARE_BADS_1.3     := tap entry bounds
+COMPARE_BADS_1.4     := tap entry bounds arm_level arm_wins
+COMPARE_RTL := $(if $(COMPARE_DESIGN_$(COMPARE_RELEASE)),$(shell python3 -c "import json; \
+    print(' '.join(json.load(open('$(COMPARE_DESIGN_$(COMPARE_RELEASE))'))['files']))"))
 define release_1_0_rtl
+test -n "$(COMPARE_RTL)" || { echo "no RTL for release $(COMPARE_RELEASE)"; exit 1; }
 rm -rf $(COMPARE)/r10 && mkdir -p $(COMPARE)/r10
 git archive $(RELEASE_1_0_RTL) rtl | tar -x -C $(COMPARE)/r10
 sed -E -i 's/\b(trg_[a-z_]+|albertite_trg)\b/r10_\1/g' $(COMPARE)/r10/rtl/*.sv
 endef
 COMPARE_FILES = $(wildcard tb/models/*.v) $(SRAM_MODELS) $(COMPARE)/r10/rtl/*.sv checks/release_compare_tb.sv
-check-compare:
+compare_run = $(call check_sim_run,release_compare_tb,$(1) $(COMPARE_FILES),+seed=$(2) +revision=$(COMPARE_REVISION_$(COMPARE_RELEASE)))
+check-compare: $(filter $(ECO)/%,$(COMPARE_RTL))
 	$(release_1_0_rtl)
 	@status=0; for seed in $(COMPARE_SEEDS); do \
-	    $(call check_sim_run,release_compare_tb,$(X_DESIGN) $(COMPARE_FILES),+seed=$$seed) > $(COMPARE)/seed_$$seed.txt 2>&1 || status=1; \
+	    $(call compare_run,$(COMPARE_RTL),$$seed) > $(COMPARE)/seed_$$seed.txt 2>&1 || status=1; \
 	    grep -E '^(compared|COMPARE)' $(COMPARE)/seed_$$seed.txt || { tail -n 3 $(COMPARE)/seed_$$seed.txt; status=1; }; \
+	    grep -q '^COMPARE PASS' $(COMPARE)/seed_$$seed.txt || status=1; \
 	done; exit $$status
-check-compare-bad:
+check-compare-bad: $(filter $(ECO)/%,$(COMPARE_RTL))
 	$(release_1_0_rtl)
-	@status=0; for bad in tap entry bounds; do \
-	    rm -rf $(COMPARE)/bad_$$bad && mkdir -p $(COMPARE)/bad_$$bad && cp rtl/*.sv $(COMPARE)/bad_$$bad/ || exit 1; \
+	@status=0; for bad in $(COMPARE_BADS_$(COMPARE_RELEASE)); do \
+	    rm -rf $(COMPARE)/bad_$$bad && mkdir -p $(COMPARE)/bad_$$bad && cp $(COMPARE_RTL) $(COMPARE)/bad_$$bad/ || exit 1; \
+	    expect='^COMPARE FAIL: [0-9]+ cycles differ from release 1.0'; \
 	    case $$bad in \
 	    tap) sed -i 's/- tap_next\[3:0\]/- tap_q[3:0]/' $(COMPARE)/bad_$$bad/trg_deskew.sv ;; \
 	    entry) sed -i "s/== 4'(index)) || !rst_n)/== 4'(index)) || (index == 4 ? rst_n : !rst_n))/" $(COMPARE)/bad_$$bad/trg_deskew.sv ;; \
 	    bounds) sed -i 's/(settings_written || !core_ready),/(!(settings_written || !core_ready)),/' $(COMPARE)/bad_$$bad/trg_qualifier.sv ;; \
+	    arm_level) sed -i 's/end else if (arm_edge) begin/end else if (arm_q) begin/' $(COMPARE)/bad_$$bad/trg_trigger.sv ;; \
+	    arm_wins) sed -i 's/end else if (fire) begin/end else if (fire \&\& !arm_edge) begin/' $(COMPARE)/bad_$$bad/trg_trigger.sv ;; \
 	    esac; \
-	    if cmp -s rtl/trg_deskew.sv $(COMPARE)/bad_$$bad/trg_deskew.sv && cmp -s rtl/trg_qualifier.sv $(COMPARE)/bad_$$bad/trg_qualifier.sv; then \
-	        echo "check-compare-bad: the $$bad change found nothing to change"; status=1; continue; fi; \
-	    ! $(call check_sim_run,release_compare_tb,$(subst rtl/,$(COMPARE)/bad_$$bad/,$(X_DESIGN)) $(COMPARE_FILES),+seed=1) \
+	    case $$bad in arm_*) expect='^COMPARE FAIL: [0-9]+ cycles of read data differ from the specification' ;; esac; \
+	    changed=0; for file in $(COMPARE_RTL); do cmp -s $$file $(COMPARE)/bad_$$bad/$${file##*/} || changed=1; done; \
+	    if [ $$changed = 0 ]; then echo "check-compare-bad: the $$bad change found nothing to change"; status=1; continue; fi; \
+	    ! $(call compare_run,$(addprefix $(COMPARE)/bad_$$bad/,$(notdir $(COMPARE_RTL))),1) \
 	        > $(COMPARE)/bad_$$bad.txt 2>&1 || status=1; \
-	    grep -E '^COMPARE FAIL: [0-9]+ cycles differ' $(COMPARE)/bad_$$bad.txt | sed "s/^/$$bad: /" || status=1; \
+	    grep -E "$$expect" $(COMPARE)/bad_$$bad.txt | sed "s/^/$$bad: /" || status=1; \
+	    case $$bad in arm_*) if grep -E '^COMPARE FAIL: [0-9]+ cycles differ from release 1.0' $(COMPARE)/bad_$$bad.txt; then \
+	        echo "$$bad: the change reached more than the read data"; status=1; fi ;; esac; \
 	done; exit $$status
 
 # The tile's own clock insertion from its layout's report, and the two
@@ -777,7 +806,9 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     check-capture-bad check-shift-exit-bad check-x-bad check-compare-bad check-mbist-bad check-mbist-cases-bad \
     check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad \
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
-    power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad
+    power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \
+    check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
+    check-base-layers check-base-layers-bad check-antenna-strict check-antenna-strict-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
