@@ -12,7 +12,12 @@ CG-14. The memory test of release 1.3 was reviewed the same way from its
 plan, before any RTL, with the faults sought in its pipeline, gates, resets
 and host accesses, and rows MB-1 to MB-16 give the fixes now in
 *Albertite-TRG specification*, section Memory test, and *Albertite-TRG
-interface*, section Memory test registers. Each row gives the failing
+interface*, section Memory test registers. The metal-only change of
+release 1.4 (``TRIGGERED`` and ``REVISION``) was reviewed from its plan,
+the specification's new text, the RTL patch and the ECO script, before the
+ECO's layout was built by make, with the faults sought in the flag's cycles,
+the reset and clock crossings into the read data, scan and the long wire
+(rows MC-1 to MC-7). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. "Bench" names a run of the top-level testbench by its
 plusargs, "memory bench" a case of the memory test's testbench as
@@ -585,3 +590,77 @@ unit test of the reference model.
        every case, on the RTL and both netlists, and
        ``make check-mbist-read-enable-bad``, where the test raises
        ``A_REN`` on its writes, must fail it.
+   * - MC-1
+     - A core reset clears ``TRIGGERED`` through its clear pin, and the
+       read data register on ``axi_clk`` sees the change through the clear
+       arc, which neither sign-off nor the flow times. With clear arcs
+       timed (a probe in sta on the ECO's netlist and extraction, slow
+       corner) the path from the core reset synchronizer misses by 2.01 ns,
+       and by 0.65 to 1.17 ns for ``ARMED`` in release 1.3. A status read
+       registered at T+2 after ``rst_n`` was sampled low at T can catch
+       either value, and the register can go metastable there.
+     - minor
+     - The interface states that this one read may return either value of
+       both flags. No metal fix: the clear would need a synchronous form.
+     - Not simulated, and not timed by any run: the probe's figures stand
+       as found. Open in the README.
+   * - MC-2
+     - With an arm edge taken at the strobe's own edge, ``ARMED`` and
+       ``TRIGGERED`` both read 1 while the trigger waits armed, and with one
+       taken during the wait both read 0 for up to nine cycles, so the pair
+       alone does not say which.
+     - minor
+     - The flag keeps its rule (set by the strobe, cleared by the next arm
+       edge taken, the strobe winning at its own edge), and the
+       specification gives the meaning of each of the four pairs for
+       software.
+     - Bench cases of release 1.4 with the arm edge at the strobe's edge
+       and during the wait, at full rate and one cycle in three; ``make
+       check-compare`` (arm edges at strobe edges and in the wait, counted,
+       and ``arm_wins`` as a bad input).
+   * - MC-3
+     - A status read registered at the ``axi_clk`` edge that is also the
+       ``clk`` edge of the strobe could be read to return either value.
+     - minor
+     - The interface states that the read sees the flags as the earlier
+       edges left them, and that a zero-delay simulation shows the new
+       value there.
+     - ``make check-compare`` counts such reads (up to one a seed) and
+       follows the simulator there. No run checks the silicon order.
+   * - MC-4
+     - After ``rst_n`` is sampled low at T, one status read returns the
+       flags cleared while ``CORE_RESET`` still reads 0, and the interface
+       did not say which read.
+     - minor
+     - The interface gives that read by edge, for both phases of the
+       divider.
+     - Bench ``+case=core_reset`` runs of release 1.4 read STATUS during
+       the reset; no run reads at every edge from T to T+6.
+   * - MC-5
+     - The specification claimed that the flag does not depend on the valid
+       pattern, which fails for an arm edge at a fixed cycle.
+     - minor
+     - Reworded: the flag follows the order in clock cycles of strobes,
+       arm edges and core resets.
+     - The bench places arm edges relative to the strobe, so its cases run
+       alike at both rates.
+   * - MC-6
+     - A driver written to release 1.3's documents, which checks
+       ``ID[31:4]``, no longer finds the block.
+     - minor
+     - The interface names ``ID[31:16]`` as the block's identity and
+       ``[7:4]`` as the revision.
+     - Bench ID reads of release 1.4 (0x5447_0018).
+   * - MC-7
+     - Found outside the change, in release 1.3's logic: a core reset that
+       begins while a record read's done flag rises reaches the AXI slave
+       through clear arcs. With them timed (same probe) the slave's state
+       misses by 0.11 to 0.38 ns and ``s_axi_rvalid`` by 1.52 ns at the slow
+       corner, so the state can take "not done" while ``rvalid`` takes
+       "done", and the slave can answer one read twice.
+     - serious
+     - None in release 1.4, which changes metal alone: the done flag needs
+       a synchronous clear, or the slave must decide on a term that is
+       stable at the ``axi_clk`` edge. Listed for the next base-layer
+       revision.
+     - Not simulated and not timed by any run. Open in the README.

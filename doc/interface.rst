@@ -206,9 +206,10 @@ Global registers
      - ``ID``
      - RO
      - 0x5447_0010 + NCOEF
-     - Identification. [3:0] ``NCOEF``. [7:4] ``REVISION``, the metal
-       revision: 1 from release 1.4, 0 in releases 1.0 to 1.3. At NCOEF 8
-       ``ID`` reads 0x5447_0018.
+     - Identification. [31:16] 0x5447 names the block, and software
+       should identify it by these bits alone. [15:8] read 0. [7:4]
+       ``REVISION``, the metal revision: 1 from release 1.4, 0 in releases
+       1.0 to 1.3. [3:0] ``NCOEF``. At NCOEF 8 ``ID`` reads 0x5447_0018.
    * - 0x0004
      - ``CTRL``
      - RW
@@ -499,8 +500,11 @@ its handshake.
        kept as during the wait, so ``ARMED`` and ``TRIGGERED`` both read 1
        once the fraction has been given. The next arm edge clears the flag.
    * - A status read and a change of ``ARMED`` or ``TRIGGERED``
-     - The read returns the flags as they stand at the ``axi_clk`` edge that
-       registers its data.
+     - A read whose data is registered at ``axi_clk`` edge A returns the
+       flags as the ``clk`` edges before A left them. A change at the
+       ``clk`` edge that is A itself shows in the next read. (A
+       zero-delay simulation, where ``axi_clk`` rises just after ``clk``,
+       shows it at A already.)
 
 Resets
 ~~~~~~
@@ -521,6 +525,12 @@ Let R be the first ``clk`` edge that samples ``rst_n`` high, and RA the first
        AXI side sees the core in reset from its next ``axi_clk`` edge on.
        Configuration and the shadow set keep their values. A pending record
        read or commit completes with SLVERR, and the commit does not load.
+       A status read registered at the first ``axi_clk`` edge after T+1
+       still returns ``CORE_RESET`` 0. Its ``ARMED`` and ``TRIGGERED`` are 0
+       where that edge is T+3, and may have either value where it is T+2,
+       since the clear reaches the read data through the reset tree late in
+       that cycle. Reads from the next edge on return ``CORE_RESET`` 1 and
+       both flags 0.
    * - ``rst_n`` released
      - The core leaves reset at edge R+1. The first pair taken is the one
        presented with ``smp_valid`` at edge R+2, and the first ``trig_arm``

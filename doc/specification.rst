@@ -377,11 +377,20 @@ one. The flag works in clock cycles, as the trigger state does:
 * A core reset clears it, and it reads 0 while the core is in reset, as
   ``ARMED`` does.
 
-Since strobe and arm edges are counted in clock cycles, the flag does not
-depend on the valid pattern. The reference model keeps it at step
-resolution, with the arm edge either between steps or at one of the two
-places named above (at the strobe, or during the wait), as the testbench
+The flag depends only on the order, in clock cycles, of strobes, arm edges
+and core resets. An arm edge at a fixed cycle can therefore fall before the
+strobe at full rate and after it at one cycle in three. The reference model
+keeps the flag at step resolution, with each arm edge placed between steps
+or relative to a strobe (at its edge, or during the wait), as the testbench
 drives it.
+
+For software the pair ``ARMED``, ``TRIGGERED`` reads as follows. (1, 0): the
+trigger is armed and has not fired since. (0, 1): it fired and has not
+taken an arm edge since, and its fraction may still be pending. (1, 1): it
+fired, and an arm edge taken at the strobe's own edge armed it again. (0,
+0): it has not been armed since the core reset, or an arm edge taken during
+the wait has cleared the flag and the trigger is armed again in the cycle
+after ``trig_frac_valid``, at most nine cycles later.
 
 Latency
 ~~~~~~~
