@@ -57,7 +57,7 @@ FINAL_STAGE_albertite_trg := 11_eco
 # stages' inputs
 FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: all tile top eco-rtl eco-gds equiv-eco sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
+.PHONY: all tile top eco-rtl eco-gds equiv-eco eco-wires sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -207,6 +207,13 @@ $(ECO)/final.def: $(ECO)/eco.stamp
 	    2>&1 | tee $(ECO)/logs/eco.log > /dev/null
 	$(call pnr_unmatched_constraints,$(ECO)/logs/eco.log)
 	test -s $@
+# The ECO's wiring against release 1.3's: nets whose wiring changed and the
+# wire that the change added
+eco-wires: $(ECO)/final.def
+	python3 eco/wire_report.py $(BUILD)/albertite_trg/final.def $< --touched $(ECO)/reports/nets_rerouted.txt \
+	    > $(ECO)/reports/wires.txt
+	tail -n 1 $(ECO)/reports/wires.txt
+
 # The ECO's routed netlist proved against the patched RTL
 equiv-eco: $(ECO)/final.def $(ECO)/0_synth.v
 	rm -rf $(ECO)/equiv

@@ -247,6 +247,70 @@ chains and their clock pins are tied, and the floorplan check counts the
 spares apart from the utilization. Their places are in
 ``reports/spares.txt``.
 
+Spare cells in use from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``STATUS[3]`` ``TRIGGERED`` and ``ID[7:4]`` ``REVISION``
+by rewiring nine spare cells in the metal layers (``eco/albertite_trg.tcl``).
+No cell was added, moved or resized. The flag register sits in the trigger
+group, and its value crosses to the register file's read multiplexer, about
+1 mm to the west, through one inverter of the writer 2 group and one of the
+register group. The read terms enter the multiplexer in the writer 1 group,
+which stands within 100 um of those multiplexer cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Group
+     - Place (um)
+     - Role
+   * - ``spare_trigger_sdfrbpq_1_0``
+     - trigger
+     - 1975.2, 1077.3
+     - ``TRIGGERED`` register, on the trigger state's clock leaf and scan
+       chain 6
+   * - ``spare_trigger_a21o_1_0``
+     - trigger
+     - 2012.6, 1081.1
+     - next state: strobe, or the flag held without an arm edge
+   * - ``spare_trigger_inv_1_0``
+     - trigger
+     - 1999.7, 1073.5
+     - arm edge inverted
+   * - ``spare_writer2_inv_1_0``
+     - writer2
+     - 1703.0, 1005.5
+     - first inverter on the way west
+   * - ``spare_registers_inv_1_0``
+     - registers
+     - 1323.8, 869.4
+     - second inverter on the way west
+   * - ``spare_writer1_nand2_1_0``
+     - writer1
+     - 1057.9, 986.6
+     - STATUS address and flag
+   * - ``spare_writer1_a22oi_1_0``
+     - writer1
+     - 1084.8, 982.8
+     - read bit 3 cleared for a STATUS read with the flag set and the core
+       out of reset (inverted)
+   * - ``spare_writer1_inv_1_0``
+     - writer1
+     - 1068.0, 982.8
+     - its output, into the read multiplexer's nand4
+   * - ``spare_writer1_a21o_1_0``
+     - writer1
+     - 1079.5, 982.8
+     - read bit 4 cleared for an ID read in the read execute state (an AND,
+       its third input on the group's tie-low cell)
+
+Of the twelve logic cells of each group (the two tie cells aside), the
+trigger group keeps 9 free, writer 1 keeps 8, writer 2 and the register
+group 11 each, and the twelve other groups all 12: 183 of 192 in all, 31 of
+the 32 flops. The free ones stay tied and off the chains. The ECO's chain 6
+is 601 flops long, the others 600 or 601.
+
 Clock tree
 ----------
 
