@@ -7,8 +7,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from trg_model import (  # noqa: E402
-    COEF_BASE, COMMIT, RELEASE, TRK_CTRL, TRK_FRAC, TRK_INIT, TRK_TIMEOUT,
-    Output, TrgModel, channel_address, crossing_index,
+    COEF_BASE, COMMIT, ID, OKAY, RELEASE, STATUS, TRK_CTRL, TRK_FRAC, TRK_INIT, TRK_TIMEOUT,
+    ModelError, Output, TrgModel, channel_address, crossing_index,
     follower_step, hysteresis, thresholds)
 
 
@@ -23,8 +23,8 @@ def run_levels(model, channel_levels, length):
         model.advance(level_pair(levels))
 
 
-def zero_coefficient_model(release, floor_init, peak_init, frac_high, frac_low):
-    model = TrgModel()
+def zero_coefficient_model(release, floor_init, peak_init, frac_high, frac_low, revision=0):
+    model = TrgModel(revision=revision)
     for j in range(model.ncoef):
         model.write(COEF_BASE + 4 * j, 0)
     model.write(COMMIT, 1)
@@ -131,6 +131,112 @@ class Tracker(unittest.TestCase):
 
     def test_smaller_bursts_lost_without_timeout(self):
         self.assertEqual(len(self.starts(0)), 1)
+
+
+class Triggered(unittest.TestCase):
+    # The specification's example burst on channel 0, once a 150 steps
+    BURST = [0] * 80 + [500] * 19 + [400, 330, 290] + [0] * 48
+
+    def model(self, revision=1):
+        return zero_coefficient_model(2, 300, 556, 100, 0, revision)
+
+    def bursts(self, model, count=1):
+        before = len(model.triggers)
+        run_levels(model, [self.BURST * count, [], [], []], 150 * count)
+        return len(model.triggers) - before
+
+    def status(self, model):
+        data, response = model.read(STATUS)
+        self.assertEqual(response, OKAY)
+        return data
+
+    def test_revision_in_id(self):
+        self.assertEqual(TrgModel(revision=1).read(ID), (0x54470018, OKAY))
+        self.assertEqual(TrgModel().read(ID), (0x54470008, OKAY))
+        self.assertEqual(TrgModel(6, revision=1).read(ID), (0x54470016, OKAY))
+
+    def test_set_by_strobe_and_held(self):
+        model = self.model()
+        self.assertEqual(self.status(model), 0)
+        model.arm()
+        self.assertEqual(self.status(model), 0x2)
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(self.status(model), 0x8)
+        self.assertEqual(self.status(model), 0x8)
+        # A qualified end that finds the trigger idle leaves the flag
+        self.assertEqual(self.bursts(model), 0)
+        self.assertEqual(self.status(model), 0x8)
+
+    def test_cleared_by_arm(self):
+        model = self.model()
+        model.arm()
+        self.bursts(model)
+        model.arm()
+        self.assertEqual(self.status(model), 0x2)
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(self.status(model), 0x8)
+
+    def test_cleared_by_core_reset(self):
+        model = self.model()
+        model.arm()
+        self.bursts(model)
+        model.enter_core_reset()
+        self.assertEqual(model.read(STATUS), (0x1, OKAY))
+        model.leave_core_reset()
+        self.assertEqual(self.status(model), 0)
+
+    def test_cleared_by_automatic_rearm(self):
+        for mode in (1, 2):
+            model = self.model()
+            model.set_autoarm(mode)
+            model.arm()
+            self.assertEqual(self.bursts(model), 1)
+            self.assertEqual(self.status(model), 0x2)
+
+    def test_arm_edge_at_the_strobe(self):
+        model = self.model()
+        model.arm()
+        model.arm_with_next_strobe("strobe")
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(model.triggers[-1]["arm"], "strobe")
+        self.assertEqual(self.status(model), 0xA)
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(self.status(model), 0x8)
+        model.arm()
+        self.assertEqual(self.status(model), 0x2)
+
+    def test_next_arm_edge_clears_after_the_strobe_won(self):
+        model = self.model()
+        model.arm()
+        model.arm_with_next_strobe("strobe")
+        self.bursts(model)
+        model.arm()
+        self.assertEqual(self.status(model), 0x2)
+
+    def test_arm_edge_during_the_wait(self):
+        model = self.model()
+        model.arm()
+        model.arm_with_next_strobe("wait")
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(model.triggers[-1]["arm"], "wait")
+        self.assertEqual(self.status(model), 0x2)
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(self.status(model), 0x8)
+
+    def test_arm_edge_at_the_strobe_needs_an_armed_trigger(self):
+        model = self.model()
+        with self.assertRaises(ModelError):
+            model.arm_with_next_strobe("strobe")
+        model.arm()
+        model.set_autoarm(1)
+        with self.assertRaises(ModelError):
+            model.arm_with_next_strobe("wait")
+
+    def test_release_1_3_reads_no_flag(self):
+        model = self.model(revision=0)
+        model.arm()
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(self.status(model), 0)
 
 
 if __name__ == "__main__":

@@ -199,9 +199,10 @@ class ModelError(Exception):
 class TrgModel:
     """Whole block, one call of advance() per step, operations between steps."""
 
-    def __init__(self, ncoef=8, spacing=24):
+    def __init__(self, ncoef=8, spacing=24, revision=0):
         self.ncoef = ncoef
         self.spacing = spacing
+        self.revision = revision
         self.records = []
         self.triggers = []
         self.sram = [dict() for _ in range(CHANNELS)]
@@ -290,13 +291,14 @@ class TrgModel:
         if self.is_core(address) and self.core_in_reset:
             return 0, SLVERR
         if address == ID:
-            return 0x54470000 + self.ncoef, OKAY
+            return 0x54470000 + (self.revision << 4) + self.ncoef, OKAY
         if address == CTRL:
             return self.ctrl, OKAY
         if address == STATUS:
             if self.core_in_reset:
                 return 1, OKAY
-            return int(self.armed) << 1, OKAY
+            triggered = int(self.triggered and self.revision >= 1)
+            return int(self.armed) << 1 | triggered << 3, OKAY
         if COEF_BASE <= address < COEF_BASE + 4 * self.ncoef:
             return self.shadow[(address - COEF_BASE) // 4], OKAY
         if CHANNEL_BASE <= address < CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE:
@@ -353,6 +355,8 @@ class TrgModel:
         self.rec_ptr = [0] * CHANNELS
         self.wrapped = [0] * CHANNELS
         self.armed = False
+        self.triggered = False
+        self.strobe_arm = None
         self.rearm_until = None
         self.last_combine = None
         self.events = []
@@ -360,12 +364,26 @@ class TrgModel:
     def enter_core_reset(self):
         self.core_in_reset = True
         self.armed = False
+        self.triggered = False
+        self.strobe_arm = None
 
     def leave_core_reset(self):
         self.reset_core()
 
     def arm(self):
+        """Arm edge taken between steps, with the trigger idle or armed."""
         self.armed = True
+        self.triggered = False
+
+    def arm_with_next_strobe(self, place):
+        """Arm edge placed on the next strobe: taken at its edge ("strobe") or during the wait ("wait")."""
+        if place not in ("strobe", "wait"):
+            raise ModelError(f"unknown place of an arm edge: {place}")
+        if self.autoarm:
+            raise ModelError("an arm edge at the strobe needs autoarm off")
+        if not self.armed or self.strobe_arm is not None:
+            raise ModelError("an arm edge at the strobe needs an armed trigger and no other such edge")
+        self.strobe_arm = place
 
     def set_autoarm(self, mode):
         self.autoarm = mode
@@ -465,9 +483,16 @@ class TrgModel:
             "deskew": deskew,
             "index": qual.end_index,
             "fraction": qual.end_fraction,
+            "arm": self.strobe_arm,
         })
-        self.armed = self.autoarm != 0
-        self.rearm_until = n + self.spacing if self.autoarm else None
+
+        # The strobe sets TRIGGERED. An arm edge at the strobe's own edge leaves it set, one taken in
+        # the wait or after the fraction (autoarm) clears it; both arm the trigger again.
+        rearmed = self.autoarm != 0 or self.strobe_arm is not None
+        self.armed = rearmed
+        self.triggered = self.strobe_arm == "strobe" or not rearmed
+        self.strobe_arm = None
+        self.rearm_until = n + self.spacing if rearmed else None
 
     def presubtract(self, window):
         n = self.ncoef
