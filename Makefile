@@ -508,9 +508,12 @@ clean-%:
 
 FORCE:
 
-# Continuous integration, the README's test command: the bench with coverage
-# and mutants, the memory test's cases on the RTL with their bad inputs, the tile through global placement with its checks and the
-# equivalence proof, and the early sign-off of both levels
+# Continuous integration, the README's test command: release 1.4's cases
+# against release 1.3's, the bench of the released top with coverage and
+# mutants and release 1.3's and the tile's benches, the memory test's cases
+# on the RTL with their bad inputs, the strict antenna deck's bad input, the
+# tile through global placement with its checks and the equivalence proof,
+# and the early sign-off of both levels
 SIGNOFF  ?= signoff
 CI_CORES ?= 8
 
@@ -519,17 +522,18 @@ model-test:
 	python3 -m unittest discover -s model -q
 
 ci-bench: model-test
-	$(SIGNOFF) run signoff/albertite_trg.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.ci
+	$(MAKE) eco-rtl check-cases check-cases-bad
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg_eco.ci
+	$(SIGNOFF) run signoff/albertite_trg.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.ci
 	$(SIGNOFF) run signoff/trg_channel.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.ci
-	$(MAKE) eco-rtl
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg_eco.ci
 
 ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
 	$(SIGNOFF) run signoff/trg_channel.toml --early $(BUILD)/trg_channel/4_gplace.def -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.early
 	$(SIGNOFF) run signoff/albertite_trg.toml --early $(BUILD)/albertite_trg/0_synth.v -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.early
 
 ci: ci-bench
-	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad
+	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-mbist-read-enable-bad check-mbist-writes-bad
+	$(MAKE) check-antenna-strict-bad
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad check-flow-bad
 	$(MAKE) ci-early
@@ -790,6 +794,9 @@ include checks/capture.mk
 # Supply current from simulated activity: make power-shift, power-mbist
 include checks/power.mk
 
+# Release 1.4's cases against release 1.3's: make check-cases
+include checks/cases.mk
+
 # Strict antenna deck on the released top
 include checks/antenna.mk
 
@@ -815,7 +822,7 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
     power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
-    check-base-layers check-base-layers-bad check-antenna-strict check-antenna-strict-bad
+    check-base-layers check-base-layers-bad check-antenna-strict check-antenna-strict-bad check-cases check-cases-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
