@@ -833,13 +833,15 @@ checks:
 # sign-off of the tile, release 1.3's top and the ECO's, and the project's
 # checks; every step runs, and the target fails if any failed
 SIGNOFF_CORES ?= 8
+# --record writes each run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) tile-gds
 	$(MAKE) eco-gds
 	status=0; \
-	$(SIGNOFF) run signoff/trg_channel.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/trg_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -851,7 +853,7 @@ release:
 	$(MAKE) tile-gds
 	$(MAKE) eco-gds
 	status=0; \
-	$(SIGNOFF) run signoff/trg_channel.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/trg_channel.release || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg.release || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/albertite_trg_eco.release || status=1; \
+	$(SIGNOFF) run signoff/trg_channel.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/trg_channel.release || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/albertite_trg.release || status=1; \
+	$(SIGNOFF) run signoff/albertite_trg_eco.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/albertite_trg_eco.release || status=1; \
 	exit $$status
