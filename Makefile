@@ -57,7 +57,7 @@ FINAL_STAGE_albertite_trg := 11_eco
 # stages' inputs
 FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: all tile top eco-rtl eco-gds equiv-eco eco-wires sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
+.PHONY: all tile top eco-rtl eco-gds equiv-eco eco-wires eco-paths sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -213,6 +213,24 @@ eco-wires: $(ECO)/final.def
 	python3 eco/wire_report.py $(BUILD)/albertite_trg/final.def $< --touched $(ECO)/reports/nets_rerouted.txt \
 	    > $(ECO)/reports/wires.txt
 	tail -n 1 $(ECO)/reports/wires.txt
+
+# Worst paths through the ECO's new nets on sign-off's netlist and
+# parasitics: setup at the slow corner and hold at the fast one, in the
+# functional and shift modes
+# Mode, corner, check
+define eco_paths_run
+MODE=$(1) CORNER=$(2) CHECK=$(3) LIBS="$(call worst_libs,albertite_trg_eco,$(2))" \
+    NETLIST=$(SIGNOFF_OUT)/albertite_trg_eco/layout/final.v SPEF=$(SIGNOFF_OUT)/albertite_trg_eco/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
+    $(CHECK_PIN) sta -no_init -exit eco/paths.tcl > $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt 2>&1 \
+    || { tail -n 5 $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt; exit 1; }
+grep -q '^eco paths' $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt
+grep -m 3 -E 'slack \((MET|VIOLATED)\)' $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt | sed 's/^/$(1)-$(2)-$(3): /'
+endef
+eco-paths:
+	@mkdir -p $(ECO)/reports
+	$(call eco_paths_run,func,slow,setup)
+	$(call eco_paths_run,func,fast,hold)
+	$(call eco_paths_run,shift,fast,hold)
 
 # The ECO's routed netlist proved against the patched RTL
 equiv-eco: $(ECO)/final.def $(ECO)/0_synth.v
