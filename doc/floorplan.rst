@@ -268,8 +268,8 @@ which stands within 100 um of those multiplexer cells.
    * - ``spare_trigger_sdfrbpq_1_0``
      - trigger
      - 1975.2, 1077.3
-     - ``TRIGGERED`` register, on the trigger state's clock leaf and scan
-       chain 6
+     - ``TRIGGERED`` register, on the trigger state's clock leaf and the
+       chain from ``scan_in[22]``
    * - ``spare_trigger_a21o_1_0``
      - trigger
      - 2012.6, 1081.1
@@ -308,8 +308,9 @@ which stands within 100 um of those multiplexer cells.
 Of the twelve logic cells of each group (the two tie cells aside), the
 trigger group keeps 9 free, writer 1 keeps 8, writer 2 and the register
 group 11 each, and the twelve other groups all 12: 183 of 192 in all, 31 of
-the 32 flops. The free ones stay tied and off the chains. The ECO's chain 6
-is 601 flops long, the others 600 or 601.
+the 32 flops. The free ones stay tied and off the chains. The chain from
+``scan_in[22]`` is now 601 flops long, as the one from ``scan_in[16]`` is,
+and the other six 600.
 
 Clock tree
 ----------

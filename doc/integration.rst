@@ -17,12 +17,12 @@ Hand-off views
 ``make handoff`` builds the views of the macro from a clean checkout. It
 first brings the layout of both levels up to date, then writes the views into
 ``build/handoff/`` from each level's final routed database and its sign-off
-run, checks the folder and ends with the timebase budget run below. Since
-release 1.3 the top's views come from its own routed layout
-(``build/albertite_trg``, ``final.def`` ``81bae00d``, layout
-albertite_trg-13) and its sign-off run, signoff-08. Release 1.3 lays the
-top out again from synthesis on release 1.2's outline, supply grid and pin
-placement, and there is no timing ECO any more. The tile's views come from
+run, checks the folder and ends with the timebase budget run below. From
+release 1.4 the top's views come from the metal-only ECO on release 1.3's
+routed top (``build/albertite_trg_eco``, record albertite_trg_eco-02) and
+its sign-off run, signoff-09. Release 1.3's top (``build/albertite_trg``,
+``final.def`` ``81bae00d``) is still built and signed off by ``make
+signoff``, since the ECO starts from it. The tile's views come from
 the tile of release 1.1 (``final.def`` ``0061c8b1``), which is unchanged.
 The views are written only from a sign-off run of the current layout, and
 ``make handoff-files`` stops when the layout has changed since that run.
@@ -657,15 +657,16 @@ chains).
    * - 4c+1 to 4c+3
      - tile ``u_channel<c>``
      - 359
-   * - 16
+   * - 16, 22
      - top
      - 601
-   * - 17 to 23
+   * - 17 to 21, 23
      - top
      - 600
 
-That makes 10,549 scan flops, the memory test's registers among them, and a
-full load takes 601 shift cycles (24.0 us at 25 MHz). The divider register
+That makes 10,550 scan flops, the memory test's registers and the
+``TRIGGERED`` register of release 1.4 among them, and a full load takes 601
+shift cycles (24.0 us at 25 MHz). The divider register
 of ``axi_clk`` is a scan flop but stays off the chains, because as a chain
 member its output net would carry both shift data and the source of the
 divided clock. It holds its state during shift. The SRAMs see no access
@@ -745,7 +746,7 @@ every SRAM.
 Spare cells
 ~~~~~~~~~~~
 
-224 spare cells stand in the top's rows in 16 groups of 14, beside each
+224 spare cells stood in the top's rows in 16 groups of 14, beside each
 channel's deskew ring and tracker, qualifier and record writer, the
 register file, the AXI slave, the trigger and the memory test controller
 (*Albertite-TRG floorplan*, section Spare cells). Each group has two flops
@@ -753,6 +754,39 @@ register file, the AXI slave, the trigger and the memory test controller
 AND-OR and an AND-OR-invert cell, and its own tie cells. Their inputs are
 tied, their outputs open, and they are in no chain, so a metal-only change
 can rewire them. Their places are in the layout's ``reports/spares.txt``.
+Release 1.4 took nine of them into use (*Albertite-TRG floorplan*, section
+Spare cells in use from release 1.4); 183 logic cells, 31 of them flops,
+stay free and tied.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only revision of release 1.3. Every layer below
+Metal1 is release 1.3's (``make check-base-layers``), so the chip's base
+masks need not change. Ports, pin shapes, pin order and outline are
+release 1.3's, which are release 1.2's.
+
+For software, two register bits change. ``ID[7:4]`` ``REVISION`` reads 1
+(0x5447_0018 at NCOEF 8): software that identifies the block should test
+``ID[31:16]`` alone, and ``REVISION`` tells it whether ``TRIGGERED`` exists.
+``STATUS[3]`` ``TRIGGERED`` is set by the trigger strobe and cleared by the
+next arm edge that the trigger takes and by a core reset; with ``ARMED`` it
+tells a trigger that fired from one that was never armed (*Albertite-TRG
+specification*, section Combine and trigger, gives the four pairs). Every
+other bit and every output is release 1.3's in every cycle (``make
+check-compare``).
+
+For the chip, the views are written again from the ECO's layout: the
+abstract is release 1.3's in every pin, the netlist has the rewired spare
+cells, and the timing models and parasitics follow the new wires. The
+``TRIGGERED`` register takes the group's spare scan flop and joins the
+chain from ``scan_in[22]``, between two trigger registers on its own clock
+leaf. Kept off the chains, the register and its next-state logic could be
+neither set nor observed by a scan test, and the read terms behind it only
+through the register file. In the chain it costs one flop: that chain is
+now 601 flops long, as the one from ``scan_in[16]`` is, so a full load
+still takes 601 shift cycles, and test patterns made for release 1.3 would
+need the new bit.
 
 Fill and density
 ----------------
