@@ -57,3 +57,11 @@ signoff-08,trg_channel,final (clean make signoff of the release 1.3 commit),0.33
 signoff-08,albertite_trg,final (clean make signoff of the release 1.3 commit),0.23,0.00,0.04,0,0,583237
 release-06,trg_channel,final (make release after signoff-08),0.33,0.00,0.05,0,0,218434
 release-06,albertite_trg,final (make release after signoff-08),0.23,0.00,0.04,0,0,583237
+albertite_trg_eco-02,albertite_trg_eco,final 0af1ddcf (read terms ORed at the read data register; -0.553 ns in the ECO's timing; not kept),-0.55,not recorded,0.03,0,0,not recorded
+albertite_trg_eco-02,albertite_trg_eco,final b43304a8 (read terms on the read multiplexer's inputs with slack; metal-only),0.23,0.00,0.04,0,0,583237
+signoff-09,trg_channel,final (clean make signoff of the release 1.4 commit),0.33,0.00,0.05,0,0,218434
+signoff-09,albertite_trg,final (release 1.3's top in the same run),0.23,0.00,0.04,0,0,583237
+signoff-09,albertite_trg_eco,final (release 1.4's ECO top in the same run),0.23,0.00,0.04,0,0,583237
+release-07,trg_channel,final (make release after signoff-09),0.33,0.00,0.05,0,0,218434
+release-07,albertite_trg,final (make release after signoff-09),0.23,0.00,0.04,0,0,583237
+release-07,albertite_trg_eco,final (make release after signoff-09),0.23,0.00,0.04,0,0,583237
