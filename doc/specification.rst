@@ -789,3 +789,12 @@ the clock tree, run albertite_trg-13), and the RTL is frozen again at
 commit ``a77e0ce``, the last one to change ``rtl/``. That commit only made
 an assertion wait for the first reset, after the tile's sign-off failed on
 it; the synthesized netlist did not change. The outline is unchanged.
+
+The freeze was lifted for release 1.4 alone, for ``TRIGGERED`` and
+``REVISION`` (section Combine and trigger), whose specification and model
+came before the RTL. The change is the patch ``eco/rtl.patch`` on the
+frozen ``rtl/``, which stays at ``a77e0ce`` so that release 1.3's top is
+built exactly as the ECO's start. The RTL is frozen again with the patch
+as committed in ``1dc43fa``, and the testbench and its cases are locked
+again as they stand at ``229ab33``, the commit that release 1.4 was signed
+off from. The outline and every layer below Metal1 are unchanged.
