@@ -3,7 +3,10 @@ release-07: make release of release 1.4
 
 ``make release`` ran on the build of run signoff-09 (fresh clone of commit
 ``229ab33``), after its sign-off runs had recorded their figures in that
-clone's ``runs/signoff.csv``. It signs off all three configurations with
+clone's ``runs/signoff.csv``. A release run compares the figures with that
+record and refuses ``--record`` (``SIGNOFF ERROR: CI and releases compare
+figures with the record``, seen on a first start with it), so the release
+runs compared them: every record check passed. It signs off all three configurations with
 the release bars, each into a folder of its own, and took 25 minutes. Make
 ended with status 0 and ``signoff/pending`` is empty::
 
