@@ -14,10 +14,11 @@ and host accesses, and rows MB-1 to MB-16 give the fixes now in
 *Albertite-TRG specification*, section Memory test, and *Albertite-TRG
 interface*, section Memory test registers. The metal-only change of
 release 1.4 (``TRIGGERED`` and ``REVISION``) was reviewed from its plan,
-the specification's new text, the RTL patch and the ECO script, before the
-ECO's layout was built by make, with the faults sought in the flag's cycles,
-the reset and clock crossings into the read data, scan and the long wire
-(rows MC-1 to MC-7). Each row gives the failing
+the specification's new text, the RTL patch and the ECO script, while the
+ECO's first layouts were being tried and before its signed-off build, with
+the faults sought in the flag's cycles, the reset and clock crossings into
+the read data, scan and the long wire (rows MC-1 to MC-7). No row asked
+for a change of the layout; the fixes are in the specification. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. "Bench" names a run of the top-level testbench by its
 plusargs, "memory bench" a case of the memory test's testbench as
