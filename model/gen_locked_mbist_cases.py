@@ -14,7 +14,7 @@ from gen_cases import (  # noqa: E402
 from trg_mbist import (  # noqa: E402
     DONE_EDGE, SRAMS, WORDS, Array, Fault, busy_at, done_at, run_test)
 from trg_model import (  # noqa: E402
-    CHANNELS, ID, OKAY, RELEASE, REC_PTR, SLVERR, STATUS, TRK_INIT,
+    CHANNELS, ID, OKAY, RELEASE, REC_PTR, REVISIONS, SLVERR, STATUS, TRK_INIT,
     WINDOW_BASE, TrgModel, channel_address, record_address)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -276,9 +276,9 @@ class LockedCase(CaseBuilder):
 
     # Output
 
-    def write_files(self):
+    def write_files(self, root=None):
         self.finish()
-        folder = case_folder(CASES, self.name, self.revision)
+        folder = case_folder(root or CASES, self.name, self.revision)
         os.makedirs(folder, exist_ok=True)
         triggers = []
         for t in self.model.triggers:
@@ -496,8 +496,9 @@ def case_mbist_coupling():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--revision", type=int, choices=(0, 1), default=0,
-                        help="metal revision of the top: 0 for release 1.3's cases, 1 for release 1.4's")
+    parser.add_argument("--revision", type=int, choices=REVISIONS, default=0,
+                        help="revision of the top: 0 for release 1.3's cases, 1 for release 1.4's, 2 for 2.0's")
+    parser.add_argument("--root", default=CASES, help="folder that takes the case folders (default: tests/cases)")
     parser.add_argument("names", nargs="*", help="cases to write (default: both)")
     arguments = parser.parse_args()
     CaseBuilder.revision = arguments.revision
@@ -508,7 +509,7 @@ def main():
         if selected and name not in selected:
             continue
         case = builder()
-        meta = case.write_files()
+        meta = case.write_files(arguments.root)
         print(f"{name}: {meta[0]} pairs, {meta[1]} operations, {len(case.model.triggers)} triggers, "
               f"{summary(case)}")
         print(f"  {plusargs(name)}")

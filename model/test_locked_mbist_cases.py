@@ -28,6 +28,8 @@ class Plusargs(unittest.TestCase):
     def test_runs_in_the_design_description(self):
         with open(os.path.join(ROOT, "designs", "albertite_trg.json")) as handle:
             runs = json.load(handle)["bench"]["plusargs"]
+        # The top's runs name the revision of the cases that they read
+        runs = [" ".join(word for word in run.split() if not word.startswith("+revision=")) for run in runs]
         for name in FAULTS:
             self.assertIn(plusargs(name), runs)
 

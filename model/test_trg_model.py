@@ -155,6 +155,12 @@ class Triggered(unittest.TestCase):
         self.assertEqual(TrgModel().read(ID), (0x54470008, OKAY))
         self.assertEqual(TrgModel(6, revision=1).read(ID), (0x54470016, OKAY))
 
+    def test_release_2_0_in_id(self):
+        self.assertEqual(TrgModel(revision=2).read(ID), (0x54470028, OKAY))
+        self.assertEqual(TrgModel(6, revision=2).read(ID), (0x54470026, OKAY))
+        with self.assertRaises(ModelError):
+            TrgModel(revision=3)
+
     def test_set_by_strobe_and_held(self):
         model = self.model()
         self.assertEqual(self.status(model), 0)
@@ -231,6 +237,12 @@ class Triggered(unittest.TestCase):
         model.set_autoarm(1)
         with self.assertRaises(ModelError):
             model.arm_with_next_strobe("wait")
+
+    def test_release_2_0_keeps_the_flag(self):
+        model = self.model(revision=2)
+        model.arm()
+        self.assertEqual(self.bursts(model), 1)
+        self.assertEqual(self.status(model), 0x8)
 
     def test_release_1_3_reads_no_flag(self):
         model = self.model(revision=0)

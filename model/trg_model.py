@@ -9,6 +9,9 @@ MASK32 = 0xFFFFFFFF
 OKAY = 0
 SLVERR = 2
 
+# REVISION field of ID by release: 0 up to 1.3, 1 for 1.4, 2 for 2.0
+REVISIONS = (0, 1, 2)
+
 # Register addresses
 ID = 0x0000
 CTRL = 0x0004
@@ -200,6 +203,8 @@ class TrgModel:
     """Whole block, one call of advance() per step, operations between steps."""
 
     def __init__(self, ncoef=8, spacing=24, revision=0):
+        if revision not in REVISIONS:
+            raise ModelError(f"no release has REVISION {revision}")
         self.ncoef = ncoef
         self.spacing = spacing
         self.revision = revision

@@ -45,10 +45,25 @@ module albertite_trg (
 
   localparam int NCOEF = 8;
 
+  // Second stages of the core reset: west and commit, each spine, each
+  // tile, the trigger and the memory test
+  localparam int CoreWest    = 0;
+  localparam int CoreSpine   = 1;
+  localparam int CoreChannel = 5;
+  localparam int CoreTrigger = 9;
+  localparam int CoreMbist   = 10;
+  localparam int CoreLeaves  = 11;
+
+  // Second stages of the AXI reset: slave, register file, commit pipeline
+  localparam int AxiSlave    = 0;
+  localparam int AxiRegister = 1;
+  localparam int AxiCommit   = 2;
+  localparam int AxiLeaves   = 3;
+
   // Clocks and resets
   logic                  axi_clk;
-  logic                  core_rst_n;
-  logic                  axi_rst_n;
+  logic [10:0]           core_rst_n;
+  logic [2:0]            axi_rst_n;
   logic                  core_ready;
   logic                  divider_restart;
 
@@ -79,6 +94,7 @@ module albertite_trg (
   logic [3:0]            qualified;
   logic [3:0]            end_half;
   logic                  armed;
+  logic                  triggered;
 
   // Records
   logic [3:0][23:0]      tile_threshold;
@@ -141,7 +157,9 @@ module albertite_trg (
   logic [3:0][15:0]      gmax;
 
   // Resets, the AXI clock and its forwarded copy
-  trg_reset_sync u_core_reset_sync (
+  trg_reset_sync #(
+    .LEAVES (CoreLeaves)
+  ) u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
@@ -150,7 +168,7 @@ module albertite_trg (
 
   trg_reset_release u_reset_release (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[CoreWest]),
     .core_ready      (core_ready),
     .divider_restart (divider_restart)
   );
@@ -162,7 +180,9 @@ module albertite_trg (
     .axi_clk   (axi_clk)
   );
 
-  trg_reset_sync u_axi_reset_sync (
+  trg_reset_sync #(
+    .LEAVES (AxiLeaves)
+  ) u_axi_reset_sync (
     .clk         (axi_clk),
     .reset_in_n  (s_axi_aresetn),
     .test_mode   (test_mode),
@@ -177,7 +197,7 @@ module albertite_trg (
   // West inputs and the enable tree
   trg_input_stage u_input_stage (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[CoreWest]),
     .scan_en         (scan_en),
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
@@ -191,7 +211,7 @@ module albertite_trg (
     .NCOEF (NCOEF)
   ) u_sample_counter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[CoreWest]),
     .scan_en      (scan_en),
     .advance      (advance_combine),
     .index_base   (index_base),
@@ -201,7 +221,7 @@ module albertite_trg (
   // Channel 0
   trg_spine_channel u_spine0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[CoreSpine + 0]),
     .scan_en        (scan_en),
     .advance        (advance_channel[0]),
     .core_ready     (core_ready),
@@ -252,7 +272,7 @@ module albertite_trg (
 
   trg_channel u_channel0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[CoreChannel + 0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[0+:4]),
     .scan_out      (tile_scan_out[0]),
@@ -291,7 +311,7 @@ module albertite_trg (
   // Channel 1
   trg_spine_channel u_spine1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[CoreSpine + 1]),
     .scan_en        (scan_en),
     .advance        (advance_channel[1]),
     .core_ready     (core_ready),
@@ -342,7 +362,7 @@ module albertite_trg (
 
   trg_channel u_channel1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[CoreChannel + 1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[4+:4]),
     .scan_out      (tile_scan_out[1]),
@@ -381,7 +401,7 @@ module albertite_trg (
   // Channel 2
   trg_spine_channel u_spine2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[CoreSpine + 2]),
     .scan_en        (scan_en),
     .advance        (advance_channel[2]),
     .core_ready     (core_ready),
@@ -432,7 +452,7 @@ module albertite_trg (
 
   trg_channel u_channel2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[CoreChannel + 2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[8+:4]),
     .scan_out      (tile_scan_out[2]),
@@ -471,7 +491,7 @@ module albertite_trg (
   // Channel 3
   trg_spine_channel u_spine3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[CoreSpine + 3]),
     .scan_en        (scan_en),
     .advance        (advance_channel[3]),
     .core_ready     (core_ready),
@@ -522,7 +542,7 @@ module albertite_trg (
 
   trg_channel u_channel3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[CoreChannel + 3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[12+:4]),
     .scan_out      (tile_scan_out[3]),
@@ -561,7 +581,7 @@ module albertite_trg (
   // Combine and trigger (east)
   trg_trigger u_trigger (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[CoreTrigger]),
     .advance         (advance_combine),
     .trig_arm        (trig_arm),
     .ch_en           (ch_en),
@@ -577,14 +597,15 @@ module albertite_trg (
     .trig_mask       (trig_mask),
     .trig_frac       (trig_frac),
     .trig_frac_valid (trig_frac_valid),
-    .armed           (armed)
+    .armed           (armed),
+    .triggered       (triggered)
   );
 
   // Coefficient commit, core side
   trg_commit_pipe u_commit_pipe (
     .clk          (clk),
-    .rst_n        (core_rst_n),
-    .axi_rst_n    (axi_rst_n),
+    .rst_n        (core_rst_n[CoreWest]),
+    .axi_rst_n    (axi_rst_n[AxiCommit]),
     .core_ready   (core_ready),
     .commit_start (commit_start),
     .coef_load    (coef_load),
@@ -594,7 +615,7 @@ module albertite_trg (
   // Memory test of the four SRAMs
   trg_mbist u_mbist (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[CoreMbist]),
     .scan_en         (scan_en),
     .core_ready      (core_ready),
     .start_strobe    (mbist_start),
@@ -616,7 +637,7 @@ module albertite_trg (
   // AXI4-Lite slave and register file (north)
   trg_axi_slave u_axi_slave (
     .axi_clk        (axi_clk),
-    .rst_n          (axi_rst_n),
+    .rst_n          (axi_rst_n[AxiSlave]),
     .core_ready     (core_ready),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
@@ -658,7 +679,7 @@ module albertite_trg (
     .NCOEF (NCOEF)
   ) u_register_file (
     .axi_clk        (axi_clk),
-    .rst_n          (axi_rst_n),
+    .rst_n          (axi_rst_n[AxiRegister]),
     .address        (register_address),
     .write          (register_write),
     .write_data     (register_write_data),
@@ -668,6 +689,7 @@ module albertite_trg (
     .record_access  (record_access),
     .core_in_reset  (core_in_reset),
     .armed          (armed),
+    .triggered      (triggered),
     .commit_busy    (commit_busy),
     .record_pointer (record_pointer),
     .wrapped        (wrapped),

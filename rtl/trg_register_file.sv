@@ -17,6 +17,7 @@ module trg_register_file #(
   // Status
   input  logic                  core_in_reset,
   input  logic                  armed,
+  input  logic                  triggered,
   input  logic                  commit_busy,
   input  logic [3:0][7:0]       record_pointer,
   input  logic [3:0]            wrapped,
@@ -74,7 +75,9 @@ module trg_register_file #(
   localparam logic [3:0] OffRecPtr  = 4'h8;
   localparam logic [3:0] OffThresh  = 4'h9;
 
-  localparam logic [31:0] IdValue = 32'h5447_0000 + 32'(NCOEF);
+  // Revision in ID[7:4]
+  localparam logic [3:0]  Revision = 4'd2;
+  localparam logic [31:0] IdValue  = 32'h5447_0000 + {24'h0, Revision, 4'h0} + 32'(NCOEF);
 
   logic [31:0] strobe_mask;
   logic        coef_block;
@@ -263,7 +266,7 @@ module trg_register_file #(
     end else if (address == AddrCtrl) begin
       read_data = {28'h0, ch_en};
     end else if (address == AddrStatus) begin
-      read_data = {29'h0, commit_busy, armed && !core_in_reset, core_in_reset};
+      read_data = {28'h0, triggered && !core_in_reset, commit_busy, armed && !core_in_reset, core_in_reset};
     end else if (address == AddrMbistStatus) begin
       read_data = {24'h0, mbist_done ? mbist_fail : 4'h0, 2'h0, mbist_done, mbist_busy};
     end else if (result_block) begin

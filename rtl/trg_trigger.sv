@@ -28,7 +28,8 @@ module trg_trigger (
   output logic [3:0]      trig_mask,
   output logic [5:0]      trig_frac,
   output logic            trig_frac_valid,
-  output logic            armed
+  output logic            armed,
+  output logic            triggered
 );
 
   typedef enum logic [1:0] {
@@ -44,6 +45,7 @@ module trg_trigger (
   logic            arm_edge;
   logic            arm_pending_q;
   logic            advanced_q;
+  logic            triggered_q;
 
   logic [3:0][1:0] end_age_q;
   logic [3:0][5:0] end_frac_q;
@@ -161,6 +163,18 @@ module trg_trigger (
     end
   end
 
-  assign armed = (state_q == Armed);
+  // Host flag: the strobe wins over an arm edge taken at the same edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triggered_q <= 1'b0;
+    end else if (fire) begin
+      triggered_q <= 1'b1;
+    end else if (arm_edge) begin
+      triggered_q <= 1'b0;
+    end
+  end
+
+  assign armed     = (state_q == Armed);
+  assign triggered = triggered_q;
 
 endmodule
