@@ -38,12 +38,15 @@ lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
 # there. The regions end on the gcell grid, which starts at the die's
 # corner, since a gcell that a region only touches takes its cut too. At
 # the north mouth of the gap that left 3 um at the small cut, and the gcell
-# above it overflowed.
+# above it overflowed. From release 2.0 the reset nets of the groups leave
+# the synchronizers in the north strip's middle and turn down into the gap,
+# and the first strip row over the mouth overflowed by one track (run
+# albertite_trg-14), so the strip's cut starts a row higher.
 set gcell 7.2
 set die [$block getDieArea]
 set grid_y [expr {[$die yMin] / $micron}]
 set spine_top [expr {$grid_y + (floor(($sram_bottom - $grid_y) / $gcell) - 1) * $gcell}]
-set strip_bottom [expr {$grid_y + (ceil(($sram_top - $grid_y) / $gcell) + 1) * $gcell}]
+set strip_bottom [expr {$grid_y + (ceil(($sram_top - $grid_y) / $gcell) + 2) * $gcell}]
 set spine [list $core_west $tile_top $core_east $spine_top]
 set north_strip [list $core_west $strip_bottom $core_east $core_top]
 puts "groute: Metal2 cut below [format %.2f $spine_top] um and above [format %.2f $strip_bottom] um"

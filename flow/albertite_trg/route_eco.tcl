@@ -186,6 +186,22 @@ foreach pin [get_pins -quiet u_axi_slave/*/D] {
     incr captured
 }
 puts "eco: $captured delay cells where capture-mode hold from a port was under 0.1 ns"
+
+# The SRAMs' data and address pins hold for 0.4 ns at the fast corner, and
+# in capture mode sign-off read +0.010 ns from a record writer's write data
+# register into SRAM 1's data pin (run albertite_trg-14), where functional
+# mode keeps more. Each SRAM input pin fed by a register whose capture-mode
+# hold keeps under 0.1 ns gets a delay cell at the pin.
+set sram_padded 0
+foreach pin [get_pins -quiet {u_record_ram*/u_sram/A_DIN* u_record_ram*/u_sram/A_ADDR* u_record_ram*/u_sram/A_BM*}] {
+    if {[get_property $pin slack_min] >= 0.1} {
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -buffer_name sram_hold_$sram_padded -net_name sram_hold_$sram_padded
+    incr sram_padded
+}
+puts "eco: $sram_padded delay cells where capture-mode hold into an SRAM was under 0.1 ns"
 set_mode func
 flow_constraints
 

@@ -26,3 +26,6 @@ set north_strip_height 105.84
 set placement_density 0.70
 
 source flow/albertite_trg/scan.tcl
+
+# Paths through clear arcs are timed from release 2.0
+source flow/albertite_trg/clear_arcs.tcl
