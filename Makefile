@@ -36,7 +36,7 @@ TILE_VIEWS := $(BUILD)/trg_channel/views
 MACRO_LIBS_trg_channel   :=
 MACRO_LIBS_albertite_trg  = $(SRAM_LIB_SLOW) $(wildcard $(TILE_VIEWS)/trg_channel_slow.lib)
 LAYOUT_DEPS_trg_channel   :=
-LAYOUT_DEPS_albertite_trg := $(TILE_VIEWS)/trg_channel.lef flow/albertite_trg/mend.tcl \
+LAYOUT_DEPS_albertite_trg := $(TILE_VIEWS)/trg_channel.lef flow/albertite_trg/mend.tcl flow/albertite_trg/clear_arcs.tcl \
     flow/albertite_trg/capture_place.tcl flow/albertite_trg/spares.tcl
 
 SCRIPT_1_floorplan := floorplan.tcl
@@ -57,7 +57,7 @@ FINAL_STAGE_albertite_trg := 11_eco
 # stages' inputs
 FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: all tile top eco-rtl eco-gds equiv-eco eco-wires eco-paths sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
+.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -162,93 +162,19 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
 	    -rd report=$(BUILD)/$(1)/reports/fill.txt $(FILL_ARGS_$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/fill.log
 endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call final_rules,$(level))))
-GDS_IN_albertite_trg_eco    := $(GDS_IN_albertite_trg)
-# The ECO's fill is redone on the metal layers alone; the fill below Metal1
-# is release 1.3's, copied from its GDS
-FILL_ARGS_albertite_trg_eco := $(FILL_ARGS_albertite_trg) -rd base_from=$(BUILD)/albertite_trg/final.gds
-LEFS_albertite_trg_eco       = $(LEFS_albertite_trg)
-$(foreach level,trg_channel albertite_trg albertite_trg_eco,$(eval $(call gds_rules,$(level))))
-$(BUILD)/albertite_trg_eco/fill.stamp: $(BUILD)/albertite_trg/final.gds
+$(foreach level,trg_channel albertite_trg,$(eval $(call gds_rules,$(level))))
 
 tile-gds: $(BUILD)/trg_channel/final.gds
 top-gds:
 	$(MAKE) views
 	$(MAKE) $(BUILD)/albertite_trg/final.gds
 
-# Release 1.4: a metal-only change of function on release 1.3's routed top,
-# in a folder of its own. Its RTL is release 1.3's with the patch in eco/,
-# applied to a copy and synthesized again for sign-off's equivalence; the
-# script rewires spare cells and routes the changed nets, and the GDS is
-# streamed and filled on the metal layers as the top is.
-ECO := $(BUILD)/albertite_trg_eco
-ECO_SCRIPTS := eco/albertite_trg.tcl eco/patch.tcl
-ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_albertite_trg))
-$(ECO)/rtl.stamp: $(RTL_albertite_trg) eco/rtl.patch FORCE
-	$(call update_stamp,$(filter-out FORCE,$^),)
-$(ECO_RTL) &: $(ECO)/rtl.stamp
-	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
-	cp $(RTL_albertite_trg) $(ECO)/rtl/
-	patch -s -p1 -d $(ECO) < eco/rtl.patch
-	touch $(ECO_RTL)
-eco-rtl: $(ECO_RTL)
-$(ECO)/0_synth.stamp: $(ECO_RTL) constraints/albertite_trg.func.sdc tools/synth.tcl tools/tools.mk $(MACRO_LIBS_albertite_trg) FORCE
-	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
-$(ECO)/0_synth.v: $(ECO)/0_synth.stamp
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	$(call synth_run,albertite_trg,$(ECO)/0_synth,constraints/albertite_trg.func.sdc,$(ECO_RTL),$(BOXES_albertite_trg),$(MACRO_LIBS_albertite_trg)) \
-	    2>&1 | tee $(ECO)/logs/0_synth.log > /dev/null
-	cp $(ECO)/0_synth/synth.v $@
-$(ECO)/eco.stamp: $(BUILD)/albertite_trg/final.def $(ECO_SCRIPTS) flow/albertite_trg/setup.tcl flow/albertite_trg/scan.tcl \
-        $(FLOW_LIB) constraints/albertite_trg.func.sdc $(LAYOUT_DEPS_albertite_trg) FORCE
-	$(call update_stamp,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
-$(ECO)/final.def: $(ECO)/eco.stamp
-	@mkdir -p $(ECO)/logs
-	ECO_BUILD=$(ECO) $(call pnr_run,albertite_trg,eco,$(FINAL_STAGE_albertite_trg),-,eco/albertite_trg.tcl) \
-	    2>&1 | tee $(ECO)/logs/eco.log > /dev/null
-	$(call pnr_unmatched_constraints,$(ECO)/logs/eco.log)
-	test -s $@
-# The ECO's wiring against release 1.3's: nets whose wiring changed and the
-# wire that the change added
-eco-wires: $(ECO)/final.def
-	python3 eco/wire_report.py $(BUILD)/albertite_trg/final.def $< --touched $(ECO)/reports/nets_rerouted.txt \
-	    > $(ECO)/reports/wires.txt
-	tail -n 1 $(ECO)/reports/wires.txt
-
-# Worst paths through the ECO's new nets on sign-off's netlist and
-# parasitics: setup at the slow corner and hold at the fast one, in the
-# functional and shift modes
-# Mode, corner, check
-define eco_paths_run
-MODE=$(1) CORNER=$(2) CHECK=$(3) LIBS="$(call worst_libs,albertite_trg_eco,$(2))" \
-    NETLIST=$(SIGNOFF_OUT)/albertite_trg_eco/layout/final.v SPEF=$(SIGNOFF_OUT)/albertite_trg_eco/parasitics/$(SIGNOFF_CORNER_$(2)).spef \
-    $(CHECK_PIN) sta -no_init -exit eco/paths.tcl > $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt 2>&1 \
-    || { tail -n 5 $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt; exit 1; }
-grep -q '^eco paths' $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt
-grep -m 3 -E 'slack \((MET|VIOLATED)\)' $(ECO)/reports/paths_$(1)-$(2)-$(3).rpt | sed 's/^/$(1)-$(2)-$(3): /'
-endef
-eco-paths:
-	@mkdir -p $(ECO)/reports
-	$(call eco_paths_run,func,slow,setup)
-	$(call eco_paths_run,func,fast,hold)
-	$(call eco_paths_run,shift,fast,hold)
-
-# The ECO's routed netlist proved against the patched RTL
-equiv-eco: $(ECO)/final.def $(ECO)/0_synth.v
-	rm -rf $(ECO)/equiv
-	mkdir -p $(ECO)/equiv/in
-	$(call equiv_reference,albertite_trg,$(ECO)/equiv/in/ref.v,$(ECO_RTL),$(MACRO_LIBS_albertite_trg),$(BOXES_albertite_trg))
-	$(call equiv_netlist,$(ECO)/final.v,$(ECO)/equiv/in/net.v)
-	cp -r $(ECO)/0_synth/stages $(ECO)/equiv/in/stages
-	$(call equiv_job,albertite_trg,$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(CELL_LIB_SLOW) $(MACRO_LIBS_albertite_trg)),'$(lib)')),$(EQUIV_CLOCKS_albertite_trg),$(EQUIV_HOLD_albertite_trg),$(EQUIV_KEYS_albertite_trg),$(ECO)/equiv/job.yaml)
-	$(call equiv_run,$(ECO)/equiv)
-eco-gds:
-	$(MAKE) top-gds
-	$(MAKE) $(ECO)/0_synth.v $(ECO)/final.gds
-
-# The released top is the ECO's; the project's checks and the hand-off read
-# it. A configuration's design is its name without _eco.
-TOP := albertite_trg_eco
-design_of = $(patsubst %_eco,%,$(1))
+# Release 2.0's top is laid out from the RTL; release 1.4's metal-only
+# change on release 1.3's top builds from its own commit (see the README).
+# The project's checks and the hand-off read the top. A configuration's
+# design is its name.
+TOP := albertite_trg
+design_of = $(1)
 
 # Hand-off of the macro: GDS, abstract, timing models with the clock
 # insertion from the clk pin and sign-off's parasitics by corner, both
@@ -380,7 +306,7 @@ handoff-files: $(HANDOFF)/trg_channel_fast.spef $(addprefix $(HANDOFF)/,$(HANDOF
 	grep -E '^(pass|netlist|hand-off)' $(BUILD)/checks/handoff.txt
 	grep -h '^insertion' $(HANDOFF_INSERTION)
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-handoff: eco-gds
+handoff: top-gds
 	$(MAKE) handoff-files
 	$(MAKE) handoff-budget handoff-budget-bad
 
@@ -465,17 +391,10 @@ runs/%.png: $(BUILD)/%/final.def flow/lib/picture.tcl
 # The top's picture leaves its TopMetal2 straps out, which would cover the
 # floorplan; a second picture shows them
 PICTURE_HIDE_albertite_trg := TopMetal2
-PICTURE_RESOLUTION_albertite_trg_eco := $(PICTURE_RESOLUTION_albertite_trg)
-PICTURE_HIDE_albertite_trg_eco       := $(PICTURE_HIDE_albertite_trg)
-# The ECO's picture is drawn from its GDS with the nets that it routed again
-# marked in white
-runs/albertite_trg_eco.png: $(BUILD)/albertite_trg_eco/final.gds flow/lib/picture_marked.py
-	$(PIN) klayout -zz -r flow/lib/picture_marked.py -rd gds=$< -rd def=$(BUILD)/albertite_trg_eco/final.def \
-	    -rd nets=$(BUILD)/albertite_trg_eco/reports/nets_rerouted.txt -rd out=$@ -rd width=1200 -rd hide="TopMetal2"
 runs/albertite_trg_grid.png: $(BUILD)/albertite_trg/final.def flow/lib/picture.tcl
 	LEFS="$(LEFS_albertite_trg)" DEF=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION_albertite_trg) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > /dev/null 2>&1
-pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png runs/albertite_trg_eco.png
+pictures: runs/trg_channel.png runs/albertite_trg.png runs/albertite_trg_grid.png
 
 # Pictures of a stage: make picture-trg_channel-5_repair
 RESOLUTION ?= 1.0
@@ -526,12 +445,13 @@ clean-%:
 
 FORCE:
 
-# Continuous integration, the README's test command: release 1.4's cases
-# against release 1.3's, the bench of the released top with coverage and
-# mutants and release 1.3's and the tile's benches, the memory test's cases
-# on the RTL with their bad inputs, the strict antenna deck's bad input, the
-# tile through global placement with its checks and the equivalence proof,
-# and the early sign-off of both levels
+# Continuous integration, the README's test command: the cases of each
+# release against the one before and against the model, the bench of the
+# top with coverage and mutants and the tile's bench, the directed runs
+# across both resets, the memory test's cases on the RTL with their bad
+# inputs, the strict antenna deck's bad input, the tile through global
+# placement with its checks and the equivalence proof, and the early
+# sign-off of both levels
 SIGNOFF  ?= signoff
 CI_CORES ?= 8
 
@@ -540,9 +460,8 @@ model-test:
 	python3 -m unittest discover -s model -q
 
 ci-bench: model-test
-	$(MAKE) eco-rtl check-cases check-cases-bad
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg_eco.ci
-	$(SIGNOFF) run signoff/albertite_trg.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.ci
+	$(MAKE) check-cases check-cases-bad
+	$(SIGNOFF) run signoff/albertite_trg.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.ci
 	$(SIGNOFF) run signoff/trg_channel.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/trg_channel.ci
 
 ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
@@ -550,6 +469,7 @@ ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
 	$(SIGNOFF) run signoff/albertite_trg.toml --early $(BUILD)/albertite_trg/0_synth.v -j $(CI_CORES) --out $(BUILD)/signoff/albertite_trg.early
 
 ci: ci-bench
+	$(MAKE) check-resets check-resets-bad
 	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-mbist-read-enable-bad check-mbist-writes-bad
 	$(MAKE) check-antenna-strict-bad
 	$(MAKE) ci-flow
@@ -569,7 +489,6 @@ CHECK_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 CHECK_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 CHECK_VIEWS_trg_channel   :=
 CHECK_VIEWS_albertite_trg  = $(TILE_VIEWS)/trg_channel_slow.lib
-CHECK_VIEWS_albertite_trg_eco = $(CHECK_VIEWS_albertite_trg)
 
 .PHONY: checks signoff check-level-files check-floorplan-layout check-flat check-flat-bad check-scan check-scan-bad \
     check-x check-x-bad check-compare check-compare-bad check-targets check-targets-bad
@@ -659,37 +578,34 @@ check-scan-bad: check-level-files $(CHECKS)/cells.v
 # No control output unknown once both resets have acted, on the RTL
 X_DESIGN := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP).json'))['files']))")
 X_FILES = $(X_DESIGN) $(wildcard tb/models/*.v) $(SRAM_MODELS) checks/x_after_reset_tb.sv
-check-x: $(ECO_RTL)
+check-x:
 	@mkdir -p $(CHECKS)
 	$(call check_sim_run,x_after_reset_tb,$(X_FILES),) 2>&1 | tee $(CHECKS)/x_after_reset.txt | grep -E '^(X-CHECK|unknown|ERROR)'
-check-x-bad: $(ECO_RTL)
+check-x-bad:
 	@mkdir -p $(CHECKS)
 	! $(call check_sim_run,x_after_reset_tb,$(X_FILES),+skip_core_reset) > $(CHECKS)/x_after_reset_bad.txt 2>&1
 	grep -E '^X-CHECK FAIL' $(CHECKS)/x_after_reset_bad.txt
 
 # Every output, tile input step and SRAM port equal to release 1.0's RTL in
 # every cycle, on random stimulus; 1.0's RTL comes from its freeze commit
-# with its modules renamed. COMPARE_RELEASE names the RTL compared, release
-# 1.4's unless given. Release 1.4 changes the read data of ID[7:4] and
+# with its modules renamed. Release 1.4 changed the read data of ID[7:4] and
 # STATUS[3], which the bench compares with REVISION and with TRIGGERED as the
-# specification gives them; release 1.3's RTL runs with no exception. The
-# bad inputs must fail it: the deskew ring's address read from the old tap
-# setting, two mutants that the bench leaves alive in sign-off (drawn there
-# in one channel, made here in all four): entry 4's gate open in every cycle
-# outside reset, and the qualifier's bounds gate with its enable inverted.
-# In release 1.4 two more must fail on the read data alone: TRIGGERED
-# cleared while the arm register holds 1 in place of at an arm edge, and an
-# arm edge at the strobe's edge winning over the strobe.
+# specification gives them, and release 2.0 reads REVISION 2 there and
+# changes no other output in any cycle. The bad inputs must fail it: the
+# deskew ring's address read from the old tap setting, two mutants that the
+# bench leaves alive in sign-off (drawn there in one channel, made here in
+# all four): entry 4's gate open in every cycle outside reset, and the
+# qualifier's bounds gate with its enable inverted. Two more must fail on the
+# read data alone: TRIGGERED cleared while the arm register holds 1 in place
+# of at an arm edge, and an arm edge at the strobe's edge winning over the
+# strobe. Releases 1.3 and 1.4 compare from their own commits.
 RELEASE_1_0_RTL := 109a51b
 COMPARE         := $(CHECKS)/release_compare
 COMPARE_SEEDS   := 1 2 3 4
-COMPARE_RELEASE ?= 1.4
-COMPARE_DESIGN_1.3   := designs/albertite_trg.json
-COMPARE_DESIGN_1.4   := designs/albertite_trg_eco.json
-COMPARE_REVISION_1.3 := 0
-COMPARE_REVISION_1.4 := 1
-COMPARE_BADS_1.3     := tap entry bounds
-COMPARE_BADS_1.4     := tap entry bounds arm_level arm_wins
+COMPARE_RELEASE ?= 2.0
+COMPARE_DESIGN_2.0   := designs/albertite_trg.json
+COMPARE_REVISION_2.0 := 2
+COMPARE_BADS_2.0     := tap entry bounds arm_level arm_wins
 COMPARE_RTL := $(if $(COMPARE_DESIGN_$(COMPARE_RELEASE)),$(shell python3 -c "import json; \
     print(' '.join(json.load(open('$(COMPARE_DESIGN_$(COMPARE_RELEASE))'))['files']))"))
 define release_1_0_rtl
@@ -700,14 +616,14 @@ sed -E -i 's/\b(trg_[a-z_]+|albertite_trg)\b/r10_\1/g' $(COMPARE)/r10/rtl/*.sv
 endef
 COMPARE_FILES = $(wildcard tb/models/*.v) $(SRAM_MODELS) $(COMPARE)/r10/rtl/*.sv checks/release_compare_tb.sv
 compare_run = $(call check_sim_run,release_compare_tb,$(1) $(COMPARE_FILES),+seed=$(2) +revision=$(COMPARE_REVISION_$(COMPARE_RELEASE)))
-check-compare: $(filter $(ECO)/%,$(COMPARE_RTL))
+check-compare:
 	$(release_1_0_rtl)
 	@status=0; for seed in $(COMPARE_SEEDS); do \
 	    $(call compare_run,$(COMPARE_RTL),$$seed) > $(COMPARE)/seed_$$seed.txt 2>&1 || status=1; \
 	    grep -E '^(compared|COMPARE)' $(COMPARE)/seed_$$seed.txt || { tail -n 3 $(COMPARE)/seed_$$seed.txt; status=1; }; \
 	    grep -q '^COMPARE PASS' $(COMPARE)/seed_$$seed.txt || status=1; \
 	done; exit $$status
-check-compare-bad: $(filter $(ECO)/%,$(COMPARE_RTL))
+check-compare-bad:
 	$(release_1_0_rtl)
 	@status=0; for bad in $(COMPARE_BADS_$(COMPARE_RELEASE)); do \
 	    rm -rf $(COMPARE)/bad_$$bad && mkdir -p $(COMPARE)/bad_$$bad && cp $(COMPARE_RTL) $(COMPARE)/bad_$$bad/ || exit 1; \
@@ -815,11 +731,15 @@ include checks/power.mk
 # Release 1.4's cases against release 1.3's: make check-cases
 include checks/cases.mk
 
+# Host transfers across both resets: make check-resets
+include checks/resets.mk
+
 # Strict antenna deck on the released top
 include checks/antenna.mk
 
-# Masks below Metal1 of the ECO's top against release 1.3's: make check-base-layers
-include checks/base_layers.mk
+# Paths through the clear and preset arcs of the top with its tiles flat:
+# make check-clear-arcs
+include checks/clear_arcs.mk
 
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables
@@ -840,26 +760,25 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
     power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
-    check-base-layers check-base-layers-bad check-antenna-strict check-antenna-strict-bad check-cases check-cases-bad
+    check-antenna-strict check-antenna-strict-bad check-cases check-cases-bad \
+    check-clear-arcs check-clear-arcs-bad check-resets check-resets-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \
 	        || { echo "checks: $$target failed"; status=1; }; \
 	done; exit $$status
 
-# Both levels from synthesis to GDS and release 1.3's top, the ECO on it,
-# sign-off of the tile, release 1.3's top and the ECO's, and the project's
+# Both levels from synthesis to GDS, sign-off of each, and the project's
 # checks; every step runs, and the target fails if any failed
 SIGNOFF_CORES ?= 8
 # --record writes each run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) tile-gds
-	$(MAKE) eco-gds
+	$(MAKE) top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -869,9 +788,8 @@ signoff:
 .PHONY: release
 release:
 	$(MAKE) tile-gds
-	$(MAKE) eco-gds
+	$(MAKE) top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/trg_channel.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/trg_channel.release || status=1; \
 	$(SIGNOFF) run signoff/albertite_trg.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/albertite_trg.release || status=1; \
-	$(SIGNOFF) run signoff/albertite_trg_eco.toml --release -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/albertite_trg_eco.release || status=1; \
 	exit $$status

@@ -12,11 +12,11 @@ CAPTURE_PLACED := $(BUILD)/albertite_trg/4_gplace.v $(BUILD)/trg_channel/4_gplac
 CAPTURE_REPORT_TOP  := $(BUILD)/albertite_trg/reports/scan_chains.txt
 CAPTURE_REPORT_TILE := $(BUILD)/trg_channel/reports/scan_chains.txt
 
-# The released top: its synthesized netlist and chain report, and the spare
-# flops that its metal-only change took into use, by their registers' names
+# The released top: its synthesized netlist and chain report, and any spare
+# flops that a metal-only change took into use, by their registers' names
+# (none in release 2.0)
 CAPTURE_REFERENCE_FINAL := $(BUILD)/$(TOP)/0_synth.v
 CAPTURE_REPORT_FINAL    := $(BUILD)/$(TOP)/reports/scan_chains.txt
-CAPTURE_USED_albertite_trg_eco := --used 'spare_trigger_sdfrbpq_1_0=u_trigger/triggered_q$$_DFFE_PN0P_'
 CAPTURE_USED_FINAL = $(CAPTURE_USED_$(TOP))
 
 # Chains, include files and the renamed reference: top and tile netlists,

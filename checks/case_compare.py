@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Compare the bench cases of a metal revision with release 1.3's.
+"""Compare the bench cases of a revision of the top with an earlier revision's, or with the generators' output.
 
 A revised case must hold the same pairs, operations, records and triggers as
-release 1.3's case of its name. Only the expected data of reads of ID and
-STATUS may differ, and only in ID[7:4] (REVISION, which reads the revision)
-and STATUS[3] (TRIGGERED, which release 1.3 reads as 0).
+the base revision's case of its name. Only the expected data of reads of ID
+and STATUS may differ: ID[7:4] (REVISION, which reads the revision) always,
+and STATUS[3] (TRIGGERED) only where the base revision has no such flag and
+reads it as 0.
+
+With --regenerated, every generated file under the committed folder must
+equal the file of the same path that the generators wrote again, byte for
+byte. Folders that no generator writes are listed with their reason.
 """
 import argparse
 import os
@@ -22,6 +27,26 @@ ID = 0x0000
 STATUS = 0x0008
 REVISION_FIELD = 0xF0
 TRIGGERED_FIELD = 0x8
+
+# Release of each REVISION value, and the first revision with TRIGGERED
+RELEASES = {0: "1.3", 1: "1.4", 2: "2.0"}
+TRIGGERED_FROM = 1
+
+# Committed folders under tests/cases that no generator writes
+NOT_GENERATED = {
+    "antenna_bad": "bad input of check-antenna-strict-bad, a layout script",
+    "budget_bad": "bad input of handoff-budget-bad, a constraint script",
+    "case_compare_bad": "bad inputs of check-cases-bad, cut from the gaps case and edited",
+    "clear_arcs_bad": "bad input of check-clear-arcs-bad, a list of don't-care registers",
+    "fill_timing_bad": "bad inputs of fill-timing-bad, a shape list and a sign-off run's files",
+    "flat_bad": "bad input of check-flat-bad, a timing script",
+    "floorplan_bad": "bad input of check-floorplan-bad, layout settings",
+    "flow_bad": "bad inputs of check-flow-bad, a layout script and constraints",
+    "mbist_writes_bad": "bad input of check-mbist-writes-bad, a patch of the RTL",
+    "power_bad": "bad input of power-tables-bad, a power report",
+    "targets_bad": "bad inputs of check-targets-bad, layouts and reports",
+    "worst_paths_bad": "bad inputs of worst-paths-bad, timing reports and logs",
+}
 
 
 class CaseFailure(Exception):
@@ -60,9 +85,14 @@ def describe_op(word):
             f"data 0x{word & 0xFFFFFFFF:08x}")
 
 
-def compare_ops(base, revised, revision):
+def flag_added(base_revision, revision):
+    return base_revision < TRIGGERED_FROM <= revision
+
+
+def compare_ops(base, revised, base_revision, revision):
     """Operation by operation; returns the numbers of ID and STATUS reads whose data differ."""
     changed = {ID: 0, STATUS: 0}
+    base_release = RELEASES[base_revision]
     for number, (old, new) in enumerate(zip(base, revised)):
         if old >> 32 != new >> 32:
             raise CaseFailure(f"ops.hex operation {number} differs: {describe_op(new)} against {describe_op(old)}")
@@ -75,19 +105,22 @@ def compare_ops(base, revised, revision):
                 raise CaseFailure(f"ops.hex operation {number} differs: {describe_op(new)} against {describe_op(old)}")
             continue
         if address == ID:
-            allowed = REVISION_FIELD
-            if old_data & allowed:
-                raise CaseFailure(f"ops.hex operation {number}: release 1.3's ID read expects REVISION "
-                                  f"{old_data >> 4 & 0xF}, not 0")
+            allowed, field = REVISION_FIELD, "ID[7:4]"
+            if old_data >> 4 & 0xF != base_revision:
+                raise CaseFailure(f"ops.hex operation {number}: release {base_release}'s ID read expects REVISION "
+                                  f"{old_data >> 4 & 0xF}, not {base_revision}")
             if new_data >> 4 & 0xF != revision:
                 raise CaseFailure(f"ops.hex operation {number}: ID read expects REVISION {new_data >> 4 & 0xF}, "
                                   f"not {revision}")
-        else:
-            allowed = TRIGGERED_FIELD
+        elif flag_added(base_revision, revision):
+            allowed, field = TRIGGERED_FIELD, "STATUS[3]"
             if old_data & allowed:
-                raise CaseFailure(f"ops.hex operation {number}: release 1.3's STATUS read expects TRIGGERED")
+                raise CaseFailure(f"ops.hex operation {number}: release {base_release}'s STATUS read expects TRIGGERED")
+        else:
+            allowed, field = 0, ""
         if (old_data ^ new_data) & ~allowed:
-            raise CaseFailure(f"ops.hex operation {number}: read of 0x{address:04x} differs outside its new field: "
+            outside = f" outside {field}" if allowed else ""
+            raise CaseFailure(f"ops.hex operation {number}: read of 0x{address:04x} differs{outside}: "
                               f"0x{new_data:08x} against 0x{old_data:08x}")
         if old_data != new_data:
             changed[address] += 1
@@ -101,7 +134,7 @@ def first_difference(base, revised):
     return None
 
 
-def compare(base_folder, revised_folder, revision):
+def compare(base_folder, revised_folder, base_revision, revision):
     base = read_case(base_folder)
     revised = read_case(revised_folder)
     if base["meta"] != revised["meta"]:
@@ -119,43 +152,135 @@ def compare(base_folder, revised_folder, revision):
         number, old, new = difference
         raise CaseFailure(f"triggers.hex trigger {number} (combine pair {old >> 48 & 0xFFFFFF}) differs: "
                           f"0x{new:024x} against 0x{old:024x}")
-    return compare_ops(base["ops"], revised["ops"], revision)
+    return compare_ops(base["ops"], revised["ops"], base_revision, revision)
 
 
 def bench_cases(root):
     return sorted(name for name in os.listdir(root) if os.path.isfile(os.path.join(root, name, "meta.hex")))
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--base", default="tests/cases", help="folder of release 1.3's cases")
-    parser.add_argument("--revised", default="tests/cases/revision1", help="folder of the revision's cases")
-    parser.add_argument("--revision", type=int, default=1, help="the revision's REVISION field")
-    parser.add_argument("names", nargs="*", help="cases to compare (default: every case of the base folder)")
-    args = parser.parse_args()
-
+def compare_revisions(args):
+    if args.base_revision not in RELEASES or args.revision not in RELEASES or args.base_revision >= args.revision:
+        print(f"CASES FAIL: no comparison of REVISION {args.revision} with REVISION {args.base_revision}")
+        return 1
+    base_release = RELEASES[args.base_revision]
+    fields = "ID[7:4] and STATUS[3]" if flag_added(args.base_revision, args.revision) else "ID[7:4]"
     names = args.names or bench_cases(args.base)
     if not names:
         print(f"CASES FAIL: no case in {args.base}")
         return 1
+
     failures = 0
     for name in names:
         try:
-            changed = compare(os.path.join(args.base, name), os.path.join(args.revised, name), args.revision)
+            changed = compare(os.path.join(args.base, name), os.path.join(args.revised, name),
+                              args.base_revision, args.revision)
         except CaseFailure as failure:
             print(f"FAIL {name}: {failure}")
             failures += 1
             continue
-        print(f"{name}: same pairs, operations, records and triggers; {changed[ID]} ID and "
-              f"{changed[STATUS]} STATUS reads differ in their new fields")
+        reads = f"{changed[ID]} ID reads"
+        if flag_added(args.base_revision, args.revision):
+            reads += f" and {changed[STATUS]} STATUS reads"
+        print(f"{name}: same pairs, operations, records and triggers; {reads} differ in {fields}")
+
     others = sorted(set(bench_cases(args.revised)) - set(names)) if os.path.isdir(args.revised) else []
     if others and not args.names:
-        print(f"new in the revision, not compared: {', '.join(others)}")
+        if args.same_cases:
+            print(f"FAIL {', '.join(others)}: in the revision only")
+            failures += len(others)
+        else:
+            print(f"new in the revision, not compared: {', '.join(others)}")
     if failures:
-        print(f"CASES FAIL: {failures} of {len(names)} cases differ from release 1.3's beyond ID[7:4] and STATUS[3]")
+        print(f"CASES FAIL: {failures} of {len(names) + len(others)} cases differ from release {base_release}'s "
+              f"beyond {fields}")
         return 1
-    print(f"CASES PASS: {len(names)} cases differ from release 1.3's only in ID[7:4] and STATUS[3]")
+    print(f"CASES PASS: {len(names)} cases differ from release {base_release}'s only in {fields}")
     return 0
+
+
+def tree_files(root, skip=()):
+    files = set()
+    for folder, subfolders, names in os.walk(root):
+        relative = os.path.relpath(folder, root)
+        if relative == ".":
+            subfolders[:] = [name for name in subfolders if name not in skip]
+            relative = ""
+        files.update(os.path.join(relative, name) for name in names)
+    return files
+
+
+def differing_line(first, second):
+    with open(first, "rb") as handle:
+        old = handle.read()
+    with open(second, "rb") as handle:
+        new = handle.read()
+    if old == new:
+        return None
+    offset = next((index for index, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
+    return old.count(b"\n", 0, offset) + 1
+
+
+def compare_regenerated(args):
+    for folder in (args.committed, args.regenerated):
+        if not os.path.isdir(folder):
+            print(f"REGEN FAIL: {folder} is missing")
+            return 1
+    listed = sorted(name for name in NOT_GENERATED if os.path.isdir(os.path.join(args.committed, name)))
+    committed = tree_files(args.committed, skip=listed)
+    regenerated = tree_files(args.regenerated)
+    if not committed or not regenerated:
+        print(f"REGEN FAIL: no generated file in {args.committed if not committed else args.regenerated}")
+        return 1
+
+    # Files by set, a set being the folder that holds the case folders
+    sets = {}
+    for path in committed | regenerated:
+        sets.setdefault(os.path.dirname(os.path.dirname(path)), []).append(path)
+
+    failures = 0
+    for name in sorted(sets):
+        paths = sorted(sets[name])
+        same = 0
+        for path in paths:
+            if path not in regenerated:
+                print(f"FAIL {path}: committed, but no generator writes it")
+            elif path not in committed:
+                print(f"FAIL {path}: generated, but not committed")
+            else:
+                line = differing_line(os.path.join(args.committed, path), os.path.join(args.regenerated, path))
+                if line is None:
+                    same += 1
+                    continue
+                print(f"FAIL {path}: differs from the regenerated file at line {line}")
+            failures += 1
+        cases = len({os.path.dirname(path) for path in paths})
+        print(f"{os.path.join(args.committed, name) if name else args.committed}: {cases} cases, {same} of {len(paths)} files as generated")
+    for name in listed:
+        print(f"not generated: {os.path.join(args.committed, name)} ({NOT_GENERATED[name]})")
+
+    total = len(committed | regenerated)
+    if failures:
+        print(f"REGEN FAIL: {failures} of {total} files missing, extra or different")
+        return 1
+    print(f"REGEN PASS: {total} files in {len(sets)} sets equal the generators' output byte for byte")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--base", default="tests/cases", help="folder of the base revision's cases")
+    parser.add_argument("--base-revision", type=int, default=0, help="the base revision's REVISION field")
+    parser.add_argument("--revised", default="tests/cases/revision1", help="folder of the revision's cases")
+    parser.add_argument("--revision", type=int, default=1, help="the revision's REVISION field")
+    parser.add_argument("--same-cases", action="store_true", help="fail on a case that only the revision has")
+    parser.add_argument("--committed", default="tests/cases", help="folder of the committed case sets")
+    parser.add_argument("--regenerated", help="folder that the generators wrote again; compare it with --committed")
+    parser.add_argument("names", nargs="*", help="cases to compare (default: every case of the base folder)")
+    args = parser.parse_args()
+    if args.regenerated:
+        return compare_regenerated(args)
+    return compare_revisions(args)
 
 
 if __name__ == "__main__":

@@ -8,10 +8,8 @@ FILL_TIMING := $(BUILD)/fill_timing
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_TOP ?= $(TOP)
 
-# Configurations: design, layout folder, sign-off run
-FILL_DESIGN_albertite_trg_eco  ?= albertite_trg
-FILL_LAYOUT_albertite_trg_eco  ?= $(BUILD)/albertite_trg_eco
-FILL_SIGNOFF_albertite_trg_eco ?= $(SIGNOFF_OUT)/albertite_trg_eco
+# Configurations: design, layout folder, sign-off run, each by default the
+# configuration's own
 fill_design  = $(or $(FILL_DESIGN_$(1)),$(1))
 fill_layout  = $(or $(FILL_LAYOUT_$(1)),$(BUILD)/$(1))
 fill_signoff = $(or $(FILL_SIGNOFF_$(1)),$(SIGNOFF_OUT)/$(1))

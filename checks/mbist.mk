@@ -56,12 +56,12 @@ endef
 .PHONY: check-mbist check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-sram-model check-sram-model-bad \
     mbist-extra-bench
 
-check-mbist: check-level-files $(CHECKS)/cells.v $(filter $(ECO)/%,$(MBIST_RTL))
+check-mbist: check-level-files $(CHECKS)/cells.v
 	@mkdir -p $(MBIST)
 	@runs=0; passed=0; $(call mbist_level,rtl) $(call mbist_level,synth) $(call mbist_level,routed) \
 	    echo "MBIST: $$passed of $$runs runs pass"; test $$passed -eq $$runs
 
-check-mbist-rtl: $(filter $(ECO)/%,$(MBIST_RTL))
+check-mbist-rtl:
 	@mkdir -p $(MBIST)
 	@runs=0; passed=0; $(call mbist_level,rtl) echo "MBIST: $$passed of $$runs runs pass"; test $$passed -eq $$runs
 
@@ -78,7 +78,7 @@ mbist-extra-bench:
 # The stuck-at-0 case with its expected first failing address moved by one
 # must fail on the result register, and nowhere earlier
 MBIST_BAD := $(MBIST)/bad
-check-mbist-bad: $(filter $(ECO)/%,$(MBIST_RTL))
+check-mbist-bad:
 	rm -rf $(MBIST_BAD)
 	mkdir -p $(MBIST_BAD)
 	cp -r tests/cases/mbist $(MBIST_BAD)/cases
@@ -95,7 +95,7 @@ check-mbist-bad: $(filter $(ECO)/%,$(MBIST_RTL))
 MBIST_CASES_BAD := $(MBIST)/cases_bad
 MBIST_FAULTS_RUN = $(shell python3 -c "import json; print(next(p for p in json.load(open('designs/albertite_trg.json'))['bench']['plusargs'] \
     if p.startswith('+case=mbist_faults ')))")
-check-mbist-cases-bad: $(filter $(ECO)/%,$(MBIST_RTL))
+check-mbist-cases-bad:
 	rm -rf $(MBIST_CASES_BAD)
 	mkdir -p $(MBIST_CASES_BAD)
 	cp -r tests/cases/mbist_faults $(MBIST_CASES_BAD)/mbist_faults
@@ -158,7 +158,7 @@ endef
 
 .PHONY: check-mbist-read-enable-bad check-mbist-writes-bad
 
-check-mbist-read-enable-bad: $(filter $(ECO)/%,$(MBIST_RTL))
+check-mbist-read-enable-bad:
 	$(call mbist_copy,$(MBIST)/read_enable_bad)
 	sed -i 's/(sram_enable && !sram_write)/(sram_enable \&\& !(sram_write \&\& !bist_active))/' \
 	    $(MBIST)/read_enable_bad/rtl/trg_record_ram.sv
@@ -168,7 +168,7 @@ check-mbist-read-enable-bad: $(filter $(ECO)/%,$(MBIST_RTL))
 	tail -n 1 $(MBIST)/read_enable_bad/clean.txt | grep -E '^BENCH FAIL [0-9]+ errors, the first: SRAM 0: memory-test write to address 0 with A_REN 1'
 	! grep -E '^BENCH FAIL SRAM [0-3]: record write' $(MBIST)/read_enable_bad/clean.txt
 
-check-mbist-writes-bad: $(filter $(ECO)/%,$(MBIST_RTL))
+check-mbist-writes-bad:
 	$(call mbist_copy,$(MBIST)/writes_bad)
 	patch -s -p1 -d $(MBIST)/writes_bad < tests/cases/mbist_writes_bad/rtl.patch
 	$(call mbist_run,writes_bad,writes,$(MBIST)/writes_bad/writes.txt)

@@ -18,7 +18,12 @@ the specification's new text, the RTL patch and the ECO script, while the
 ECO's first layouts were being tried and before its signed-off build, with
 the faults sought in the flag's cycles, the reset and clock crossings into
 the read data, scan and the long wire (rows MC-1 to MC-7). No row asked
-for a change of the layout; the fixes are in the specification. Each row gives the failing
+for a change of the layout; the fixes are in the specification. Release
+2.0's reset plan was reviewed from the customer's requirements and the
+plan's text alone (the specification's sections on clocks and resets, clock
+gating and the memory test, and the interface's on registers, transfers and
+resets), with the faults sought at every edge of both resets, in the three
+modes and during the memory test (rows RR-1 to RR-14). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. "Bench" names a run of the top-level testbench by its
 plusargs, "memory bench" a case of the memory test's testbench as
@@ -249,12 +254,17 @@ unit test of the reference model.
        pin, an arc that sign-off times only for recovery and removal, so a
        late arrival would not be seen.
      - minor
-     - No change: the settings themselves reach the copies through the same
-       kind of arc, as in 1.0. The copies load at two ``clk`` edges of the
-       ``axi_clk`` cycle after the reset's edge, the second a full
-       ``axi_clk`` period after it. Listed as an open point.
-     - Bench ``+case=axi_reset +rate=burst``; ``make check-compare`` (AXI
-       resets at random times). Not timed.
+     - The register file takes the AXI reset from its own copy, and the
+       paths through the preset of *settings written* and the clears of the
+       settings into the copies' gates and data pins are in class (b) of
+       *Albertite-TRG specification*, section Paths through clear arcs, with
+       one ``clk`` period from the slave edge (RR-7). Until release 1.4 the
+       paths stayed untimed and were listed as open, since the settings
+       reached the copies through the same kind of arc as in 1.0.
+     - Closed in release 2.0: ``make check-clear-arcs`` (slow setup and fast
+       hold on the routed top); bench ``+case=axi_reset_settings`` at
+       ``+rate=1`` and ``+rate=3`` on the RTL and both netlists; ``make
+       check-compare`` (AXI resets at random times).
    * - CG-6
      - After shift mode without a reset, 1.0's copies followed the register
        file within a cycle, and 1.1's keep their scan data until a write.
@@ -601,10 +611,18 @@ unit test of the reference model.
        registered at T+2 after ``rst_n`` was sampled low at T can catch
        either value, and the register can go metastable there.
      - minor
-     - The interface states that this one read may return either value of
-       both flags. No metal fix: the clear would need a synchronous form.
-     - Not simulated, and not timed by any run: the probe's figures stand
-       as found. Open in the README.
+     - The trigger takes the core reset from its own copy beside it, and the
+       path from that copy through the clears of ``ARMED`` and
+       ``TRIGGERED`` to the read data register is in class (b), so a status
+       read executed at T+2 or T+3 returns both flags 0 (*Albertite-TRG
+       interface*, section Transfers across a reset). Release 1.4 changed
+       metal alone and let that one read return either value, with the
+       probe's figures neither simulated nor timed by any run.
+     - Closed in release 2.0: ``make check-clear-arcs`` (this path at slow
+       setup and fast hold, and release 1.4's top as a bad input that must
+       fail on it); bench ``+case=core_reset_status`` at ``+rate=1`` and
+       ``+rate=3`` on the RTL and both netlists, with status reads executed
+       at every slave edge from T-2 to T+8 at both phases of the divider.
    * - MC-2
      - With an arm edge taken at the strobe's own edge, ``ARMED`` and
        ``TRIGGERED`` both read 1 while the trigger waits armed, and with one
@@ -660,8 +678,318 @@ unit test of the reference model.
        corner, so the state can take "not done" while ``rvalid`` takes
        "done", and the slave can answer one read twice.
      - serious
-     - None in release 1.4, which changes metal alone: the done flag needs
-       a synchronous clear, or the slave must decide on a term that is
-       stable at the ``axi_clk`` edge. Listed for the next base-layer
-       revision.
-     - Not simulated and not timed by any run. Open in the README.
+     - Each record writer takes the core reset from its spine channel's
+       copy, and the paths from the done flags through their clears into
+       the slave's state and ``s_axi_rvalid`` are in class (b), so every
+       register of the slave takes the same value of a done flag at one
+       edge. The interface's record read row gives the outcome at each
+       edge. Release 1.4 changed metal alone and listed the fault, neither
+       simulated nor timed, for the next base-layer revision.
+     - Closed in release 2.0: ``make check-clear-arcs`` (these paths at slow
+       setup and fast hold, and release 1.4's top as a bad input that must
+       fail on them); bench ``+case=core_reset_record`` at ``+rate=1`` and
+       ``+rate=3`` on the RTL and both netlists, with the done flag given at
+       every ``clk`` edge from T-2 to T+2 at both phases and one response to
+       each read.
+
+The rows of the review of release 2.0's reset plan follow. Edges carry the
+interface's names, and every slave edge is named by its ``clk`` edge, as
+RR-4 makes the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - A core reset sampled low at T alone (R = T+1), with a slave edge at
+       T+1. The divider restarts at R+2, so the next slave edge is T+4. The
+       AXI side's register samples the synchronized reset at T+1, before the
+       copies fall, and at T+4, after they rose at T+2, so it never sees the
+       reset, and C is T+4 where the interface says T+2 or T+3. A commit
+       handshaken at W = T-3 is cancelled in the core (T <= W+4), but the
+       slave ends a pending core access only on the acknowledge or on "core
+       in reset", so the write can stay unanswered with ``awready`` and
+       ``wready`` low.
+     - serious
+     - ``rst_n`` must be sampled low at three ``clk`` edges at least (T, T+1
+       and T+2), so that a slave edge falls inside the low window of the
+       synchronized reset at both phases of the divider, in simulation as on
+       silicon. A shorter pulse is outside the specification, and the
+       Resets table says that it can leave a pending commit or record read
+       unanswered. The logic is unchanged.
+     - Bench ``+case=core_reset_record`` and ``+case=core_reset_status`` at
+       ``+rate=1`` and ``+rate=3`` on the RTL and both netlists, with
+       three-edge resets at both phases and a commit and a record read
+       pending at each offset. Their bad input, a one-edge reset with a slave
+       edge at T+1, must fail them.
+   * - RR-2
+     - The plan says when core accesses begin to answer SLVERR (H >= C+2)
+       but not when they stop, and the ``STATUS`` row gives ``ARMED`` and
+       ``TRIGGERED`` as 0 for every E >= T+2. Read as written, a
+       ``REC_PTR`` read handshaken long after R answers SLVERR, and
+       ``ARMED`` reads 0 after an arm edge taken at R+3. The access in the
+       first cycle after a reset ends, which the requirements ask to test,
+       has no expected outcome. Nor has a high word read as the first
+       handshake after an AXI reset, since the latch sits in the slave and
+       no text says whether the reset clears it.
+     - serious
+     - Let D be the first slave edge at or after R+2. ``CORE_RESET`` reads
+       0 in reads executed from D+2 on, and a core access handshaken at H
+       answers SLVERR for C+2 <= H <= D and is served from D+2 on.
+       ``ARMED`` and ``TRIGGERED`` read 0 for T+2 <= E <= R+3 and follow
+       the trigger after that. The AXI reset clears the high word latch, so
+       a high word read before the first low word read after the reset
+       returns 0 with OKAY.
+     - Bench ``+case=core_reset_status`` and ``+case=core_reset_record`` at
+       ``+rate=1`` and ``+rate=3`` on the RTL and both netlists, with
+       accesses handshaken at every slave edge from T-2 to D+4 at both
+       phases; bench ``+case=axi_reset_settings`` with a high word read as
+       the first handshake after the AXI reset.
+   * - RR-3
+     - Rows of *Transfers across a reset* are worded as a zero-delay
+       simulation shows them, where a slave edge takes a value that ``clk``
+       changes at that edge, while silicon takes the old value there, as
+       the status read row of *Transfers and where requests meet* says.
+       With an arm edge taken at T+1 and a status read executed at E = T+1,
+       the row gives ``ARMED`` 1 and silicon returns 0. With a slave edge at
+       T and a record read's done given at T, the simulation completes the
+       read OKAY at T, but silicon first looks again at T+2, after the clear,
+       and answers SLVERR, although the row loses only a done given at T+1
+       or later. If the AXI side's register samples a copy, as the plan
+       says, a simulation with a slave edge at T+1 reads ``CORE_RESET`` 1
+       from T+3, where the row gives C+2 = T+5. The closing claim that a
+       zero-delay simulation shows every row as given fails in these cases.
+     - minor
+     - Every row is given in silicon's order, in which a slave edge A sees
+       what the ``clk`` edges before A left. ``ARMED`` and ``TRIGGERED`` for
+       E <= T+1 are as those edges left them. A record read completes OKAY
+       at the first of its edges A with G < A <= T+1, where G is the edge
+       at which the writer gives the done, and otherwise its done is lost.
+       The AXI side's register samples ``core_ready``, which the clear
+       changes after T+1 and which rises at R+2, never a slave edge, so
+       simulation and silicon agree on it. The closing paragraph lists the
+       cases in which a zero-delay simulation shows the new value instead.
+     - Bench ``+case=core_reset_status`` and ``+case=core_reset_record``,
+       which follow the simulator in the listed cases and count them;
+       ``make check-clear-arcs`` and sign-off's slack check for the hold
+       that gives silicon's order. No run simulates silicon's order.
+   * - RR-4
+     - *Transfers across a reset* names slave edges by their ``clk`` edges,
+       two apart, but keeps TA+1 and RA+3 of the Resets table, which count
+       ``axi_clk`` edges, and the specification's bullets mix both. Read in
+       ``clk`` edges, a write executed at E = TA+2 is dropped, and read in
+       ``axi_clk`` edges it lands and is replaced. The commit rows disagree
+       too. The Resets table cancels a commit for a core reset that begins
+       at or before W+6, with the core in reset from T+1, which includes
+       T = W+5, and the new row says T <= W+4. At T = W+5 the copies fall
+       after W+6, the tiles load at W+6, and the reset clears the commit
+       acknowledge before the slave takes it at W+8, so the write answers
+       SLVERR for a set that has loaded.
+     - minor
+     - Every edge is a ``clk`` edge. TA and RA are slave edges, the AXI
+       domain is in reset from TA+2 and leaves it at RA+2, and the first
+       handshake completes at RA+6 at the earliest, in every table and in
+       the specification. An AXI reset sampled at TA <= W+2 cancels a
+       commit and one sampled at W+4 or later does not. A core reset
+       sampled at T <= W+4 cancels it. At T = W+5 or W+6 the tiles load at
+       W+6 and the write still answers SLVERR, so software commits again
+       after a SLVERR. From T = W+7 the write answers OKAY.
+     - Bench ``+case=core_reset_record`` with commits at every T from W-2
+       to W+8 at both phases, checking the load edge and the response, and
+       ``+case=axi_reset_settings`` with commits at every TA from W-4 to
+       W+6.
+   * - RR-5
+     - The specification opens the settings-copy and average gates for the
+       two ``clk`` edges after an AXI reset's edge, the interface's settings
+       row repeats it, and section Groups still ends by calling these paths
+       untimed. The register file's copy holds *settings written* at 1
+       through its preset for the whole reset, and the flag takes its
+       function again only at the slave edge after the copy rises. With
+       ``s_axi_aresetn`` low at one slave edge TA (RA = TA+2) the flag is 1
+       from TA+2 to RA+4, so the gates pass the four ``clk`` edges TA+3 to
+       TA+6, and a reset held for 1 ms opens them at every edge of it.
+     - minor
+     - The gates pass every ``clk`` edge from TA+3 to RA+4 and load the
+       settings' reset values there. The closing paragraph of section
+       Groups refers to section Paths through clear arcs, under whose class
+       (b) these paths are now timed.
+     - Bench ``+case=axi_reset_settings`` at ``+rate=1`` and ``+rate=3`` on
+       the RTL and both netlists, with AXI resets of one slave edge and
+       longer and the copies checked at every ``clk`` edge from TA to RA+6;
+       ``make check-compare`` (AXI resets at random times).
+   * - RR-6
+     - The rule is checked on sign-off's netlist alone. The flow times
+       neither setup nor hold through clear and preset arcs, so its repair
+       cannot meet a class (b) path, and a miss that the check finds has no
+       step that mends it. Hold is now the likelier miss, since each copy
+       sits by its group. The memory test's copy clears ``BUSY`` after T+1,
+       and ``BUSY`` switches the multiplexers in front of every SRAM pin a
+       few hundred picoseconds later, while the SRAMs sample at that same
+       edge. A status read executed at E = T+1 needs the cleared flags to
+       reach the read data register after its ``axi_clk`` edge, which can
+       trail the copy's ``clk`` edge by up to the 0.6 ns skew limit.
+     - serious
+     - The flow times paths through clear and preset arcs (OpenSTA's
+       ``sta_preset_clear_arcs_enabled``) in its repair after the clock
+       tree and after routing, with the class (a) paths set false through
+       the clear pins by the check's own classing and rule (a) as the
+       reason, so that setup and hold repair meet class (b) before
+       sign-off.
+     - ``make check-clear-arcs`` (slow setup and fast hold, classes a, b and
+       c) on the routed top, whose bad inputs are release 1.4's top and a
+       control register put into class c; sign-off's recovery/removal
+       check.
+   * - RR-7
+     - Rule (b) times a path "as a one-cycle path of its launching clock",
+       and the plan says that every path from a clear into another domain
+       or a port has most of a ``clk`` cycle left. Two kinds of path break
+       both. A path from an AXI copy into ``clk`` registers launches at a
+       slave edge and is taken at the next ``clk`` edge, 7.111 ns later,
+       not 14.222 ns, so the preset of *settings written* after TA+2 must
+       reach the gates by TA+3. A path into a timebase port has 7.111 -
+       4.62 - 0.21 = 2.28 ns after the port registers' mean arrival for the
+       copy's clock-to-output, its tree, the clear arc and the output path.
+       A strobe raised at T+1 is also cut by the clear to a pulse of about
+       that delay at ``trig_strobe``, which the interface does not mention.
+     - minor
+     - Rule (b) reads "met as a single-cycle path from its launching edge to
+       the next edge of the capturing clock, as the functional constraints
+       relate the two clocks, with the ports' delays". The specification
+       gives the two tightest budgets: 7.111 ns from an AXI copy into
+       ``clk`` registers, and 2.28 ns from the trigger's copy to
+       ``trig_strobe`` and ``trig_frac_valid``, for which that copy sits by
+       the east port registers. The interface says that a strobe raised at
+       T+1 is cut short and that the timebase samples it low at T+2.
+     - ``make check-clear-arcs`` with the ports' delays of the functional
+       constraints, and a bad input that delays the preset path of
+       *settings written* by 8 ns, which must fail.
+   * - RR-8
+     - Release 1.4's tree put up to 4 ns between the synchronizer's edge and
+       its clear pins, so recovery was the tight side and removal was met
+       by far. Each copy now reaches its loads after its own clock-to-output
+       and a short tree, some 0.3 ns at the fast corner, while the registers
+       of a gated group are clocked after their gate. A load whose clock
+       trails the copy's by more than that, less its removal time, can leave
+       reset at R+1 instead of R+2. The top's timing sees a tile's
+       ``rst_n`` only through the tile's model, and the tile was signed off
+       with ``rst_n`` arriving from 0 to 60% of a period after its clock, so
+       a tile's copy clocked earlier than the tile's clock pin can release
+       the tile before the window that the tile's sign-off checked.
+     - minor
+     - The flow's hold repair includes the removal checks of the clear
+       pins. The top times each tile's ``rst_n`` pin against the tile's
+       input window (0 to 4.27 ns after the tile's clock pin, at each
+       corner), and the removal of every tile register flat.
+     - Sign-off's recovery/removal check at both levels; ``make
+       check-clear-arcs``, which times the tiles flat and reports recovery
+       and removal at every tile register from the top's copies.
+   * - RR-9
+     - The plan takes all copies of a synchronizer to change at the same
+       edge because they sample the first stage at the same edge. If
+       ``rst_n`` rises in the first stage's aperture at R and the stage
+       settles late in the cycle, copies that its net reaches at different
+       times can take different values at R+1. The copies sit by their
+       groups across the 2124 um die, so the net to the trigger's copy is
+       far longer than to the west group's. The trigger then leaves reset
+       one edge after the rest, and a ``trig_arm`` pulse sampled at R+2
+       alone, which the interface counts, is lost. The plan gives neither
+       the net's delay nor the time left to settle.
+     - minor
+     - The first stage of each synchronizer drives only its copies, through
+       a net of at most 1.5 ns to the farthest copy at the slow corner, so
+       it has at least 5.0 ns to settle. The specification states that
+       copies can differ by one edge only if the first stage stays
+       undecided that long, the event on which a single-stage synchronizer
+       with 5.0 ns to settle fails.
+     - ``make check-clear-arcs``, which also reports the delay from each
+       first stage to each copy and fails above 1.5 ns. None: open for the
+       failure rate itself, since the kit gives no settling constant.
+   * - RR-10
+     - The memory test's row for ``rst_n`` low in mid-test still says that
+       the word accessed at T+1 is not defined, since the clear reaches the
+       SRAM pins with no setup time, and MB-12 leaves addresses 100 and 150
+       out of the read-back. Under class (b) the path from the memory
+       test's copy through ``BUSY`` and the multiplexers to the SRAM pins
+       meets hold at T+1 and setup at T+2. The operation sampled at T+1,
+       which the controller placed at T, is then done, and from T+2 the
+       SRAMs see the record writers' cleared ports. A core reset from W+561
+       writes "1" to address 150.
+     - minor
+     - The operations that the SRAMs sample up to edge T+1 are done and none
+       after. The memory bench reads address 150 back as "1" after a core
+       reset from W+561, and address 100 as the model gives after a core
+       reset from W+460.
+     - ``make check-mbist`` (memory bench ``+case=tf`` reading back every
+       slot, addresses 100 and 150 included) and ``make check-clear-arcs``
+       (the SRAM pins, hold at T+1 and setup at T+2).
+   * - RR-11
+     - The memory test's table says that an AXI reset never cancels a start
+       whose handshake has completed. With ``s_axi_aresetn`` sampled low at
+       TA = W-2, the slave's ready outputs were registered high before W,
+       so the host sees the handshake complete at W. The slave's copies fall
+       after W and clear the start strobe before the start register samples
+       it at W+1, so nothing starts, as memory bench ``+case=resets``
+       expects (MB-13). The host has a completed handshake with neither a
+       response nor a test.
+     - minor
+     - An AXI reset sampled at TA >= W never cancels a start. One sampled at
+       W-2 cancels it, although the host has seen the handshake, and drops
+       the response. A host that resets the AXI domain takes a start
+       without a response as not made and reads ``MBIST_STATUS``.
+     - ``make check-mbist`` (memory bench ``+case=resets`` with AXI resets
+       sampled at W-2, W and W+2, each against the new text).
+   * - RR-12
+     - The new text relies on a capture mode in which the tester holds both
+       resets high, but the mode table gives ``func`` and ``shift`` alone,
+       the ``test_mode`` port is described as high in ``shift`` mode only,
+       and ``shift`` gives no condition for the reset pins. Since the bypass
+       multiplexers pass the pins in ``shift`` mode, ``rst_n`` low during a
+       shift holds the core's registers cleared, and the chains unload
+       zeros.
+     - minor
+     - The mode table has three rows: ``func`` (``test_mode`` 0,
+       ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0). In
+       ``shift`` and ``capture`` ``clk`` runs at 40 ns, ``axi_clk`` is
+       ``clk`` through the test clock mux, the reset synchronizers are
+       bypassed, and both reset pins are held high.
+     - ``make check-scan`` and ``make check-capture`` on the routed
+       netlists, with both resets high.
+   * - RR-13
+     - The interface says that in ``shift`` mode the resets act at once and
+       that functional use after shift starts with both resets, but not in
+       which mode they are applied. Applied in ``shift`` mode and released
+       before ``test_mode`` falls, they leave the fourteen copies with scan
+       data, since the copies have no reset of their own. When
+       ``test_mode`` falls each group's clear follows its copy. Groups whose
+       copy holds 1 are released at that fall, with no recovery timing
+       against ``clk``, and groups whose copy holds 0 enter reset there and
+       leave it two ``clk`` edges later, so the groups start at different
+       edges.
+     - minor
+     - The interface gives the exit from shift: ``scan_en`` low, then both
+       reset pins low for at least three ``clk`` edges with ``clk`` running
+       and ``test_mode`` still high, so that every first stage and copy
+       loads 0, then ``test_mode`` low, then both resets released, the core
+       first. The clear nets then stay low across the fall of
+       ``test_mode``.
+     - ``make check-shift-exit`` with that sequence on the final netlists,
+       and a bad input that releases the resets before ``test_mode`` falls,
+       with the copies loaded with alternate scan values, which must fail.
+   * - RR-14
+     - In ``capture`` mode the bypass multiplexers pass the reset pins, so
+       no scan flop observes a copy's output or the copy input of its
+       multiplexer. A copy stuck at 1, which keeps its group out of reset in
+       ``func`` mode, passes every scan pattern. Release 1.4 had one such
+       net for each reset, and release 2.0 has fourteen.
+     - minor
+     - No change to the logic. The specification states that the copies
+       and the copy inputs of their multiplexers are not tested by scan,
+       and that a functional reset after shift (RR-13) is the test that
+       finds a stuck copy.
+     - ``make check-shift-exit``, with a bad input in which one copy's
+       output is tied high, which must fail.

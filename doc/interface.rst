@@ -109,7 +109,8 @@ register at its edge.
      - north
      - Scan chains. Bits 4c+3 to 4c belong to channel tile c, bits 23 to 16
        to the top. ``scan_out`` is low in the RTL; the chains are stitched
-       after placement.
+       after placement. Outside ``shift`` mode ``scan_out`` follows the
+       last register of each chain and its value is of no account.
 
 All AXI ports are timed against ``axi_clk`` as forwarded on ``s_axi_aclk``.
 
@@ -526,11 +527,10 @@ Let R be the first ``clk`` edge that samples ``rst_n`` high, and RA the first
        Configuration and the shadow set keep their values. A pending record
        read or commit completes with SLVERR, and the commit does not load.
        A status read registered at the first ``axi_clk`` edge after T+1
-       still returns ``CORE_RESET`` 0. Its ``ARMED`` and ``TRIGGERED`` are 0
-       where that edge is T+3, and may have either value where it is T+2,
-       since the clear reaches the read data through the reset tree late in
-       that cycle. Reads from the next edge on return ``CORE_RESET`` 1 and
-       both flags 0.
+       still returns ``CORE_RESET`` 0, and its ``ARMED`` and ``TRIGGERED``
+       are 0 whether that edge is T+2 or T+3. Reads from the next edge on
+       return ``CORE_RESET`` 1 and both flags 0. (Until release 1.4 the
+       flags could read either value at T+2; see the table below.)
    * - ``rst_n`` released
      - The core leaves reset at edge R+1. The first pair taken is the one
        presented with ``smp_valid`` at edge R+2, and the first ``trig_arm``
@@ -555,3 +555,98 @@ reset that begins at or before W+6 cancels it and the response is SLVERR.
 
 In ``shift`` mode (``test_mode`` high) the reset synchronizers are bypassed,
 so ``rst_n`` and ``s_axi_aresetn`` act at once on their domains.
+
+Transfers across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave's edges are ``axi_clk`` edges, each named by the ``clk`` edge that
+it follows, so that they lie two ``clk`` edges apart; TA+1 and RA+3 below
+count ``axi_clk`` edges, as in section Resets. A read's handshake
+completes at edge H; the read executes at E = H+2, where a register read's
+data is registered and ``s_axi_rvalid`` rises; a record read's low word
+waits there for the SRAM. A write's handshake completes at edge H, and it
+executes at E = H+2, where a register write lands and ``s_axi_bvalid``
+rises. For the core reset, T is the ``clk`` edge that samples ``rst_n`` low
+and C the first ``axi_clk`` edge at or after T+2: C is T+2 or T+3 by the
+divider's phase, and ``CORE_RESET`` reads 1 in reads executed from C+2 on.
+For the AXI reset, TA is the ``axi_clk`` edge that samples
+``s_axi_aresetn`` low. Every row holds for both phases of ``axi_clk``
+against T, and at full rate and one cycle in N alike, since no transfer
+depends on ``smp_valid``. Each transfer is answered exactly once, or, where
+the AXI reset drops it, not at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transfer and reset
+     - Outcome
+   * - Register read of an AXI-domain register (``ID``, ``CTRL``,
+       ``STATUS``, the shadow set, channel settings), core reset at any
+       offset
+     - OKAY with the register's value at E. ``STATUS`` gives
+       ``CORE_RESET`` 1 if E >= C+2, else 0; ``ARMED`` and ``TRIGGERED``
+       as the core left them before T+2 if E <= T+1, and 0 if E >= T+2.
+       ``COMMIT_BUSY`` is the slave's own.
+   * - Read of a *core* register (``REC_PTR``, ``THRESH``,
+       ``MBIST_STATUS``, ``MBIST_RESULT``, a record's high word), core reset
+       at any offset
+     - SLVERR with data 0 if H >= C+2. Otherwise OKAY at E, with the core's
+       values before the reset if E <= T+1 and the core's reset values if
+       E >= T+3 (``REC_PTR`` 0, ``THRESH`` 0, ``MBIST_STATUS`` 0,
+       ``MBIST_RESULT`` 0). Where E is T+2 the data is of no account: each
+       bit may read either value, since the reset's clears reach the read
+       data late in that cycle (a zero-delay simulation shows the reset
+       values). A record's high word is the slave's latched copy and reads
+       as latched.
+   * - Record read (low word), core reset at any offset
+     - SLVERR with data 0 at E if H >= C+2. Otherwise the read starts its
+       wait at E and looks at each later ``axi_clk`` edge, E+2, E+4 and so
+       on: it completes OKAY with the record, and latches the high word, at
+       the first of them that sees the channel's read done, if that edge is
+       T+1 or earlier. A done that the writer gives at T+1 or later is lost
+       to the reset; the read then completes with SLVERR, data 0 and no
+       latch, at the first of its edges from C+2 on, which is the later of
+       E+2 and C+2. A memory test that runs at E gives SLVERR at E as
+       before.
+   * - Register write to an AXI-domain register, core reset at any offset
+     - Lands at E with OKAY. The core's copies of channel settings load it
+       as *Albertite-TRG specification*, section Groups, gives for
+       *settings written*, or, while the core is in reset, at its end.
+   * - Write to a *core* register (``COMMIT``, ``MBIST_CTRL``), core reset
+       at any offset
+     - SLVERR and no effect if H >= C+2. A commit whose handshake is at W
+       loads at W+6 and answers OKAY unless the core reset begins at or
+       before W+6 (T <= W+4), which cancels it with SLVERR. A memory test
+       started at H with H <= C is cancelled by a core reset as in section
+       Memory test registers.
+   * - Any transfer, AXI reset sampled at TA
+     - A transfer whose response has not been accepted by edge TA+1 is
+       dropped with no response: ``s_axi_bvalid``, ``s_axi_rvalid`` and the
+       ready outputs are low from TA+1. A handshake completes again at
+       RA+3 at the earliest. A record read in flight leaves the channel's
+       SRAM port at its next ``clk`` edge with no record lost or written.
+   * - Settings write and an AXI reset
+     - A write executed at E <= TA+1 lands and is then replaced by the
+       reset value at TA+1; one executed later does not exist, since the
+       reset drops it. The core's copies load the register's values at the
+       two ``clk`` edges after E, and the reset values at the two ``clk``
+       edges after TA+1, so they end with the reset values; no record,
+       pointer or core state other than those copies changes.
+   * - Commit and an AXI reset
+     - An AXI reset that begins at or before ``clk`` edge W+5 cancels the
+       load (see above); the shadow set returns to its reset values.
+
+The slave's read data register and its latched high word load only where
+the slave answers a read. Their value at any other edge is of no account,
+and so is the read data of a *core* register's fields in a read executed
+at T+2, as the rows above give; *Albertite-TRG specification*, section
+Paths through clear arcs, counts them in class (c). ``STATUS`` is not among
+them: its flags read 0 from E = T+2 on.
+
+A zero-delay simulation shows every row as given. What it cannot show is
+the order inside a cycle: that a clear reaches every register of another
+domain, a port, an SRAM pin or a clock gate before the next edge that
+samples it. *Albertite-TRG specification*, section Clocks, resets and
+modes, gives the rule that makes every row above hold on silicon too, and
+``make check-clear-arcs`` times each such path at both corners.

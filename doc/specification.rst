@@ -35,6 +35,109 @@ takes "core in reset" from a register on ``axi_clk`` that samples the core's
 synchronized reset. Note that a reset now needs a running clock: ``clk``
 runs whenever the scope acquires.
 
+From release 2.0 each synchronizer's second stage drives one scan bypass
+multiplexer for each group of units that it clears, and each multiplexer
+drives only its group's clear pins and reset terms, on a net of its own. The
+core reset has eleven groups: the west group (reset release, input stage,
+sample counter and the commit pipeline's core side), each spine channel,
+each tile's reset pin, the trigger and the memory test. The AXI reset has
+three: the slave, the register file and the commit pipeline's AXI side.
+Each synchronizer keeps one second stage, so every group sees its reset
+change at the same edge and the functions of both resets are release 1.4's
+in every cycle; in ``shift`` and ``capture`` mode each multiplexer passes
+the reset pin.
+
+Paths through clear arcs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear or preset pin changes a register's output without a clock edge,
+through the register's clear arc. Sign-off times the path from a
+synchronizer to the clear pin (recovery and removal) but not what the
+register's output then reaches. Until release 1.4 neither the layout nor
+any run timed those paths, and the layout's repair built the core reset's
+tree as chains of up to 26 buffers, so its clears reached some registers
+4 ns after the edge, and the AXI slave could see a record read's done flag
+cleared at some of its registers and not at others at the same edge
+(*Design review*, rows MC-7, MC-1, CG-5). Release 2.0 holds this rule:
+
+Every path that starts at a reset synchronizer and passes a clear or preset
+arc ends
+
+(a) at a register that the same reset clears at the same edge, whose own
+    data is then of no account; or
+(b) is met as a one-cycle path of its launching clock, for setup at the slow
+    corner and for hold at the fast corner, with the functional mode's
+    constraints (the timer takes the next edge of the capturing clock, so a
+    path from ``axi_clk`` into ``clk`` has one ``clk`` period); or
+(c) at a data register named in *Albertite-TRG interface* whose value at
+    that edge the interface defines as of no account.
+
+No control state is in (c): the AXI slave's state, valid and ready, record
+pointers and write enables, SRAM enables, the memory test's state and the
+trigger's state. Class (c) holds the slave's read data register
+(``s_axi_rdata``) and its latched high word, which load only when the slave
+answers, and the ``scan_out`` ports, which carry no function outside
+``shift`` mode (*Albertite-TRG interface*, sections Top-level ports and
+Transfers across a reset). ``make check-clear-arcs`` times every such path
+on sign-off's netlist and extraction with the tiles flat, classes every
+endpoint, and fails on a negative slack outside (a) or an endpoint in no
+class.
+
+The means are the groups' nets and the layout. The layout times every path
+through a clear arc from synthesis on, with classes (a) and (c) set false,
+so that placement and repair treat the others as the one-cycle paths that
+they are: the reset trees, the status and done flags that the AXI slave
+reads, the commit acknowledge, the settings and settings flags that the AXI
+reset sets into the core's copies, the trigger outputs, the SRAM pins and
+the clock gates. The groups' nets keep each tree to its own group, so that
+no group's clears wait behind another's. We chose this over synchronous
+clears of the registers that the other domain reads, which would add a gate
+to each of some 500 registers against a cell ceiling of 28,000 for the top
+(27,395 at synthesis) and move the cycle at which those registers clear,
+and over qualifiers registered in the reading domain, which add a cycle of
+latency to every status and record read. A copy of the second stage for
+each group, which would have put each group's clears nearer still, is no
+synchronizer: its first stage would feed several registers, which may
+resolve a metastable value differently, and sign-off's crossings check
+fails it. The groups change no register's reset behavior and no output in
+any cycle, and the check shows the rule held on the signed-off layout.
+
+Clock gates and the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate whose registers clear on the core reset takes its reset term from
+its group's net, so the term's path is one group's tree and no longer the
+synchronizer's whole fan-out (release 1.4's worst path ran 22 cells from
+the single synchronizer output to every gate's enable). In ``func`` mode,
+with T the ``clk`` edge that samples ``rst_n`` low and R the first that
+samples it high (*Albertite-TRG interface*, section Resets):
+
+- Core reset asserted: the second stage falls after edge T+1, the group's
+  registers clear through their clear pins, and every gate with a core
+  reset term is open from edge T+2 until the reset is released; the edges
+  it passes load nothing, since the clear pins hold the registers. The
+  gates that use ``!core_ready`` (settings copies, averages) open from T+2
+  too, since ``core_ready`` clears with its group.
+- Core reset released: the second stage rises after edge R+1. The gates
+  with the reset term are still open at R+1, whose clear pins are still
+  low, and follow their function from R+2. ``core_ready`` rises after R+2,
+  so the copy and average gates pass R+2 as well, where the copies take the
+  settings and the averages their initial values, as in release 1.4.
+- AXI reset asserted at ``axi_clk`` edge TA: the AXI second stage falls
+  after TA+1, *settings written* is set to 1 through its clear arc, and
+  each channel's settings-copy and average gates stay open at every ``clk``
+  edge from the one after TA+1 until the first ``axi_clk`` cycle after the
+  release, loading the settings' reset values. No gate of a core group
+  changes otherwise.
+- AXI reset released: *settings written* follows the host's writes from
+  the second ``axi_clk`` edge after RA on; the gates act as above at each
+  settings write.
+
+In ``shift`` mode ``scan_en`` is high and every gate passes the clock
+whatever its enable. In ``capture`` mode the tester holds both resets high,
+the bypass multiplexers pass the pins, and every gate follows its function
+with the reset terms inactive.
+
 The divider register has no reset, since ``axi_clk`` must keep running while
 the core is in reset, to answer AXI accesses with SLVERR. It is forced low
 for one cycle when the core reset ends, which fixes its phase in simulation
@@ -632,7 +735,8 @@ Rules
   next state equals its present value, and the gate may close.
 - Core reset below means the synchronized core reset, the net on the clear
   pins of the core's registers, and AXI reset the synchronized AXI reset;
-  neither reset pin reaches a gate. ``core_ready`` is the register on ``clk``
+  neither reset pin reaches a gate. From release 2.0 each gate takes the
+  term from its own group's reset net (section Clocks, resets and modes). ``core_ready`` is the register on ``clk``
   that the synchronized core reset clears and that loads 1 at every edge, so
   it is low in reset and at the first edge after the release.
 - A gate whose registers clear on the core reset opens while it is active.

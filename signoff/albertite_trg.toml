@@ -93,6 +93,23 @@ plusargs = [
     "+case=writes +mbist_fault1=cf +mbist_addr1=150 +mbist_bit1=40 +mbist_edge1=rise +mbist_effect1=invert",
 ]
 
+# Directed runs of transfers across both resets: a core reset at every
+# offset across a record read and a status read, and an AXI reset at every
+# offset across a settings write and its copy into the core, at full rate
+# and one cycle in three
+[[extra_bench]]
+top = "albertite_trg_reset_tb"
+files = ["tb/resets/albertite_trg_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=core_reset_record +rate=1",
+    "+case=core_reset_record +rate=3",
+    "+case=core_reset_status +rate=1",
+    "+case=core_reset_status +rate=3",
+    "+case=axi_reset_settings +rate=1",
+    "+case=axi_reset_settings +rate=3",
+]
+
 # Reset pins, synchronized on both edges
 [[crossing]]
 scheme = "synchroniser"
