@@ -23,12 +23,24 @@ for a change of the layout; the fixes are in the specification. Release
 plan's text alone (the specification's sections on clocks and resets, clock
 gating and the memory test, and the interface's on registers, transfers and
 resets), with the faults sought at every edge of both resets, in the three
-modes and during the memory test (rows RR-1 to RR-14). Each row gives the failing
-case, its severity, the fix now in the specification, and the test or run
-that covers it. "Bench" names a run of the top-level testbench by its
-plusargs, "memory bench" a case of the memory test's testbench as
-``make check-mbist`` runs it on the RTL and both netlists, and "model" a
-unit test of the reference model.
+modes and during the memory test (rows RR-1 to RR-14). The plan reviewed
+gave each group of units a copy of its synchronizer's second stage. The
+build has no copies. A first stage that feeds several second stages is no
+synchronizer, since the second stages can resolve a metastable value
+differently, and sign-off's crossings check fails it. Each synchronizer
+keeps one second stage, which drives one scan bypass multiplexer for each
+group (eleven core groups and three AXI groups), each on a net of its own.
+The failing cases of rows RR-1 to RR-14 are given as found in the plan, and
+their fixes and runs are those of the build.
+
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. "Bench" names a run of
+the top-level testbench by its plusargs, "reset bench" a case of the reset
+testbench, which sign-off runs on the RTL and both netlists at ``+rate=1``
+and ``+rate=3`` with ``rst_n`` sampled low at 12 ``clk`` edges and
+``s_axi_aresetn`` at 5 ``axi_clk`` edges, "memory bench" a case of the
+memory test's testbench as ``make check-mbist`` runs it on the RTL and both
+netlists, and "model" a unit test of the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +266,19 @@ unit test of the reference model.
        pin, an arc that sign-off times only for recovery and removal, so a
        late arrival would not be seen.
      - minor
-     - The register file takes the AXI reset from its own copy, and the
+     - The register file takes the AXI reset from its group's net, and the
        paths through the preset of *settings written* and the clears of the
        settings into the copies' gates and data pins are in class (b) of
        *Albertite-TRG specification*, section Paths through clear arcs, with
-       one ``clk`` period from the slave edge (RR-7). Until release 1.4 the
-       paths stayed untimed and were listed as open, since the settings
-       reached the copies through the same kind of arc as in 1.0.
-     - Closed in release 2.0: ``make check-clear-arcs`` (slow setup and fast
-       hold on the routed top); bench ``+case=axi_reset_settings`` at
-       ``+rate=1`` and ``+rate=3`` on the RTL and both netlists; ``make
-       check-compare`` (AXI resets at random times).
+       one ``clk`` period from the slave edge (RR-7). The layout times them.
+       Until release 1.4 the paths stayed untimed and were listed as open,
+       since the settings reached the copies through the same kind of arc as
+       in 1.0.
+     - Closed in release 2.0: ``make check-clear-arcs`` on the current layout,
+       where these paths are class (b) and met (every class (b) path has
+       +0.091 ns or more of slow setup and +0.440 ns or more of fast hold);
+       reset bench ``+case=axi_reset_settings``; ``make check-compare`` (AXI
+       resets at random times).
    * - CG-6
      - After shift mode without a reset, 1.0's copies followed the register
        file within a cycle, and 1.1's keep their scan data until a write.
@@ -611,18 +625,21 @@ unit test of the reference model.
        registered at T+2 after ``rst_n`` was sampled low at T can catch
        either value, and the register can go metastable there.
      - minor
-     - The trigger takes the core reset from its own copy beside it, and the
-       path from that copy through the clears of ``ARMED`` and
-       ``TRIGGERED`` to the read data register is in class (b), so a status
+     - The trigger takes the core reset from its group's net. The paths
+       through the clears of ``ARMED`` and ``TRIGGERED`` to the read data
+       register are kept out of class (c) and must meet class (b), so a status
        read executed at T+2 or T+3 returns both flags 0 (*Albertite-TRG
        interface*, section Transfers across a reset). Release 1.4 changed
-       metal alone and let that one read return either value, with the
-       probe's figures neither simulated nor timed by any run.
-     - Closed in release 2.0: ``make check-clear-arcs`` (this path at slow
-       setup and fast hold, and release 1.4's top as a bad input that must
-       fail on it); bench ``+case=core_reset_status`` at ``+rate=1`` and
-       ``+rate=3`` on the RTL and both netlists, with status reads executed
-       at every slave edge from T-2 to T+8 at both phases of the divider.
+       metal alone and let that one read return either value, with the probe's
+       figures neither simulated nor timed by any run.
+     - Closed in release 2.0: ``make check-clear-arcs`` on the current layout
+       times both paths and finds them met, ``ARMED`` +0.313 ns and
+       ``TRIGGERED`` +0.447 ns of slow setup, with no class (b) path under
+       +0.440 ns of fast hold. The layout sets these paths false with the rest
+       of the read data, so the check alone times them. Reset bench
+       ``+case=core_reset_status``, with ``STATUS`` reads executed at every
+       ``clk`` edge from T-4 to T+8 in three flag states, at both phases of
+       the divider.
    * - MC-2
      - With an arm edge taken at the strobe's own edge, ``ARMED`` and
        ``TRIGGERED`` both read 1 while the trigger waits armed, and with one
@@ -678,23 +695,26 @@ unit test of the reference model.
        corner, so the state can take "not done" while ``rvalid`` takes
        "done", and the slave can answer one read twice.
      - serious
-     - Each record writer takes the core reset from its spine channel's
-       copy, and the paths from the done flags through their clears into
-       the slave's state and ``s_axi_rvalid`` are in class (b), so every
-       register of the slave takes the same value of a done flag at one
-       edge. The interface's record read row gives the outcome at each
-       edge. Release 1.4 changed metal alone and listed the fault, neither
-       simulated nor timed, for the next base-layer revision.
-     - Closed in release 2.0: ``make check-clear-arcs`` (these paths at slow
-       setup and fast hold, and release 1.4's top as a bad input that must
-       fail on them); bench ``+case=core_reset_record`` at ``+rate=1`` and
-       ``+rate=3`` on the RTL and both netlists, with the done flag given at
-       every ``clk`` edge from T-2 to T+2 at both phases and one response to
-       each read.
+     - Each record writer takes the core reset from its spine channel's group
+       net, and the paths from the done flags through their clears into the
+       slave's state and ``s_axi_rvalid`` are in class (b), so every register
+       of the slave takes the same value of a done flag at one edge. The
+       interface's record read row gives the outcome at each edge. Release 1.4
+       changed metal alone and listed the fault, neither simulated nor timed,
+       for the next base-layer revision.
+     - Closed in release 2.0: the layout times these paths as class (b), and
+       ``make check-clear-arcs`` finds them met at slow setup and fast hold on
+       the current layout. Release 1.4's top, its bad input, fails on them
+       (``state_q`` -0.290 ns and ``s_axi_rvalid`` -1.415 ns from the clear
+       arc of ``read_done``, ``make check-clear-arcs-bad``). Reset bench
+       ``+case=core_reset_record``, with the core reset sampled at every
+       ``clk`` edge from H-6 to H+8 of a record read (15 offsets, both phases)
+       and one response to each read.
 
 The rows of the review of release 2.0's reset plan follow. Edges carry the
-interface's names, and every slave edge is named by its ``clk`` edge, as
-RR-4 makes the rule.
+interface's names. A slave edge is named by the ``clk`` edge that it
+follows, while TA+1 and RA+3 count ``axi_clk`` edges, as *Albertite-TRG
+interface*, section Transfers across a reset, says.
 
 .. list-table::
    :header-rows: 1
@@ -717,16 +737,16 @@ RR-4 makes the rule.
        ``wready`` low.
      - serious
      - ``rst_n`` must be sampled low at three ``clk`` edges at least (T, T+1
-       and T+2), so that a slave edge falls inside the low window of the
-       synchronized reset at both phases of the divider, in simulation as on
-       silicon. A shorter pulse is outside the specification, and the
-       Resets table says that it can leave a pending commit or record read
-       unanswered. The logic is unchanged.
-     - Bench ``+case=core_reset_record`` and ``+case=core_reset_status`` at
-       ``+rate=1`` and ``+rate=3`` on the RTL and both netlists, with
-       three-edge resets at both phases and a commit and a record read
-       pending at each offset. Their bad input, a one-edge reset with a slave
-       edge at T+1, must fail them.
+       and T+2), so that a slave edge falls inside the core's reset at both
+       phases of the divider. A shorter pulse is outside the specification
+       (*Albertite-TRG interface*, section Resets), which says that a pending
+       commit or record read can then stay unanswered. The logic is unchanged.
+     - Open, as a documented limit. No run applies a core reset of fewer than
+       three edges with a transfer pending, and none shows what the AXI side
+       makes of one. The reset bench holds ``rst_n`` low for 12 ``clk`` edges.
+       Bench ``+case=core_reset`` still applies pulses of one and two edges
+       with no transfer pending and checks the core's outputs after them,
+       below the new minimum.
    * - RR-2
      - The plan says when core accesses begin to answer SLVERR (H >= C+2)
        but not when they stop, and the ``STATUS`` row gives ``ARMED`` and
@@ -738,18 +758,25 @@ RR-4 makes the rule.
        handshake after an AXI reset, since the latch sits in the slave and
        no text says whether the reset clears it.
      - serious
-     - Let D be the first slave edge at or after R+2. ``CORE_RESET`` reads
-       0 in reads executed from D+2 on, and a core access handshaken at H
-       answers SLVERR for C+2 <= H <= D and is served from D+2 on.
-       ``ARMED`` and ``TRIGGERED`` read 0 for T+2 <= E <= R+3 and follow
-       the trigger after that. The AXI reset clears the high word latch, so
-       a high word read before the first low word read after the reset
-       returns 0 with OKAY.
-     - Bench ``+case=core_reset_status`` and ``+case=core_reset_record`` at
-       ``+rate=1`` and ``+rate=3`` on the RTL and both netlists, with
-       accesses handshaken at every slave edge from T-2 to D+4 at both
-       phases; bench ``+case=axi_reset_settings`` with a high word read as
-       the first handshake after the AXI reset.
+     - The divider is held low at R+2, so the slave's edges after the release
+       fall at R+3, R+5 and on at both phases, and the AXI side's register
+       takes ``core_ready``, which rises at R+2, at R+3. ``CORE_RESET`` reads
+       1 in reads executed from C+2 to R+3 and 0 from R+5 on. A *core* access
+       answers SLVERR if its handshake completes from C+2 to R+3, and is
+       served from R+5 on. ``ARMED`` and ``TRIGGERED`` read 0 for
+       T+2 <= E <= R+3 and follow the trigger from R+5. The AXI reset clears
+       the high word latch, which sits in the slave, so a high word read
+       before the first low word read after an AXI reset returns 0 with OKAY.
+       The interface gives these in sections Resets and Transfers across a
+       reset.
+     - Open in part. The reset bench's ``+case=core_reset_status`` reads
+       ``STATUS`` and ``REC_PTR`` after the release only from R+16 on, and
+       ``+case=core_reset_record`` reads the high word and the record again
+       from then on, so no run reads at R+3 or R+5. Bench ``+case=core_reset``
+       sends commits back to back across the release and requires SLVERR for
+       handshakes up to R+1 and OKAY from R+7, which leaves R+3 and R+5
+       unchecked. No run reads a high word first after an AXI reset, since
+       ``+case=axi_reset_settings`` reads a record low word first.
    * - RR-3
      - Rows of *Transfers across a reset* are worded as a zero-delay
        simulation shows them, where a slave edge takes a value that ``clk``
@@ -765,19 +792,22 @@ RR-4 makes the rule.
        from T+3, where the row gives C+2 = T+5. The closing claim that a
        zero-delay simulation shows every row as given fails in these cases.
      - minor
-     - Every row is given in silicon's order, in which a slave edge A sees
-       what the ``clk`` edges before A left. ``ARMED`` and ``TRIGGERED`` for
-       E <= T+1 are as those edges left them. A record read completes OKAY
-       at the first of its edges A with G < A <= T+1, where G is the edge
-       at which the writer gives the done, and otherwise its done is lost.
-       The AXI side's register samples ``core_ready``, which the clear
-       changes after T+1 and which rises at R+2, never a slave edge, so
-       simulation and silicon agree on it. The closing paragraph lists the
-       cases in which a zero-delay simulation shows the new value instead.
-     - Bench ``+case=core_reset_status`` and ``+case=core_reset_record``,
-       which follow the simulator in the listed cases and count them;
-       ``make check-clear-arcs`` and sign-off's slack check for the hold
-       that gives silicon's order. No run simulates silicon's order.
+     - Adopted as a note that closes the interface's section Transfers across
+       a reset. The rows are given in zero-delay order, in which a slave edge
+       takes a value that ``clk`` changes at that edge, and silicon takes the
+       old value there, as section Transfers and where requests meet says for
+       status reads. The note lists the two cases of this row that remain:
+       ``ARMED`` or ``TRIGGERED`` changed at E itself (an arm edge taken at
+       E = T+1), and a record read's done given at a slave edge (given at T,
+       the simulation answers OKAY at T and silicon SLVERR at C+2). The third
+       case does not arise, because the AXI side's register samples
+       ``core_ready`` and a simulation finds C where the interface gives it.
+     - Open: no run simulates silicon's order, and the reset bench follows the
+       simulator in the listed cases. Silicon's order rests on hold timing,
+       that is sign-off's slack check (worst hold +0.051 ns) for the flags and
+       done paths, and ``make check-clear-arcs`` for the clears (no path under
+       +0.440 ns of fast hold outside class a). The reset bench's
+       ``+case=core_reset_status`` finds C as given at both phases.
    * - RR-4
      - *Transfers across a reset* names slave edges by their ``clk`` edges,
        two apart, but keeps TA+1 and RA+3 of the Resets table, which count
@@ -791,18 +821,15 @@ RR-4 makes the rule.
        acknowledge before the slave takes it at W+8, so the write answers
        SLVERR for a set that has loaded.
      - minor
-     - Every edge is a ``clk`` edge. TA and RA are slave edges, the AXI
-       domain is in reset from TA+2 and leaves it at RA+2, and the first
-       handshake completes at RA+6 at the earliest, in every table and in
-       the specification. An AXI reset sampled at TA <= W+2 cancels a
-       commit and one sampled at W+4 or later does not. A core reset
-       sampled at T <= W+4 cancels it. At T = W+5 or W+6 the tiles load at
-       W+6 and the write still answers SLVERR, so software commits again
-       after a SLVERR. From T = W+7 the write answers OKAY.
-     - Bench ``+case=core_reset_record`` with commits at every T from W-2
-       to W+8 at both phases, checking the load edge and the response, and
-       ``+case=axi_reset_settings`` with commits at every TA from W-4 to
-       W+6.
+     - The commit row of *Transfers across a reset* now agrees with section
+       Resets: a core reset that begins at or before W+6, that is one sampled
+       at T <= W+5, cancels the commit with SLVERR. The edge names stay. A
+       slave edge is named by its ``clk`` edge, and TA+1 and RA+3 count
+       ``axi_clk`` edges, as the section's first paragraph now says.
+     - Bench ``+case=core_reset`` samples ``rst_n`` low at W+5 with a commit
+       pending and requires SLVERR. Open: the reset bench runs no commit, and
+       no run sweeps T around W+6 or checks which set the tiles hold after
+       such a reset.
    * - RR-5
      - The specification opens the settings-copy and average gates for the
        two ``clk`` edges after an AXI reset's edge, the interface's settings
@@ -814,14 +841,19 @@ RR-4 makes the rule.
        from TA+2 to RA+4, so the gates pass the four ``clk`` edges TA+3 to
        TA+6, and a reset held for 1 ms opens them at every edge of it.
      - minor
-     - The gates pass every ``clk`` edge from TA+3 to RA+4 and load the
-       settings' reset values there. The closing paragraph of section
-       Groups refers to section Paths through clear arcs, under whose class
-       (b) these paths are now timed.
-     - Bench ``+case=axi_reset_settings`` at ``+rate=1`` and ``+rate=3`` on
-       the RTL and both netlists, with AXI resets of one slave edge and
-       longer and the copies checked at every ``clk`` edge from TA to RA+6;
-       ``make check-compare`` (AXI resets at random times).
+     - Done in the specification, section Clock gates and the resets: the
+       settings-copy and average gates pass every ``clk`` edge while *settings
+       written* is held at 1, from the edge after TA+1 until the first
+       ``axi_clk`` cycle after the release, and load the settings' reset
+       values there. Section Groups and the interface's settings row say the
+       same, and the paths through the preset and the clears are class (b).
+     - Reset bench ``+case=axi_reset_settings`` (18 offsets, ``TRK_FRAC`` and
+       ``WIDTH``): after the release every setting reads its reset value,
+       ``THRESH`` reads the value of the reset settings, and a short burst
+       qualifies with the width bounds that the core holds. ``make
+       check-clear-arcs`` (class b met). Open: no run checks the copies at
+       each ``clk`` edge of the reset, and none applies an AXI reset of one
+       slave edge.
    * - RR-6
      - The rule is checked on sign-off's netlist alone. The flow times
        neither setup nor hold through clear and preset arcs, so its repair
@@ -834,16 +866,24 @@ RR-4 makes the rule.
        reach the read data register after its ``axi_clk`` edge, which can
        trail the copy's ``clk`` edge by up to the 0.6 ns skew limit.
      - serious
-     - The flow times paths through clear and preset arcs (OpenSTA's
-       ``sta_preset_clear_arcs_enabled``) in its repair after the clock
-       tree and after routing, with the class (a) paths set false through
-       the clear pins by the check's own classing and rule (a) as the
-       reason, so that setup and hold repair meet class (b) before
-       sign-off.
-     - ``make check-clear-arcs`` (slow setup and fast hold, classes a, b and
-       c) on the routed top, whose bad inputs are release 1.4's top and a
-       control register put into class c; sign-off's recovery/removal
-       check.
+     - Done. The layout times every path through a clear or preset arc
+       (OpenSTA's ``sta_preset_clear_arcs_enabled``) in its timing and repair,
+       with the class (a) paths and the class (c) endpoints set false, so that
+       repair meets class (b) before sign-off. The paths from ``ARMED`` and
+       ``TRIGGERED`` into the read data are set false there with the rest of
+       the read data and left to the check (MC-1).
+     - ``make check-clear-arcs`` on the current layout, with sign-off's
+       netlist and extraction and the tiles flat: CLEAR-ARCS PASS. At slow
+       setup class (a) holds 20,016 endpoints (19,874 registers and 142 clock
+       gates), class (b) 1,492 endpoints, all met, worst +0.091 ns, and class
+       (c) 86 endpoints, with none in no class. At fast hold no path outside
+       class (a) is under +0.440 ns. Two tile paths, from a tile's
+       ``frac_end`` through its clear to a record writer's write-gate enable,
+       read -1.161 and -0.447 ns and are class (a), since that gate clocks
+       only registers of the core reset. The check's bad inputs, release 1.4's
+       top and a list that puts ``s_axi_rvalid`` in class (c), must fail
+       (``make check-clear-arcs-bad``). Sign-off of the layout reads +0.169 ns
+       of setup and +0.051 ns of hold.
    * - RR-7
      - Rule (b) times a path "as a one-cycle path of its launching clock",
        and the plan says that every path from a clear into another domain
@@ -857,17 +897,18 @@ RR-4 makes the rule.
        A strobe raised at T+1 is also cut by the clear to a pulse of about
        that delay at ``trig_strobe``, which the interface does not mention.
      - minor
-     - Rule (b) reads "met as a single-cycle path from its launching edge to
-       the next edge of the capturing clock, as the functional constraints
-       relate the two clocks, with the ports' delays". The specification
-       gives the two tightest budgets: 7.111 ns from an AXI copy into
-       ``clk`` registers, and 2.28 ns from the trigger's copy to
-       ``trig_strobe`` and ``trig_frac_valid``, for which that copy sits by
-       the east port registers. The interface says that a strobe raised at
-       T+1 is cut short and that the timebase samples it low at T+2.
+     - Rule (b) now says that the timer takes the next edge of the capturing
+       clock, so a path from ``axi_clk`` into ``clk`` has one ``clk`` period.
+       The interface says that a ``trig_strobe`` or ``trig_frac_valid`` pulse
+       raised at T+1 is cut short by the clear, and that the timebase samples
+       it low at T+2. The trigger's port paths through its clears are class
+       (b).
      - ``make check-clear-arcs`` with the ports' delays of the functional
-       constraints, and a bad input that delays the preset path of
-       *settings written* by 8 ns, which must fail.
+       constraints finds these paths met at the slow corner, worst +0.091 ns
+       at ``trig_index[13]``, with ``trig_strobe`` at +0.263 ns and
+       ``trig_frac_valid`` at +0.183 ns. Open in simulation: the reset bench
+       and the top-level bench keep strobes away from their core resets, so
+       timing alone covers the cut pulse.
    * - RR-8
      - Release 1.4's tree put up to 4 ns between the synchronizer's edge and
        its clear pins, so recovery was the tight side and removal was met
@@ -881,13 +922,10 @@ RR-4 makes the rule.
        a tile's copy clocked earlier than the tile's clock pin can release
        the tile before the window that the tile's sign-off checked.
      - minor
-     - The flow's hold repair includes the removal checks of the clear
-       pins. The top times each tile's ``rst_n`` pin against the tile's
-       input window (0 to 4.27 ns after the tile's clock pin, at each
-       corner), and the removal of every tile register flat.
-     - Sign-off's recovery/removal check at both levels; ``make
-       check-clear-arcs``, which times the tiles flat and reports recovery
-       and removal at every tile register from the top's copies.
+     - No change. Sign-off's recovery and removal check at the top times the
+       tiles' ``rst_n`` pins, through the tile's timing view, and every
+       register of the top against the one second stage of each synchronizer.
+     - Sign-off's recovery and removal checks at both levels.
    * - RR-9
      - The plan takes all copies of a synchronizer to change at the same
        edge because they sample the first stage at the same edge. If
@@ -900,15 +938,15 @@ RR-4 makes the rule.
        alone, which the interface counts, is lost. The plan gives neither
        the net's delay nor the time left to settle.
      - minor
-     - The first stage of each synchronizer drives only its copies, through
-       a net of at most 1.5 ns to the farthest copy at the slow corner, so
-       it has at least 5.0 ns to settle. The specification states that
-       copies can differ by one edge only if the first stage stays
-       undecided that long, the event on which a single-stage synchronizer
-       with 5.0 ns to settle fails.
-     - ``make check-clear-arcs``, which also reports the delay from each
-       first stage to each copy and fails above 1.5 ns. None: open for the
-       failure rate itself, since the kit gives no settling constant.
+     - Closed by the build, which has no copies. Each synchronizer keeps one
+       second stage, so its first stage feeds one flip-flop and nothing else,
+       and the second stage drives one scan bypass multiplexer for each group
+       (11 core groups, 3 AXI groups), each on a net of its own. Every group
+       sees its reset change at the same edge.
+     - Sign-off's crossings check on the final netlist, which fails a first
+       stage that feeds several second stages. The layout's setup of the
+       clear-arc timing stops unless each synchronizer has exactly one second
+       stage.
    * - RR-10
      - The memory test's row for ``rst_n`` low in mid-test still says that
        the word accessed at T+1 is not defined, since the clear reaches the
@@ -920,13 +958,15 @@ RR-4 makes the rule.
        SRAMs see the record writers' cleared ports. A core reset from W+561
        writes "1" to address 150.
      - minor
-     - The operations that the SRAMs sample up to edge T+1 are done and none
-       after. The memory bench reads address 150 back as "1" after a core
-       reset from W+561, and address 100 as the model gives after a core
-       reset from W+460.
-     - ``make check-mbist`` (memory bench ``+case=tf`` reading back every
-       slot, addresses 100 and 150 included) and ``make check-clear-arcs``
-       (the SRAM pins, hold at T+1 and setup at T+2).
+     - The interface's row for ``rst_n`` low in mid-test now says that the
+       operation that the SRAMs sample at T+1 completes and none after, since
+       the paths from the memory test's clear through ``BUSY`` and the
+       multiplexers to the SRAM pins are class (b) and met.
+     - ``make check-clear-arcs``: the SRAM pins are class (b) endpoints, met
+       with +0.362 ns at worst at slow setup and +0.447 ns at fast hold. Open:
+       the memory bench (``+case=tf``, core resets from W+460 and W+561) still
+       leaves addresses 100 and 150 out of its read-back, so no run checks the
+       word accessed at T+1.
    * - RR-11
      - The memory test's table says that an AXI reset never cancels a start
        whose handshake has completed. With ``s_axi_aresetn`` sampled low at
@@ -937,12 +977,18 @@ RR-4 makes the rule.
        expects (MB-13). The host has a completed handshake with neither a
        response nor a test.
      - minor
-     - An AXI reset sampled at TA >= W never cancels a start. One sampled at
-       W-2 cancels it, although the host has seen the handshake, and drops
-       the response. A host that resets the AXI domain takes a start
-       without a response as not made and reads ``MBIST_STATUS``.
-     - ``make check-mbist`` (memory bench ``+case=resets`` with AXI resets
-       sampled at W-2, W and W+2, each against the new text).
+     - The interface's memory test table now says that an AXI reset sampled at
+       W-2 cancels a start whose handshake the host saw complete at W, and
+       drops its response, and that one sampled at W or later never cancels a
+       start. A host that resets the AXI domain takes a start without a
+       response as not made and reads ``MBIST_STATUS``.
+     - ``make check-mbist``: memory bench ``+case=resets``, with AXI resets
+       sampled at W-2 (the master sees its handshake, the AXI outputs stay low
+       through the reset and no test starts), at W (the test runs and the
+       response is dropped) and at W+2 (the response comes first and the test
+       runs), and ``+case=adf`` with an AXI reset in mid-test. Not run: AXI
+       resets sampled at W-4 or earlier, or from W+4 to the middle of the
+       test, and reset lengths other than the bench's.
    * - RR-12
      - The new text relies on a capture mode in which the tester holds both
        resets high, but the mode table gives ``func`` and ``shift`` alone,
@@ -952,13 +998,14 @@ RR-4 makes the rule.
        shift holds the core's registers cleared, and the chains unload
        zeros.
      - minor
-     - The mode table has three rows: ``func`` (``test_mode`` 0,
-       ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0). In
-       ``shift`` and ``capture`` ``clk`` runs at 40 ns, ``axi_clk`` is
+     - The specification's mode table has three rows: ``func`` (``test_mode``
+       0, ``scan_en`` 0), ``shift`` (1, 1) and ``capture`` (1, 0). In
+       ``shift`` and ``capture`` mode ``clk`` runs at 40 ns, ``axi_clk`` is
        ``clk`` through the test clock mux, the reset synchronizers are
-       bypassed, and both reset pins are held high.
-     - ``make check-scan`` and ``make check-capture`` on the routed
-       netlists, with both resets high.
+       bypassed, and both reset pins are held high. The interface's
+       ``test_mode`` port and section Resets name both test modes.
+     - ``make check-scan`` and ``make check-capture`` on the routed netlists
+       of both levels, with both reset pins held high throughout.
    * - RR-13
      - The interface says that in ``shift`` mode the resets act at once and
        that functional use after shift starts with both resets, but not in
@@ -971,15 +1018,22 @@ RR-4 makes the rule.
        leave it two ``clk`` edges later, so the groups start at different
        edges.
      - minor
-     - The interface gives the exit from shift: ``scan_en`` low, then both
-       reset pins low for at least three ``clk`` edges with ``clk`` running
-       and ``test_mode`` still high, so that every first stage and copy
-       loads 0, then ``test_mode`` low, then both resets released, the core
-       first. The clear nets then stay low across the fall of
-       ``test_mode``.
-     - ``make check-shift-exit`` with that sequence on the final netlists,
-       and a bad input that releases the resets before ``test_mode`` falls,
-       with the copies loaded with alternate scan values, which must fail.
+     - With one second stage the case is release 1.4's: after shift both
+       stages of each synchronizer hold scan data, and each group's clear
+       follows the second stage when ``test_mode`` falls. The interface gives
+       the exit: ``scan_en`` low, then ``test_mode`` low, then both reset pins
+       low, ``rst_n`` for at least three ``clk`` edges, then both released in
+       the power-up order, ``rst_n`` first.
+     - ``make check-shift-exit`` on the final netlists of both levels. After
+       640 shift cycles of random scan data (in one run with the
+       synchronizers' stages loaded high) it lowers ``scan_en`` and
+       ``test_mode`` and asserts both resets in one cycle, releases ``rst_n``
+       after two ``clk`` edges and ``s_axi_aresetn`` six ``clk`` cycles later,
+       and every output then matches a normal power-up. Exits with no reset
+       and with the AXI reset alone must differ, and ``make
+       check-shift-exit-bad`` requires the core reset alone to fail. Open: the
+       exit as the interface gives it, with ``rst_n`` low for three edges, is
+       not run, and the check's two-edge core reset is below that minimum.
    * - RR-14
      - In ``capture`` mode the bypass multiplexers pass the reset pins, so
        no scan flop observes a copy's output or the copy input of its
@@ -987,9 +1041,12 @@ RR-4 makes the rule.
        ``func`` mode, passes every scan pattern. Release 1.4 had one such
        net for each reset, and release 2.0 has fourteen.
      - minor
-     - No change to the logic. The specification states that the copies
-       and the copy inputs of their multiplexers are not tested by scan,
-       and that a functional reset after shift (RR-13) is the test that
-       finds a stuck copy.
-     - ``make check-shift-exit``, with a bad input in which one copy's
-       output is tied high, which must fail.
+     - No change to the logic. Release 2.0 has one second stage for each
+       synchronizer and fourteen bypass multiplexers, and no scan flop
+       observes the multiplexers' ``A0`` inputs in ``capture`` mode. The
+       specification says so, and that a functional reset after ``shift`` mode
+       is what shows a stuck second stage or ``A0`` input. The project runs no
+       ATPG.
+     - Open: no run injects a fault on a second stage or an ``A0`` input.
+       ``make check-shift-exit`` passes both through their functional path
+       after shift on the final netlists, without a fault.

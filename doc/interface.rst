@@ -102,8 +102,8 @@ register at its edge.
    * - ``test_mode``
      - in
      - north
-     - High in ``shift`` mode: ``clk`` replaces ``axi_clk`` and both reset
-       synchronizers are bypassed.
+     - High in ``shift`` and ``capture`` mode: ``clk`` replaces ``axi_clk``
+       and both reset synchronizers are bypassed.
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in/out
      - north
@@ -414,22 +414,32 @@ the handshake, 36.46 us at 140.625 MHz.
      - Let T+1 be the first edge at which the core is in reset. The test
        ends there: ``BUSY``, ``DONE``, ``FAIL`` and the results clear, and
        the record writers take the SRAM ports back. The operations that the
-       SRAMs sampled up to edge T are done and none after; the word
-       accessed at T+1 is not defined, since the clear reaches the SRAM pins
-       through the multiplexer with no setup time. ``DONE`` stays 0 until
-       the next test.
+       SRAMs sample up to edge T+1 are done and none after, so the one that
+       the controller placed at T completes. The clear reaches the SRAM
+       pins through ``BUSY`` and the multiplexers after T+1 and in time for
+       T+2 (*Albertite-TRG specification*, section Paths through clear
+       arcs, class b). ``DONE`` stays 0 until the next test.
    * - ``rst_n`` low between the handshake and W+2
      - The start is cancelled: the write may answer OKAY, and ``BUSY`` and
        ``DONE`` then read 0.
-   * - ``s_axi_aresetn`` low in mid-test
-     - The test runs on and ends as usual. An AXI reset never cancels a
-       start whose handshake has completed; it drops the write's response
-       if it begins before the response. Accesses wait for the AXI domain
-       to leave reset; ``DONE`` and the results can then be read.
+   * - ``s_axi_aresetn`` sampled low at W-2, the slave edge before the
+       start's handshake
+     - The host sees the handshake complete at W, since the slave's ready
+       outputs were registered high before the reset, but the reset clears
+       the start strobe before the start register takes it at W+1. Nothing
+       starts, and the write's response is dropped. A host that resets the
+       AXI domain takes a start without a response as not made and reads
+       ``MBIST_STATUS``.
+   * - ``s_axi_aresetn`` sampled low at W or later
+     - The start is never cancelled. The test runs on and ends as usual,
+       and the reset drops the write's response if it begins before the
+       response. Accesses wait for the AXI domain to leave reset; ``DONE``
+       and the results can then be read.
    * - An access in the first cycle after a core reset
-     - The memory test registers are *core*: SLVERR until the AXI side sees
-       the core out of reset. The first start that answers OKAY runs a full
-       test.
+     - The memory test registers are *core*: an access answers SLVERR if
+       its handshake completes at R+3 or earlier, and is served from R+5 on
+       (section Transfers across a reset). The first start that answers
+       OKAY runs a full test.
    * - An access in the first cycle after an AXI reset
      - The first handshake (at RA+3) reads ``MBIST_STATUS`` as the core
        holds it, and a start there runs a test if none runs.
@@ -511,7 +521,11 @@ Resets
 ~~~~~~
 
 Let R be the first ``clk`` edge that samples ``rst_n`` high, and RA the first
-``axi_clk`` edge that samples ``s_axi_aresetn`` high.
+``axi_clk`` edge that samples ``s_axi_aresetn`` high. ``rst_n`` must be
+sampled low at three ``clk`` edges at least (T, T+1 and T+2), so that an
+``axi_clk`` edge falls inside the core's reset at both phases of the
+divider. A shorter pulse is outside the specification: the AXI side can miss
+it, and a pending commit or record read can then stay unanswered.
 
 .. list-table::
    :header-rows: 1
@@ -520,29 +534,35 @@ Let R be the first ``clk`` edge that samples ``rst_n`` high, and RA the first
    * - Event
      - Outcome
    * - ``rst_n`` sampled low at edge T
-     - The core is in reset from edge T+1: every pipeline, tracker,
-       qualifier, record pointer, the sample index and the trigger state
-       clear, and outputs go low. Samples and ``trig_arm`` are ignored. The
-       AXI side sees the core in reset from its next ``axi_clk`` edge on.
-       Configuration and the shadow set keep their values. A pending record
-       read or commit completes with SLVERR, and the commit does not load.
-       A status read registered at the first ``axi_clk`` edge after T+1
-       still returns ``CORE_RESET`` 0, and its ``ARMED`` and ``TRIGGERED``
-       are 0 whether that edge is T+2 or T+3. Reads from the next edge on
-       return ``CORE_RESET`` 1 and both flags 0. (Until release 1.4 the
-       flags could read either value at T+2; see the table below.)
+     - The core is in reset from edge T+1: every pipeline, tracker, qualifier,
+       record pointer, the sample index and the trigger state clear, and
+       outputs go low. A ``trig_strobe`` or ``trig_frac_valid`` pulse raised
+       at T+1 is cut short by the clear, so the timebase samples it low at T+2
+       and never sees it. Samples and ``trig_arm`` are ignored. The AXI side
+       sees the core in reset from its next ``axi_clk`` edge on. Configuration
+       and the shadow set keep their values. A pending record read or commit
+       completes with SLVERR, and the commit does not load. A status read
+       registered at the first ``axi_clk`` edge after T+1 still returns
+       ``CORE_RESET`` 0, and its ``ARMED`` and ``TRIGGERED`` are 0 whether
+       that edge is T+2 or T+3. Reads executed from the next edge to R+3
+       return ``CORE_RESET`` 1 and both flags 0. (Until release 1.4 the flags
+       could read either value at T+2; see the table below.)
    * - ``rst_n`` released
      - The core leaves reset at edge R+1. The first pair taken is the one
        presented with ``smp_valid`` at edge R+2, and the first ``trig_arm``
        edge counted is one sampled at R+2 or later. The averages hold the
-       programmed initial values from edge R+2. The AXI clock divider
-       restarts its phase at R+2, so the ``axi_clk`` cycle then is three
-       ``clk`` cycles long.
+       programmed initial values from edge R+2. The AXI clock divider is held
+       low at R+2, so at both phases the ``axi_clk`` edges after it fall at
+       R+3, R+5 and on. The AXI side's register samples ``core_ready``, which
+       rises at R+2, at R+3, so ``CORE_RESET`` reads 0 in reads executed from
+       R+5 on and a *core* access is served if its handshake completes at R+5
+       or later.
    * - ``s_axi_aresetn`` sampled low at ``axi_clk`` edge TA
      - The AXI domain is in reset from edge TA+1: the slave drops any
        transfer without a response, its ready and valid outputs are low, the
-       register file returns to its reset values and a commit that has not
-       loaded is cancelled. The core keeps running.
+       register file returns to its reset values, the latched high word of
+       the record windows clears to 0 and a commit that has not loaded is
+       cancelled. The core keeps running.
    * - ``s_axi_aresetn`` released
      - The AXI domain leaves reset at RA+1. The first handshake completes at
        ``axi_clk`` edge RA+3 at the earliest.
@@ -553,8 +573,18 @@ A commit's handshake at ``axi_clk`` edge W loads at ``clk`` edge W+6. An AXI
 domain reset that begins at or before ``clk`` edge W+5 cancels it. A core
 reset that begins at or before W+6 cancels it and the response is SLVERR.
 
-In ``shift`` mode (``test_mode`` high) the reset synchronizers are bypassed,
-so ``rst_n`` and ``s_axi_aresetn`` act at once on their domains.
+In ``shift`` and ``capture`` mode (``test_mode`` high) the reset
+synchronizers are bypassed, so ``rst_n`` and ``s_axi_aresetn`` would act at
+once on their domains, and both are held high. Both stages of each
+synchronizer hold scan data when ``test_mode`` falls, and each group's
+clear then follows the second stage, so groups can enter or leave reset at
+that edge. Functional use therefore starts with this sequence:
+
+#. ``scan_en`` low, then ``test_mode`` low, with ``clk`` running.
+#. ``rst_n`` and ``s_axi_aresetn`` low, ``rst_n`` for at least three
+   ``clk`` edges.
+#. Both released in the power-up order, ``rst_n`` first (*Albertite-TRG
+   integration notes*, section Resets).
 
 Transfers across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,12 +598,16 @@ waits there for the SRAM. A write's handshake completes at edge H, and it
 executes at E = H+2, where a register write lands and ``s_axi_bvalid``
 rises. For the core reset, T is the ``clk`` edge that samples ``rst_n`` low
 and C the first ``axi_clk`` edge at or after T+2: C is T+2 or T+3 by the
-divider's phase, and ``CORE_RESET`` reads 1 in reads executed from C+2 on.
-For the AXI reset, TA is the ``axi_clk`` edge that samples
-``s_axi_aresetn`` low. Every row holds for both phases of ``axi_clk``
-against T, and at full rate and one cycle in N alike, since no transfer
-depends on ``smp_valid``. Each transfer is answered exactly once, or, where
-the AXI reset drops it, not at all.
+divider's phase. ``CORE_RESET`` reads 1 in reads executed from C+2 to R+3,
+and a *core* access answers SLVERR if its handshake completes from C+2 to
+R+3. After the release the slave's edges fall at R+3, R+5 and on, so reads
+executed from R+5 on return ``CORE_RESET`` 0, and *core* accesses whose
+handshake completes from R+5 on are served (section Resets). For the AXI
+reset, TA is the ``axi_clk`` edge that samples ``s_axi_aresetn`` low.
+Every row holds for both phases of ``axi_clk`` against T, and at full rate and
+one cycle in N alike, since no transfer depends on ``smp_valid``. Each
+transfer is answered exactly once, or, where the AXI reset drops it, not at
+all.
 
 .. list-table::
    :header-rows: 1
@@ -585,54 +619,57 @@ the AXI reset drops it, not at all.
        ``STATUS``, the shadow set, channel settings), core reset at any
        offset
      - OKAY with the register's value at E. ``STATUS`` gives
-       ``CORE_RESET`` 1 if E >= C+2, else 0; ``ARMED`` and ``TRIGGERED``
-       as the core left them before T+2 if E <= T+1, and 0 if E >= T+2.
+       ``CORE_RESET`` 1 if C+2 <= E <= R+3, else 0. ``ARMED`` and
+       ``TRIGGERED`` read as the core left them before T+2 if E <= T+1, 0
+       if T+2 <= E <= R+3, and as the trigger holds them from E = R+5 on.
        ``COMMIT_BUSY`` is the slave's own.
    * - Read of a *core* register (``REC_PTR``, ``THRESH``,
        ``MBIST_STATUS``, ``MBIST_RESULT``, a record's high word), core reset
        at any offset
-     - SLVERR with data 0 if H >= C+2. Otherwise OKAY at E, with the core's
-       values before the reset if E <= T+1 and the core's reset values if
-       E >= T+3 (``REC_PTR`` 0, ``THRESH`` 0, ``MBIST_STATUS`` 0,
-       ``MBIST_RESULT`` 0). Where E is T+2 the data is of no account: each
-       bit may read either value, since the reset's clears reach the read
-       data late in that cycle (a zero-delay simulation shows the reset
-       values). A record's high word is the slave's latched copy and reads
-       as latched.
+     - SLVERR with data 0 if C+2 <= H <= R+3. Otherwise OKAY at E, with the
+       core's values before the reset if E <= T+1, and the core's reset values
+       if T+3 <= E and H < C+2 (``REC_PTR`` 0, ``THRESH`` 0, ``MBIST_STATUS``
+       0, ``MBIST_RESULT`` 0). Where E is T+2 the data is of no account: each
+       bit may read either value, since the reset's clears reach the read data
+       late in that cycle (a zero-delay simulation shows the reset values).
+       From H = R+5 on the core's present values are read. A record's high
+       word is the slave's latched copy and reads as latched.
    * - Record read (low word), core reset at any offset
-     - SLVERR with data 0 at E if H >= C+2. Otherwise the read starts its
-       wait at E and looks at each later ``axi_clk`` edge, E+2, E+4 and so
+     - SLVERR with data 0 at E if C+2 <= H <= R+3. Otherwise the read starts
+       its wait at E and looks at each later ``axi_clk`` edge, E+2, E+4 and so
        on: it completes OKAY with the record, and latches the high word, at
        the first of them that sees the channel's read done, if that edge is
-       T+1 or earlier. A done that the writer gives at T+1 or later is lost
-       to the reset; the read then completes with SLVERR, data 0 and no
-       latch, at the first of its edges from C+2 on, which is the later of
-       E+2 and C+2. A memory test that runs at E gives SLVERR at E as
-       before.
+       T+1 or earlier. A done that the writer gives at T+1 or later is lost to
+       the reset; the read then completes with SLVERR, data 0 and no latch, at
+       the first of its edges from C+2 on, which is the later of E+2 and C+2.
+       A memory test that runs at E gives SLVERR at E as before.
    * - Register write to an AXI-domain register, core reset at any offset
      - Lands at E with OKAY. The core's copies of channel settings load it
        as *Albertite-TRG specification*, section Groups, gives for
        *settings written*, or, while the core is in reset, at its end.
    * - Write to a *core* register (``COMMIT``, ``MBIST_CTRL``), core reset
        at any offset
-     - SLVERR and no effect if H >= C+2. A commit whose handshake is at W
-       loads at W+6 and answers OKAY unless the core reset begins at or
-       before W+6 (T <= W+4), which cancels it with SLVERR. A memory test
-       started at H with H <= C is cancelled by a core reset as in section
-       Memory test registers.
+     - SLVERR and no effect if C+2 <= H <= R+3. A commit whose handshake
+       is at W loads at W+6 and answers OKAY unless the core reset begins
+       at or before W+6 (T <= W+5), which cancels it with SLVERR, as
+       section Resets gives. A memory test started at H with H <= C is
+       cancelled by a core reset as in section Memory test registers.
    * - Any transfer, AXI reset sampled at TA
      - A transfer whose response has not been accepted by edge TA+1 is
        dropped with no response: ``s_axi_bvalid``, ``s_axi_rvalid`` and the
        ready outputs are low from TA+1. A handshake completes again at
        RA+3 at the earliest. A record read in flight leaves the channel's
        SRAM port at its next ``clk`` edge with no record lost or written.
+       The latched high word clears, so a high word read before the first
+       low word read after the reset returns 0 with OKAY.
    * - Settings write and an AXI reset
      - A write executed at E <= TA+1 lands and is then replaced by the
        reset value at TA+1; one executed later does not exist, since the
        reset drops it. The core's copies load the register's values at the
-       two ``clk`` edges after E, and the reset values at the two ``clk``
-       edges after TA+1, so they end with the reset values; no record,
-       pointer or core state other than those copies changes.
+       two ``clk`` edges after E, and the reset values at every ``clk`` edge
+       from the one after TA+1 until the first ``axi_clk`` cycle after the
+       release, so they end with the reset values. No record, pointer or
+       core state other than those copies changes.
    * - Commit and an AXI reset
      - An AXI reset that begins at or before ``clk`` edge W+5 cancels the
        load (see above); the shadow set returns to its reset values.
@@ -642,11 +679,28 @@ the slave answers a read. Their value at any other edge is of no account,
 and so is the read data of a *core* register's fields in a read executed
 at T+2, as the rows above give; *Albertite-TRG specification*, section
 Paths through clear arcs, counts them in class (c). ``STATUS`` is not among
-them: its flags read 0 from E = T+2 on.
+them: its flags read 0 from E = T+2 to R+3.
 
-A zero-delay simulation shows every row as given. What it cannot show is
-the order inside a cycle: that a clear reaches every register of another
-domain, a port, an SRAM pin or a clock gate before the next edge that
-samples it. *Albertite-TRG specification*, section Clocks, resets and
-modes, gives the rule that makes every row above hold on silicon too, and
+The rows are given in the order of a zero-delay simulation, in which
+``axi_clk`` rises just after ``clk`` and a slave edge takes a value that
+``clk`` changes at that same edge. Silicon takes the old value there, as
+section Transfers and where requests meet says for status reads. Two cases
+in the rows differ on silicon:
+
+* A status read executed at E <= T+1 where ``ARMED`` or ``TRIGGERED``
+  changes at E itself, for example an arm edge taken at E = T+1. The
+  simulation returns the new value and silicon the old one.
+* A record read whose done the writer gives at one of the slave's edges.
+  Silicon sees the done at the next slave edge. With the done given at a
+  slave edge T, the simulation completes the read OKAY at T, while silicon
+  looks again at T+2, after the clear, and answers SLVERR at C+2.
+
+``CORE_RESET`` is not among them. The AXI side's register samples
+``core_ready``, which the clear changes after T+1 and which rises at R+2,
+never a slave edge, and a simulation takes it at the same edges as silicon.
+
+Every row also relies on a clear reaching each register of another domain,
+each port, SRAM pin and clock gate after the edge at which it falls and
+before the next edge that samples it. *Albertite-TRG specification*,
+section Paths through clear arcs, gives the rule that makes this hold, and
 ``make check-clear-arcs`` times each such path at both corners.

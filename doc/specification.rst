@@ -44,8 +44,15 @@ each tile's reset pin, the trigger and the memory test. The AXI reset has
 three: the slave, the register file and the commit pipeline's AXI side.
 Each synchronizer keeps one second stage, so every group sees its reset
 change at the same edge and the functions of both resets are release 1.4's
-in every cycle; in ``shift`` and ``capture`` mode each multiplexer passes
-the reset pin.
+in every cycle. In ``shift`` and ``capture`` mode each multiplexer passes
+the reset pin, which the tester holds high.
+
+Scan does not test the second stages or the multiplexers' ``A0`` inputs,
+since in ``capture`` mode the multiplexers pass the pins and no scan flop
+observes them. A second stage or an ``A0`` input stuck at 1 keeps the
+groups behind it out of reset in ``func`` mode and passes every scan
+pattern. We leave the logic as it is. No ATPG is run for the macro, and a
+functional reset after ``shift`` mode is what shows such a fault.
 
 Paths through clear arcs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +71,8 @@ Every path that starts at a reset synchronizer and passes a clear or preset
 arc ends
 
 (a) at a register that the same reset clears at the same edge, whose own
-    data is then of no account; or
+    data is then of no account, or at the enable of a clock gate that
+    clocks only registers which that reset clears at that edge; or
 (b) is met as a one-cycle path of its launching clock, for setup at the slow
     corner and for hold at the fast corner, with the functional mode's
     constraints (the timer takes the next edge of the capturing clock, so a
@@ -86,11 +94,16 @@ class.
 The means are the groups' nets and the layout. The layout times every path
 through a clear arc from synthesis on, with classes (a) and (c) set false,
 so that placement and repair treat the others as the one-cycle paths that
-they are: the reset trees, the status and done flags that the AXI slave
-reads, the commit acknowledge, the settings and settings flags that the AXI
-reset sets into the core's copies, the trigger outputs, the SRAM pins and
-the clock gates. The groups' nets keep each tree to its own group, so that
-no group's clears wait behind another's. We chose this over synchronous
+they are: the reset trees, the done flags that the AXI slave reads, the
+commit acknowledge, the settings and settings flags that the AXI reset sets
+into the core's copies, the trigger outputs, the SRAM pins and the clock
+gates. The paths from ``ARMED`` and ``TRIGGERED`` through their clears into
+the read data are the exception. ``make check-clear-arcs`` keeps them out of
+class (c), but the layout sets them false with the rest of the read data,
+because timed there they made the placement crowd TopMetal1 over the SRAMs
+past what the router could clear. They are left to the check, which finds
+them met. The groups' nets keep each tree to its own group, so that no
+group's clears wait behind another's. We chose this over synchronous
 clears of the registers that the other domain reads, which would add a gate
 to each of some 500 registers against a cell ceiling of 28,000 for the top
 (27,395 at synthesis) and move the cycle at which those registers clear,
@@ -166,9 +179,18 @@ interface*, section Resets.
      - 1
      - 1
      - ``clk`` 40 ns; ``axi_clk`` is ``clk`` through the test clock mux
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` 40 ns; ``axi_clk`` is ``clk`` through the test clock mux
 
-In ``shift`` mode the reset synchronizers are bypassed and every clock gate
-passes the clock, so every scan register shifts on ``clk`` at 25 MHz.
+In ``shift`` and ``capture`` mode the reset synchronizers are bypassed, so a
+low reset pin would clear its domain at once, and the tester holds
+``rst_n`` and ``s_axi_aresetn`` high. In ``shift`` mode every clock gate
+passes the clock, so every scan register shifts on ``clk`` at 25 MHz. In
+``capture`` mode every flop takes its functional input and every gate
+follows its enable. Functional use after either starts with both resets
+(*Albertite-TRG interface*, section Resets).
 
 Steps and the advance enable
 ----------------------------
@@ -804,10 +826,11 @@ Groups
 *Settings written* is one register per channel on ``axi_clk`` in the register
 file. It loads in every ``axi_clk`` cycle whether that cycle writes the
 channel's block, and the AXI reset sets it to 1. It is high for the
-``axi_clk`` cycle after each edge at which the channel's settings may change:
-a host write to the block, and the AXI reset, which returns the settings to
-their reset values. The ``clk`` copies so load the new values at every
-``clk`` edge of that cycle (two, or three in the stretched cycle after a core
+``axi_clk`` cycle after each host write to the block, and through an AXI
+reset, which returns the settings to their reset values, until the first
+``axi_clk`` cycle after the release (section Clock gates and the resets).
+The ``clk`` copies so load the new values at every ``clk`` edge while it is
+high (two edges after a write, or three in the stretched cycle after a core
 reset), as they did in 1.0 at every edge. After a core reset the copies and
 the averages load at the edge at which ``core_ready`` is still low, which is
 the cycle in which the averages take their initial values in 1.0, while the
@@ -846,11 +869,11 @@ inputs, which took the routed top over its utilization window (run
 albertite_trg-12). The spine registers behind them load with valid, so the
 deskew rings and tile inputs still see new samples only on steps.
 
-Two paths that the flags and copies use are timed only in part, as in 1.0.
 The AXI reset sets *settings written* and clears the settings through the
-registers' clear pins, and sign-off times clear and preset pins for recovery
-and removal, not as arcs to Q. The copies load at two ``clk`` edges after the
-AXI reset's edge, the second a full ``axi_clk`` period after it.
+registers' preset and clear pins. Sign-off times those pins for recovery and
+removal only, and the paths on from them into the copies' gates and data
+pins are class (b) of section Paths through clear arcs, timed by the layout
+and by ``make check-clear-arcs``.
 
 Result
 ~~~~~~
