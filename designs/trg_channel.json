@@ -53,16 +53,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+case=traffic +mode=workload",
-      "+case=traffic +rate=3",
-      "+case=gaps +rate=burst",
-      "+case=thresholds",
-      "+case=core_reset",
-      "+case=core_reset +rate=burst",
-      "+case=axi_reset +rate=burst",
-      "+case=coef",
-      "+case=coef +rate=3",
-      "+case=tracker +rate=3"
+      "+case=traffic +mode=workload +revision=2",
+      "+case=traffic +rate=3 +revision=2",
+      "+case=gaps +rate=burst +revision=2",
+      "+case=thresholds +revision=2",
+      "+case=core_reset +revision=2",
+      "+case=core_reset +rate=burst +revision=2",
+      "+case=axi_reset +rate=burst +revision=2",
+      "+case=coef +revision=2",
+      "+case=coef +rate=3 +revision=2",
+      "+case=tracker +rate=3 +revision=2"
     ]
   },
   "spec": "doc/specification.rst",
