@@ -255,7 +255,7 @@ module release_compare_tb;
   int status_at_change = 0;
 
   task automatic take_response();
-    if (dut.axi_rst_n !== 1'b1) begin
+    if ((&dut.axi_rst_n) !== 1'b1) begin
       model_mask = '0;
     end else if (s_axi_rvalid[0] === 1'b1 && !rvalid_before) begin
       model_mask = '0;
