@@ -247,70 +247,71 @@ chains and their clock pins are tied, and the floorplan check counts the
 spares apart from the utilization. Their places are in
 ``reports/spares.txt``.
 
-Spare cells in use from release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``STATUS[3]`` ``TRIGGERED`` and ``ID[7:4]`` ``REVISION``
-by rewiring nine spare cells in the metal layers (``eco/albertite_trg.tcl``).
-No cell was added, moved or resized. The flag register sits in the trigger
-group, and its value crosses to the register file's read multiplexer, about
-1 mm to the west, through one inverter of the writer 2 group and one of the
-register group. The read terms enter the multiplexer in the writer 1 group,
-which stands within 100 um of those multiplexer cells.
+Release 1.4 had taken nine spare cells into use for ``TRIGGERED`` and
+``REVISION``. Release 2.0 builds that function from the RTL, so all 224
+spare cells are free again, tied and off the chains, in the same 16 groups
+of 14 (3,570.7 um2). The groups stand where the flow put them beside their
+logic on the new layout (``reports/spares.txt``, layout ``e8cd9934``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell
+   * - Group
+     - Place (um)
      - Group
      - Place (um)
-     - Role
-   * - ``spare_trigger_sdfrbpq_1_0``
-     - trigger
-     - 1975.2, 1077.3
-     - ``TRIGGERED`` register, on the trigger state's clock leaf and the
-       chain from ``scan_in[22]``
-   * - ``spare_trigger_a21o_1_0``
-     - trigger
-     - 2012.6, 1081.1
-     - next state: strobe, or the flag held without an arm edge
-   * - ``spare_trigger_inv_1_0``
-     - trigger
-     - 1999.7, 1073.5
-     - arm edge inverted
-   * - ``spare_writer2_inv_1_0``
-     - writer2
-     - 1703.0, 1005.5
-     - first inverter on the way west
-   * - ``spare_registers_inv_1_0``
-     - registers
-     - 1323.8, 869.4
-     - second inverter on the way west
-   * - ``spare_writer1_nand2_1_0``
-     - writer1
-     - 1057.9, 986.6
-     - STATUS address and flag
-   * - ``spare_writer1_a22oi_1_0``
-     - writer1
-     - 1084.8, 982.8
-     - read bit 3 cleared for a STATUS read with the flag set and the core
-       out of reset (inverted)
-   * - ``spare_writer1_inv_1_0``
-     - writer1
-     - 1068.0, 982.8
-     - its output, into the read multiplexer's nand4
-   * - ``spare_writer1_a21o_1_0``
-     - writer1
-     - 1079.5, 982.8
-     - read bit 4 cleared for an ID read in the read execute state (an AND,
-       its third input on the group's tie-low cell)
+   * - ``spine0``
+     - 380.3, 1303.3
+     - ``writer0``
+     - 900.2, 1294.7
+   * - ``spine1``
+     - 174.9, 908.5
+     - ``writer1``
+     - 922.8, 1011.1
+   * - ``spine2``
+     - 599.7, 981.8
+     - ``writer2``
+     - 1627.9, 1011.1
+   * - ``spine3``
+     - 777.5, 903.1
+     - ``writer3``
+     - 1560.7, 1294.7
+   * - ``qualifier0``
+     - 1340.3, 839.6
+     - ``registers``
+     - 1373.6, 865.2
+   * - ``qualifier1``
+     - 1393.6, 864.0
+     - ``slave``
+     - 1105.6, 1304.5
+   * - ``qualifier2``
+     - 1783.5, 951.9
+     - ``trigger``
+     - 1955.8, 952.3
+   * - ``qualifier3``
+     - 1674.8, 886.9
+     - ``mbist``
+     - 1003.7, 996.7
 
-Of the twelve logic cells of each group (the two tie cells aside), the
-trigger group keeps 9 free, writer 1 keeps 8, writer 2 and the register
-group 11 each, and the twelve other groups all 12: 183 of 192 in all, 31 of
-the 32 flops. The free ones stay tied and off the chains. The chain from
-``scan_in[22]`` is now 601 flops long, as the one from ``scan_in[16]`` is,
-and the other six 600.
+Reset nets
+~~~~~~~~~~
+
+Both reset synchronizers sit in the north strip's middle, by the ``rst_n``
+and ``s_axi_aresetn`` pins. From release 2.0 each one's second stage drives
+a bypass multiplexer for each group of units (*Albertite-TRG
+specification*, section Clocks, resets and modes): eleven for the core
+reset (west group, four spines, four tiles' reset pins, trigger, memory
+test) and three for the AXI reset (slave, register file, commit pipeline).
+The placer puts each multiplexer between the synchronizer and its group,
+and the repair builds each group's tree with the paths through the clear
+arcs timed. The nets to the spines and tiles turn down into the gap between
+the SRAM columns at its north mouth, and the first gcell row of the north
+strip there overflowed by one track in the first layout with them (record
+albertite_trg-14), so the Metal2 cut over the north strip starts a row
+higher than in release 1.4 (above 1310.4 um).
 
 Clock tree
 ----------

@@ -595,7 +595,9 @@ interface*, section Resets.
        index and the trigger state, and the outputs go low. Configuration and
        shadow coefficients keep their values. A pending record read or
        commit ends with SLVERR.
-     - 2 ``clk`` cycles (14.2 ns)
+     - 3 ``clk`` edges sampled low (21.3 ns); from release 2.0 a shorter
+       pulse is outside the specification (*Albertite-TRG interface*,
+       section Resets)
    * - ``s_axi_aresetn``
      - two stages on ``axi_clk``
      - the AXI slave, which drops any transfer without a response, and the
@@ -603,8 +605,9 @@ interface*, section Resets.
        not loaded is cancelled. The core keeps running.
      - 2 ``axi_clk`` cycles, that is 4 ``clk`` cycles (28.4 ns)
 
-Two cycles make sure that at least one clock edge samples the asserted reset
-cleanly, whenever it arrives. The core is then in reset from the next edge
+Three edges make sure that at least one clock edge samples the asserted
+reset cleanly, whenever it arrives, and that the AXI side sees the core in
+reset at both phases of ``axi_clk``. The core is then in reset from the next edge
 and leaves it one edge after ``rst_n`` is sampled high. The SRAMs are not
 cleared by either reset.
 
@@ -613,7 +616,7 @@ are applied in this order:
 
 #. Start ``clk`` with ``rst_n`` and ``s_axi_aresetn`` low and ``test_mode``
    and ``scan_en`` low.
-#. Release ``rst_n`` after at least 2 ``clk`` cycles.
+#. Release ``rst_n`` after at least 3 ``clk`` edges.
 #. Release ``s_axi_aresetn`` after ``clk`` edge R+5, so that two edges of
    ``s_axi_aclk`` (R+3 and R+5) have sampled it low. On silicon the divider
    runs from power-up, but in simulation ``axi_clk`` starts only at R+3.
@@ -754,39 +757,49 @@ register file, the AXI slave, the trigger and the memory test controller
 AND-OR and an AND-OR-invert cell, and its own tie cells. Their inputs are
 tied, their outputs open, and they are in no chain, so a metal-only change
 can rewire them. Their places are in the layout's ``reports/spares.txt``.
-Release 1.4 took nine of them into use (*Albertite-TRG floorplan*, section
-Spare cells in use from release 1.4); 183 logic cells, 31 of them flops,
-stay free and tied.
+Release 1.4 took nine of them into use; release 2.0 builds that function
+from the RTL, so all 224 stand free and tied again, in the same groups
+(*Albertite-TRG floorplan*, section Spare cells in release 2.0).
+
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer revision of the top: its layout is new from
+synthesis on, in release 1.4's outline, with release 1.4's ports, pin
+shapes and pin order (``make check-pins-1.2``: 292 pins equal) and the same
+tile (``final.def`` ``0061c8b1``). The chip takes a new GDS and new base
+masks for the macro. The abstract's pins are release 1.4's; its
+obstructions and the timing models and parasitics follow the new layout.
+
+For software, one register field changes: ``ID[7:4]`` ``REVISION`` reads
+2 (``ID`` 0x5447_0028 at NCOEF 8). Software that identifies the block
+tests ``ID[31:16]`` alone; ``REVISION`` 1 or more says that ``TRIGGERED``
+exists, and 2 that the reads below are defined. Every other bit and every
+output is release 1.4's in every cycle of a zero-delay simulation (``make
+check-compare``). What release 2.0 adds is that the reads across a core
+reset now behave on silicon as the interface gives them
+(*Albertite-TRG interface*, section Transfers across a reset): a record
+read is answered exactly once, and a ``STATUS`` read executed at the first
+edge after a core reset begins reads ``ARMED`` and ``TRIGGERED`` 0, where
+release 1.4 could answer a record read twice and return either flag value.
+The read data of a *core* register read at that edge remains of no
+account. A core reset must now be sampled low at three ``clk`` edges at
+least (section Resets).
+
+For the chip, the reset pins keep their budgets and their synchronizers;
+each synchronizer's second stage now drives one bypass multiplexer for
+each group of units (*Albertite-TRG specification*, section Clocks, resets
+and modes). The scan chains are stitched anew on the new layout, so test
+patterns made for release 1.4 do not apply; the chain lengths are in
+section Scan shift.
 
 Release 1.4
 -----------
 
-Release 1.4 is a metal-only revision of release 1.3. Every layer below
-Metal1 is release 1.3's (``make check-base-layers``), so the chip's base
-masks need not change. Ports, pin shapes, pin order and outline are
-release 1.3's, which are release 1.2's.
-
-For software, two register bits change. ``ID[7:4]`` ``REVISION`` reads 1
-(0x5447_0018 at NCOEF 8): software that identifies the block should test
-``ID[31:16]`` alone, and ``REVISION`` tells it whether ``TRIGGERED`` exists.
-``STATUS[3]`` ``TRIGGERED`` is set by the trigger strobe and cleared by the
-next arm edge that the trigger takes and by a core reset; with ``ARMED`` it
-tells a trigger that fired from one that was never armed (*Albertite-TRG
-specification*, section Combine and trigger, gives the four pairs). Every
-other bit and every output is release 1.3's in every cycle (``make
-check-compare``).
-
-For the chip, the views are written again from the ECO's layout: the
-abstract is release 1.3's in every pin, the netlist has the rewired spare
-cells, and the timing models and parasitics follow the new wires. The
-``TRIGGERED`` register takes the group's spare scan flop and joins the
-chain from ``scan_in[22]``, between two trigger registers on its own clock
-leaf. Kept off the chains, the register and its next-state logic could be
-neither set nor observed by a scan test, and the read terms behind it only
-through the register file. In the chain it costs one flop: that chain is
-now 601 flops long, as the one from ``scan_in[16]`` is, so a full load
-still takes 601 shift cycles, and test patterns made for release 1.3 would
-need the new bit.
+Release 1.4 was a metal-only revision of release 1.3: every layer below
+Metal1 was release 1.3's, and nine spare cells were rewired to add
+``STATUS[3]`` ``TRIGGERED`` and ``REVISION`` 1 (0x5447_0018). It builds
+from its own commit (see the README).
 
 Fill and density
 ----------------
