@@ -1,4 +1,5 @@
-# The kit's antenna deck in a stricter copy, on the released top's GDS. The
+# The kit's antenna deck in a stricter copy, on the released top's GDS and
+# on the tile's. The
 # kit's deck counts a net as protected when any diode area joins it, also
 # one that only a higher metal reaches, so a gate can see the charge of the
 # lower layers unprotected. The copy takes the diode into each layer's ratio
@@ -16,10 +17,16 @@ $(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 	! cmp -s $< $@
 
+# The top's GDS holds the tiles, and the tile's own GDS runs too, so that
+# the tile is judged as the level that it is. Level, top cell
+define antenna_strict_run
+taskset -c $(ANTENNA_CPU) klayout -b -r $< -rd input=$(abspath $(BUILD)/$(1)/final.gds) -rd topcell=$(2) \
+    -rd report=$(abspath $(ANTENNA)/$(1).lyrdb) > $(ANTENNA)/$(1).log 2>&1 || { tail -n 5 $(ANTENNA)/$(1).log; exit 1; }
+python3 checks/antenna_report.py $(ANTENNA)/$(1).lyrdb --label $(1) | tee $(ANTENNA)/$(1).txt
+endef
 check-antenna-strict: $(ANTENNA)/strict.drc
-	taskset -c $(ANTENNA_CPU) klayout -b -r $< -rd input=$(abspath $(BUILD)/$(TOP)/final.gds) -rd topcell=albertite_trg \
-	    -rd report=$(abspath $(ANTENNA)/$(TOP).lyrdb) > $(ANTENNA)/$(TOP).log 2>&1 || { tail -n 5 $(ANTENNA)/$(TOP).log; exit 1; }
-	python3 checks/antenna_report.py $(ANTENNA)/$(TOP).lyrdb --label $(TOP) | tee $(ANTENNA)/$(TOP).txt
+	$(call antenna_strict_run,$(TOP),albertite_trg)
+	$(call antenna_strict_run,trg_channel,trg_channel)
 
 check-antenna-strict-bad: $(ANTENNA)/strict.drc
 	klayout -zz -r tests/cases/antenna_bad/antenna_bad.py -rd cells=$(CELL_GDS) -rd out=$(ANTENNA)/bad.gds
