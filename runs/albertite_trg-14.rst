@@ -91,6 +91,36 @@ routed, sign-off's timing (``--only slack``) and the clear-arc check on it.
        specification*, section Paths through clear arcs), and the check
        finds each gate's registers through its output. CLEAR-ARCS PASS.
 
+Utilization
+-----------
+
+The floorplan check read the routed layout ``e8cd9934`` at 66.1% of the
+top's rows (586,240 um2 of 887,209 um2; 66.5% with the spare cells), over
+the window of 56 to 66%. Against release 1.3's layout (rebuilt from
+release 1.4's commit: 583,237 um2 of cells in sign-off's count, against
+589,811 um2 now) the top holds 6,574 um2 more: the clock tree 1,200 um2 (the tree builder kept to
+buffer families, CTS-0934: "Sign-off wants the ways from a clock to its
+registers alike", 1,081 buffers against release 1.3's 314 buffers and 807
+inverters), rebuffer and slew buffers on the now timed reset trees 4,800
+um2, shift-mode hold delay cells on the settings copies 958 um2 (72 against
+6), and the rest in resynthesis. Three attempts, each a full run of the
+top's flow:
+
+#. Both families named for the tree (``-buf_list`` with the inverters):
+   the tree took 12,848 um2 against 15,003, but global route after the
+   repair overflowed by one track at (1008, 1000.8) um, the south mouth of
+   the gap between the SRAM columns, with the memory test's operations
+   among the nets there.
+#. The same with the spine's Metal2 cut a row lower: the overflow moved to
+   (1030, 1310.4) um, the north strip's first row over the gap's mouth.
+#. The same with the gap one gcell wider (87.84 um): two tracks of
+   overflow at (1080, 1000.8) um.
+
+The gap and its mouths carry every wire between the spine and the north
+strip and are at capacity; each attempt moved the placement so that one
+mouth overflowed. All three were taken back, the layout is ``e8cd9934``,
+and the miss stays listed in the README with this figure.
+
 The flow's own report of the routed ECO stage gives -2.00 ns: it counts the
 test modes' scenes, in which the bypass multiplexers pass the reset pins
 and the flow sets no clear path false. Sign-off times no clear arc, and the

@@ -65,3 +65,14 @@ signoff-09,albertite_trg_eco,final (release 1.4's ECO top in the same run),0.23,
 release-07,trg_channel,final (make release after signoff-09),0.33,0.00,0.05,0,0,218434
 release-07,albertite_trg,final (make release after signoff-09),0.23,0.00,0.04,0,0,583237
 release-07,albertite_trg_eco,final (make release after signoff-09),0.23,0.00,0.04,0,0,583237
+albertite_trg-14,albertite_trg,final (a copy of the second stage for each group; crossings fails the copies),0.37,0.00,0.01,0,0,not recorded
+albertite_trg-14,albertite_trg,11_eco (one second stage and a multiplexer for each group; clear arcs timed in the flow; stopped on the capture mode's constraints),not routed,not routed,not routed,0,not routed,not recorded
+albertite_trg-14,albertite_trg,final (the hook on the functional constraints alone; the read data's clear paths read -1.12 ns in the flow),not recorded,not recorded,not recorded,0,0,not recorded
+albertite_trg-14,albertite_trg,8_groute (class c set false in the flow; one track of overflow at the gap's north mouth),0.05,not recorded,0.05,1,not routed,not recorded
+albertite_trg-14,albertite_trg,final (north strip's Metal2 cut a row higher; capture-mode hold into SRAM 1),0.17,0.00,0.01,0,0,not recorded
+albertite_trg-14,albertite_trg,9_droute (STATUS flags' clear paths timed in the flow; 393 TopMetal1 markers over the SRAMs),0.17,not recorded,0.06,0,393,not recorded
+albertite_trg-14,albertite_trg,8_groute (a tenth of TopMetal1 kept free over the SRAMs),0.04,not recorded,0.07,53,not routed,not recorded
+albertite_trg-14,albertite_trg,final e8cd9934 (SRAM hold padding; the flags' paths left to the check),0.17,0.00,0.05,0,0,589811
+albertite_trg-14,albertite_trg,8_groute (clock tree of buffers and inverters; utilization attempt 1),0.04,not recorded,0.07,1,not routed,not recorded
+albertite_trg-14,albertite_trg,8_groute (spine's Metal2 cut a row lower as well; utilization attempt 2),0.04,not recorded,0.07,1,not routed,not recorded
+albertite_trg-14,albertite_trg,8_groute (gap between the SRAM columns one gcell wider; utilization attempt 3),0.04,not recorded,0.07,2,not routed,not recorded
