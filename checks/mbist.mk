@@ -95,13 +95,16 @@ check-mbist-bad:
 MBIST_CASES_BAD := $(MBIST)/cases_bad
 MBIST_FAULTS_RUN = $(shell python3 -c "import json; print(next(p for p in json.load(open('designs/albertite_trg.json'))['bench']['plusargs'] \
     if p.startswith('+case=mbist_faults ')))")
+# The run names the revision of its cases, whose folder the copy comes from
+MBIST_FAULTS_REVISION = $(patsubst +revision=%,%,$(filter +revision=%,$(MBIST_FAULTS_RUN)))
+MBIST_FAULTS_CASES = tests/cases$(if $(filter-out 0,$(MBIST_FAULTS_REVISION)),/revision$(MBIST_FAULTS_REVISION))
 check-mbist-cases-bad:
 	rm -rf $(MBIST_CASES_BAD)
 	mkdir -p $(MBIST_CASES_BAD)
-	cp -r tests/cases/mbist_faults $(MBIST_CASES_BAD)/mbist_faults
+	cp -r $(MBIST_FAULTS_CASES)/mbist_faults $(MBIST_CASES_BAD)/mbist_faults
 	sed -i 's/^\(02[0-9a-f]\{6\}01000028\)8003015c$$/\18001015c/' $(MBIST_CASES_BAD)/mbist_faults/ops.hex
-	test "$$(cmp -l tests/cases/mbist_faults/ops.hex $(MBIST_CASES_BAD)/mbist_faults/ops.hex | wc -l)" -eq 1
-	$(call check_sim_run,albertite_trg_tb,$(BENCH_FILES),$(subst +case=mbist_faults,+case=$(shell realpath -ms --relative-to=tests/cases $(MBIST_CASES_BAD)/mbist_faults),$(MBIST_FAULTS_RUN)) +period_ns=7.111) \
+	test "$$(cmp -l $(MBIST_FAULTS_CASES)/mbist_faults/ops.hex $(MBIST_CASES_BAD)/mbist_faults/ops.hex | wc -l)" -eq 1
+	$(call check_sim_run,albertite_trg_tb,$(BENCH_FILES),$(subst +case=mbist_faults,+case=$(shell realpath -ms --relative-to=$(MBIST_FAULTS_CASES) $(MBIST_CASES_BAD)/mbist_faults),$(MBIST_FAULTS_RUN)) +period_ns=7.111) \
 	    > $(MBIST_CASES_BAD)/run.txt 2>&1
 	grep -E '^BENCH FAIL read of 0x0028: 0x8003015c, expected 0x8001015c' $(MBIST_CASES_BAD)/run.txt
 	test "$$(grep -c '^BENCH FAIL' $(MBIST_CASES_BAD)/run.txt)" -eq 1
