@@ -31,7 +31,10 @@ differently, and sign-off's crossings check fails it. Each synchronizer
 keeps one second stage, which drives one scan bypass multiplexer for each
 group (eleven core groups and three AXI groups), each on a net of its own.
 The failing cases of rows RR-1 to RR-14 are given as found in the plan, and
-their fixes and runs are those of the build.
+their fixes and runs are those of the build. The review ran after the
+RTL's first form (the copies) had been written and laid out once, not
+before any RTL; its rows led to no change of the RTL, and to the changes
+of the plan's text that the rows give.
 
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. "Bench" names a run of

@@ -925,3 +925,15 @@ built exactly as the ECO's start. The RTL is frozen again with the patch
 as committed in ``1dc43fa``, and the testbench and its cases are locked
 again as they stand at ``229ab33``, the commit that release 1.4 was signed
 off from. The outline and every layer below Metal1 are unchanged.
+
+The freeze was lifted for release 2.0 alone, for the reset groups' nets
+and ``REVISION`` 2 (section Paths through clear arcs). The specification's
+reset rule and the interface's rows for transfers across a reset were
+written beside the RTL change, and the review's rows came after its first
+form (*Design review*, rows RR-1 to RR-14); the model changed in
+``REVISION`` alone, since the groups change no output in any cycle. Release 1.4's patch
+became RTL in the same commit. The RTL is frozen again at ``d7e45ae``;
+the top's bench, its cell models, the memory bench and its SRAM model and
+the cases of releases 1.3 and 1.4 stay as release 1.4 signed them off, and
+release 2.0's tests are new files (``tb/resets``, ``tests/cases/revision2``).
+The outline is unchanged; the top's layout is new.
