@@ -18,11 +18,9 @@ Hand-off views
 first brings the layout of both levels up to date, then writes the views into
 ``build/handoff/`` from each level's final routed database and its sign-off
 run, checks the folder and ends with the timebase budget run below. From
-release 1.4 the top's views come from the metal-only ECO on release 1.3's
-routed top (``build/albertite_trg_eco``, record albertite_trg_eco-02) and
-its sign-off run, signoff-09. Release 1.3's top (``build/albertite_trg``,
-``final.def`` ``81bae00d``) is still built and signed off by ``make
-signoff``, since the ECO starts from it. The tile's views come from
+release 2.0 the top's views come from its new layout (``final.def``
+``e8cd9934``, record albertite_trg-14) and its sign-off run, signoff-10.
+The tile's views come from
 the tile of release 1.1 (``final.def`` ``0061c8b1``), which is unchanged.
 The views are written only from a sign-off run of the current layout, and
 ``make handoff-files`` stops when the layout has changed since that run.
@@ -510,43 +508,44 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
      - ``clk``, as sign-off counts it, ns
      - ``axi_clk``, as sign-off counts it, ns
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
-     - 1.570
-     - 1.823
-     - 1.938
+     - 1.671
+     - 1.907
+     - 2.017
    * - typical (1.20 V, 25 C)
-     - 0.993
-     - 1.138
-     - 1.216
+     - 1.052
+     - 1.186
+     - 1.249
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
-     - 0.666
-     - 0.747
-     - 0.807
+     - 0.703
+     - 0.777
+     - 0.813
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
 buffer's delay and by the slower first stages of the tree behind its slew,
-0.253 ns at the slow corner, 0.145 ns at the typical one and 0.081 ns at the
-fast one. The driver's own delay, as sign-off's functional setup reports
+0.236 ns at the slow corner, 0.134 ns at the typical one and 0.074 ns at the
+fast one on release 2.0's layout. The driver's own delay, as sign-off's functional setup reports
 give it at the ``clk`` pin, is 0.148 to 0.177 ns at the slow corner, 0.088
 to 0.109 ns at the typical one and 0.053 to 0.069 ns at the fast one (early
 to late), so its slew makes the macro's tree about 0.08 to 0.11 ns, 0.04 to
-0.06 ns and 0.01 to 0.03 ns slower (release 1.0's notes gave about 37 ps
-at the slow corner, on an earlier layout). The second and third
-columns come from the clocks check of run signoff-08, on layout
-albertite_trg-13, with the kit's own cell Liberty. The first was timed on
+0.06 ns and 0.01 to 0.03 ns slower (those driver figures are release
+1.3's, run signoff-08, and were not timed again). The second and third
+columns come from the clocks check of run signoff-10, on layout
+``e8cd9934``, with the kit's own cell Liberty. The first was timed on
 the same layout and parasitics with the driver taken off and is printed by
-``make handoff-files`` (lines ``insertion <corner>``, run signoff-08).
-Release 1.2's ECO layout gave 1.518, 0.968 and 0.656 ns in the first
-column.
+``make handoff-files`` (lines ``insertion <corner>``, run signoff-10).
+Releases 1.3 and 1.4 gave 1.570, 0.993 and 0.666 ns in the first column,
+and release 1.2's ECO layout 1.518, 0.968 and 0.656 ns; release 2.0's tree
+is about 0.1 ns longer at the slow corner.
 
 For example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.570 ns after the edge at the
+``trig_strobe`` must see its ``clk`` edge 1.671 ns after the edge at the
 macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 65% of the period (4.62 ns) for its wires and logic, and the macro's
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
-timebase's budget. The port registers of ``clk`` lie within 0.062 ns of
-their mean at the slow corner (clocks check of run signoff-08).
+timebase's budget. The port registers of ``clk`` lie within 0.072 ns of
+their mean at the slow corner (clocks check of run signoff-10).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
@@ -558,7 +557,9 @@ slow corner, 1.36 to 1.58 ns at the typical corner and 0.90 to 1.06 ns at
 the fast corner, early and late derating included. These are the arrivals
 at the pin on the capture side of the AXI output paths in the functional
 setup (early) and hold (late) reports of run signoff-08, on layout
-albertite_trg-13. Release 1.2 gave 2.13 to 2.45, 1.33 to 1.53 and 0.87
+albertite_trg-13 of release 1.3, and were not timed again on release 2.0's
+layout, whose ``axi_clk`` arrives about 0.08 ns later at its port
+registers (second table column). Release 1.2 gave 2.13 to 2.45, 1.33 to 1.53 and 0.87
 to 1.02 ns, and release 1.0 gave 1.92 to 2.12, 1.18 to 1.31 and 0.76 to
 0.84 ns. A host that runs on a divided clock of its own would have to
 cover this delay itself.
@@ -660,15 +661,15 @@ chains).
    * - 4c+1 to 4c+3
      - tile ``u_channel<c>``
      - 359
-   * - 16, 22
+   * - 16, 20
      - top
      - 601
-   * - 17 to 21, 23
+   * - 17 to 19, 21 to 23
      - top
      - 600
 
 That makes 10,550 scan flops, the memory test's registers and the
-``TRIGGERED`` register of release 1.4 among them, and a full load takes 601
+``TRIGGERED`` register among them (release 2.0 stitches the chains anew), and a full load takes 601
 shift cycles (24.0 us at 25 MHz). The divider register
 of ``axi_clk`` is a scan flop but stays off the chains, because as a chain
 member its output net would carry both shift data and the source of the
