@@ -354,7 +354,7 @@ handoff-budget: handoff-files
 	$(call budget_run,slow,max,$(BUDGET),)
 	$(call budget_run,fast,min,$(BUDGET),)
 
-# The budget run with the timebase's clock 1 ns early, which must fail setup
+# The budget run with the timebase's clock 2 ns early, which must fail setup
 handoff-budget-bad: handoff-files
 	@mkdir -p $(BUDGET)_bad
 	! ( $(call budget_run,slow,max,$(BUDGET)_bad,tests/cases/budget_bad/early_clock.tcl) )

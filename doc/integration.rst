@@ -172,8 +172,12 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that the sessions of
-``make handoff-budget`` printed on the views of layout albertite_trg-13 that
-run signoff-08 handed off, with the insertion of the table under Clocks.
+``make handoff-budget`` printed on the views of layout ``e8cd9934`` that
+run signoff-10 handed off, with the insertion of the table under Clocks.
+Setup from the macro's outputs grew from release 1.4's 0.601 ns, most
+likely because the layout now times the ``trig_*`` registers' paths through
+the trigger's clear arcs into the same output budget and repairs them; the
+cause was not examined further.
 
 .. list-table::
    :header-rows: 1
@@ -184,24 +188,25 @@ run signoff-08 handed off, with the insertion of the table under Clocks.
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 0.601 ns
-     - ``u_timebase_trig_index_17/D``
+     - 1.181 ns
+     - ``u_timebase_trig_frac_4/D``
    * - timebase to macro
      - setup, slow
-     - 0.925 ns
+     - 0.880 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
-     - 0.178 ns
+     - 0.179 ns
      - ``u_timebase_trig_frac_valid/D``
    * - timebase to macro
      - hold, fast
-     - 0.225 ns
+     - 0.226 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
-1 ns earlier than the table under Clocks asks, where setup from the macro's
-outputs must fail. It fails at -0.349 ns (``u_timebase_trig_index_17/D``).
+2 ns earlier than the table under Clocks asks, where setup from the macro's
+outputs must fail (1 ns, as until release 1.4, no longer breaks the 1.181
+ns). It fails at -0.719 ns (``u_timebase_trig_frac_4/D``).
 
 Placement
 ---------

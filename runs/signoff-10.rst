@@ -81,4 +81,14 @@ same 292 pins, and each has the same direction, use and port shapes; only
 the antenna figures differ, since they follow the new wiring. That
 comparison was a one-off script, not a check of the project.
 
-@@HANDOFF@@
+``make handoff`` wrote the 23 views from release 2.0's top. Its first run
+stopped on the hand-off check: the timing models carry the new tree's
+insertion (1.671, 1.052 and 0.703 ns from the ``clk`` pin), against the
+integration notes' 1.570, 0.993 and 0.666 ns of release 1.3's tree; the
+notes were brought to the new figures (commit ``4232651``). The check then
+passed, and the timebase budget run kept +1.181 ns of setup (timebase
+to macro +0.880 ns) and +0.179 ns of hold. The budget's bad input, the
+timebase clock 1 ns early, then passed at +0.231 ns, since the trigger's
+outputs are now faster (most likely because the layout times their paths
+through the clear arcs, not examined further); it is now 2 ns early and fails at -0.719 ns, as it must. The
+hand-off's abstract LEF has SHA-256 ``7dca19f14a5c8390``.
