@@ -76,3 +76,7 @@ albertite_trg-14,albertite_trg,final e8cd9934 (SRAM hold padding; the flags' pat
 albertite_trg-14,albertite_trg,8_groute (clock tree of buffers and inverters; utilization attempt 1),0.04,not recorded,0.07,1,not routed,not recorded
 albertite_trg-14,albertite_trg,8_groute (spine's Metal2 cut a row lower as well; utilization attempt 2),0.04,not recorded,0.07,1,not routed,not recorded
 albertite_trg-14,albertite_trg,8_groute (gap between the SRAM columns one gcell wider; utilization attempt 3),0.04,not recorded,0.07,2,not routed,not recorded
+signoff-10,trg_channel,final (clean make signoff of release 2.0),0.33,0.00,0.05,0,0,218434
+signoff-10,albertite_trg,final e8cd9934 (clean make signoff of release 2.0; utilization 66.1% over the window),0.17,0.00,0.05,0,0,589811
+release-08,trg_channel,final (make release after signoff-10),0.33,0.00,0.05,0,0,218434
+release-08,albertite_trg,final (make release after signoff-10),0.17,0.00,0.05,0,0,589811
