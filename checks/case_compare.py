@@ -29,12 +29,13 @@ REVISION_FIELD = 0xF0
 TRIGGERED_FIELD = 0x8
 
 # Release of each REVISION value, and the first revision with TRIGGERED
-RELEASES = {0: "1.3", 1: "1.4", 2: "2.0"}
+RELEASES = {0: "1.3", 1: "1.4", 2: "2.0", 3: "2.1"}
 TRIGGERED_FROM = 1
 
 # Committed folders under tests/cases that no generator writes
 NOT_GENERATED = {
     "antenna_bad": "bad input of check-antenna-strict-bad, a layout script",
+    "area_bad": "bad inputs of check-area-bad, small netlists, layouts and a report written by hand",
     "budget_bad": "bad input of handoff-budget-bad, a constraint script",
     "case_compare_bad": "bad inputs of check-cases-bad, cut from the gaps case and edited",
     "clear_arcs_bad": "bad input of check-clear-arcs-bad, a list of don't-care registers",

@@ -4,7 +4,7 @@ CASE_COMPARE     := python3 checks/case_compare.py
 CASE_COMPARE_BAD := tests/cases/case_compare_bad
 CASES_CHECK      := $(CHECKS)/cases
 CASES_REGEN      := $(CASES_CHECK)/regen
-CASE_REVISIONS   := 0 1 2
+CASE_REVISIONS   := 0 1 2 3
 
 .PHONY: check-cases check-cases-bad cases-regen
 
@@ -29,8 +29,8 @@ cases-regen:
 	exit $$status
 
 # Release 1.4's cases may differ from release 1.3's in ID[7:4] and STATUS[3],
-# release 2.0's from release 1.4's in ID[7:4] alone, and every committed set
-# must be what its generator writes
+# release 2.0's from release 1.4's and release 2.1's from release 2.0's in
+# ID[7:4] alone, and every committed set must be what its generator writes
 check-cases: cases-regen
 	@mkdir -p $(CASES_CHECK)
 	@status=0; \
@@ -38,6 +38,8 @@ check-cases: cases-regen
 	    | tee $(CASES_CHECK)/release14.txt || status=1; \
 	$(CASE_COMPARE) --base-revision 1 --base tests/cases/revision1 --revision 2 --revised tests/cases/revision2 \
 	    --same-cases | tee $(CASES_CHECK)/release20.txt || status=1; \
+	$(CASE_COMPARE) --base-revision 2 --base tests/cases/revision2 --revision 3 --revised tests/cases/revision3 \
+	    --same-cases | tee $(CASES_CHECK)/release21.txt || status=1; \
 	$(CASE_COMPARE) --committed tests/cases --regenerated $(CASES_REGEN)/cases \
 	    | tee $(CASES_CHECK)/regen.txt || status=1; \
 	exit $$status

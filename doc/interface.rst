@@ -72,7 +72,9 @@ register at its edge.
      - in
      - north
      - AXI domain reset, active low. Synchronized on both edges (two stages
-       of ``axi_clk``).
+       of ``axi_clk``). From release 2.1 a second synchronizer on ``clk``
+       tells the sample port when it is high (section Samples after a core
+       reset).
    * - ``s_axi_awaddr[13:0]``, ``s_axi_awvalid``, ``s_axi_awready``
      - in/in/out
      - north
@@ -103,7 +105,7 @@ register at its edge.
      - in
      - north
      - High in ``shift`` and ``capture`` mode: ``clk`` replaces ``axi_clk``
-       and both reset synchronizers are bypassed.
+       and the reset synchronizers are bypassed.
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in/out
      - north
@@ -206,11 +208,12 @@ Global registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5447_0010 + NCOEF
+     - 0x5447_0030 + NCOEF
      - Identification. [31:16] 0x5447 names the block, and software
        should identify it by these bits alone. [15:8] read 0. [7:4]
-       ``REVISION``, the metal revision: 1 from release 1.4, 0 in releases
-       1.0 to 1.3. [3:0] ``NCOEF``. At NCOEF 8 ``ID`` reads 0x5447_0018.
+       ``REVISION``: 3 from release 2.1, 2 in release 2.0, 1 in release
+       1.4, 0 in releases 1.0 to 1.3. [3:0] ``NCOEF``. At NCOEF 8 ``ID``
+       reads 0x5447_0038.
    * - 0x0004
      - ``CTRL``
      - RW
@@ -549,7 +552,9 @@ it, and a pending commit or record read can then stay unanswered.
        could read either value at T+2; see the table below.)
    * - ``rst_n`` released
      - The core leaves reset at edge R+1. The first pair taken is the one
-       presented with ``smp_valid`` at edge R+2, and the first ``trig_arm``
+       presented with ``smp_valid`` at edge R+2 if ``s_axi_aresetn`` is
+       sampled high at R, and otherwise the one at S+2 (section Samples
+       after a core reset). The first ``trig_arm``
        edge counted is one sampled at R+2 or later. The averages hold the
        programmed initial values from edge R+2. The AXI clock divider is held
        low at R+2, so at both phases the ``axi_clk`` edges after it fall at
@@ -562,16 +567,78 @@ it, and a pending commit or record read can then stay unanswered.
        transfer without a response, its ready and valid outputs are low, the
        register file returns to its reset values, the latched high word of
        the record windows clears to 0 and a commit that has not loaded is
-       cancelled. The core keeps running.
+       cancelled. The core keeps running and goes on taking pairs. The
+       settings that the channels read directly take their reset values
+       from the ``clk`` edge after TA+1, the core's copies one edge later.
    * - ``s_axi_aresetn`` released
      - The AXI domain leaves reset at RA+1. The first handshake completes at
        ``axi_clk`` edge RA+3 at the earliest.
    * - Both resets at once
-     - Each acts as above.
+     - Each acts as above, and the sample port waits until S+2 (section
+       Samples after a core reset).
 
 A commit's handshake at ``axi_clk`` edge W loads at ``clk`` edge W+6. An AXI
 domain reset that begins at or before ``clk`` edge W+5 cancels it. A core
 reset that begins at or before W+6 cancels it and the response is SLVERR.
+
+Samples after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channels' settings live in the AXI domain, and its registers hold
+unknown values from power-up until the AXI reset has acted. The core's
+copies of the settings load them at edge R+1, and the channels read the
+others directly. So each core reset makes the sample port wait until the
+core has seen ``s_axi_aresetn`` high, through a two-stage synchronizer on
+``clk``. Let S be the first ``clk`` edge at or after R that samples
+``s_axi_aresetn`` high. A pair presented at edge E is taken if E >= R+2 and
+E >= S+2. With ``s_axi_aresetn`` high at R, as after a core reset alone,
+the first pair is the one at R+2, as in release 2.0. Once S has passed the
+port does not wait again until the next core reset, so an AXI reset that
+begins later never stops it. The rule counts ``clk`` edges only and is the
+same at both phases of ``axi_clk``. Pairs presented before the first one
+taken are dropped and not counted, so the sample index counts from the
+first pair taken (*Albertite-TRG specification*, section Numbering).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Sequence
+     - First pair taken
+     - Settings the channels use until the host's first write
+   * - Core reset alone, ``s_axi_aresetn`` high at R
+     - R+2
+     - The host's, which the copies load again at R+1.
+   * - Power-up in the order below, or both resets in mid-traffic with
+       ``rst_n`` released first (S > R)
+     - S+2
+     - The reset values. The copies load them at every ``clk`` edge while
+       the AXI domain is in reset, so they hold them well before S+2.
+   * - Both resets in mid-traffic, ``s_axi_aresetn`` released first or at
+       the same edge (S = R)
+     - R+2
+     - The reset values, which the AXI reset set while the core was in
+       reset.
+   * - AXI reset alone in mid-traffic, or one that begins after S
+     - The port does not stop.
+     - The host's until the clear after TA+1. The settings that the
+       channels read directly (deskew tap, ``TRK_EN``, ``FLOOR_INIT``,
+       ``PEAK_INIT``, ``RELEASE``, ``CH_EN``) take their reset values
+       from the ``clk`` edge after TA+1, and the copies one edge later.
+
+At power-up both resets are low from the start, ``rst_n`` is released
+first and ``s_axi_aresetn`` after edge R+5, as *Albertite-TRG integration
+notes*, section Resets, gives. On silicon the divider runs from power-up,
+so an ``axi_clk`` edge samples the AXI reset while the core is in reset and
+the AXI reset acts by edge T+3; the wait then only delays the first pair
+to S+2. In a four-state simulation the divider has no known value until
+the core reset ends and ``axi_clk`` starts at R+3, so the AXI reset acts
+only if ``s_axi_aresetn`` is still low at R+3, that is with S >= R+4.
+Earlier releases of ``s_axi_aresetn`` are outside the power-up order: the
+settings can then stay unknown in simulation. A host that asserts
+``s_axi_aresetn`` only after ``rst_n`` has been released is outside it on
+silicon too, since the port may then open at R+2 before the AXI reset has
+acted.
 
 In ``shift`` and ``capture`` mode (``test_mode`` high) the reset
 synchronizers are bypassed, so ``rst_n`` and ``s_axi_aresetn`` would act at
@@ -585,6 +652,10 @@ that edge. Functional use therefore starts with this sequence:
    ``clk`` edges.
 #. Both released in the power-up order, ``rst_n`` first (*Albertite-TRG
    integration notes*, section Resets).
+
+The sample port's wait flag holds scan data too when ``test_mode`` falls;
+the core reset of this sequence sets it, and its synchronizer is flushed
+while ``s_axi_aresetn`` is low.
 
 Transfers across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~

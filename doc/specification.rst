@@ -30,7 +30,9 @@ Both resets pass through two-stage synchronizers with no reset of their own,
 so reset assertion as well as release reaches the functional registers on a
 clock edge. The core synchronizer runs on ``clk`` and the AXI one on
 ``axi_clk``. Their outputs drive the asynchronous clear pins of their
-domains, which are then timed by recovery and removal checks. The AXI side
+domains, which are then timed by recovery and removal checks. From release
+2.1 a third synchronizer on ``clk`` tells the sample port whether
+``s_axi_aresetn`` is high (see below). The AXI side
 takes "core in reset" from a register on ``axi_clk`` that samples the core's
 synchronized reset. Note that a reset now needs a running clock: ``clk``
 runs whenever the scope acquires.
@@ -164,6 +166,37 @@ and returns the configuration and the shadow coefficients to their reset
 values while the core keeps running. The exact cycles are in *Albertite-TRG
 interface*, section Resets.
 
+From release 2.1 no pair is taken while the core is in reset or while the
+settings are unknown. The settings are unknown from power-up until the AXI
+reset has acted, and the core cannot tell a power-up from a core reset
+alone, so each core reset sets a wait flag in the west group
+(``u_reset_release``). A third two-stage synchronizer on ``clk``
+(``u_settings_reset_sync``) samples ``s_axi_aresetn``, and the flag clears
+at the first edge at which that synchronizer gives 1. While the flag is set
+and the synchronizer gives 0, the west input register takes no valid. After
+a core reset alone the synchronizer already gives 1 at R+1, so the port
+takes its first pair at R+2 as before. After a power-up in the order of
+*Albertite-TRG interface*, section Samples after a core reset, the port
+waits until the AXI reset is seen released, and by then the AXI reset has
+acted and the core's copies hold the settings' reset values. The
+synchronizers do not guarantee this by themselves: the power-up order does,
+since the AXI reset acts while the core is in reset and its release comes
+later. An AXI reset alone does not touch the flag. The channels then run
+on the reset values from the edge after the clear, which are known, and the
+port goes on taking pairs, as release 2.0 did. The flag leaves its wait at
+the first sample of ``s_axi_aresetn`` high after R, so no state holds the
+port shut longer than the host holds the AXI reset. The new synchronizer
+drives data, not clear pins: its path from the pin into the first stage is
+timed against a bound like ``rst_n``'s, and its second stage feeds the flag
+and the west input register's valid.
+
+Scan does not test the new synchronizer, its bypass multiplexer or the
+flag either. In ``capture`` mode the tester holds ``s_axi_aresetn`` high,
+so the multiplexer passes 1 and the port is open. A flag output stuck at 0,
+or a second stage or ``A0`` input stuck at 1, gives back release 2.0's
+behaviour after a power-up and passes every scan pattern; the directed
+power-up runs on the netlists show it.
+
 .. list-table::
    :header-rows: 1
 
@@ -197,7 +230,8 @@ Steps and the advance enable
 
 The front end asserts ``smp_valid`` with each sample pair, on slow timebases
 only one cycle in N. The west input registers take samples and valid in
-every cycle. The registered valid drives
+every cycle, the valid only once the core has seen the settings known
+(section Clocks, resets and modes). The registered valid drives
 one register per region of the top and one inside each tile at its pin, and
 each of those registers is the *advance enable* of its region. Every
 pipeline register of the four tiles and of the top's channel logic loads only
@@ -221,7 +255,9 @@ Numbering
 ~~~~~~~~~
 
 Pairs are counted from the core reset at the tile input register: the n-th
-advance after reset loads pair n-1 there (n = 1, 2, ...), so pair p holds
+advance after reset loads pair n-1 there (n = 1, 2, ...), so pair 0 is the
+first pair that the sample port takes after the reset (section Clocks,
+resets and modes), and pair p holds
 aligned samples 2p and 2p+1. Every tile takes one pair per step at the same
 edge, so the pair number is a common time base of the four channels. With
 deskew d, channel c's tile sees its input pair p-d as pair p; pairs before
@@ -851,7 +887,8 @@ Registers that stay on the free-running clock: the west input registers,
 the valid and enable registers, the deskew tap and read address (9 bits), the pending and
 write-request flags, the start-fraction hold, the host read handshake, the
 trigger state, the commit pipeline, the AXI slave, the register file, the
-reset synchronizers and the clock divider.
+reset synchronizers (three from release 2.1), the sample port's wait flag
+and the clock divider.
 
 The register file stays ungated although its registers change only on host
 writes (1.9 mW in release 1.0). With a gate for each channel's settings and

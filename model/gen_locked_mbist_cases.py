@@ -497,7 +497,7 @@ def case_mbist_coupling():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", type=int, choices=REVISIONS, default=0,
-                        help="revision of the top: 0 for release 1.3's cases, 1 for release 1.4's, 2 for 2.0's")
+                        help="revision of the top: 0 for release 1.3's cases, 1 for release 1.4's, 2 for 2.0's, 3 for 2.1's")
     parser.add_argument("--root", default=CASES, help="folder that takes the case folders (default: tests/cases)")
     parser.add_argument("names", nargs="*", help="cases to write (default: both)")
     arguments = parser.parse_args()

@@ -9,8 +9,23 @@ MASK32 = 0xFFFFFFFF
 OKAY = 0
 SLVERR = 2
 
-# REVISION field of ID by release: 0 up to 1.3, 1 for 1.4, 2 for 2.0
-REVISIONS = (0, 1, 2)
+# REVISION field of ID by release: 0 up to 1.3, 1 for 1.4, 2 for 2.0, 3 for 2.1
+REVISIONS = (0, 1, 2, 3)
+
+
+def first_pair_edge(revision, reset_release, settings_release):
+    """clk edge of the first pair that the sample port takes after a core reset.
+
+    reset_release is R, the first edge that samples rst_n high; settings_release is S, the first
+    edge at or after R that samples s_axi_aresetn high (R itself if it is high there). From
+    REVISION 3 the port waits until S+2; earlier revisions take the pair at R+2.
+    """
+    if settings_release < reset_release:
+        raise ModelError("S counts from R")
+    if revision >= 3:
+        return max(reset_release, settings_release) + 2
+    return reset_release + 2
+
 
 # Register addresses
 ID = 0x0000
