@@ -59,18 +59,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=traffic +mode=workload +revision=2",
-      "+case=traffic +rate=3 +revision=2",
-      "+case=gaps +rate=burst +revision=2",
-      "+case=thresholds +revision=2 +then=deskew",
-      "+case=core_reset +revision=2",
-      "+case=core_reset +rate=burst +revision=2 +then=triggered",
-      "+case=axi_reset +rate=burst +revision=2 +then=deskew",
-      "+case=coef +revision=2 +then=triggered",
-      "+case=coef +rate=3 +revision=2 +then=triggered",
-      "+case=tracker +rate=3 +revision=2 +then=deskew",
-      "+case=mbist_faults +mbist_fault0=sa0 +mbist_addr0=141 +mbist_bit0=44 +mbist_fault1=sa1 +mbist_addr1=18 +mbist_bit1=30 +mbist_width1=4 +mbist_fault2=tf_fall +mbist_addr2=92 +mbist_bit2=61 +mbist_fault3=adf +mbist_addr3=63 +mbist_word3=190 +revision=2",
-      "+case=mbist_coupling +mbist_fault1=cfw +mbist_addr1=117 +mbist_bit1=22 +mbist_edge1=rise +mbist_effect1=1 +revision=2"
+      "+case=traffic +mode=workload +revision=3",
+      "+case=traffic +rate=3 +revision=3",
+      "+case=gaps +rate=burst +revision=3",
+      "+case=thresholds +revision=3 +then=deskew",
+      "+case=core_reset +revision=3",
+      "+case=core_reset +rate=burst +revision=3 +then=triggered",
+      "+case=axi_reset +rate=burst +revision=3 +then=deskew",
+      "+case=coef +revision=3 +then=triggered",
+      "+case=coef +rate=3 +revision=3 +then=triggered",
+      "+case=tracker +rate=3 +revision=3 +then=deskew",
+      "+case=mbist_faults +mbist_fault0=sa0 +mbist_addr0=141 +mbist_bit0=44 +mbist_fault1=sa1 +mbist_addr1=18 +mbist_bit1=30 +mbist_width1=4 +mbist_fault2=tf_fall +mbist_addr2=92 +mbist_bit2=61 +mbist_fault3=adf +mbist_addr3=63 +mbist_word3=190 +revision=3",
+      "+case=mbist_coupling +mbist_fault1=cfw +mbist_addr1=117 +mbist_bit1=22 +mbist_edge1=rise +mbist_effect1=1 +revision=3"
     ]
   },
   "spec": "doc/specification.rst",

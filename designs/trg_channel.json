@@ -53,16 +53,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+case=traffic +mode=workload +revision=2",
-      "+case=traffic +rate=3 +revision=2",
-      "+case=gaps +rate=burst +revision=2",
-      "+case=thresholds +revision=2",
-      "+case=core_reset +revision=2",
-      "+case=core_reset +rate=burst +revision=2",
-      "+case=axi_reset +rate=burst +revision=2",
-      "+case=coef +revision=2",
-      "+case=coef +rate=3 +revision=2",
-      "+case=tracker +rate=3 +revision=2"
+      "+case=traffic +mode=workload +revision=3",
+      "+case=traffic +rate=3 +revision=3",
+      "+case=gaps +rate=burst +revision=3",
+      "+case=thresholds +revision=3",
+      "+case=core_reset +revision=3",
+      "+case=core_reset +rate=burst +revision=3",
+      "+case=axi_reset +rate=burst +revision=3",
+      "+case=coef +revision=3",
+      "+case=coef +rate=3 +revision=3",
+      "+case=tracker +rate=3 +revision=3"
     ]
   },
   "spec": "doc/specification.rst",

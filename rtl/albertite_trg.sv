@@ -66,6 +66,8 @@ module albertite_trg (
   logic [2:0]            axi_rst_n;
   logic                  core_ready;
   logic                  divider_restart;
+  logic                  settings_reset_n;
+  logic                  settings_known;
 
   // Spine
   logic                  valid_west;
@@ -166,11 +168,23 @@ module albertite_trg (
     .reset_out_n (core_rst_n)
   );
 
+  // The AXI reset seen on clk, for the sample port's wait after a core reset
+  trg_reset_sync #(
+    .LEAVES (1)
+  ) u_settings_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (s_axi_aresetn),
+    .test_mode   (test_mode),
+    .reset_out_n (settings_reset_n)
+  );
+
   trg_reset_release u_reset_release (
-    .clk             (clk),
-    .rst_n           (core_rst_n[CoreWest]),
-    .core_ready      (core_ready),
-    .divider_restart (divider_restart)
+    .clk              (clk),
+    .rst_n            (core_rst_n[CoreWest]),
+    .settings_reset_n (settings_reset_n),
+    .core_ready       (core_ready),
+    .divider_restart  (divider_restart),
+    .settings_known   (settings_known)
   );
 
   trg_clock_div u_clock_div (
@@ -201,6 +215,7 @@ module albertite_trg (
     .scan_en         (scan_en),
     .smp_data        (smp_data),
     .smp_valid       (smp_valid),
+    .settings_known  (settings_known),
     .valid_west      (valid_west),
     .spine_data      (spine_data),
     .advance_channel (advance_channel),

@@ -9,6 +9,7 @@ module trg_input_stage (
 
   input  logic [79:0] smp_data,
   input  logic        smp_valid,
+  input  logic        settings_known,
 
   output logic        valid_west,
   output logic [79:0] spine_data,
@@ -26,7 +27,7 @@ module trg_input_stage (
       valid_west <= 1'b0;
     end else begin
       data_west  <= smp_data;
-      valid_west <= smp_valid;
+      valid_west <= smp_valid && settings_known;
     end
   end
 

@@ -76,7 +76,7 @@ module trg_register_file #(
   localparam logic [3:0] OffThresh  = 4'h9;
 
   // Revision in ID[7:4]
-  localparam logic [3:0]  Revision = 4'd2;
+  localparam logic [3:0]  Revision = 4'd3;
   localparam logic [31:0] IdValue  = 32'h5447_0000 + {24'h0, Revision, 4'h0} + 32'(NCOEF);
 
   logic [31:0] strobe_mask;
