@@ -39,7 +39,9 @@ link_design $design
 # The SDC sources the port budget helper of the sign-off kit
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
 
-synthesize -stages $out/stages
+# Effort by level: the top is built at high effort, the tile as released
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 
 report_design_area
 stat

@@ -12,10 +12,14 @@ PIN      = taskset -c $(CPUS)
 
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version 2>&1 | tail -1; $(EQUIV_TOOL) --version)
 
+# Synthesis effort by level; the tile keeps release 2.0's netlist
+SYNTH_EFFORT_trg_channel  := medium
+SYNTH_EFFORT_albertite_trg := high
+
 # Synthesis: level, output folder, SDC, RTL files, black boxes, macro Liberty
 define synth_run
 DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_BOXES="$(5)" \
-SYNTH_MACRO_LIBS="$(6)" THREADS=$(THREADS) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
+SYNTH_MACRO_LIBS="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) THREADS=$(THREADS) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 TECH_LEF=$(TECH_LEF) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 $(PIN) $(SYNTH_TOOL) tools/synth.tcl
 endef
