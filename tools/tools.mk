@@ -78,6 +78,13 @@ define check_sim_run
 $(CHECK_PIN) $(SIM_TOOL) sim $(2) --top $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) -nospecify $(3)
 endef
 
+# The same in two states, every register without a reset starting at
+# values drawn from the seed: top, files, plusargs, seed, module
+define check_sim_random_run
+$(CHECK_PIN) $(SIM_TOOL) sim $(2) --top $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) -nospecify \
+    --two-state=random:$(4) --two-state-module $(5) $(3)
+endef
+
 # Hand-off views of a routed level at one corner, on the check cores: level,
 # corner, stage, output folder, views beside the parasitics, extraction rules
 define handoff_run
