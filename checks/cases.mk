@@ -21,6 +21,8 @@ cases-regen:
 	done; \
 	python3 model/gen_mbist_cases.py --out $(CASES_REGEN)/cases/mbist \
 	    > $(CASES_REGEN)/logs/gen_mbist_cases.txt 2>&1 & runs="$$runs $$!:gen_mbist_cases"; \
+	python3 model/gen_powerup_cases.py --root $(CASES_REGEN)/cases/powerup \
+	    > $(CASES_REGEN)/logs/gen_powerup_cases.txt 2>&1 & runs="$$runs $$!:gen_powerup_cases"; \
 	status=0; \
 	for run in $$runs; do \
 	    if wait $${run%%:*}; then echo "cases-regen: $${run#*:} done"; \

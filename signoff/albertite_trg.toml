@@ -110,6 +110,26 @@ plusargs = [
     "+case=axi_reset_settings +rate=3",
 ]
 
+# The sample port and host transfers from power-up and across each reset
+[[extra_bench]]
+top = "albertite_trg_powerup_tb"
+files = ["tb/powerup/albertite_trg_powerup_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=powerup +rate=1 +core_edges=3 +settings_offset=6",
+    "+case=powerup +rate=3 +core_edges=4 +settings_offset=9",
+    "+case=powerup +rate=1 +core_edges=9 +settings_offset=13",
+    "+case=resets +rate=1",
+    "+case=resets +rate=3",
+    "+case=first_access +rate=1",
+    "+case=first_access +rate=3",
+    "+case=axi_record +rate=1",
+    "+case=axi_record +rate=3",
+    "+case=commit +rate=1",
+    "+case=commit +rate=3",
+    "+case=core_reads +rate=3 +mbist_fault1=sa0 +mbist_addr1=37 +mbist_bit1=5",
+]
+
 # Reset pins, synchronized on both edges
 [[crossing]]
 scheme = "synchroniser"
