@@ -8,7 +8,8 @@
 // 1.1 holds the last valid pair there. From release 1.4 (+revision=1) the
 // read data of ID[7:4] and STATUS[3] are compared with REVISION and with
 // TRIGGERED as the specification derives it from the ports, and not with
-// release 1.0.
+// release 1.0. From release 2.1 (+revision=3) release 1.0 is given only the
+// pairs that the sample port takes after each core reset.
 module release_compare_tb;
 
   localparam real PERIOD_NS = 7.111;
@@ -84,7 +85,7 @@ module release_compare_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .smp_data        (smp_data),
-    .smp_valid       (smp_valid),
+    .smp_valid       (golden_valid),
     .trig_arm        (trig_arm),
     .trig_strobe     (trig_strobe[1]),
     .trig_index      (trig_index[1]),
@@ -181,6 +182,27 @@ module release_compare_tb;
   // n-1, so the reads registered at an edge that changes the flag are
   // counted.
   int revision = 0;
+
+  // Release 2.1's sample port (Albertite-TRG interface, section Samples
+  // after a core reset), from the pins as the clk edges sample them: the
+  // west group's clear follows rst_n through two stages, its wait flag is
+  // set there, and it clears once two stages give s_axi_aresetn high. The
+  // pair at an edge is taken if the flag is clear or the stages give 1.
+  // +unmasked gives release 1.0 every pair, which must fail.
+  logic [1:0] core_stages = 2'b00;
+  logic [1:0] settings_stages = 2'b00;
+  logic       port_wait = 1'b1;
+  bit         unmasked = 1'b0;
+  logic       golden_valid;
+
+  assign golden_valid = smp_valid && (revision < 3 || unmasked || !port_wait || settings_stages[1]);
+
+  always @(posedge clk) begin
+    core_stages <= {core_stages[0], rst_n};
+    settings_stages <= {settings_stages[0], s_axi_aresetn};
+    if (!core_stages[0] || !core_stages[1]) port_wait <= 1'b1;
+    else if (settings_stages[1]) port_wait <= 1'b0;
+  end
   bit triggered = 1'b0;
   bit triggered_before = 1'b0;
   bit arm_sampled = 1'b0;
@@ -499,6 +521,7 @@ module release_compare_tb;
     int seed;
     if ($value$plusargs("seed=%d", seed)) state = 32'(seed) ^ 32'h2545_F491;
     void'($value$plusargs("revision=%d", revision));
+    unmasked = $test$plusargs("unmasked");
     if (state == 0) state = 32'h1;
     void'($value$plusargs("cycles=%d", cycles));
     $readmemh("tests/cases/traffic/pairs.hex", pairs);

@@ -451,13 +451,13 @@ def main():
     (out / "chain_tasks.svh").write_text("\n".join(lines))
 
     # Positions of the reset synchronizers' stages, which the shift exit
-    # check loads high
+    # check loads high; from release 2.1 there are three synchronizers
     stages = [f"{bit} {position} {len(order)} {'/'.join(path)}"
               for bit, (order, parity) in enumerate(chains)
               for position, (path, flop_parity) in enumerate(order)
               if re.search(r"_reset_sync/stage[12]_n", path[-1]) and not flop_parity]
-    if len(stages) != 4:
-        print(f"CAPTURE FAIL: {len(stages)} reset synchronizer stages found on the chains, the design has four")
+    if len(stages) != 6:
+        print(f"CAPTURE FAIL: {len(stages)} reset synchronizer stages found on the chains, the design has six")
         return 1
     (out / "synchronizers.txt").write_text("\n".join(stages) + "\n")
     print(f"include: {out}/chains.svh and chain_tasks.svh, {len(chained)} chained flops, longest chain {longest}")
