@@ -37,7 +37,7 @@ MACRO_LIBS_trg_channel   :=
 MACRO_LIBS_albertite_trg  = $(SRAM_LIB_SLOW) $(wildcard $(TILE_VIEWS)/trg_channel_slow.lib)
 LAYOUT_DEPS_trg_channel   :=
 LAYOUT_DEPS_albertite_trg := $(TILE_VIEWS)/trg_channel.lef flow/albertite_trg/mend.tcl flow/albertite_trg/clear_arcs.tcl \
-    flow/albertite_trg/capture_place.tcl flow/albertite_trg/spares.tcl
+    flow/albertite_trg/capture_place.tcl flow/albertite_trg/spares.tcl flow/albertite_trg/reset_trees.tcl flow/albertite_trg/tie_groups.tcl
 
 SCRIPT_1_floorplan := floorplan.tcl
 SCRIPT_2_pdn       := pdn.tcl
@@ -90,6 +90,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	$$(call pnr_run,$(1),$(2),$(basename $(3)),flow/$(1)/$(SCRIPT_$(2)),flow/lib/stage.tcl) \
 	    2>&1 | tee $(BUILD)/$(1)/logs/$(2).log > /dev/null
+	@test $$@ -nt $$< || { echo "$$@: the stage wrote no new database"; exit 1; }
 	$$(call pnr_unmatched_constraints,$(BUILD)/$(1)/logs/$(2).log)
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
@@ -591,21 +592,24 @@ check-x-bad:
 # with its modules renamed. Release 1.4 changed the read data of ID[7:4] and
 # STATUS[3], which the bench compares with REVISION and with TRIGGERED as the
 # specification gives them, and release 2.0 reads REVISION 2 there and
-# changes no other output in any cycle. The bad inputs must fail it: the
+# changes no other output in any cycle. Release 2.1 reads REVISION 3, and
+# its sample port waits after a core reset until s_axi_aresetn is seen high,
+# so release 1.0 is given only the pairs that it takes; given every pair,
+# it must differ. The bad inputs must fail it: the
 # deskew ring's address read from the old tap setting, two mutants that the
 # bench leaves alive in sign-off (drawn there in one channel, made here in
 # all four): entry 4's gate open in every cycle outside reset, and the
 # qualifier's bounds gate with its enable inverted. Two more must fail on the
 # read data alone: TRIGGERED cleared while the arm register holds 1 in place
 # of at an arm edge, and an arm edge at the strobe's edge winning over the
-# strobe. Releases 1.3 and 1.4 compare from their own commits.
+# strobe. Releases 1.3 to 2.0 compare from their own commits.
 RELEASE_1_0_RTL := 109a51b
 COMPARE         := $(CHECKS)/release_compare
 COMPARE_SEEDS   := 1 2 3 4
-COMPARE_RELEASE ?= 2.0
-COMPARE_DESIGN_2.0   := designs/albertite_trg.json
-COMPARE_REVISION_2.0 := 2
-COMPARE_BADS_2.0     := tap entry bounds arm_level arm_wins
+COMPARE_RELEASE ?= 2.1
+COMPARE_DESIGN_2.1   := designs/albertite_trg.json
+COMPARE_REVISION_2.1 := 3
+COMPARE_BADS_2.1     := tap entry bounds arm_level arm_wins
 COMPARE_RTL := $(if $(COMPARE_DESIGN_$(COMPARE_RELEASE)),$(shell python3 -c "import json; \
     print(' '.join(json.load(open('$(COMPARE_DESIGN_$(COMPARE_RELEASE))'))['files']))"))
 define release_1_0_rtl
@@ -643,7 +647,10 @@ check-compare-bad:
 	    grep -E "$$expect" $(COMPARE)/bad_$$bad.txt | sed "s/^/$$bad: /" || status=1; \
 	    case $$bad in arm_*) if grep -E '^COMPARE FAIL: [0-9]+ cycles differ from release 1.0' $(COMPARE)/bad_$$bad.txt; then \
 	        echo "$$bad: the change reached more than the read data"; status=1; fi ;; esac; \
-	done; exit $$status
+	done; \
+	! $(call compare_run,$(COMPARE_RTL),1) +unmasked > $(COMPARE)/bad_unmasked.txt 2>&1 || status=1; \
+	grep -E '^COMPARE FAIL: [0-9]+ cycles differ from release 1.0' $(COMPARE)/bad_unmasked.txt | sed "s/^/unmasked: /" || status=1; \
+	exit $$status
 
 # The tile's own clock insertion from its layout's report, and the two
 # levels' static IR drop added up from their sign-off reports
@@ -741,6 +748,13 @@ include checks/antenna.mk
 # make check-clear-arcs
 include checks/clear_arcs.mk
 
+# Cell area by unit and kind at synthesis and routed: make report-area
+include checks/area.mk
+
+# The sample port and host transfers from power-up and across each reset,
+# on the RTL and both netlists: make check-powerup
+include checks/powerup.mk
+
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables
 .PHONY: power-tables-bad
@@ -756,7 +770,8 @@ power-tables-bad:
 CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-shift-exit check-x check-compare \
     check-mbist check-sram-model check-targets worst-paths fill-timing check-floorplan-bad check-flat-bad check-scan-bad \
     check-capture-bad check-shift-exit-bad check-x-bad check-compare-bad check-mbist-bad check-mbist-cases-bad \
-    check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad \
+    check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad check-area-bad \
+    check-powerup check-powerup-netlists check-powerup-netlists-four-state check-powerup-bad \
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
     power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \

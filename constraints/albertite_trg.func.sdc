@@ -58,11 +58,13 @@ set_output_delay -clock s_axi_aclk -min 0.0 $axi_outputs
 
 # The AXI reset also enters a synchronizer on clk, which tells the sample
 # port when the settings are known. Its first stage samples the pin with no
-# fixed phase to clk, so the wire to it gets half a period past the host's
-# 7.1 ns, as rst_n's does, and no hold check. The AXI synchronizer keeps
-# the pin's budget against s_axi_aclk.
+# fixed phase to clk, so the path to it is bounded by one clk period past
+# the host's 7.1 ns and has no hold check. Sign-off counts the forwarded
+# clock's latency at the pin (2.4 ns in run albertite_trg-15) into the
+# launch, which half a period past 7.1 ns did not leave room for. The AXI
+# synchronizer keeps the pin's budget against s_axi_aclk.
 set settings_sync [get_pins {u_settings_reset_sync/stage1_n*/D}]
-set_max_delay [expr {7.1 + 0.50 * $period}] -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $settings_sync
+set_max_delay [expr {7.1 + $period}] -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $settings_sync
 set_false_path -hold -from [get_ports s_axi_aresetn] -to $settings_sync
 
 # Scan, north edge, half the period outside

@@ -13,7 +13,8 @@
 # broke TopMetal1 spacing beside the straps. A cluster spans at most 200 um,
 # less than the 290 um from the spine to the north strip; nine in ten leaves
 # of release 1.0's tree spanned under 91 um.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.15 -apply_ndr half
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.15 -apply_ndr half \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set_propagated_clock [all_clocks]
 
 # The divider register of axi_clk goes onto the clock pin's own net, ahead
@@ -92,6 +93,7 @@ flow_constraints
 
 estimate_parasitics -placement
 repair_timing -setup
+repair_timing -recover_power 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ source flow/albertite_trg/capture_place.tcl
 source flow/albertite_trg/spares.tcl
 
 set capture [capture_registers]
+
 global_placement -timing_driven -density $placement_density
 
 # Capture registers at their SRAM's pins before the chains are made, so that
@@ -23,3 +24,7 @@ place_spares $spare_groups $spare_mix $reports/spares.txt
 check_constrained $reports/4_gplace.unconstrained.rpt
 check_macros
 check_supplies $supply_nets grid
+
+# Each reset group gets a planned tree from its own place
+source flow/albertite_trg/reset_trees.tcl
+build_reset_trees $reports/reset_trees.txt

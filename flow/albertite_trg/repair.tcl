@@ -6,6 +6,10 @@ buffer_ports
 
 estimate_parasitics -placement
 repair_design
+
+# One tie cell for each group of eight tied pins
+source flow/albertite_trg/tie_groups.tcl
+share_tie_cells $reports/tie_cells.txt
 detailed_placement
 
 estimate_parasitics -placement

@@ -23,6 +23,23 @@ foreach pin [get_pins {*reset_sync/stage1_n*/D}] {
 set_dont_touch [get_cells reset_hold_*]
 puts "eco: $index delay cells before the reset synchronizers"
 
+# The core reset's paths through the trigger's clear to the timebase ports
+# bind: repair strung the second stage's trunk to the trigger's multiplexer,
+# 1,000 um east, as six buffers, two of them 12 um apart, and those ports
+# missed by 0.32 ns in the flow's timing (record albertite_trg-15). The trunk
+# is built again as planned, a buf_16 beside the stage and one at the middle
+# of each group of eight multiplexers, and only its nets are routed again.
+source flow/albertite_trg/reset_trees.tcl
+set block [ord::get_db_block]
+set second_stage [$block findInst {u_core_reset_sync\/stage2_n$_DFF_P_}]
+set trunk_net [[$second_stage findITerm Q] getNet]
+set handle [open $reports/reset_trunk.txt w]
+build_reset_trunk $second_stage $handle
+close $handle
+if {[$trunk_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$trunk_net getWire]
+}
+
 # Sign-off holds every register's clock pin to 150 ps of slew at the typical
 # corner. In run albertite_trg-11 one leaf of the AXI tree, driven from the
 # spine, took register-file flops beside its driver and three AXI-slave
@@ -143,6 +160,12 @@ read_sdc -mode shift constraints/albertite_trg.shift.sdc
 define_scene shift_fast -mode shift -liberty [concat [list $cell_lib(fast)] $macro_libs(fast)]
 set_mode shift
 set_propagated_clock [all_clocks]
+
+# The tester holds both resets high in shift mode, as in capture mode
+# (Albertite-TRG interface, section Resets), so that the flow's shift scene
+# times no path through a bypassed synchronizer and a clear arc, which
+# sign-off and the clear-arc check do not time either
+set_case_analysis 1 [get_ports {rst_n s_axi_aresetn}]
 extract_parasitics -for_timing
 set copies [get_pins -quiet {u_spine*/u_qualifier/?m??_q*/D u_spine*/u_tracker/k???_q*/D
     u_spine*/u_tracker/frac_*_q*/D u_spine*/u_tracker/timeout_q*/D}]
@@ -265,7 +288,12 @@ if {[llength $resized]} {
 
 # The synchronized resets reach their clear pins through trees of 800 and
 # 3,900 loads, and the few gates that take a reset as data hang at their
-# ends. The routed repair deepens the trees: the AXI reset's AND into the
+# ends. From release 2.1 a clear pin five buffers or more down its tree
+# whose paths through its clear arc keep under 0.2 ns is tapped the same
+# way: in run albertite_trg-15 a record writer's write request reached SRAM
+# 2's enable through twelve buffers, six of them a chain that repair had
+# made of its group's tree (-0.08 ns). Clear pins nearer their multiplexer,
+# such as the trigger's, lost time on a tap's long wire. The routed repair deepens the trees: the AXI reset's AND into the
 # commit pipeline's first stage sat 23 buffers down before it and 28 after,
 # with 1.0 and 0.3 ns of slack, and sign-off read that path at +0.080 ns,
 # 105 ps less with fill. So after the repair each such data load with under
@@ -279,19 +307,22 @@ set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tap_root_master [[ord::get_db] findMaster sg13g2_buf_16]
 set tapped 0
 set roots 0
-foreach sync {u_axi_reset_sync u_core_reset_sync} {
-    set root ""
-    foreach inst [$block getInsts] {
-        if {[string match "*${sync}*" [$inst getName]] && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
-            set root_driver $inst
-            set root [[$inst findITerm X] getNet]
-        }
+set groups {}
+foreach inst [$block getInsts] {
+    if {[string match *reset_sync*g_leaf*u_bypass [$inst getName]] && ![string match *settings_reset_sync* [$inst getName]]} {
+        lappend groups $inst
     }
-    if {$root eq ""} {
-        error "eco: no output multiplexer found in $sync"
-    }
+}
+if {[llength $groups] != 14} {
+    error "eco: [llength $groups] reset groups' multiplexers found, 14 expected"
+}
+puts "eco: the taps walk [llength $groups] reset groups' nets"
+foreach root_driver $groups {
+    set sync [lindex [split [$root_driver getName] /\\] 0]
+    set root [[$root_driver findITerm X] getNet]
     set front [list $root]
     set late {}
+    set depth 0
     while {[llength $front]} {
         set next {}
         foreach net $front {
@@ -312,17 +343,23 @@ foreach sync {u_axi_reset_sync u_core_reset_sync} {
                     if {$pin ne "" && [get_property $pin slack_max] < 1.0} {
                         lappend late $iterm
                     }
+                } elseif {$depth >= 5} {
+                    set pin [get_pins -quiet "[$inst getName]/$terminal"]
+                    if {$pin ne "" && [get_property $pin slack_max] < 0.2} {
+                        lappend late $iterm
+                    }
                 }
             }
         }
         set front $next
+        incr depth
     }
     if {[llength $late] && !$tapped} {
         global_route -start_incremental
     }
-    # The taps hang on buf_16 roots of seven taps each beside the
-    # synchronizer, so that its multiplexer keeps the fanout limit of 8 and
-    # the tree's own loads see one pin more a root
+    # The taps hang on buf_16 roots of seven taps each beside the group's
+    # multiplexer, so that it keeps the fanout limit of 8 and the tree's own
+    # loads see one pin more a root
     set box [$root_driver getBBox]
     set tap_root ""
     set on_root 0
@@ -346,7 +383,7 @@ foreach sync {u_axi_reset_sync u_core_reset_sync} {
         $iterm disconnect
         $iterm connect $tap_net
         [$tap findITerm X] connect $tap_net
-        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from the output of $sync"
+        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$root_driver getName]"
         incr tapped
     }
 }
