@@ -376,6 +376,10 @@ check-floorplan-bad: $(BUILD)/trg_channel/$(CHECK_STAGE).odb
 	    openroad -exit checks/floorplan_check.tcl > $(BUILD)/trg_channel/reports/floorplan_check_bad.txt 2>&1
 	grep -E '^FAIL' $(BUILD)/trg_channel/reports/floorplan_check_bad.txt
 	grep -qE '^floorplan check: [0-9]+ failures' $(BUILD)/trg_channel/reports/floorplan_check_bad.txt
+	-LEVEL=albertite_trg DEF=$(BUILD)/albertite_trg/$(call check_layout,albertite_trg).def LEFS="$(LEFS_albertite_trg)" \
+	    OVERRIDE=tests/cases/floorplan_bad/albertite_trg.tcl \
+	    openroad -exit checks/floorplan_check.tcl > $(BUILD)/albertite_trg/reports/floorplan_check_bad.txt 2>&1
+	grep -E "^FAIL utilization [0-9.]+ above the release's ceiling of 0.60" $(BUILD)/albertite_trg/reports/floorplan_check_bad.txt
 
 # The layout's own checks on a deliberately broken tile: each must fail
 check-flow-bad: $(BUILD)/trg_channel/4_gplace.odb

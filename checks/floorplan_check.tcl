@@ -38,6 +38,12 @@ set core [$block getCoreArea]
 # own cells fill 58% of the rows at the floorplan, and the bounds follow that
 set targets(trg_channel) {plan 0.58 utilization 0.58 top_layer Metal5 supply_layer Metal5 chains 4}
 set targets(albertite_trg) {plan 0.53 utilization 0.58 top_layer TopMetal1 supply_layer TopMetal2 chains 8}
+
+# From release 2.1 the top's routed cells keep one point of the window free
+# for later ECOs; a settings file may lower the ceiling
+if {![info exists ceilings(albertite_trg)]} {
+    set ceilings(albertite_trg) 0.650
+}
 set target [dict create {*}$targets($level)]
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 proc layer_index {name} {
@@ -95,6 +101,13 @@ if {$utilization < $goal - 0.02 || $utilization > $goal + 0.08} {
     fail "utilization [format %.3f $utilization] outside [expr {$goal - 0.02}] to [expr {$goal + 0.08}]"
 } else {
     pass "utilization [format %.3f $utilization]"
+}
+if {[info exists ceilings($level)]} {
+    if {$utilization > $ceilings($level) + 1e-9} {
+        fail "utilization [format %.3f $utilization] above the release's ceiling of $ceilings($level)"
+    } else {
+        pass "utilization [format %.3f $utilization] within the release's ceiling of $ceilings($level)"
+    }
 }
 
 # Pins: side by interface, layers within the limits
