@@ -627,6 +627,11 @@ are applied in this order:
    ``s_axi_aclk`` (R+3 and R+5) have sampled it low. On silicon the divider
    runs from power-up, but in simulation ``axi_clk`` starts only at R+3.
 
+From release 2.1 the sample port takes its first pair two ``clk`` edges
+after the first edge that samples ``s_axi_aresetn`` high; pairs presented
+earlier are dropped, so the front end may present samples from power-up.
+After a core reset alone the first pair is the one at R+2, as before.
+
 In shift mode the synchronizers are bypassed and both resets act at once on
 their domains, so they must be held high while the chains shift.
 
@@ -766,6 +771,47 @@ can rewire them. Their places are in the layout's ``reports/spares.txt``.
 Release 1.4 took nine of them into use; release 2.0 builds that function
 from the RTL, so all 224 stand free and tied again, in the same groups
 (*Albertite-TRG floorplan*, section Spare cells in release 2.0).
+
+Release 2.1
+-----------
+
+Release 2.1 is a base-layer revision of the top, laid out again from
+synthesis in the same outline, with release 1.2's ports, pin shapes and
+pin order and the same tile (``final.def`` ``0061c8b1``). The chip takes a
+new GDS and new base masks for the macro; the abstract's pins are release
+2.0's, and its obstructions, timing models and parasitics follow the new
+layout.
+
+For software, ``ID[7:4]`` ``REVISION`` reads 3 (``ID`` 0x5447_0038 at
+NCOEF 8). No register, field or access changes otherwise, and every output
+is release 2.0's in every cycle except the sample port's first pair after
+a core reset. From release 2.1 the port takes no pair after a core reset
+until the core has seen ``s_axi_aresetn`` high (*Albertite-TRG interface*,
+section Samples after a core reset). After a core reset alone nothing
+changes. After a power-up, or both resets together, the first pair taken is
+the one presented two ``clk`` edges after the first edge that samples
+``s_axi_aresetn`` high, and the sample index, ``trig_index`` and the
+records' start indices count from that pair. A front end that starts its
+samples at once may keep doing so; the pairs before are dropped. Software
+that programs the channels after releasing the AXI reset sees the same
+settings as before: the reset values until its first write.
+
+For the power-up sequence, nothing changes at the pins: hold both resets
+low from power-up, release ``rst_n`` first and ``s_axi_aresetn`` after
+``clk`` edge R+5 (section Resets). Release 2.0 could take pairs at R+2 and
+R+3 with the settings of a register file that the AXI reset had not yet
+cleared, if the host asserted ``s_axi_aresetn`` late; release 2.1 waits
+for the AXI reset instead. A host that asserts ``s_axi_aresetn`` only after
+``rst_n`` has been released is still outside the sequence.
+
+For the chip, ``s_axi_aresetn`` now also feeds a two-stage synchronizer on
+``clk``. Its budget against ``s_axi_aclk`` is unchanged; the path from the
+pin into the new first stage is bounded like ``rst_n``'s and has no hold
+check. The reset groups' trees are planned from each group's place (the
+floorplan document's section Reset nets), the clock tree uses inverters as
+well as buffers, and the scan chains are stitched anew, so test patterns
+made for release 2.0 do not apply; the chain lengths are in section Scan
+shift.
 
 Release 2.0
 -----------
