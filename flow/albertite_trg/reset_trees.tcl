@@ -95,7 +95,7 @@ proc build_reset_tree {driver report} {
             set buffer [odb::dbInst_create $block $master reset_tree_${name}_${level}_$index]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block reset_tree_${name}_${level}_$index]
+            set output [odb::dbNet_create $block reset_tree_net_${name}_${level}_$index]
             [$buffer findITerm X] connect $output
             foreach point $cluster {
                 set iterm [lindex $point 2]
@@ -181,7 +181,7 @@ proc build_reset_trunk {stage report} {
     $root setLocation [$box xMin] [$box yMin]
     $root setPlacementStatus PLACED
     [$root findITerm A] connect $net
-    set root_net [odb::dbNet_create $block ${name}_trunk_root]
+    set root_net [odb::dbNet_create $block ${name}_trunk_root_net]
     [$root findITerm X] connect $root_net
     set index 0
     set trunk [list $root]
@@ -195,7 +195,7 @@ proc build_reset_trunk {stage report} {
             $branch setPlacementStatus PLACED
             [$branch findITerm A] connect $root_net
             lappend trunk $branch
-            set target [odb::dbNet_create $block ${name}_trunk_$index]
+            set target [odb::dbNet_create $block ${name}_trunk_net_$index]
             [$branch findITerm X] connect $target
             incr index
         }
