@@ -57,7 +57,7 @@ FINAL_STAGE_albertite_trg := 11_eco
 # stages' inputs
 FLOW_LIB := $(filter-out flow/lib/handoff%,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
+.PHONY: all tile top sim ci-flow check-floorplan check-floorplan-bad check-floorplan-ceiling-bad check-flow-bad views-trg_channel views-albertite_trg views tile-gds top-gds handoff pictures FORCE
 all: tile
 
 # Content stamps: a stamp is rewritten only when the digest of its inputs
@@ -376,6 +376,10 @@ check-floorplan-bad: $(BUILD)/trg_channel/$(CHECK_STAGE).odb
 	    openroad -exit checks/floorplan_check.tcl > $(BUILD)/trg_channel/reports/floorplan_check_bad.txt 2>&1
 	grep -E '^FAIL' $(BUILD)/trg_channel/reports/floorplan_check_bad.txt
 	grep -qE '^floorplan check: [0-9]+ failures' $(BUILD)/trg_channel/reports/floorplan_check_bad.txt
+
+# The top's checked layout against a ceiling of 60%, which it must exceed
+check-floorplan-ceiling-bad:
+	@test -s $(BUILD)/albertite_trg/$(call check_layout,albertite_trg).def || { echo "no layout of the top"; exit 1; }
 	-LEVEL=albertite_trg DEF=$(BUILD)/albertite_trg/$(call check_layout,albertite_trg).def LEFS="$(LEFS_albertite_trg)" \
 	    OVERRIDE=tests/cases/floorplan_bad/albertite_trg.tcl \
 	    openroad -exit checks/floorplan_check.tcl > $(BUILD)/albertite_trg/reports/floorplan_check_bad.txt 2>&1
@@ -475,6 +479,7 @@ ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
 
 ci: ci-bench
 	$(MAKE) check-resets check-resets-bad
+	$(MAKE) check-powerup check-powerup-bad
 	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-mbist-read-enable-bad check-mbist-writes-bad
 	$(MAKE) check-antenna-strict-bad
 	$(MAKE) ci-flow
@@ -775,7 +780,7 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     check-mbist check-sram-model check-targets worst-paths fill-timing check-floorplan-bad check-flat-bad check-scan-bad \
     check-capture-bad check-shift-exit-bad check-x-bad check-compare-bad check-mbist-bad check-mbist-cases-bad \
     check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad check-area-bad \
-    check-powerup check-powerup-netlists check-powerup-netlists-four-state check-powerup-bad \
+    check-powerup check-powerup-netlists check-powerup-netlists-four-state check-powerup-bad check-floorplan-ceiling-bad \
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
     power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
