@@ -137,6 +137,22 @@ albertite_trg-08). Global placement aims at a density of 0.70, which keeps
 more of the deskew lines and trackers in the spine and fewer nets across the
 SRAM block.
 
+In release 2.1's layout 352 nets have wires in the gap below TopMetal1
+(``make report-area-gap``; 335 in release 2.0). The AXI slave's record read
+path holds 139 of them, most of them gates of the read multiplexer into
+``s_axi_rdata`` and the latched high word, whose inputs are the capture
+registers of all four SRAMs, two rows on each side of the block. The memory
+test holds 50, the ports 47 (``s_axi_wdata``, ``clk``, ``scan_en``,
+``scan_in``), the record writers 43 and the core synchronizer's trunk and
+multiplexers 13. Layouts that held the memory test's registers in the north
+strip beside the slave overflowed the strip by 111 tracks, and layouts that
+kept a share of TopMetal1 over the SRAMs free for the router overflowed the
+gap's south mouth by 34 to 43 tracks, so release 2.1 keeps release 2.0's
+floorplan and gap (record albertite_trg-15). TopMetal1 over the SRAMs
+carries some 250 nets, at capacity: layouts whose placement put a record
+writer's write data on the far side of its SRAM left 300 to 900 router
+markers there.
+
 Pins are placed by interface. The samples ``smp_data[0:79]`` and
 ``smp_valid`` sit on the west edge at the spine's height, channel 0 lowest.
 The timebase (``trig_arm`` and the ``trig_*`` outputs) sits on the east edge
@@ -299,19 +315,49 @@ logic on the new layout (``reports/spares.txt``, layout ``e8cd9934``):
 Reset nets
 ~~~~~~~~~~
 
-Both reset synchronizers sit in the north strip's middle, by the ``rst_n``
-and ``s_axi_aresetn`` pins. From release 2.0 each one's second stage drives
-a bypass multiplexer for each group of units (*Albertite-TRG
-specification*, section Clocks, resets and modes): eleven for the core
-reset (west group, four spines, four tiles' reset pins, trigger, memory
-test) and three for the AXI reset (slave, register file, commit pipeline).
-The placer puts each multiplexer between the synchronizer and its group,
-and the repair builds each group's tree with the paths through the clear
-arcs timed. The nets to the spines and tiles turn down into the gap between
-the SRAM columns at its north mouth, and the first gcell row of the north
-strip there overflowed by one track in the first layout with them (record
-albertite_trg-14), so the Metal2 cut over the north strip starts a row
-higher than in release 1.4 (above 1310.4 um).
+Each synchronizer's second stage drives a bypass multiplexer for each
+group of units (*Albertite-TRG specification*, section Clocks, resets and
+modes): eleven for the core reset (west group, four spines, four tiles'
+reset pins, trigger, memory test) and three for the AXI reset (slave,
+register file, commit pipeline). Release 2.1 adds a third synchronizer,
+which samples ``s_axi_aresetn`` on ``clk`` for the sample port's wait flag
+and drives data, not clear pins. In release 2.0 the placer kept every
+multiplexer beside its synchronizer, and repair grew each group's tree from
+there: chains of up to 21 buffers in series, 1,082 cells and 12,209 um2 in
+all, the spine groups' trees crossing the SRAM block from the middle.
+
+From release 2.1 the flow plans the trees after global placement
+(``flow/albertite_trg/reset_trees.tcl``). Synthesis's buffers behind each
+multiplexer go, the group's clear pins and reset terms are split by
+location into clusters of at most eight (the kit's fanout limit), each
+cluster gets a ``buf_2`` at its middle, and the buffers are clustered the
+same way with ``buf_4`` until eight or fewer remain. The multiplexer then
+stands at the middle of what it drives. The routed ECO stage builds the core
+synchronizer's trunk to its eleven multiplexers again as planned, a
+``buf_16`` beside the second stage and one at the middle of each group of
+eight, since repair had strung six buffers along the 1,000 um to the
+trigger's multiplexer and the trigger's paths through its clear to the
+timebase ports had missed. All three synchronizers lie in the spine in
+layout ``@LAYOUT@`` (core second stage at 1165, 998 um).
+
+The planned trees do not stay as built. Repair still buffers their long
+nets and moves loads between them, and the routed ECO stage makes every
+``buf_1`` and ``buf_2`` on a recovery path under 1.0 ns a ``buf_4`` (345
+in the final layout), so the trees hold 1,027 cells and 10,814 um2 routed,
+against release 2.0's 12,209 um2. Holding the trees' cells against repair
+(``dont_touch``) kept them whole, but each such layout missed at routing
+(record albertite_trg-15).
+
+Tie cells
+~~~~~~~~~
+
+Each SRAM ties 206 pins: the BIST port low, the byte mask and ``A_DLY``
+high. Synthesis gives the top one tie cell of each kind, and the repair then
+gave each tied pin a tie cell of its own, 824 cells (5,980 um2) in release
+2.0. From release 2.1 the flow keeps one tie cell for each group of at most
+eight of an SRAM's tied pins, split by location as the reset trees' loads
+are, and holds those cells and nets against repair
+(``flow/albertite_trg/tie_groups.tcl``): 108 tie cells, 784 um2.
 
 Clock tree
 ----------
@@ -326,6 +372,10 @@ tile registers. Timed flat with sign-off's extraction at the slow corner
 ``clk`` and the SRAM clock pins lie at 1.57 to 1.94 ns. The tile's own tree
 stays within its budget of 1.3 ns (0.71 to 0.94 ns in its own run,
 trg_channel-05).
+
+From release 2.1 the tree builder may use inverters as well as buffers
+(``-buf_list`` names both families): 1,040 cells and 13,367 um2 in the final
+layout against release 2.0's 1,082 and 15,027 um2.
 
 The divider register of ``axi_clk`` is clocked from the clock pin's net,
 ahead of the root buffer, through a buffer beside the pin that drives only

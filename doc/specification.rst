@@ -974,3 +974,17 @@ the top's bench, its cell models, the memory bench and its SRAM model and
 the cases of releases 1.3 and 1.4 stay as release 1.4 signed them off, and
 release 2.0's tests are new files (``tb/resets``, ``tests/cases/revision2``).
 The outline is unchanged; the top's layout is new.
+
+The freeze was lifted for release 2.1 alone, for the sample port's wait
+after a core reset and ``REVISION`` 3 (section Clocks, resets and modes).
+The specification and the interface's text were written first, the plan
+was reviewed before any RTL (*Design review*, rows PU-1 to PU-13), and the
+model and its cases came before the RTL, which is frozen again at
+``384bbb6``. The analysis of the finding on release 2.0's RTL and netlists
+(record powerup-01) ran beside that work and finished after the RTL had
+been written. The tile's RTL is unchanged. The top's bench, its cell models,
+the memory bench and its SRAM model, the reset bench and the cases of
+releases 1.3, 1.4 and 2.0 stay as release 2.0 signed them off, and release
+2.1's tests are new files (``tb/powerup``, ``tests/cases/powerup``,
+``tests/cases/revision3``). The outline is unchanged; the top's layout is
+new.
