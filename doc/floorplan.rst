@@ -338,7 +338,7 @@ synchronizer's trunk to its eleven multiplexers again as planned, a
 eight, since repair had strung six buffers along the 1,000 um to the
 trigger's multiplexer and the trigger's paths through its clear to the
 timebase ports had missed. All three synchronizers lie in the spine in
-layout ``@LAYOUT@`` (core second stage at 1165, 998 um).
+layout ``a5f980af`` (core second stage at 1165, 998 um).
 
 The planned trees do not stay as built. Repair still buffers their long
 nets and moves loads between them, and the routed ECO stage makes every
