@@ -779,7 +779,13 @@ interface*, section Transfers across a reset, says.
        sends commits back to back across the release and requires SLVERR for
        handshakes up to R+1 and OKAY from R+7, which leaves R+3 and R+5
        unchecked. No run reads a high word first after an AXI reset, since
-       ``+case=axi_reset_settings`` reads a record low word first.
+       ``+case=axi_reset_settings`` reads a record low word first. Closed in
+       release 2.1 for R+3, R+5 and RA+3: the power-up bench's
+       ``+case=first_access`` reads ``ID``, ``STATUS``, a channel setting, a
+       record's low and high word and ``REC_PTR``, writes a setting and
+       commits with each handshake at the first edge the interface allows,
+       after a core reset, an AXI reset and both, and ``+case=axi_record``
+       reads a high word at RA+3 before any low word.
    * - RR-3
      - Rows of *Transfers across a reset* are worded as a zero-delay
        simulation shows them, where a slave edge takes a value that ``clk``
@@ -830,9 +836,11 @@ interface*, section Transfers across a reset, says.
        slave edge is named by its ``clk`` edge, and TA+1 and RA+3 count
        ``axi_clk`` edges, as the section's first paragraph now says.
      - Bench ``+case=core_reset`` samples ``rst_n`` low at W+5 with a commit
-       pending and requires SLVERR. Open: the reset bench runs no commit, and
-       no run sweeps T around W+6 or checks which set the tiles hold after
-       such a reset.
+       pending and requires SLVERR. Closed in release 2.1: the power-up
+       bench's ``+case=commit`` sweeps the core reset's T over W to W+8 and
+       the AXI reset's first low sample over W-1 to W+9, at full rate and
+       one cycle in three, and sees which set the tiles hold through a burst
+       that only the new coefficients detect.
    * - RR-5
      - The specification opens the settings-copy and average gates for the
        two ``clk`` edges after an AXI reset's edge, the interface's settings
@@ -1053,3 +1061,168 @@ interface*, section Transfers across a reset, says.
      - Open: no run injects a fault on a second stage or an ``A0`` input.
        ``make check-shift-exit`` passes both through their functional path
        after shift on the final netlists, without a fault.
+
+Release 2.1 changes the sample port after a core reset (*Albertite-TRG
+specification*, section Clocks, resets and modes, and *Albertite-TRG
+interface*, section Samples after a core reset). Its plan, the RTL change
+in outline and the new text of both documents were reviewed before any RTL
+was written, working concrete cases at every edge of both resets, at both
+phases of ``axi_clk``, in the three modes and during the memory test, with
+a small four-state simulation of release 2.0's RTL in which the bench held
+``smp_valid`` low by the planned rule (rows PU-1 to PU-13). The plan
+reviewed defined S as the first edge that samples ``s_axi_aresetn`` high
+after its last low sample; the build defines it from R on, as row PU-1
+gives. The fixes below are those of the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PU-1
+     - The planned flag takes a pair at E once the pin has been sampled high
+       at any edge from R to E-2, while the planned text defined S as the
+       first high sample after the last low one. With the pin high at R and
+       low from R+1 for eight edges, the logic takes R+2 and the text says
+       R+11; read the same way, an AXI reset alone long after R would stop
+       the port, against the text's next sentence.
+     - serious
+     - S is the first ``clk`` edge at or after R that samples
+       ``s_axi_aresetn`` high, and a pair at E is taken if E >= R+2 and
+       E >= S+2. The rows of section Resets and the specification's text say
+       the same.
+     - Power-up bench (``make check-powerup``, ``check-powerup-netlists``):
+       ``+case=powerup`` with S from R+4 to R+14 and ``+case=resets`` with
+       S from R-4 to R+12 at both phases, each trigger and record against
+       the model; release 2.0's RTL and the RTL without the flag fail
+       (``make check-powerup-bad``).
+   * - PU-2
+     - The power-up order was given three ways. In a four-state simulation
+       the divider starts unknown and ``axi_clk`` starts at R+3, so with S at
+       R or R+3 the AXI reset never acts and the settings, copies, averages
+       and counters stay unknown; from S = R+4 every register is known.
+     - serious
+     - One power-up order, the integration notes': ``rst_n`` first and
+       ``s_axi_aresetn`` after R+5. The row S <= R of the new table is for
+       both resets in mid-traffic. The interface says that a four-state
+       simulation needs the pin low at R+3, and that earlier releases are
+       outside the power-up order.
+     - Power-up bench in four states and two-state seeds on the RTL, from
+       S = R+4. On the netlists in four states the runs fail on the memory
+       test's start strobe while ``axi_clk`` is unknown (``make
+       check-powerup-netlists-four-state``, a listed miss); the two-state
+       runs pass.
+   * - PU-3
+     - ``ID``'s reset value was still given as 0x5447_0010 + NCOEF, stale
+       since release 2.0. The model knows REVISION 0 to 2 only.
+     - minor
+     - ``ID`` is 0x5447_0030 + NCOEF (0x5447_0038 at NCOEF 8). The model
+       has REVISION 3, and its cases are ``tests/cases/revision3``.
+     - ``make check-cases`` (release 2.1's cases differ from release
+       2.0's in ``ID[7:4]`` alone); the top's bench at ``+revision=3`` in
+       sign-off on the RTL and both netlists.
+   * - PU-4
+     - After a power-up every output of the core runs S-R edges behind
+       release 2.0: pairs presented from R+2 to S+1 are dropped and not
+       counted, so sample index 0, ``trig_index`` and the records' start
+       indices count from later, a ``THRESH`` read soon after the release
+       can read 0 where release 2.0 read a threshold, and a system that
+       holds ``s_axi_aresetn`` low gets no pair at all. ``make
+       check-compare``, which presents valid pairs from time 0, would fail.
+     - serious
+     - The interface's section Samples after a core reset and the
+       specification's section Numbering say that pairs before the first
+       one taken are dropped and not counted. ``make check-compare``
+       presents release 1.0 only the pairs that release 2.1 takes.
+     - ``make check-compare`` with release 1.0 given the pairs that the
+       port takes; given every pair it must differ (``make
+       check-compare-bad``).
+   * - PU-5
+     - ``s_axi_aresetn`` carries an input delay of 7.1 ns against
+       ``s_axi_aclk``, so a half-period bound from the pin to the new first
+       stage would fail by 3.5 ns, and a hold exception from the pin would
+       also drop the AXI synchronizer's hold check.
+     - serious
+     - Both exceptions name the new first stage's D pin alone: a maximum
+       delay of 7.1 ns plus half a period and no hold check. The AXI
+       synchronizer keeps the pin's budget.
+     - Sign-off's timing (run signoff-11). The bound was first half a
+       period past 7.1 ns, and sign-off, which counts the forwarded clock's
+       2.4 ns latency into the launch, failed it by 0.625 ns; it is now one
+       period (record albertite_trg-15).
+   * - PU-6
+     - Project scripts name the synchronizers: the routed ECO stage pads
+       the first stages' shift-mode hold by a pattern, the shift-exit check
+       finds exactly four stages, and the area report and the clear-arc
+       flow hook list two synchronizers.
+     - serious
+     - The new instance is ``u_settings_reset_sync``, which the ECO stage's
+       pattern takes in; the shift-exit check's generator counts six stages
+       and loads the flag; the area report lists it.
+     - The routed ECO stage pads the new first stage (three delay cells
+       in layout ``a5f980af``); ``make check-shift-exit`` loads six stages;
+       ``make report-area`` lists ``u_settings_reset_sync``.
+   * - PU-7
+     - In ``capture`` mode the tester holds ``s_axi_aresetn`` high, so no
+       scan flop observes the new second stage, its ``A0`` input or the
+       flag. A stuck flag gives back release 2.0's behaviour and passes
+       every pattern.
+     - minor
+     - Stated in the specification beside RR-14. No ATPG is run.
+     - Open, as RR-14: no run injects a fault on the flag or the new
+       stages.
+   * - PU-8
+     - "Reset values from the clk edge after TA+1" mixed two edges: the
+       settings that the channels read directly take their reset values
+       after TA+2 and are used at TA+3, and the copies load at TA+3 and are
+       used from TA+4.
+     - minor
+     - The interface's AXI reset row and the new table give both edges. The
+       values are known, so the rule holds, as in release 2.0.
+     - Reset bench ``+case=axi_reset_settings`` and power-up bench
+       ``+case=resets`` (AXI reset alone at 4, 5 and 10 edges).
+   * - PU-9
+     - Text that the change makes stale: the clear pins sentence, the
+       scan paragraph, the list of registers on the free-running clock,
+       Numbering, the ``test_mode`` port, the shift exit.
+     - minor
+     - Each is updated in this release.
+     - Read in full in this release's documents.
+   * - PU-10
+     - One pin feeds two synchronizers in two domains, and the AXI reset's
+       action and the port's opening meet in the core. The crossings check
+       does not judge reconvergence.
+     - minor
+     - The specification says that the power-up order, not the
+       synchronizers, guarantees the rule: the AXI reset acts while the core
+       is in reset and is released later.
+     - Power-up bench ``+case=resets``, both resets in mid-traffic in
+       both orders and at one edge, at both phases.
+   * - PU-11
+     - The new second stage, by the pin in the north strip, feeds the flag
+       and the west input register's valid at the west edge, and the
+       ``smp_valid`` input path, which is tight, gains a gate.
+     - minor
+     - The layout places them; the paths are timed.
+     - Sign-off's timing and ``make check-clear-arcs`` (run
+       signoff-11).
+   * - PU-12
+     - The four-state check of outputs after reset holds ``smp_valid`` low
+       until both resets have acted and watches outputs only, so it cannot
+       see the finding or its fix.
+     - serious
+     - The power-up runs present ``smp_valid`` from the first edge, in four
+       states too.
+     - Power-up bench, which presents ``smp_valid`` from the first
+       ``clk`` edge in four states on the RTL.
+   * - PU-13
+     - Four-state against two-state start values.
+     - none
+     - No fault found: the new stages flush in two edges with the pin low,
+       and the core reset sets the flag.
+     - Power-up bench in four states and two-state seeds 1 to 3 on
+       the RTL.
