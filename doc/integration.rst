@@ -18,8 +18,8 @@ Hand-off views
 first brings the layout of both levels up to date, then writes the views into
 ``build/handoff/`` from each level's final routed database and its sign-off
 run, checks the folder and ends with the timebase budget run below. From
-release 2.0 the top's views come from its new layout (``final.def``
-``e8cd9934``, record albertite_trg-14) and its sign-off run, signoff-10.
+release 2.1 the top's views come from its new layout (``final.def``
+``a5f980af``, record albertite_trg-15) and its sign-off run, signoff-11.
 The tile's views come from
 the tile of release 1.1 (``final.def`` ``0061c8b1``), which is unchanged.
 The views are written only from a sign-off run of the current layout, and
@@ -513,44 +513,45 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
      - ``clk``, as sign-off counts it, ns
      - ``axi_clk``, as sign-off counts it, ns
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
-     - 1.671
-     - 1.907
-     - 2.017
+     - 1.442
+     - 1.604
+     - 1.747
    * - typical (1.20 V, 25 C)
-     - 1.052
-     - 1.186
-     - 1.249
+     - 0.913
+     - 1.007
+     - 1.099
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
-     - 0.703
-     - 0.777
-     - 0.813
+     - 0.614
+     - 0.666
+     - 0.731
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
 buffer's delay and by the slower first stages of the tree behind its slew,
-0.236 ns at the slow corner, 0.134 ns at the typical one and 0.074 ns at the
-fast one on release 2.0's layout. The driver's own delay, as sign-off's functional setup reports
+0.162 ns at the slow corner, 0.094 ns at the typical one and 0.052 ns at the
+fast one on release 2.1's layout. The driver's own delay, as sign-off's functional setup reports
 give it at the ``clk`` pin, is 0.148 to 0.177 ns at the slow corner, 0.088
 to 0.109 ns at the typical one and 0.053 to 0.069 ns at the fast one (early
 to late), so its slew makes the macro's tree about 0.08 to 0.11 ns, 0.04 to
 0.06 ns and 0.01 to 0.03 ns slower (those driver figures are release
 1.3's, run signoff-08, and were not timed again). The second and third
-columns come from the clocks check of run signoff-10, on layout
-``e8cd9934``, with the kit's own cell Liberty. The first was timed on
+columns come from the clocks check of run signoff-11, on layout
+``a5f980af``, with the kit's own cell Liberty. The first was timed on
 the same layout and parasitics with the driver taken off and is printed by
-``make handoff-files`` (lines ``insertion <corner>``, run signoff-10).
-Releases 1.3 and 1.4 gave 1.570, 0.993 and 0.666 ns in the first column,
-and release 1.2's ECO layout 1.518, 0.968 and 0.656 ns; release 2.0's tree
-is about 0.1 ns longer at the slow corner.
+``make handoff-files`` (lines ``insertion <corner>``, run signoff-11).
+Release 2.0 gave 1.671, 1.052 and 0.703 ns in the first column, releases
+1.3 and 1.4 1.570, 0.993 and 0.666 ns, and release 1.2's ECO layout 1.518,
+0.968 and 0.656 ns; release 2.1's tree, which may use inverters, is 0.23
+ns shorter than release 2.0's at the slow corner.
 
 For example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.671 ns after the edge at the
+``trig_strobe`` must see its ``clk`` edge 1.442 ns after the edge at the
 macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 65% of the period (4.62 ns) for its wires and logic, and the macro's
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
-timebase's budget. The port registers of ``clk`` lie within 0.072 ns of
-their mean at the slow corner (clocks check of run signoff-10).
+timebase's budget. The port registers of ``clk`` lie within 0.112 ns of
+each other at the slow corner (clocks check of run signoff-11).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
