@@ -172,12 +172,9 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that the sessions of
-``make handoff-budget`` printed on the views of layout ``e8cd9934`` that
-run signoff-10 handed off, with the insertion of the table under Clocks.
-Setup from the macro's outputs grew from release 1.4's 0.601 ns, most
-likely because the layout now times the ``trig_*`` registers' paths through
-the trigger's clear arcs into the same output budget and repairs them; the
-cause was not examined further.
+``make handoff-budget`` printed on the views of layout ``a5f980af`` that
+run signoff-11 handed off, with the insertion of the table under Clocks.
+Release 2.0 gave 1.181, 0.880, 0.179 and 0.226 ns.
 
 .. list-table::
    :header-rows: 1
@@ -188,25 +185,26 @@ cause was not examined further.
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 1.181 ns
-     - ``u_timebase_trig_frac_4/D``
+     - 1.137 ns
+     - ``u_timebase_trig_index_7/D``
    * - timebase to macro
      - setup, slow
-     - 0.880 ns
+     - 0.981 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
-     - 0.179 ns
-     - ``u_timebase_trig_frac_valid/D``
+     - 0.159 ns
+     - ``u_timebase_trig_frac_4/D``
    * - timebase to macro
      - hold, fast
-     - 0.226 ns
+     - 0.230 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
 2 ns earlier than the table under Clocks asks, where setup from the macro's
-outputs must fail (1 ns, as until release 1.4, no longer breaks the 1.181
-ns). It fails at -0.719 ns (``u_timebase_trig_frac_4/D``).
+outputs must fail (1 ns, as until release 1.4, no longer breaks the 1.137
+ns). It fails at -0.763 ns (``u_timebase_trig_index_7/D``, run of release
+2.1's hand-off).
 
 Placement
 ---------
