@@ -35,7 +35,7 @@ TRIGGERED_FROM = 1
 # Committed folders under tests/cases that no generator writes
 NOT_GENERATED = {
     "antenna_bad": "bad input of check-antenna-strict-bad, a layout script",
-    "area_bad": "bad inputs of check-area-bad, small netlists, layouts and a report written by hand",
+    "area_bad": "bad inputs of check-area-bad, small netlists, layouts and an area report, not written by a generator",
     "budget_bad": "bad input of handoff-budget-bad, a constraint script",
     "case_compare_bad": "bad inputs of check-cases-bad, cut from the gaps case and edited",
     "clear_arcs_bad": "bad input of check-clear-arcs-bad, a list of don't-care registers",
