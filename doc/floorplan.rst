@@ -342,7 +342,7 @@ layout ``a5f980af`` (core second stage at 1165, 998 um).
 
 The planned trees do not stay as built. Repair still buffers their long
 nets and moves loads between them, and the routed ECO stage makes every
-``buf_1`` and ``buf_2`` on a recovery path under 1.0 ns a ``buf_4`` (345
+``buf_1`` and ``buf_2`` on a recovery path under 1.0 ns a ``buf_4`` (237
 in the final layout), so the trees hold 1,027 cells and 10,814 um2 routed,
 against release 2.0's 12,209 um2. Holding the trees' cells against repair
 (``dont_touch``) kept them whole, but each such layout missed at routing

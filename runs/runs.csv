@@ -80,3 +80,14 @@ signoff-10,trg_channel,final (clean make signoff of release 2.0),0.33,0.00,0.05,
 signoff-10,albertite_trg,final e8cd9934 (clean make signoff of release 2.0; utilization 66.1% over the window),0.17,0.00,0.05,0,0,589811
 release-08,trg_channel,final (make release after signoff-10),0.33,0.00,0.05,0,0,218434
 release-08,albertite_trg,final (make release after signoff-10),0.17,0.00,0.05,0,0,589811
+albertite_trg-15,albertite_trg,final (synthesis at high effort and power recovery; release 2.0's RTL; 65.4%),not recorded,not recorded,not recorded,0,0,580383
+albertite_trg-15,albertite_trg,9_droute (planned reset trees; inverter clock tree; 2.1's RTL; 65.2%),0.02,0.00,0.05,0,0,578494
+albertite_trg-15,albertite_trg,9_droute (trees held against repair from placement),not recorded,not recorded,not recorded,0,failed (745 and 899 markers over the SRAMs),not recorded
+albertite_trg-15,albertite_trg,8_groute (TopMetal1 over the SRAMs kept 5 to 10% free),not recorded,not recorded,not recorded,34 to 43,not routed,not recorded
+albertite_trg-15,albertite_trg,8_groute (memory test's registers held in the north strip),not recorded,not recorded,not recorded,111,not routed,not recorded
+albertite_trg-15,albertite_trg,final (shared tie cells; trunk built again in the routed ECO stage; 64.4%),-0.05,-0.08,0.06,0,0,571636
+albertite_trg-15,albertite_trg,final a5f980af (input bound of the new synchronizer one period; 64.5%),0.21,0.00,0.07,0,0,572512
+signoff-11,trg_channel,final (clean make signoff of release 2.1),0.33,0.00,0.05,0,0,218434
+signoff-11,albertite_trg,final a5f980af (clean make signoff of release 2.1; utilization 64.5%),0.41,0.00,0.05,0,0,576083
+release-09,trg_channel,final (make release after signoff-11),0.33,0.00,0.05,0,0,218434
+release-09,albertite_trg,final (make release after signoff-11; failed on mutants at the release bar),0.41,0.00,0.05,0,0,576083
