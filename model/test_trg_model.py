@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from trg_model import (  # noqa: E402
     COEF_BASE, COMMIT, ID, OKAY, RELEASE, STATUS, TRK_CTRL, TRK_FRAC, TRK_INIT, TRK_TIMEOUT,
     ModelError, Output, TrgModel, channel_address, crossing_index,
-    follower_step, hysteresis, thresholds)
+    first_pair_edge, follower_step, hysteresis, thresholds)
 
 
 def level_pair(levels):
@@ -158,8 +158,24 @@ class Triggered(unittest.TestCase):
     def test_release_2_0_in_id(self):
         self.assertEqual(TrgModel(revision=2).read(ID), (0x54470028, OKAY))
         self.assertEqual(TrgModel(6, revision=2).read(ID), (0x54470026, OKAY))
+
+    def test_release_2_1_in_id(self):
+        self.assertEqual(TrgModel(revision=3).read(ID), (0x54470038, OKAY))
+        self.assertEqual(TrgModel(6, revision=3).read(ID), (0x54470036, OKAY))
         with self.assertRaises(ModelError):
-            TrgModel(revision=3)
+            TrgModel(revision=4)
+
+    def test_first_pair_edge(self):
+        # Release 2.0 and earlier take the pair at R+2 whatever the AXI reset does
+        self.assertEqual(first_pair_edge(2, 4, 4), 6)
+        self.assertEqual(first_pair_edge(2, 4, 9), 6)
+        # From revision 3 the port waits for S+2, S the first edge at or after R with
+        # s_axi_aresetn high (interface, section Samples after a core reset)
+        self.assertEqual(first_pair_edge(3, 4, 4), 6)
+        self.assertEqual(first_pair_edge(3, 4, 5), 7)
+        self.assertEqual(first_pair_edge(3, 4, 12), 14)
+        with self.assertRaises(ModelError):
+            first_pair_edge(3, 4, 3)
 
     def test_set_by_strobe_and_held(self):
         model = self.model()
