@@ -190,6 +190,18 @@ drives data, not clear pins: its path from the pin into the first stage is
 timed against a bound like ``rst_n``'s, and its second stage feeds the flag
 and the west input register's valid.
 
+A qualifier on the core side is the means because it changes nothing but
+the port's first pair after a power-up. Two other means would also keep
+unknown settings out of the pairs, and each changes outputs that release
+2.0 defines: an asynchronous assertion of the AXI reset would clear the
+register file at the pin's falling edge rather than at the edges that
+*Albertite-TRG interface*, section Resets, gives for an AXI reset alone,
+and would give its clear pins a second asynchronous source; copies
+cleared by the core reset would leave the channels on the reset values
+after a core reset alone, where release 2.0 leaves them on the host's
+settings. No state was found that only a core reset leaves (record
+powerup-01), so the flag needs no other exit than the synchronizer's 1.
+
 Scan does not test the new synchronizer, its bypass multiplexer or the
 flag either. In ``capture`` mode the tester holds ``s_axi_aresetn`` high,
 so the multiplexer passes 1 and the port is open. A flag output stuck at 0,
