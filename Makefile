@@ -780,7 +780,7 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     check-mbist check-sram-model check-targets worst-paths fill-timing check-floorplan-bad check-flat-bad check-scan-bad \
     check-capture-bad check-shift-exit-bad check-x-bad check-compare-bad check-mbist-bad check-mbist-cases-bad \
     check-sram-model-bad check-targets-bad worst-paths-bad fill-timing-bad power-tables-bad check-area-bad \
-    check-powerup check-powerup-netlists check-powerup-netlists-four-state check-powerup-bad check-floorplan-ceiling-bad \
+    check-powerup check-powerup-netlists check-powerup-netlists-four-state check-powerup-netlists-divider check-powerup-bad check-floorplan-ceiling-bad \
     report-area report-area-gap \
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
     power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \

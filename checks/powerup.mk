@@ -9,6 +9,9 @@ POWERUP_FILES_synth  = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(POWERUP_SR
     $(BUILD)/$(TOP)/0_synth.v $(POWERUP_BENCH)
 POWERUP_FILES_routed = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(POWERUP_SRAM) $(BUILD)/trg_channel/final.v \
     $(BUILD)/$(TOP)/final.v $(POWERUP_BENCH)
+# The four-state netlist runs again with the divider register at 0 from time zero
+POWERUP_FILES_synth_divider  = $(POWERUP_FILES_synth) checks/powerup_divider_up.sv
+POWERUP_FILES_routed_divider = $(POWERUP_FILES_routed) checks/powerup_divider_up.sv
 
 # Runs as case/rate, and for the power-up case /core edges/settings offset: rst_n sampled low at
 # the first core edges, s_axi_aresetn first sampled high at R plus the offset. The offsets go from
@@ -60,7 +63,7 @@ define powerup_level
 for state in $(3); do for run in $(2); do \
     log=$(POWERUP)/$(1)/$$state/$$(echo $$run | tr / _).txt; mkdir -p $$(dirname $$log); \
     runs=$$((runs + 1)); \
-    if ( $(call powerup_run,$(POWERUP_FILES_$(1)),$$state,$(call powerup_plusargs,$$run),$$log) ) \
+    if ( $(call powerup_run,$(POWERUP_FILES_$(1)),$$state,$(call powerup_plusargs,$$run) $(4),$$log) ) \
         && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
         passed=$$((passed + 1)); echo "$(1) $$state $$run: pass"; \
     else \
@@ -74,7 +77,7 @@ $(if $(value check_sim_random_run),,echo "tools/tools.mk defines no check_sim_ra
 endef
 
 .PHONY: powerup-cases check-powerup-cases check-powerup check-powerup-netlists check-powerup-bad \
-    check-powerup-netlists-four-state powerup-extra-bench
+    check-powerup-netlists-four-state check-powerup-netlists-divider powerup-extra-bench
 
 # The cases come from the reference model; the committed ones must be what the generator writes
 powerup-cases:
@@ -107,6 +110,16 @@ check-powerup-netlists-four-state: $(CHECKS)/cells.v
 	$(call powerup_level,synth,$(POWERUP_FOUR_STATE_RUNS),4) \
 	$(call powerup_level,routed,$(POWERUP_FOUR_STATE_RUNS),4) \
 	    echo "powerup, netlists in four states: $$passed of $$runs runs pass"; test $$passed -eq $$runs
+
+# The same runs with the divider register given 0 at time zero and every
+# other register unknown: shows whether the divider is the only start value
+# that the netlists need. The runs without it, above, are its failing input.
+check-powerup-netlists-divider: $(CHECKS)/cells.v
+	@runs=0; passed=0; \
+	$(call powerup_level,synth_divider,$(POWERUP_FOUR_STATE_RUNS),4,--top powerup_divider_up) \
+	$(call powerup_level,routed_divider,$(POWERUP_FOUR_STATE_RUNS),4,--top powerup_divider_up) \
+	    echo "powerup, netlists in four states with the divider at 0: $$passed of $$runs runs pass"; \
+	    test $$passed -eq $$runs
 
 # Bad inputs, each a copy of the RTL that one run or more must fail: release 2.0's RTL from its
 # freeze commit and this release's with the wait flag gone, which take pairs from R+2 (the resets

@@ -576,7 +576,14 @@ low at edge R+2, rises at R+3 and then at every second ``clk`` edge. The
 cycle that ends at R+3 lasts three ``clk`` cycles (21.3 ns) when
 ``s_axi_aclk`` rose at R, so the host sees one long cycle at the end of a
 core reset. In simulation the divider is unknown until the first core reset
-ends, and ``s_axi_aclk`` with it.
+ends, and ``s_axi_aclk`` with it. In a four-state simulation of the
+macro's netlists that unknown clock also reaches the memory test's start
+register at R+3, and the record pointers then read unknown until the next
+core reset, where the RTL runs clean; silicon gives the divider a value.
+A chip's gate-level simulation should therefore give the divider register
+(``u_clock_div``'s ``divider_q``) a value at time zero, or apply a second
+core reset once the AXI reset has acted, which cleared that state in the
+four-state runs on release 2.0's netlists (record powerup-01).
 
 Resets
 ------
