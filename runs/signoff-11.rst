@@ -82,6 +82,24 @@ by ``make release14-signoff``, fails on 51 endpoints, among them
 the core reset's second stage through a record writer's ``read_done``;
 the list that puts ``s_axi_rvalid`` in class (c) fails naming it.
 
+Three checks of the list came after commit ``dd4a082`` (the top's
+utilization ceiling's own bad input, the area report by unit and kind and
+its gap report), and one after this run (the four-state power-up runs on
+the netlists with the divider at 0 from time zero). They ran on the same
+build with the clone brought to commit ``1134278``, whose changes since
+``dd4a082`` touch no input of a layout stage or of sign-off's
+configurations, together with the area report's and the cases' checks
+again (a message of the case check changed)::
+
+    FAIL utilization 0.645 above the release's ceiling of 0.60          (bad input, as it must)
+    pass synthesis: table total equals the floorplan check's count      (439,877.7 um2 in 26,333 cells)
+    pass routed: table total equals the floorplan check's count         (572,512.1 um2 in 33,189 cells, 224 spares apart)
+    Gap: x 1021.84 to 1102.48 um, y 1014.88 to 1292.76 um, 352 nets with wires below TopMetal1
+    powerup, netlists in four states with the divider at 0: 8 of 8 runs pass
+    check-area-bad: every bad input failed as it must
+    REGEN PASS: 296 files in 6 sets equal the generators' output byte for byte
+    check-cases-bad: each bad input fails on its changed file
+
 Every bad input failed as it must, release 2.0's RTL in the power-up runs
 among them (``trigger 0: index 258 mask 0010, expected index 242``: a pair
 taken before the settings are known). The four-state power-up runs on the
