@@ -221,7 +221,7 @@ The abstract's origin lies 0.24 um west of the die's south-west corner, so
 the abstract is 2124.24 um wide and the west pins start 0.24 um inside its
 west edge. All positions in these notes are in the abstract's coordinates.
 
-We suggest a halo of 10 um on every side, free of the chip's cells and
+Keep a halo of 10 um on every side free of the chip's cells and
 macros. The macro's signal pins, TopMetal1 straps and TopMetal2 supply pins
 reach right to its edge,
 while its fill stops 1 um inside the edge on Metal1 to Metal5 and Activ and

@@ -53,7 +53,7 @@ Scan does not test the second stages or the multiplexers' ``A0`` inputs,
 since in ``capture`` mode the multiplexers pass the pins and no scan flop
 observes them. A second stage or an ``A0`` input stuck at 1 keeps the
 groups behind it out of reset in ``func`` mode and passes every scan
-pattern. We leave the logic as it is. No ATPG is run for the macro, and a
+pattern. The logic stays as it is. No ATPG is run for the macro, and a
 functional reset after ``shift`` mode is what shows such a fault.
 
 Paths through clear arcs
@@ -105,7 +105,7 @@ class (c), but the layout sets them false with the rest of the read data,
 because timed there they made the placement crowd TopMetal1 over the SRAMs
 past what the router could clear. They are left to the check, which finds
 them met. The groups' nets keep each tree to its own group, so that no
-group's clears wait behind another's. We chose this over synchronous
+group's clears wait behind another's. This was chosen over synchronous
 clears of the registers that the other domain reads, which would add a gate
 to each of some 500 registers against a cell ceiling of 28,000 for the top
 (27,395 at synthesis) and move the cycle at which those registers clear,
@@ -337,7 +337,7 @@ high(p). With dh(p) = y(p) - high(p) and dl(p) = y(p) - low(p):
 
 Only one of the two is checked in a step, so a burst lasts at least one step.
 In both cases a >= 0, b >= 1, and the crossing lies a/(a+b) of the way from
-y(p-1) to y(p). We place y(p) at aligned sample 2p, so the crossing lies at
+y(p-1) to y(p). y(p) sits at aligned sample 2p, so the crossing lies at
 sample 2(p-1) + 2a/(a+b). The seven-bit quotient::
 
     q = floor(128 * a / (a + b))           0 to 127
