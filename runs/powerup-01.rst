@@ -34,9 +34,13 @@ random values or X at R+2 and R+3.
 The finding in four states
 --------------------------
 
-Every power-up sequence stops every channel in four states, on all three
-views (table below). The unknown value starts in the two registers that
-have no reset and the AXI side behind them:
+In four states every power-up sequence stops every channel on all three
+views, or leaves the AXI slave silent where the AXI side is never reset
+(table below). The exception is the RTL with its settings forced to known
+random values at R+1 to R+3 (``force_r3``, ``force_r3_b4``), which writes
+records in four states too, so the unknown settings are the cause. The
+unknown value starts in the registers that have no reset and the AXI side
+behind them:
 
 #. ``u_clock_div.divider_q`` is X from power-up, so ``axi_clk`` is X until
    the restart pulse forces it low at R+2. Its first rising edge is R+3.
@@ -58,13 +62,15 @@ have no reset and the AXI side behind them:
 The state that holds the X differs between views. In the RTL it is the peak
 follower's ``state``, X from R+5, since ``state - (state >> shift)`` with an
 unknown shift is X even where ``state`` is 0, and its next value depends on
-itself. ``u_hysteresis.burst`` follows at R+6 and holds X by itself
-(``burst ? !finish : start``), and so do ``env_y``, ``ev_start``,
-``ev_end`` and the qualifier's ``width``, ``gap_count_q`` and ``end_step``.
+itself. ``u_hysteresis.burst`` follows at R+6 and holds X by itself as
+well (``burst ? !finish : start``), and ``env_y``, ``ev_start``,
+``ev_end`` and the qualifier's ``width``, ``gap_count_q`` and ``end_step``
+stay X behind them.
 The record writer's ``new_record`` is then X, the RTL's ``if`` takes it as
 false, ``pending_q`` never rises and ``REC_PTR`` reads 0 for good. In both
-netlists the follower and the hysteresis recover by R+8, since a gate
-multiplexer with equal inputs gives a known output. There the X goes from
+netlists the follower never takes the X, since the gates of the shifter
+give 0 from a state of 0 whatever the shift, and the hysteresis clears by
+R+8. There the X goes from
 the slave's ``mbist_start`` through ``u_mbist.start_q`` (R+3) into
 ``u_mbist.busy``, X from R+4 to the end, since the sequencer's gate opens
 on ``busy``. Each record writer's ``dropped_q`` and ``record_pointer`` take
@@ -107,8 +113,9 @@ from the first edges, as the integration notes say of silicon, and the AXI
 synchronizer samples ``s_axi_aresetn`` there. With both resets low from
 power-up and ``rst_n`` at the minimum of three edges, ``axi_rst_n`` fell
 after edges R-3 to R+1, so the register file holds its reset values at the
-copies' load at R+2, and the copies, the release shift and the deskew
-setting the pairs of R+2 and R+3 meet are the reset values. The latest
+copies' load at R+2. The pairs of R+2 and R+3 therefore meet reset values
+in the copies and in the release shift, deskew, tracking enable and
+initial averages. The latest
 case is a divider held for one edge by the start state of the core
 synchronizer and ``core_ready``, which puts the second ``axi_clk`` edge at
 edge 5 = R+1. It relies on the path from ``axi_rst_n`` through the
@@ -134,14 +141,16 @@ The copies take random values only where ``s_axi_aresetn`` reaches the
 synchronizer after R+1: when it is asserted late (from T+2, at R or later,
 as a host whose AXI reset follows its own clock may do), or held low for
 one edge. Even then most start values of the two synchronizer stages put
-the AXI domain in reset at power-up by themselves (185 of 256 RTL seeds in
-the ``late_r3_r*`` runs), and the copies loaded random values in the
-other 71. The channels then process the pairs with random copies, release
+the AXI domain in reset at power-up by themselves (the same 185 of 256
+seeds in each ``late_r3_r*`` sequence on the RTL, 26 of 32 on each
+netlist), and the copies loaded random values in the other 71 (6 on each
+netlist). The channels then process the pairs with random copies, release
 shift, deskew and initial averages until the AXI reset, whose
 ``settings_written`` reloads the copies with the reset values at every
 ``clk`` edge from the one after TA+1, as the interface gives. Up to three
 records a channel were written in that time (``REC_PTR`` before the host's
-settings), from whatever the random thresholds made of the bursts. After
+settings: 1 in 129 of the 6,400 ``late`` runs, 2 in 14, 3 in 34), from
+whatever the random thresholds made of the bursts. After
 the host's settings every channel wrote its records in every such run.
 
 Channel 0, two-state RTL, ``late_r3_r2`` seed 5 (``s_axi_aresetn`` low from
@@ -175,12 +184,18 @@ state that stops the record writes.
      - RTL: four states; two states
      - Synthesized: four states; two states
      - Routed: four states; two states
-   * - Both low from power-up, ``rst_n`` 3, 4, 5, 8, 12 or 50 edges, ``s_axi_aresetn`` released at R+6; also at one cycle in three and with a burst at R+1
-     - R-50 to R+1
-     - reset 192
-     - stop (8); write (64)
-     - stop (8); write (64)
-     - stop (8); write (64)
+   * - Both low from power-up, ``rst_n`` three edges, ``s_axi_aresetn`` released at R+6; also at one cycle in three and with a burst at R+1
+     - R-3 to R+1
+     - reset 72
+     - stop (3); write (24)
+     - stop (3); write (24)
+     - stop (3); write (24)
+   * - The same, ``rst_n`` 4, 5, 8, 12 or 50 edges
+     - R-50 to R+0
+     - reset 120
+     - stop (5); write (40)
+     - stop (5); write (40)
+     - stop (5); write (40)
    * - ``s_axi_aresetn`` low at one edge only, outside the interface
      - R-3 to R-1, never in 3
      - random 3, reset 21
@@ -248,14 +263,27 @@ state that stops the record writes.
      - stop, then stop (2); write, then write (64)
      - stop, then stop (2); write, then write (64)
 
-Outcomes are channels writing records after the host's settings ("write"),
-a channel that stopped, or an AXI slave that never answers ("AXI silent":
-four states with no AXI reset, or the core never reset, where ``axi_clk``
-is X). The AXI column gives, over the two-state runs of a row, the edges
+A count reads "write" where every channel wrote its records, and "stop"
+where a channel wrote none. A run of two counts (after the power-up, then
+after a reset or the writes in mid-traffic) reads, for example, "stop, then
+write"; the number in brackets is the runs of a cell where all agree. The
+four-state runs number one a sequence. "AXI silent" is a four-state run in
+which the slave never answers, because the AXI side was never reset
+(``s_axi_aresetn`` released before the first ``axi_clk`` edge at R+3) or
+``axi_clk`` never runs (no core reset). The RTL's slave answers from its X
+state where the netlists' does not, so the RTL shows those runs as stopped.
+The table is ``tb/powerup_analysis/powerup_table.py`` on the RESULT lines of
+all runs. The AXI column gives, over the two-state runs of a row, the edges
 after which ``axi_rst_n`` fell from the pin, against R; the copies column
 counts the runs whose copies held reset values, random values or X at R+2
-and R+3. The one two-state stop (``axi_alone_powerup``, RTL seed 8) is a
-memory test that the core's start state set off with no core reset; it
+and R+3. In one two-state run of the rows with ``s_axi_aresetn`` released
+first (``order_r3_d-1``, RTL seed 7) ``s_axi_aresetn`` was low at two edges
+only, shorter than the integration notes' four, and the synchronizer missed
+it, so the register file kept its start values until the host wrote every
+setting. The four-state ``force_late40`` run stops because
+``settings_written`` stays X until the late AXI reset and keeps the copy
+gates unknown. The one two-state stop (``axi_alone_powerup``, RTL seed 8) is
+a memory test that the core's start state set off with no core reset; it
 holds ``REC_PTR`` at 0 for 5,127 cycles, and the same run wrote records
 again 6,000 cycles later.
 
@@ -313,30 +341,40 @@ the start values and, for ``force`` and ``fuzz``, the settings).
 ``powerup-bad`` runs the four-state ``both_r3`` expecting records and must
 fail, which it does with ``STOPPED ch0 ch1 ch2 ch3``.
 
-The runs, by view (RESULT lines of ``out_rtl/runs.txt`` and
-``out_net/runs.txt`` in the analysis's build folder; the table above is
-``python3 tb/powerup_analysis/powerup_table.py`` on both)::
+The record's runs, 9,268 in all, by view (their logs stay in the
+analysis's build folder, which is not committed):
 
-       68 rtl   4-state      6992 rtl   2-state
-       64 synth 4-state      1040 synth 2-state
-       64 final 4-state      1040 final 2-state
-    9268 runs: 196 in four states, 9072 in two
+.. list-table::
+   :header-rows: 1
 
-``powerup-analysis`` ends with a failure, since six runs printed a
-``FAIL`` line beside their outcome, all outside the interface or in four
-states::
+   * - View
+     - Four-state runs
+     - Two-state runs
+     - Time a run
+   * - RTL
+     - 68
+     - 6,992
+     - 0.2 to 1 s
+   * - Synthesized
+     - 64
+     - 1,040
+     - 2 to 13 s
+   * - Routed
+     - 64
+     - 1,040
+     - 2 to 13 s
 
-    FAIL core_alone_r3 rtl 2-state seed=5: ID reads 0x4ccb775c (clk edge 33)
-    FAIL core_alone_r12 rtl 2-state seed=5: ID reads 0x4ccb775c (clk edge 42)
-    FAIL fuzz30 synth 4-state seed=1: memory test still busy (clk edge 18739)
-    FAIL fuzz30_track synth 4-state seed=1: memory test still busy (clk edge 18819)
-    FAIL fuzz30 final 4-state seed=1: memory test still busy (clk edge 18739)
-    FAIL fuzz30_track final 4-state seed=1: memory test still busy (clk edge 18819)
+Between the first two-state batches and the last runs the bench was
+changed for out-of-specification runs alone: a wrong ``ID`` (a response
+that an unreset slave's start state left) and a memory test still busy
+became notes where no outcome is expected, and ``MBIST_STATUS`` reading X
+ends the wait. The four-state runs and ``core_alone_*`` were run again with
+that bench (``out_fix4``, ``out_fixalone``); before the change the
+``core_alone`` runs of RTL seed 5 failed on the ``ID`` check and the
+netlists' four-state ``fuzz`` runs on the busy wait. The other two-state
+runs are from the bench before the change, which differs from the final
+one in no line that they reach. The committed bench is the changed one.
 
-The first two never reset the AXI side, so the slave starts in a random
-state and answers an ``ID`` read with the read data register's start
-value; the others are the unknown memory-test busy flag of the four-state
-netlists. ``powerup-bad`` was run again at the end and failed as it must.
 To run the analysis again: build release 2.0 (``git checkout 386ebfe``,
 ``make signoff``), export its RTL, ``designs/``, ``tb/models`` and
 ``tb/mbist`` to a folder, and point ``POWERUP_SOURCE``, ``POWERUP_CELLS``
@@ -354,18 +392,18 @@ R+3 while the AXI reset has not yet acted, if the host asserts
 ``s_axi_aresetn`` late or releases it early, are processed with power-up
 values of the settings, and the first bursts' records and thresholds
 follow those values until the settings load. Release 2.1 closes that
-window at the port: each core reset sets a wait flag, and no pair is
-taken until the core has seen ``s_axi_aresetn`` high through a
-synchronizer on ``clk`` (*Albertite-TRG interface*, section Samples after
-a core reset; *Albertite-TRG specification*, section Clocks, resets and
-modes, which also says why this means and not an asynchronous assertion
-of the AXI reset or copies cleared by the core reset: each of those
-changes outputs that release 2.0 defines). A host that asserts
-``s_axi_aresetn`` only after R stays outside the power-up order, and the
-flag does not hold the port for it. The four-state stop itself is an effect of the
-divider's missing reset; release 2.1's power-up bench (``tb/powerup``)
-runs the interface's sequences with samples from the first edge on the
-RTL and both netlists.
+window at the port for the interface's power-up order: each core reset
+sets a wait flag, and no pair is taken until the core has seen
+``s_axi_aresetn`` high through a synchronizer on ``clk`` (*Albertite-TRG
+interface*, section Samples after a core reset; *Albertite-TRG
+specification*, section Clocks, resets and modes, which also says why
+this means and not an asynchronous assertion of the AXI reset or copies
+cleared by the core reset: each of those changes outputs that release 2.0
+defines). A host that asserts ``s_axi_aresetn`` only after R stays outside
+the power-up order, and the flag does not hold the port for it. The
+four-state stop itself is an effect of the divider's missing reset;
+release 2.1's power-up bench (``tb/powerup``) runs the interface's
+sequences with samples from the first edge on the RTL and both netlists.
 
 Not done
 --------
@@ -381,4 +419,4 @@ settings come from their start values and the ``fuzz`` writes). Rates other
 than full rate and one cycle in three, resets with ``test_mode`` or after
 ``shift`` mode, ``rst_n`` shorter than three edges, and a host AXI reset
 of other lengths than eight edges were not run, nor the bench in Verilator.
-No RTL or committed file was changed.
+No RTL was changed for the analysis.

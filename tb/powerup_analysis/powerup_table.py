@@ -21,8 +21,9 @@ RESULT = re.compile(
     r"direct@R\+2=(?P<direct>\S*): (?P<outcome>.*)$")
 
 GROUPS = [
-    ("Both low from power-up, ``rst_n`` 3, 4, 5, 8, 12 or 50 edges, ``s_axi_aresetn`` released at R+6; "
-     "also at one cycle in three and with a burst at R+1", r"^both_"),
+    ("Both low from power-up, ``rst_n`` three edges, ``s_axi_aresetn`` released at R+6; "
+     "also at one cycle in three and with a burst at R+1", r"^both_r3"),
+    ("The same, ``rst_n`` 4, 5, 8, 12 or 50 edges", r"^both_r(4|5|8|12|50)$"),
     ("``s_axi_aresetn`` low at one edge only, outside the interface", r"^order_r3_d-2$"),
     ("Both low from power-up, ``s_axi_aresetn`` released first or up to R+3 (``rst_n`` 3 and 12 edges)",
      r"^order_r(3_d(-1|[0-3])|12_d(-[1-48]|[0-3]))$"),

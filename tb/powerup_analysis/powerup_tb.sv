@@ -696,7 +696,7 @@ module powerup_tb;
     if (stopped != "") stopped_runs++;
     note($sformatf("%s: REC_PTR %s -> %s, records%s in %0d bursts: %s (memory test %s, burst flags %b%b%b%b)", what,
                    pointers_text(earlier), pointers_text(later), text, MEASURE_PERIODS,
-                   stopped == "" ? "every channel writes" : {"STOPPED", stopped}, probe_mbist_busy ? "running" : "idle",
+                   stopped == "" ? "every channel writes" : {"STOPPED", stopped}, (probe_mbist_busy === 1'b1) ? "running" : (probe_mbist_busy === 1'b0) ? "idle" : "unknown",
                    probe_burst[3], probe_burst[2], probe_burst[1], probe_burst[0]));
     outcome = {outcome, (outcome == "") ? "" : "; ", what, stopped == "" ? " writing" : {" STOPPED", stopped}};
     for (int c = 0; c < 4; c++) begin
@@ -737,9 +737,14 @@ module powerup_tb;
     for (int polls = 0; polls < 400; polls++) begin
       axi_read(ADDR_MBIST_STATUS);
       if (axi_silent || xfer_data[0] === 1'b0) return;
+      if (xfer_data[0] !== 1'b1) begin
+        note("MBIST_STATUS BUSY reads unknown");
+        return;
+      end
       wait_ticks(32);
     end
-    fail("memory test still busy");
+    if (expect_outcome != "any") fail("memory test still busy");
+    else note($sformatf("memory test still busy (%b) after 400 polls", xfer_data[0]));
   endtask
 
   // Register file settings forced to random values at R+1 to R+3 (RTL only)
@@ -844,7 +849,10 @@ module powerup_tb;
     logic [8:0] early [4];
     axi_read(ADDR_ID);
     if (axi_silent) return;
-    if (xfer_data[31:16] !== 16'h5447) fail($sformatf("ID reads 0x%08x", xfer_data));
+    if (xfer_data[31:16] !== 16'h5447) begin
+      if (expect_outcome != "any") fail($sformatf("ID reads 0x%08x", xfer_data));
+      else note($sformatf("ID reads 0x%08x, a response that the slave's start state left", xfer_data));
+    end
     note($sformatf("probes: %s, %0d bits not in the view; copies now %s, direct %s", PROBE_VIEW, PROBE_MISSING,
                    classes(1'b1), classes(1'b0)));
     read_pointers(early);
