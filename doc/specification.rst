@@ -320,9 +320,10 @@ e(2p+1))::
 
 The attack compares the envelope with the released value, so a steady
 envelope just below the old state is followed in the first step, not after a
-false release. The 9 fraction bits let r keep falling for every m, so a burst
-always decays below its low threshold. The state register loops to itself in
-one cycle and cannot be pipelined.
+false release. The 9 fraction bits let r keep falling for every m, so once
+the envelope is 0, y reaches 0 after a number of steps that depends only on s
+and m, and a burst then ends (section Hysteresis). The state register loops
+to itself in one cycle and cannot be pipelined.
 
 Hysteresis
 ~~~~~~~~~~
@@ -333,10 +334,14 @@ high(p). With dh(p) = y(p) - high(p) and dl(p) = y(p) - low(p):
 * A channel that is idle after step p-1 starts a burst at step p if
   dh(p) > 0. Then a = -dh(p-1) and b = dh(p).
 * A channel that is in a burst after step p-1 ends it at step p if
-  dl(p) < 0. Then a = dl(p-1) and b = -dl(p).
+  dl(p) < 0 or y(p) = 0. Then a = dl(p-1) and b = max(-dl(p), 1).
 
-Only one of the two is checked in a step, so a burst lasts at least one step.
-In both cases a >= 0, b >= 1, and the crossing lies a/(a+b) of the way from
+The low threshold follows the peak average down during a burst, and with a
+floor of 0 it can reach 0 together with y, where dl(p) < 0 can never hold.
+Where the low threshold is above 0, y(p) = 0 gives dl(p) < 0 anyway, so the
+second condition ends only bursts whose low threshold is 0 at that step. Only
+one of the two is checked in a step, so a burst lasts at least one step. In
+both cases a >= 0, b >= 1, and the crossing lies a/(a+b) of the way from
 y(p-1) to y(p). y(p) sits at aligned sample 2p, so the crossing lies at
 sample 2(p-1) + 2a/(a+b). The seven-bit quotient::
 

@@ -172,10 +172,11 @@ def hysteresis(prev, y, high, low, step):
             out.start = 1
             out.burst = 1
             out.quotient = crossing_quotient(-prev.above_high, above_high)
-    elif above_low < 0:
+    elif above_low < 0 or y == 0:
+        # y = 0 ends a burst whose low threshold is 0; b is then 1
         out.end = 1
         out.burst = 0
-        out.quotient = crossing_quotient(prev.above_low, -above_low)
+        out.quotient = crossing_quotient(prev.above_low, max(-above_low, 1))
     return out
 
 

@@ -75,6 +75,7 @@ module trg_axi_slave (
   logic        read_ready_q;
   logic        read_waiting_q;
   logic        blocked_q;
+  logic        record_reset_q;
   logic        record_read_q;
   logic [1:0]  commit_wait_q;
   logic [31:0] high_word_q;
@@ -113,6 +114,7 @@ module trg_axi_slave (
       read_ready_q   <= 1'b0;
       read_waiting_q <= 1'b0;
       blocked_q      <= 1'b0;
+      record_reset_q <= 1'b0;
       address        <= '0;
       write_data     <= '0;
       write_strobe   <= '0;
@@ -214,8 +216,11 @@ module trg_axi_slave (
             s_axi_rdata  <= '0;
             state_q      <= ReadResponse;
           end else if (record_access && !address[0]) begin
-            record_read_q <= 1'b1;
-            state_q       <= RecordWait;
+            // A core reset seen here, after the handshake, still counts in
+            // the wait: it may have cleared again by the first wait edge
+            record_read_q  <= 1'b1;
+            record_reset_q <= core_in_reset;
+            state_q        <= RecordWait;
           end else begin
             s_axi_rvalid <= 1'b1;
             s_axi_rresp  <= RespOkay;
@@ -226,7 +231,7 @@ module trg_axi_slave (
 
         // Reading the low word latches the high word
         RecordWait: begin
-          if (core_in_reset) begin
+          if (core_in_reset || record_reset_q) begin
             record_read_q <= 1'b0;
             s_axi_rvalid  <= 1'b1;
             s_axi_rresp   <= RespSlverr;

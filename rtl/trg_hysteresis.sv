@@ -1,8 +1,9 @@
 // Burst hysteresis and the tile output register.
 // An idle channel starts a burst when y rises above the high threshold and
-// a channel in a burst ends it when y falls below the low one. The
-// differences of the step before give the crossing's quotient operands a
-// and b, and bit 6 of the quotient (a >= b) is decided here.
+// a channel in a burst ends it when y falls below the low one, or when y is 0,
+// which ends a burst whose low threshold is 0. The differences of the step
+// before give the crossing's quotient operands a and b, with b at least 1, and
+// bit 6 of the quotient (a >= b) is decided here.
 module trg_hysteresis (
   input  logic        clk,
   input  logic        rst_n,
@@ -55,13 +56,16 @@ module trg_hysteresis (
   // Events and quotient operands
   logic               start;
   logic               finish;
+  logic               at_zero;
   logic signed [12:0] a;
   logic signed [12:0] b;
 
-  assign start  = !burst && over_high > 0;
-  assign finish = burst && over_low < 0;
-  assign a      = burst ? last_over_low : -last_over_high;
-  assign b      = burst ? -over_low : over_high;
+  // y = 0 with a low threshold of 0 gives over_low = 0; b is then 1
+  assign at_zero = (level == 12'd0) && (over_low == 13'sd0);
+  assign start   = !burst && over_high > 0;
+  assign finish  = burst && (over_low < 0 || at_zero);
+  assign a       = burst ? last_over_low : -last_over_high;
+  assign b       = burst ? (at_zero ? 13'sd1 : -over_low) : over_high;
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
