@@ -9,13 +9,13 @@ proc bus {name width {first 0}} {
     return $bits
 }
 
-# Pins of one edge in order (west to east, or south to north), spread evenly
-# over span um around centre on a layer's tracks
-proc edge_pins {edge names layer centre span} {
+# Pins of one edge in order (west to east, or south to north), centred on
+# centre um at a pitch of a whole number of the layer's tracks
+proc edge_pins {edge names layer centre tracks} {
     set die [[ord::get_db_block] getDieArea]
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     set track [expr {$edge in {north south} ? 0.48 : 0.42}]
-    set pitch [expr {floor($span / [llength $names] / $track) * $track}]
+    set pitch [expr {double($tracks) * $track}]
     set position [expr {round(($centre - $pitch * ([llength $names] - 1) / 2.0) / $track) * $track}]
     foreach name $names {
         switch $edge {
@@ -35,15 +35,16 @@ set width [expr {double([$die dx]) / $micron}]
 set tile_height [expr {double([[[ord::get_db] findMaster trg_channel] getHeight]) / $micron}]
 set spine_bottom [expr {double([$core yMin]) / $micron + $tile_height}]
 
-# West: samples, channel 0 lowest, valid above them
+# West: samples, channel 0 lowest, valid above them, at 1.68 um
 set west [concat [bus smp_data 80] smp_valid]
-edge_pins west $west Metal3 [expr {$spine_bottom + 60}] 240
+edge_pins west $west Metal3 [expr {$spine_bottom + 60}] 4
 
-# East: arm, then the trigger results
+# East: arm, then the trigger results, at 2.94 um
 set east [concat trig_arm trig_strobe [bus trig_mask 4] [bus trig_index 32] [bus trig_frac 6] trig_frac_valid]
-edge_pins east $east Metal3 [expr {$spine_bottom + 60}] 160
+edge_pins east $east Metal3 [expr {$spine_bottom + 60}] 7
 
-# North: scan in, AXI write, clock and resets, AXI read, scan out
+# North: scan in, AXI write, clock and resets, AXI read, scan out, over the
+# middle 90% of the edge
 set north [concat \
     scan_en test_mode [bus scan_in 24] \
     [bus s_axi_awaddr 14] s_axi_awvalid s_axi_awready [bus s_axi_wdata 32] [bus s_axi_wstrb 4] \
@@ -52,7 +53,7 @@ set north [concat \
     [bus s_axi_araddr 14] s_axi_arvalid s_axi_arready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
     s_axi_rvalid s_axi_rready \
     [bus scan_out 24]]
-edge_pins north $north Metal2 [expr {$width / 2}] [expr {0.9 * $width}]
+edge_pins north $north Metal2 [expr {$width / 2}] [expr {floor(0.9 * $width / [llength $north] / 0.48)}]
 
 set signals [lsearch -all -inline -not [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getSigType }] POWER]
 set signals [lsearch -all -inline -not $signals GROUND]
