@@ -811,9 +811,9 @@ for the AXI reset instead. A host that asserts ``s_axi_aresetn`` only after
 ``rst_n`` has been released is still outside the sequence.
 
 For the chip, ``s_axi_aresetn`` now also feeds a two-stage synchronizer on
-``clk``. Its budget against ``s_axi_aclk`` is unchanged; the path from the
-pin into the new first stage is bounded like ``rst_n``'s and has no hold
-check. The reset groups' trees are planned from each group's place (the
+``clk``. Its budget against ``s_axi_aclk`` is unchanged. The path from the
+pin into the new first stage is bounded by one ``clk`` period past the
+host's 7.1 ns and has no hold check. The reset groups' trees are planned from each group's place (the
 floorplan document's section Reset nets), the clock tree uses inverters as
 well as buffers, and the scan chains are stitched anew, so test patterns
 made for release 2.0 do not apply; the chain lengths are in section Scan

@@ -472,7 +472,9 @@ The slave handles one transfer at a time. It asserts ``s_axi_awready`` and
 ``s_axi_wvalid`` are high and it is idle, and ``s_axi_arready`` for one cycle
 once ``s_axi_arvalid`` is high and it is idle. The ready outputs are
 registered, so a handshake completes at the second ``axi_clk`` edge that sees
-the valid signals. ``s_axi_bvalid`` follows a register write at the next
+the valid signals. After the master takes a response at an ``axi_clk`` edge,
+the next ready is registered high at the following ``axi_clk`` edge at the
+earliest. ``s_axi_bvalid`` follows a register write at the next
 ``axi_clk`` edge, and ``s_axi_rvalid`` follows a register read at the next
 edge. A record read gives ``s_axi_rvalid`` within 8 ``axi_clk`` cycles of
 its handshake.
@@ -485,7 +487,10 @@ its handshake.
      - Outcome
    * - A read and a write presented in the same cycle while idle
      - The write is taken first. The read follows once the write response
-       has been accepted, and sees the written value.
+       has been accepted, and sees the written value. Whenever both are
+       valid at an idle edge, the write goes first unless the read has
+       already waited for one, so a read waits for one write at most and a
+       write for one read.
    * - Record write and host read of the same channel's SRAM in one cycle
      - The write wins. The read is issued in the next cycle and sees the
        newly written record if it reads that slot. A read is delayed by one
@@ -543,7 +548,8 @@ it, and a pending commit or record read can then stay unanswered.
        at T+1 is cut short by the clear, so the timebase samples it low at T+2
        and never sees it. Samples and ``trig_arm`` are ignored. The AXI side
        sees the core in reset from its next ``axi_clk`` edge on. Configuration
-       and the shadow set keep their values. A pending record read or commit
+       and the shadow set keep their values. The active coefficient sets
+       clear to 0, so Q is 0 until the next commit. A pending record read or commit
        completes with SLVERR, and the commit does not load. A status read
        registered at the first ``axi_clk`` edge after T+1 still returns
        ``CORE_RESET`` 0, and its ``ARMED`` and ``TRIGGERED`` are 0 whether
@@ -555,7 +561,9 @@ it, and a pending commit or record read can then stay unanswered.
        presented with ``smp_valid`` at edge R+2 if ``s_axi_aresetn`` is
        sampled high at R, and otherwise the one at S+2 (section Samples
        after a core reset). The first ``trig_arm``
-       edge counted is one sampled at R+2 or later. The averages hold the
+       edge counted is one sampled at R+2 or later. The arm register reads 0
+       through the reset, so ``trig_arm`` held high through it counts as an
+       edge sampled at R+2. The averages hold the
        programmed initial values from edge R+2. The AXI clock divider is held
        low at R+2, so at both phases the ``axi_clk`` edges after it fall at
        R+3, R+5 and on. The AXI side's register samples ``core_ready``, which
@@ -578,8 +586,10 @@ it, and a pending commit or record read can then stay unanswered.
        Samples after a core reset).
 
 A commit's handshake at ``axi_clk`` edge W loads at ``clk`` edge W+6. An AXI
-domain reset that begins at or before ``clk`` edge W+5 cancels it. A core
-reset that begins at or before W+6 cancels it and the response is SLVERR.
+reset cancels it when the AXI domain is in reset at or before W+5, that is
+when TA is W+2 or earlier. With TA = W+4 the load happens at W+6 and the
+reset drops the response. A core reset that begins at or before W+6 cancels
+it and the response is SLVERR.
 
 Samples after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -717,14 +727,21 @@ all.
    * - Register write to an AXI-domain register, core reset at any offset
      - Lands at E with OKAY. The core's copies of channel settings load it
        as *Albertite-TRG specification*, section Groups, gives for
-       *settings written*, or, while the core is in reset, at its end.
+       *settings written*, or, while the core is in reset, at its end. The
+       settings that the channels read directly are used from the ``clk``
+       edge after E, except ``RELEASE``, which the tile registers at its pin
+       on each step, so the follower uses a new m from the second step after
+       E.
    * - Write to a *core* register (``COMMIT``, ``MBIST_CTRL``), core reset
        at any offset
      - SLVERR and no effect if C+2 <= H <= R+3. A commit whose handshake
        is at W loads at W+6 and answers OKAY unless the core reset begins
        at or before W+6 (T <= W+5), which cancels it with SLVERR, as
-       section Resets gives. A memory test started at H with H <= C is
-       cancelled by a core reset as in section Memory test registers.
+       section Resets gives. A commit whose handshake lies outside C+2 to
+       R+3 answers, OKAY or SLVERR, at the fourth ``axi_clk`` edge after W:
+       W+8, or W+9 where the long cycle after a core reset falls in between.
+       A memory test started at H with H <= C is cancelled by a core reset
+       as in section Memory test registers.
    * - Any transfer, AXI reset sampled at TA
      - A transfer whose response has not been accepted by edge TA+1 is
        dropped with no response: ``s_axi_bvalid``, ``s_axi_rvalid`` and the
@@ -742,8 +759,10 @@ all.
        release, so they end with the reset values. No record, pointer or
        core state other than those copies changes.
    * - Commit and an AXI reset
-     - An AXI reset that begins at or before ``clk`` edge W+5 cancels the
-       load (see above); the shadow set returns to its reset values.
+     - The load is cancelled when the AXI domain is in reset at or before
+       ``clk`` edge W+5, that is with TA at W+2 or earlier, and the shadow
+       set returns to its reset values. With TA = W+4 the load happens at
+       W+6 and the reset drops the response.
 
 The slave's read data register and its latched high word load only where
 the slave answers a read. Their value at any other edge is of no account,

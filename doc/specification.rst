@@ -187,7 +187,8 @@ port goes on taking pairs, as release 2.0 did. The flag leaves its wait at
 the first sample of ``s_axi_aresetn`` high after R, so no state holds the
 port shut longer than the host holds the AXI reset. The new synchronizer
 drives data, not clear pins: its path from the pin into the first stage is
-timed against a bound like ``rst_n``'s, and its second stage feeds the flag
+bounded by one ``clk`` period past the host's 7.1 ns, with no hold check,
+and its second stage feeds the flag
 and the west input register's valid.
 
 A qualifier on the core side is the means because it changes nothing but
