@@ -41,7 +41,14 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
 
 # Effort by level: the top is built at high effort, the tile as released
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
-synthesize -effort $effort -stages $out/stages
+
+# A level with a choices file builds its operators as the run that wrote it,
+# so that a small change of the text keeps the rest of the netlist
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $effort -stages $out/stages {*}$like
 
 report_design_area
 stat
@@ -50,3 +57,4 @@ report_wns
 report_tns
 report_checks -path_count 5
 write_netlist -flat $out/synth.v
+report_choices > $out/choices.txt

@@ -16,9 +16,16 @@ TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version 2>&1 | tai
 SYNTH_EFFORT_trg_channel  := medium
 SYNTH_EFFORT_albertite_trg := high
 
+# The top builds its operators as release 2.1's synthesis did (make
+# synth-choices wrote the file from that release's RTL and tile). Without
+# it, the new tile's timing views turned the top's choice from the high
+# effort build to the medium one, 1,084 cells larger.
+SYNTH_LIKE_trg_channel    :=
+SYNTH_LIKE_albertite_trg  := tools/albertite_trg.choices
+
 # Synthesis: level, output folder, SDC, RTL files, black boxes, macro Liberty
 define synth_run
-DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_BOXES="$(5)" \
+DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_BOXES="$(5)" SYNTH_LIKE=$(SYNTH_LIKE_$(1)) \
 SYNTH_MACRO_LIBS="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) THREADS=$(THREADS) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 TECH_LEF=$(TECH_LEF) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 $(PIN) $(SYNTH_TOOL) tools/synth.tcl
@@ -91,3 +98,23 @@ define handoff_run
 LEVEL=$(1) STAGE=handoff PREVIOUS=$(3) CORNERS=$(2) VIEWS=1 HANDOFF=$(4) \
 THREADS=$(CHECK_THREADS) $(CHECK_PIN) $(PNR_TOOL) -exit flow/lib/handoff.tcl
 endef
+
+# The top's choices file, written again from release 2.1 (commit 4cdd918):
+# its tile is laid out and its views written by that commit's own flow, and
+# its top synthesized by the present script with no choices file, which
+# gives release 2.1's netlist. The result replaces tools/albertite_trg.choices.
+CHOICES_RELEASE := 4cdd918
+CHOICES_WORK    := $(BUILD)/choices
+.PHONY: synth-choices
+synth-choices:
+	rm -rf $(CHOICES_WORK) && mkdir -p $(CHOICES_WORK)/tree
+	git archive $(CHOICES_RELEASE) | tar -x -C $(CHOICES_WORK)/tree
+	$(MAKE) -C $(CHOICES_WORK)/tree views-trg_channel
+	cd $(CHOICES_WORK)/tree && DESIGN=albertite_trg SYNTH_OUT=$(abspath $(CHOICES_WORK))/synth \
+	    SYNTH_SDC=constraints/albertite_trg.func.sdc SYNTH_RTL="$$(ls rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	    SYNTH_BOXES=trg_channel SYNTH_LIKE= SYNTH_EFFORT=$(SYNTH_EFFORT_albertite_trg) \
+	    SYNTH_MACRO_LIBS="$(SRAM_LIB_SLOW) $(abspath $(CHOICES_WORK))/tree/build/trg_channel/views/trg_channel_slow.lib" \
+	    THREADS=$(THREADS) CELL_LIB_SLOW=$(CELL_LIB_SLOW) TECH_LEF=$(TECH_LEF) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	    $(PIN) $(SYNTH_TOOL) $(abspath tools/synth.tcl) > $(abspath $(CHOICES_WORK))/synth.log 2>&1
+	grep -E 'FLOW-04[07]' $(CHOICES_WORK)/synth.log
+	cp $(CHOICES_WORK)/synth/choices.txt tools/albertite_trg.choices
