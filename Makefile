@@ -480,6 +480,7 @@ ci-early: $(BUILD)/trg_channel/4_gplace.odb $(BUILD)/albertite_trg/0_synth.v
 ci: ci-bench
 	$(MAKE) check-resets check-resets-bad
 	$(MAKE) check-powerup check-powerup-bad
+	$(MAKE) check-directed check-directed-bad
 	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-mbist-read-enable-bad check-mbist-writes-bad
 	$(MAKE) check-antenna-strict-bad
 	$(MAKE) ci-flow
@@ -764,6 +765,11 @@ include checks/area.mk
 # on the RTL and both netlists: make check-powerup
 include checks/powerup.mk
 
+# A burst's end on a quiet input and a record read across the minimum core
+# reset, on the RTL, and on release 2.1's RTL as the bad input:
+# make check-directed check-directed-bad
+include checks/directed.mk
+
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables
 .PHONY: power-tables-bad
@@ -786,7 +792,7 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
     check-antenna-strict check-antenna-strict-bad check-cases check-cases-bad \
-    check-clear-arcs check-clear-arcs-bad check-resets check-resets-bad
+    check-clear-arcs check-clear-arcs-bad check-resets check-resets-bad check-directed check-directed-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \

@@ -34,7 +34,7 @@ RESETS_SLAVE := $(filter %/trg_axi_slave.sv,$(RESETS_RTL))
 check-resets-bad:
 	rm -rf $(RESETS_BAD) && mkdir -p $(RESETS_BAD)
 	cp $(RESETS_RTL) $(RESETS_BAD)/
-	sed -i "/RecordWait: begin/,/record_done\[record_channel\]/ s/if (core_in_reset) begin/if (1'b0) begin/" \
+	sed -i "/RecordWait: begin/,/record_done\[record_channel\]/ s/if (core_in_reset || record_reset_q) begin/if (1'b0) begin/" \
 	    $(RESETS_BAD)/trg_axi_slave.sv
 	@if cmp -s $(RESETS_SLAVE) $(RESETS_BAD)/trg_axi_slave.sv; then \
 	    echo "check-resets-bad: the change found nothing to change"; exit 1; fi

@@ -130,6 +130,17 @@ plusargs = [
     "+case=core_reads +rate=3 +mbist_fault1=sa0 +mbist_addr1=37 +mbist_bit1=5",
 ]
 
+# A burst's end on a quiet input after a tone, in every channel, and a
+# record read whose handshake meets the release of a three-edge core reset
+[[extra_bench]]
+top = "albertite_trg_directed_tb"
+files = ["tb/directed/albertite_trg_directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=burst_end",
+    "+case=record_read_reset",
+]
+
 # Reset pins, synchronized on both edges
 [[crossing]]
 scheme = "synchroniser"

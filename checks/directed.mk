@@ -1,0 +1,49 @@
+# Directed bench: a burst's end on a quiet input, and a record read across a core reset
+DIRECTED        := $(CHECKS)/directed
+DIRECTED_BENCH  := tb/directed/albertite_trg_directed_tb.sv
+DIRECTED_SRAM   := tb/mbist/$(SRAM).v
+DIRECTED_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))")
+DIRECTED_CASES  := burst_end record_read_reset
+
+# Files of a run: the folder that holds rtl/, empty for the work tree
+directed_files = $(addprefix $(1),$(DIRECTED_RTL)) $(wildcard tb/models/*.v) $(DIRECTED_SRAM) $(DIRECTED_BENCH)
+
+# One run: files, case, log. The simulator's own notes go to the log's .err file.
+define directed_run
+$(call check_sim_run,albertite_trg_directed_tb,$(1),+case=$(2)) > $(3) 2> $(3).err
+endef
+
+.PHONY: check-directed check-directed-bad
+
+# A run passes when it exits 0 and prints PASS and its case; the first FAIL line of each failing
+# run is shown
+check-directed:
+	@mkdir -p $(DIRECTED)
+	@runs=0; passed=0; for case in $(DIRECTED_CASES); do \
+	    log=$(DIRECTED)/$$case.txt; runs=$$((runs + 1)); \
+	    if ( $(call directed_run,$(call directed_files,),$$case,$$log) ) \
+	        && grep -q -x "PASS $$case" $$log; then \
+	        passed=$$((passed + 1)); echo "directed $$case: pass"; \
+	    else \
+	        echo "directed $$case: $$(cat $$log $$log.err | grep -m 1 -E '^FAIL|ERROR' || tail -n 1 $$log.err | grep . \
+	            || echo "no verdict in $$log")"; \
+	    fi; \
+	done; \
+	echo "directed, RTL: $$passed of $$runs runs pass"; test $$passed -eq $$runs
+
+# Bad input: release 2.1's RTL, which keeps a burst open at a low threshold of 0 and serves a
+# record read whose done comes after a core reset. Each case must fail on its own fault.
+DIRECTED_BAD       := $(DIRECTED)/bad
+DIRECTED_RELEASE21 := 4cdd918
+
+# Bad run: case, pattern of the failure that it must show
+define directed_bad_run
+! ( $(call directed_run,$(call directed_files,$(DIRECTED_BAD)/release21/),$(1),$(DIRECTED_BAD)/$(1).txt) )
+grep -m 1 -E '$(2)' $(DIRECTED_BAD)/$(1).txt
+endef
+
+check-directed-bad:
+	rm -rf $(DIRECTED_BAD) && mkdir -p $(DIRECTED_BAD)/release21
+	git archive $(DIRECTED_RELEASE21) rtl | tar -x -C $(DIRECTED_BAD)/release21
+	$(call directed_bad_run,burst_end,^FAIL burst_end: channel 0 REC_PTR after the quiet tail: OKAY 0x0+$(comma) expected OKAY 0x0+1)
+	$(call directed_bad_run,record_read_reset,^FAIL record_read_reset: record read across the core reset: OKAY 0x[0-9a-f]+ at R\+5$(comma) expected SLVERR 0x0+ at R\+5)
