@@ -8,7 +8,11 @@ CAPTURE        := $(CHECKS)/capture
 CAPTURE_MODELS  = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
 CAPTURE_SEEDS  := 1 2 3
 CAPTURE_FINAL   = $(CHECKS)/$(TOP)/$(call check_layout,$(TOP)).v $(CHECKS)/trg_channel/$(call check_layout,trg_channel).v
-CAPTURE_PLACED := $(BUILD)/albertite_trg/4_gplace.v $(BUILD)/trg_channel/4_gplace.v
+# The top's placed netlist is that of release 2.1's layout, on which the ECO
+# stage builds, checked against that release's synthesis
+CAPTURE_PLACED := $(RELEASE21)/build/albertite_trg/4_gplace.v $(BUILD)/trg_channel/4_gplace.v
+CAPTURE_PLACED_REFERENCE := $(RELEASE21)/build/albertite_trg/0_synth.v
+CAPTURE_PLACED_REPORT    := $(RELEASE21)/build/albertite_trg/reports/scan_chains.txt
 CAPTURE_REPORT_TOP  := $(BUILD)/albertite_trg/reports/scan_chains.txt
 CAPTURE_REPORT_TILE := $(BUILD)/trg_channel/reports/scan_chains.txt
 
@@ -51,7 +55,7 @@ endef
 # netlist of synthesis holds scan.
 check-capture: check-level-files $(CHECKS)/cells.v
 	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE),$(CAPTURE_REFERENCE_FINAL),$(CAPTURE_REPORT_FINAL),$(CAPTURE_USED_FINAL))
-	$(call capture_chains,$(word 1,$(CAPTURE_PLACED)),$(word 2,$(CAPTURE_PLACED)),$(CAPTURE)/placed,$(CAPTURE_REPORT_TILE))
+	$(call capture_chains,$(word 1,$(CAPTURE_PLACED)),$(word 2,$(CAPTURE_PLACED)),$(CAPTURE)/placed,$(CAPTURE_REPORT_TILE),$(CAPTURE_PLACED_REFERENCE),$(CAPTURE_PLACED_REPORT))
 	@status=0; \
 	$(call capture_seeds,FINAL,$(CAPTURE)/final,$(CAPTURE_SEEDS),final netlists); \
 	$(call capture_seeds,PLACED,$(CAPTURE)/placed,1,placed netlists); \

@@ -18,23 +18,25 @@ CLEAR_ARCS_TILE_SPEF_fast ?= $(call flat_spef,trg_channel,fast)
 
 # Release 1.4, laid out as sign-off's output folder. Its top is built from
 # its own commit in a folder of its own and signed off there for its netlist
-# and parasitics. Its tile is release 2.0's, unchanged since release 1.3, so
-# the tile's layout is copied in (its stages' inputs are the same, and make
-# keeps them) and its sign-off netlist and parasitics are this tree's.
+# and parasitics. Its tile is release 2.1's, unchanged from release 1.3 to
+# 2.1, so that layout is copied in from the build of release 2.1's top (its
+# stages' inputs are the same, and make keeps them). The tile's sign-off
+# netlist and parasitics are this tree's, whose pins and abstract are
+# release 2.1's.
 RELEASE_1_4 := 853efa1
 R14_BUILD   := $(BUILD)/release14
 R14_SIGNOFF ?= $(R14_BUILD)/signoff
 R14_TOP     := $(R14_SIGNOFF)/albertite_trg_eco
 R14_TILE    := $(R14_SIGNOFF)/trg_channel
 .PHONY: release14-signoff
-release14-signoff:
+release14-signoff: $(BUILD)/albertite_trg/11_release21.odb
 	test -s $(SIGNOFF_OUT)/trg_channel/layout/final.v || { echo "release14-signoff: no sign-off of the tile in $(SIGNOFF_OUT)"; exit 1; }
 	test -s $(BUILD)/trg_channel/final.gds || { echo "release14-signoff: no tile layout in $(BUILD)"; exit 1; }
 	rm -rf $(R14_BUILD)
 	mkdir -p $(R14_BUILD)/src $(R14_BUILD)/build $(R14_TILE)
 	git archive $(RELEASE_1_4) | tar -x -C $(R14_BUILD)/src
 	ln -s $(abspath $(R14_BUILD)/build) $(R14_BUILD)/src/build
-	cp -a $(BUILD)/trg_channel $(R14_BUILD)/build/
+	cp -a $(RELEASE21)/build/trg_channel $(R14_BUILD)/build/
 	$(MAKE) -C $(R14_BUILD)/src eco-gds > $(R14_BUILD)/layout.log 2>&1 || { tail -n 20 $(R14_BUILD)/layout.log; exit 1; }
 	! grep -E 'LEVEL=trg_channel STAGE=' $(R14_BUILD)/layout.log \
 	    || { echo "release14-signoff: the tile's layout was built again"; exit 1; }
