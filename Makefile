@@ -50,8 +50,9 @@ SCRIPT_8_groute    := groute.tcl
 SCRIPT_9_droute    := droute.tcl
 SCRIPT_10_fill     := fill.tcl
 SCRIPT_11_eco      := route_eco.tcl
+SCRIPT_11_update   := update.tcl
 SCRIPT_12_update   := update.tcl
-FINAL_STAGE_trg_channel   := 10_fill
+FINAL_STAGE_trg_channel   := 11_update
 FINAL_STAGE_albertite_trg := 12_update
 
 # The hand-off scripts read the routed layout only, so they stay out of the
@@ -110,40 +111,54 @@ endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call level_rules,$(level))))
 $(eval $(call stage_rules,albertite_trg,11_eco,10_fill.odb))
 
-# Release 2.2's top is release 2.1's routed top (layout a5f980af), rebuilt
-# from its commit by that commit's own flow, which takes on the netlist of
-# the present RTL in one ECO stage. Laid out anew from synthesis, the top
-# overflowed global routing at the north mouth of the gap between the SRAM
-# columns (record albertite_trg-16). The base's reports of the structures
-# that the ECO keeps (spares, ties, reset trees, capture registers) are
-# copied beside the stage's own, and its chain report is written again.
+# Release 2.2's tile and top are ECOs on release 2.1's routed tile and top
+# (layouts 0061c8b1 and a5f980af), rebuilt from its commit by that commit's
+# own flow: each takes on the netlist of the present RTL in one stage. Laid
+# out anew from synthesis, the top overflowed global routing at the north
+# mouth of the gap between the SRAM columns, and the new tile's output
+# timing cost the top 0.13 ns of setup (record albertite_trg-16). The
+# base's reports of the structures that the ECO keeps are copied beside the
+# stage's own, and each chain report is written again.
 RELEASE21_COMMIT := 4cdd918
-RELEASE21_LAYOUT := a5f980af
-RELEASE21        := $(BUILD)/release21
-RELEASE21_KEPT   := spares tie_cells reset_trees reset_trunk capture_registers floorplan
+RELEASE21_LAYOUT_trg_channel  := 0061c8b1
+RELEASE21_LAYOUT_albertite_trg := a5f980af
+RELEASE21_STAGE_trg_channel   := 10_fill
+RELEASE21_STAGE_albertite_trg := 11_eco
+RELEASE21_KEPT_trg_channel    := floorplan.txt pins.csv
+RELEASE21_KEPT_albertite_trg  := spares.txt tie_cells.txt reset_trees.txt reset_trunk.txt capture_registers.txt floorplan.txt
+RELEASE21 := $(BUILD)/release21
 $(RELEASE21)/base.stamp: FORCE
 	@mkdir -p $(@D)
-	@echo '$(RELEASE21_COMMIT) $(RELEASE21_LAYOUT) $(TOOL_VERSIONS)' | sha256sum > $@.new
+	@echo '$(RELEASE21_COMMIT) $(RELEASE21_LAYOUT_trg_channel) $(RELEASE21_LAYOUT_albertite_trg) $(TOOL_VERSIONS)' \
+	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD)/albertite_trg/11_release21.odb: $(RELEASE21)/base.stamp
-	rm -rf $(RELEASE21)/src && mkdir -p $(RELEASE21)/src $(RELEASE21)/build $(BUILD)/albertite_trg/reports
+$(RELEASE21)/base.done: $(RELEASE21)/base.stamp
+	rm -rf $(RELEASE21)/src && mkdir -p $(RELEASE21)/src $(RELEASE21)/build
 	git archive $(RELEASE21_COMMIT) | tar -x -C $(RELEASE21)/src
 	ln -s $(abspath $(RELEASE21)/build) $(RELEASE21)/src/build
 	{ $(MAKE) -C $(RELEASE21)/src BUILD=build views-trg_channel && \
 	  $(MAKE) -C $(RELEASE21)/src BUILD=build build/albertite_trg/11_eco.odb; } > $(RELEASE21)/layout.log 2>&1 \
 	    || { tail -n 20 $(RELEASE21)/layout.log; exit 1; }
-	layout=$$(sha256sum $(RELEASE21)/build/albertite_trg/11_eco.def | cut -c1-8); \
-	    test "$$layout" = $(RELEASE21_LAYOUT) || { echo "release 2.1's top rebuilt as $$layout, not $(RELEASE21_LAYOUT)"; exit 1; }
-	for report in $(RELEASE21_KEPT); do \
-	    cp $(RELEASE21)/build/albertite_trg/reports/$$report.txt $(BUILD)/albertite_trg/reports/ || exit 1; done
-	cp $(RELEASE21)/build/albertite_trg/11_eco.v $(BUILD)/albertite_trg/11_release21.v
-	cp $(RELEASE21)/build/albertite_trg/11_eco.odb $@
-$(BUILD)/albertite_trg/0_synth_scan.v: $(BUILD)/albertite_trg/0_synth.v $(BUILD)/albertite_trg/11_release21.odb flow/lib/scan_like.py
-	@mkdir -p $(BUILD)/albertite_trg/logs
-	python3 flow/lib/scan_like.py $(BUILD)/albertite_trg/11_release21.v $(RELEASE21)/build/albertite_trg/reports/scan_chains.txt \
-	    $(BUILD)/albertite_trg/0_synth.v $@ $(BUILD)/albertite_trg/reports/scan_chains.txt \
-	    | tee $(BUILD)/albertite_trg/logs/scan_like.log
-$(eval $(call stage_rules,albertite_trg,12_update,11_release21.odb))
+	touch $@
+define release21_rules
+$(BUILD)/$(1)/$(RELEASE21_STAGE_$(1))_release21.odb: $(RELEASE21)/base.done
+	layout=$$$$(sha256sum $(RELEASE21)/build/$(1)/$(RELEASE21_STAGE_$(1)).def | cut -c1-8); \
+	    test "$$$$layout" = $(RELEASE21_LAYOUT_$(1)) \
+	    || { echo "release 2.1's $(1) rebuilt as $$$$layout, not $(RELEASE21_LAYOUT_$(1))"; exit 1; }
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	for report in $(RELEASE21_KEPT_$(1)); do \
+	    cp $(RELEASE21)/build/$(1)/reports/$$$$report $(BUILD)/$(1)/reports/ || exit 1; done
+	cp $(RELEASE21)/build/$(1)/$(RELEASE21_STAGE_$(1)).v $(BUILD)/$(1)/$(RELEASE21_STAGE_$(1))_release21.v
+	cp $(RELEASE21)/build/$(1)/$(RELEASE21_STAGE_$(1)).odb $$@
+$(BUILD)/$(1)/0_synth_scan.v: $(BUILD)/$(1)/0_synth.v $(BUILD)/$(1)/$(RELEASE21_STAGE_$(1))_release21.odb flow/lib/scan_like.py
+	python3 flow/lib/scan_like.py $(BUILD)/$(1)/$(RELEASE21_STAGE_$(1))_release21.v \
+	    $(RELEASE21)/build/$(1)/reports/scan_chains.txt $(BUILD)/$(1)/0_synth.v $$@ \
+	    $(BUILD)/$(1)/reports/scan_chains.txt | tee $(BUILD)/$(1)/logs/scan_like.log
+endef
+$(foreach level,trg_channel albertite_trg,$(eval $(call release21_rules,$(level))))
+$(eval $(call stage_rules,trg_channel,11_update,10_fill_release21.odb))
+$(eval $(call stage_rules,albertite_trg,12_update,11_eco_release21.odb))
+$(BUILD)/trg_channel/11_update.stamp: $(BUILD)/trg_channel/0_synth_scan.v tools/take_netlist.tcl
 $(BUILD)/albertite_trg/12_update.stamp: $(BUILD)/albertite_trg/0_synth_scan.v tools/take_netlist.tcl
 
 tile: $(BUILD)/trg_channel/5_repair.odb

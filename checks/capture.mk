@@ -8,11 +8,13 @@ CAPTURE        := $(CHECKS)/capture
 CAPTURE_MODELS  = $(CHECKS)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
 CAPTURE_SEEDS  := 1 2 3
 CAPTURE_FINAL   = $(CHECKS)/$(TOP)/$(call check_layout,$(TOP)).v $(CHECKS)/trg_channel/$(call check_layout,trg_channel).v
-# The top's placed netlist is that of release 2.1's layout, on which the ECO
-# stage builds, checked against that release's synthesis
-CAPTURE_PLACED := $(RELEASE21)/build/albertite_trg/4_gplace.v $(BUILD)/trg_channel/4_gplace.v
-CAPTURE_PLACED_REFERENCE := $(RELEASE21)/build/albertite_trg/0_synth.v
-CAPTURE_PLACED_REPORT    := $(RELEASE21)/build/albertite_trg/reports/scan_chains.txt
+# The placed netlists are those of release 2.1's layouts, on which the ECO
+# stages build, checked against that release's synthesis and chain reports
+CAPTURE_PLACED := $(RELEASE21)/build/albertite_trg/4_gplace.v $(RELEASE21)/build/trg_channel/4_gplace.v
+CAPTURE_PLACED_REFERENCE      := $(RELEASE21)/build/albertite_trg/0_synth.v
+CAPTURE_PLACED_REPORT         := $(RELEASE21)/build/albertite_trg/reports/scan_chains.txt
+CAPTURE_PLACED_TILE_REFERENCE := $(RELEASE21)/build/trg_channel/0_synth.v
+CAPTURE_PLACED_TILE_REPORT    := $(RELEASE21)/build/trg_channel/reports/scan_chains.txt
 CAPTURE_REPORT_TOP  := $(BUILD)/albertite_trg/reports/scan_chains.txt
 CAPTURE_REPORT_TILE := $(BUILD)/trg_channel/reports/scan_chains.txt
 
@@ -24,12 +26,12 @@ CAPTURE_REPORT_FINAL    := $(BUILD)/$(TOP)/reports/scan_chains.txt
 CAPTURE_USED_FINAL = $(CAPTURE_USED_$(TOP))
 
 # Chains, include files and the renamed reference: top and tile netlists,
-# folder, tile report, and for the final netlists the released top's
-# reference, report and spares in use (else release 1.3's)
+# folder, tile report, the top's reference, report and spares in use, and
+# the tile's reference (else this build's synthesis)
 define capture_chains
 mkdir -p $(3)
 python3 checks/scan_capture_gen.py --top $(1) --tile $(2) \
-    --reference-top $(or $(5),$(BUILD)/albertite_trg/0_synth.v) --reference-tile $(BUILD)/trg_channel/0_synth.v \
+    --reference-top $(or $(5),$(BUILD)/albertite_trg/0_synth.v) --reference-tile $(or $(8),$(BUILD)/trg_channel/0_synth.v) \
     --cells $(CAPTURE_MODELS) --top-report $(or $(6),$(CAPTURE_REPORT_TOP)) --tile-report $(4) $(7) \
     --out $(3) > $(3)/chains.txt 2>&1 || { grep -E '^(FAIL|CAPTURE)' $(3)/chains.txt || tail -n 5 $(3)/chains.txt; exit 1; }
 grep -E '^(chains|include)' $(3)/chains.txt
@@ -55,7 +57,7 @@ endef
 # netlist of synthesis holds scan.
 check-capture: check-level-files $(CHECKS)/cells.v
 	$(call capture_chains,$(word 1,$(CAPTURE_FINAL)),$(word 2,$(CAPTURE_FINAL)),$(CAPTURE)/final,$(CAPTURE_REPORT_TILE),$(CAPTURE_REFERENCE_FINAL),$(CAPTURE_REPORT_FINAL),$(CAPTURE_USED_FINAL))
-	$(call capture_chains,$(word 1,$(CAPTURE_PLACED)),$(word 2,$(CAPTURE_PLACED)),$(CAPTURE)/placed,$(CAPTURE_REPORT_TILE),$(CAPTURE_PLACED_REFERENCE),$(CAPTURE_PLACED_REPORT))
+	$(call capture_chains,$(word 1,$(CAPTURE_PLACED)),$(word 2,$(CAPTURE_PLACED)),$(CAPTURE)/placed,$(CAPTURE_PLACED_TILE_REPORT),$(CAPTURE_PLACED_REFERENCE),$(CAPTURE_PLACED_REPORT),,$(CAPTURE_PLACED_TILE_REFERENCE))
 	@status=0; \
 	$(call capture_seeds,FINAL,$(CAPTURE)/final,$(CAPTURE_SEEDS),final netlists); \
 	$(call capture_seeds,PLACED,$(CAPTURE)/placed,1,placed netlists); \

@@ -29,7 +29,7 @@ R14_SIGNOFF ?= $(R14_BUILD)/signoff
 R14_TOP     := $(R14_SIGNOFF)/albertite_trg_eco
 R14_TILE    := $(R14_SIGNOFF)/trg_channel
 .PHONY: release14-signoff
-release14-signoff: $(BUILD)/albertite_trg/11_release21.odb
+release14-signoff: $(RELEASE21)/base.done
 	test -s $(SIGNOFF_OUT)/trg_channel/layout/final.v || { echo "release14-signoff: no sign-off of the tile in $(SIGNOFF_OUT)"; exit 1; }
 	test -s $(BUILD)/trg_channel/final.gds || { echo "release14-signoff: no tile layout in $(BUILD)"; exit 1; }
 	rm -rf $(R14_BUILD)

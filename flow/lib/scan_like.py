@@ -22,7 +22,7 @@ THROUGH = {'A'}  # input pin of buffers and delay cells
 def parse(text):
     insts = []
     for match in INST.finditer(text):
-        cell, name, body = match.group(1), match.group(2).strip(), match.group(3)
+        cell, name, body = match.group(1), match.group(2).strip().lstrip('\\'), match.group(3)
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
         insts.append((cell, name, pins, match.span()))
     return insts
@@ -142,16 +142,16 @@ report = [line.split() for line in open(chains_path).read().splitlines()]
 rows = [report[0]]
 for row in report[1:]:
     chain, scan_in, scan_out, length, first, last_name = row
-    name = first if first.startswith('\\') else '\\' + first
+    name = first
     count = 1
     while name in followers:
         name = followers[name]
         count += 1
-    if name.lstrip('\\') != last_name.lstrip('\\') and count == int(length):
+    if name != last_name and count == int(length):
         sys.exit(f'chain {chain} ends at {name}, the report at {last_name}')
     if count != int(length):
         print(f'scan_like: chain {chain} ({scan_in}) now {count} registers, was {length}')
-    rows.append([chain, scan_in, scan_out, str(count), first, name.lstrip('\\')])
+    rows.append([chain, scan_in, scan_out, str(count), first, name])
 with open(chains_out, 'w') as handle:
     handle.write(''.join(' '.join(row) + '\n' for row in rows))
 
@@ -167,7 +167,7 @@ for cell, name, pins, (start, end) in synth:
         pins = dict(pins, A=qnet[chain_ends[port]])
         body = ',\n    '.join(f'.{pin}({spelled(net)})' for pin, net in pins.items())
         pieces.append(synth_text[last:start])
-        pieces.append(f'  {cell} {name} (\n    {body}\n  );')
+        pieces.append(f'  {cell} \\{name} (\n    {body}\n  );')
         last = end
         continue
     if name not in links:
@@ -177,7 +177,7 @@ for cell, name, pins, (start, end) in synth:
     sce = enables[name] if enables[name] == 'scan_en' else ties[enables[name][1]]
     body = ',\n    '.join(f'.{pin}({spelled(net)})' for pin, net in pins.items())
     pieces.append(synth_text[last:start])
-    pieces.append(f'  {kinds[name]} {name} (\n    {body},\n    .SCD({spelled(scd)}),\n    .SCE({spelled(sce)})\n  );')
+    pieces.append(f'  {kinds[name]} \\{name} (\n    {body},\n    .SCD({spelled(scd)}),\n    .SCE({spelled(sce)})\n  );')
     last = end
 pieces.append(synth_text[last:])
 open(out_path, 'w').write(''.join(pieces))

@@ -1,0 +1,3 @@
+# trg_channel ECO on release 2.1's routed tile
+
+source flow/lib/update.tcl
