@@ -841,7 +841,7 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     check-powerup check-powerup-netlists check-powerup-netlists-four-state check-powerup-netlists-divider check-powerup-bad check-floorplan-ceiling-bad \
     report-area report-area-gap \
     power-shift power-mbist power-mbist-stream power-mbist-estimate power-shift-bad power-mbist-bad \
-    power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad \
+    power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad check-pins-script \
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
     check-antenna-strict check-antenna-strict-bad check-cases check-cases-bad \
     check-clear-arcs check-clear-arcs-bad check-resets check-resets-bad check-directed check-directed-bad
