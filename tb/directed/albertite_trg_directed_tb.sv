@@ -173,9 +173,11 @@ module albertite_trg_directed_tb;
     finished = 1'b1;
     if (errors == 0) begin
       $display("PASS %s", case_name);
+      $display("BENCH PASS");
     end else begin
       $display("FAIL %s: %s%s", case_name, first_reason,
                errors > 1 ? $sformatf(" (%0d mismatches)", errors) : "");
+      $display("BENCH FAIL %0d mismatches", errors);
       $error("%s: %0d mismatches", case_name, errors);
     end
     $finish;
