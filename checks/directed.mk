@@ -1,9 +1,9 @@
-# Directed bench: a burst's end on a quiet input, and a record read across a core reset
+# Directed bench: a burst's end on a quiet input or at y = 0, and a record read across a core reset
 DIRECTED        := $(CHECKS)/directed
 DIRECTED_BENCH  := tb/directed/albertite_trg_directed_tb.sv
 DIRECTED_SRAM   := tb/mbist/$(SRAM).v
 DIRECTED_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))")
-DIRECTED_CASES  := burst_end record_read_reset
+DIRECTED_CASES  := burst_end end_at_zero record_read_reset
 
 # Files of a run: the folder that holds rtl/, empty for the work tree
 directed_files = $(addprefix $(1),$(DIRECTED_RTL)) $(wildcard tb/models/*.v) $(DIRECTED_SRAM) $(DIRECTED_BENCH)
@@ -32,7 +32,8 @@ check-directed:
 	echo "directed, RTL: $$passed of $$runs runs pass"; test $$passed -eq $$runs
 
 # Bad input: release 2.1's RTL, which keeps a burst open at a low threshold of 0 and serves a
-# record read whose done comes after a core reset. Each case must fail on its own fault.
+# record read whose done comes after a core reset. Each of these two cases must fail on its own
+# fault. end_at_zero passes there, since its burst ends at y = 0 on a low threshold of 3.
 DIRECTED_BAD       := $(DIRECTED)/bad
 DIRECTED_RELEASE21 := 4cdd918
 
@@ -42,8 +43,23 @@ define directed_bad_run
 grep -m 1 -E '$(2)' $(DIRECTED_BAD)/$(1).txt
 endef
 
+# Bad input: the present RTL with b = 1 at every burst end at y = 0, where the hysteresis takes
+# b = -dl once the low threshold is above 0. end_at_zero must fail on the end crossing's index
+# and fraction alone.
+DIRECTED_MUTANT     := $(DIRECTED_BAD)/end_at_zero
+DIRECTED_HYSTERESIS := $(filter %/trg_hysteresis.sv,$(DIRECTED_RTL))
+
 check-directed-bad:
-	rm -rf $(DIRECTED_BAD) && mkdir -p $(DIRECTED_BAD)/release21
+	rm -rf $(DIRECTED_BAD) && mkdir -p $(DIRECTED_BAD)/release21 $(DIRECTED_MUTANT)
 	git archive $(DIRECTED_RELEASE21) rtl | tar -x -C $(DIRECTED_BAD)/release21
 	$(call directed_bad_run,burst_end,^FAIL burst_end: channel 0 REC_PTR after the quiet tail: OKAY 0x0+$(comma) expected OKAY 0x0+1)
 	$(call directed_bad_run,record_read_reset,^FAIL record_read_reset: record read across the core reset: OKAY 0x[0-9a-f]+ at R\+5$(comma) expected SLVERR 0x0+ at R\+5)
+	cp --parents $(DIRECTED_RTL) $(DIRECTED_MUTANT)/
+	sed -i "s/assign at_zero = (level == 12'd0) \&\& (over_low == 13'sd0);/assign at_zero = (level == 12'd0) \&\& 1'b1;/" \
+	    $(DIRECTED_MUTANT)/$(DIRECTED_HYSTERESIS)
+	@if cmp -s $(DIRECTED_HYSTERESIS) $(DIRECTED_MUTANT)/$(DIRECTED_HYSTERESIS); then \
+	    echo "check-directed-bad: the hysteresis change found nothing to change"; exit 1; fi
+	! ( $(call directed_run,$(call directed_files,$(DIRECTED_MUTANT)/),end_at_zero,$(DIRECTED_BAD)/end_at_zero.txt) )
+	grep -m 1 -E '^FAIL end_at_zero: trigger index 1181 mask 0001, expected index 1180 mask 0001 \(2 mismatches\)$$' \
+	    $(DIRECTED_BAD)/end_at_zero.txt
+	grep -m 1 -E '^mismatch: fraction 0, [0-9]+ cycles after the strobe, expected 32 within 8' $(DIRECTED_BAD)/end_at_zero.txt

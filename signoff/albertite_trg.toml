@@ -130,8 +130,9 @@ plusargs = [
     "+case=core_reads +rate=3 +mbist_fault1=sa0 +mbist_addr1=37 +mbist_bit1=5",
 ]
 
-# A burst's end on a quiet input after a tone, in every channel, and a
-# record read whose handshake meets the release of a three-edge core reset
+# A burst's end on a quiet input after a tone, in every channel, a record
+# read whose handshake meets the release of a three-edge core reset, and a
+# burst that ends at y = 0 as its low threshold rises from 0 to 3
 [[extra_bench]]
 top = "albertite_trg_directed_tb"
 files = ["tb/directed/albertite_trg_directed_tb.sv"]
@@ -139,6 +140,7 @@ timescale = "1ns/1ps"
 plusargs = [
     "+case=burst_end",
     "+case=record_read_reset",
+    "+case=end_at_zero",
 ]
 
 # Reset pins, synchronized on both edges

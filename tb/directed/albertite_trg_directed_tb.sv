@@ -1,4 +1,4 @@
-// Directed runs of albertite_trg: a burst's end on a quiet input, and a record read across a core reset
+// Directed runs of albertite_trg: a burst's end on a quiet input or at y = 0, and a record read across a core reset
 `timescale 1ns / 1ps
 
 module albertite_trg_directed_tb;
@@ -18,6 +18,9 @@ module albertite_trg_directed_tb;
   localparam int OFFSET_RELEASE = 'h04;
   localparam int OFFSET_TRK_CTRL = 'h08;
   localparam int OFFSET_TRK_INIT = 'h0C;
+  localparam int OFFSET_TRK_FRAC = 'h10;
+  localparam int OFFSET_WIDTH = 'h18;
+  localparam int OFFSET_GAP = 'h1C;
   localparam int OFFSET_REC_PTR = 'h20;
   localparam int OFFSET_THRESH = 'h24;
   localparam logic [31:0] ID_REVISION3 = 32'h5447_0038;
@@ -42,6 +45,31 @@ module albertite_trg_directed_tb;
   localparam int BURST_END_STEP = 591;
   localparam logic [31:0] BURST_END_INDEX = 32'd1181;
   localparam logic [5:0] BURST_END_FRACTION = 6'd0;
+
+  // end_at_zero: the tone on channel 0 alone, tracking off and FRAC_LOW 0, so that the low threshold is 0
+  // through the burst and y ends it at 0; a write of FLOOR_INIT 3 raises the low threshold to 3 at the end
+  // step itself. Only bursts of 256 to 512 steps with no burst before them qualify.
+  localparam logic [31:0] ZERO_TRK_INIT = 32'h0190_0000;
+  localparam logic [31:0] ZERO_TRK_INIT_END = 32'h0190_0003;
+  localparam logic [31:0] ZERO_RELEASE = 32'd6;
+  localparam logic [31:0] ZERO_TRK_FRAC = 32'h0000_0080;
+  localparam logic [31:0] ZERO_TRK_CTRL = 32'h0000_4000;
+  localparam logic [31:0] ZERO_WIDTH = 32'h0200_0100;
+  localparam logic [31:0] ZERO_GAP = 32'hFFFF_FFFF;
+  localparam int ZERO_PAIRS = 700;
+
+  // The reference model gave these for the end_at_zero stimulus: y falls from 1 to 0 at the end step,
+  // whose low threshold is 3 where the step before's is 0, so a = 1, b = 3 and q = 32
+  localparam int ZERO_END_STEP = 591;
+  localparam logic [31:0] ZERO_END_INDEX = 32'd1180;
+  localparam logic [5:0] ZERO_END_FRACTION = 6'd32;
+  localparam logic [63:0] ZERO_RECORD = 64'h87AC_73F7_0000_00C6;
+  localparam logic [31:0] ZERO_THRESH = 32'h0003_00C9;
+
+  // A TRK_INIT write executed at the edge that samples pair p+K+6 reaches the averages at the next edge,
+  // and step p is the first step whose thresholds it changes (*Albertite-TRG specification*, sections
+  // Threshold tracker and Groups; *Albertite-TRG interface*, section Transfers across a reset)
+  localparam int ZERO_WRITE_PAIR = ZERO_END_STEP + NCOEF + 6;
 
   // record_read_reset: tracking off, channel 1 at a lower amplitude so that its high word differs
   localparam logic [31:0] READ_TRK_INIT = 32'h0190_0000;
@@ -587,6 +615,80 @@ module albertite_trg_directed_tb;
     read_expect(ADDR_STATUS, 32'h8, "STATUS after the trigger");
   endtask
 
+  // A burst end at y = 0 whose low threshold is above 0 (*Albertite-TRG specification*, sections
+  // Hysteresis and Combine and trigger), where b = max(-dl, 1) is the low threshold and not 1. The low
+  // threshold is 0 up to the step before the end, where y is 1, so a = 1. At full rate a step is one clk
+  // cycle and the write has one edge to execute at, so the stream starts at the phase of axi_clk that
+  // puts an axi_clk edge at the edge that samples ZERO_WRITE_PAIR.
+  task automatic run_end_at_zero();
+    int unsigned h;
+    watchdog_limit = 20000;
+    amplitude = '{400, 0, 0, 0};
+    power_up();
+    commit_coefficients();
+    write_expect(channel_register(0, OFFSET_TRK_INIT), ZERO_TRK_INIT, "TRK_INIT");
+    write_expect(channel_register(0, OFFSET_RELEASE), ZERO_RELEASE, "RELEASE");
+    write_expect(channel_register(0, OFFSET_TRK_FRAC), ZERO_TRK_FRAC, "TRK_FRAC");
+    write_expect(channel_register(0, OFFSET_TRK_CTRL), ZERO_TRK_CTRL, "TRK_CTRL");
+    write_expect(channel_register(0, OFFSET_WIDTH), ZERO_WIDTH, "WIDTH");
+    write_expect(channel_register(0, OFFSET_GAP), ZERO_GAP, "GAP");
+
+    // Armed before the first pair
+    wait_tick();
+    trig_arm = 1'b1;
+    wait_tick();
+    trig_arm = 1'b0;
+    wait_ticks(4);
+    read_expect(ADDR_STATUS, 32'h2, "STATUS before the stream");
+
+    // Pair 0 sampled at A+2 or A+3 after axi_clk edge A, so that an axi_clk edge samples ZERO_WRITE_PAIR
+    wait_axi_edge();
+    if (ZERO_WRITE_PAIR % 2 == 1) wait_tick();
+    fork
+      run_stream(ZERO_PAIRS);
+      begin
+        while (stream_ptr == 0) wait_tick();
+        h = pair_edge[0] + ZERO_WRITE_PAIR - 2;
+        transfer(1'b1, channel_register(0, OFFSET_TRK_INIT), ZERO_TRK_INIT_END, h);
+        if (xfer_answers != 0 && xfer_resp !== OKAY) begin
+          fail($sformatf("TRK_INIT in the stream: %s, expected OKAY", response_name(xfer_resp)));
+        end
+      end
+    join
+    if (pair_edge[ZERO_PAIRS - 1] != pair_edge[0] + ZERO_PAIRS - 1) fail("the stream did not run at full rate");
+    if (xfer_handshake + 2 != pair_edge[ZERO_WRITE_PAIR]) begin
+      fail($sformatf("TRK_INIT executed at edge %0d, expected %0d (the edge that samples pair %0d)",
+                     xfer_handshake + 2, pair_edge[ZERO_WRITE_PAIR], ZERO_WRITE_PAIR));
+    end
+
+    // One record, on channel 0, and the thresholds of FLOOR_INIT 3
+    for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_REC_PTR), c == 0 ? 32'h1 : 32'h0,
+                                            $sformatf("channel %0d REC_PTR after the burst", c));
+    read_expect(channel_register(0, OFFSET_THRESH), ZERO_THRESH, "channel 0 THRESH after the burst");
+    check_record(0, ZERO_RECORD, "after the burst");
+
+    // One trigger, on the end step of channel 0
+    if (strobes != 1 || fractions != 1) begin
+      fail($sformatf("%0d trigger strobes and %0d fraction pulses, expected one of each", strobes, fractions));
+    end else begin
+      if (strobe_index !== ZERO_END_INDEX || strobe_mask !== 4'h1) begin
+        fail($sformatf("trigger index %0d mask %b, expected index %0d mask 0001", strobe_index, strobe_mask,
+                       ZERO_END_INDEX));
+      end
+      if (strobe_edge + 1 != pair_edge[ZERO_END_STEP] + STROBE_LATENCY) begin
+        fail($sformatf("strobe sampled at edge %0d, expected %0d (%0d after the edge that sampled pair %0d)",
+                       strobe_edge + 1, pair_edge[ZERO_END_STEP] + STROBE_LATENCY, STROBE_LATENCY,
+                       ZERO_END_STEP));
+      end
+      if (fraction_value !== ZERO_END_FRACTION || fraction_edge <= strobe_edge
+          || fraction_edge > strobe_edge + 8) begin
+        fail($sformatf("fraction %0d, %0d cycles after the strobe, expected %0d within 8", fraction_value,
+                       fraction_edge - strobe_edge, ZERO_END_FRACTION));
+      end
+    end
+    read_expect(ADDR_STATUS, 32'h8, "STATUS after the trigger");
+  endtask
+
   // Record read (low word) across the minimum core reset (*Albertite-TRG interface*, section
   // Transfers across a reset): T, T+1 and T+2 sample rst_n low, R = T+3, axi_clk edges at T+1 and T+3 so that C = R,
   // arready registered at T+1 and the handshake at H = R. The divider's hold at R+2 puts E at R+3,
@@ -664,10 +766,12 @@ module albertite_trg_directed_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = "";
     if (case_name == "burst_end") begin
       run_burst_end();
+    end else if (case_name == "end_at_zero") begin
+      run_end_at_zero();
     end else if (case_name == "record_read_reset") begin
       run_record_read_reset();
     end else begin
-      fail($sformatf("no case '%s' (+case=burst_end or +case=record_read_reset)", case_name));
+      fail($sformatf("no case '%s' (+case=burst_end, +case=end_at_zero or +case=record_read_reset)", case_name));
     end
     finish_run();
   end
