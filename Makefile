@@ -657,8 +657,10 @@ check-x-bad:
 # changes no other output in any cycle. Release 2.1 reads REVISION 3, and
 # its sample port waits after a core reset until s_axi_aresetn is seen high,
 # so release 1.0 is given only the pairs that it takes; given every pair,
-# it must differ. The bad inputs must fail it: the
-# deskew ring's address read from the old tap setting, two mutants that the
+# it must differ. Release 2.2's two mends (the burst's end at y = 0 and the
+# record read across a three-edge core reset) are applied to release 1.0's
+# RTL from their commit, since both change outputs where release 1.0 was
+# wrong. The bad inputs must fail it: the deskew ring's address read from the old tap setting, two mutants that the
 # bench leaves alive in sign-off (drawn there in one channel, made here in
 # all four): entry 4's gate open in every cycle outside reset, and the
 # qualifier's bounds gate with its enable inverted. Two more must fail on the
@@ -666,6 +668,7 @@ check-x-bad:
 # of at an arm edge, and an arm edge at the strobe's edge winning over the
 # strobe. Releases 1.3 to 2.0 compare from their own commits.
 RELEASE_1_0_RTL := 109a51b
+RELEASE_2_2_MENDS := 4cdd918 311e693
 COMPARE         := $(CHECKS)/release_compare
 COMPARE_SEEDS   := 1 2 3 4
 COMPARE_RELEASE ?= 2.1
@@ -678,6 +681,7 @@ define release_1_0_rtl
 test -n "$(COMPARE_RTL)" || { echo "no RTL for release $(COMPARE_RELEASE)"; exit 1; }
 rm -rf $(COMPARE)/r10 && mkdir -p $(COMPARE)/r10
 git archive $(RELEASE_1_0_RTL) rtl | tar -x -C $(COMPARE)/r10
+git diff $(RELEASE_2_2_MENDS) -- rtl/trg_axi_slave.sv rtl/trg_hysteresis.sv | patch -s -d $(COMPARE)/r10 -p1
 sed -E -i 's/\b(trg_[a-z_]+|albertite_trg)\b/r10_\1/g' $(COMPARE)/r10/rtl/*.sv
 endef
 COMPARE_FILES = $(wildcard tb/models/*.v) $(SRAM_MODELS) $(COMPARE)/r10/rtl/*.sv checks/release_compare_tb.sv
