@@ -33,9 +33,16 @@ check-directed:
 
 # Bad input: release 2.1's RTL, which keeps a burst open at a low threshold of 0 and serves a
 # record read whose done comes after a core reset. Each of these two cases must fail on its own
-# fault. end_at_zero passes there, since its burst ends at y = 0 on a low threshold of 3.
+# fault. end_at_zero passes there, since its burst ends at y = 0 on a low threshold of 3. The
+# present RTL takes release 2.1's hysteresis and AXI slave from a committed patch, which make
+# directed-bad-patch writes from the mends' commit; no other RTL file changed in release 2.2.
 DIRECTED_BAD       := $(DIRECTED)/bad
-DIRECTED_RELEASE21 := 4cdd918
+DIRECTED_PATCH     := tests/cases/directed_bad/release21.patch
+DIRECTED_MENDS     := 311e693
+.PHONY: directed-bad-patch
+directed-bad-patch:
+	{ echo "Release 2.1's hysteresis and AXI slave against release 2.2's: the bad input of make check-directed-bad, written by make directed-bad-patch"; \
+	  git diff $(DIRECTED_MENDS) $(DIRECTED_MENDS)~1 -- rtl/trg_hysteresis.sv rtl/trg_axi_slave.sv; } > $(DIRECTED_PATCH)
 
 # Bad run: case, pattern of the failure that it must show
 define directed_bad_run
@@ -51,7 +58,8 @@ DIRECTED_HYSTERESIS := $(filter %/trg_hysteresis.sv,$(DIRECTED_RTL))
 
 check-directed-bad:
 	rm -rf $(DIRECTED_BAD) && mkdir -p $(DIRECTED_BAD)/release21 $(DIRECTED_MUTANT)
-	git archive $(DIRECTED_RELEASE21) rtl | tar -x -C $(DIRECTED_BAD)/release21
+	cp --parents $(DIRECTED_RTL) $(DIRECTED_BAD)/release21/
+	patch -s -d $(DIRECTED_BAD)/release21 -p1 < $(DIRECTED_PATCH)
 	$(call directed_bad_run,burst_end,^FAIL burst_end: channel 0 REC_PTR after the quiet tail: OKAY 0x0+$(comma) expected OKAY 0x0+1)
 	$(call directed_bad_run,record_read_reset,^FAIL record_read_reset: record read across the core reset: OKAY 0x[0-9a-f]+ at R\+5$(comma) expected SLVERR 0x0+ at R\+5)
 	cp --parents $(DIRECTED_RTL) $(DIRECTED_MUTANT)/
