@@ -39,6 +39,7 @@ NOT_GENERATED = {
     "budget_bad": "bad input of handoff-budget-bad, a constraint script",
     "case_compare_bad": "bad inputs of check-cases-bad, cut from the gaps case and edited",
     "clear_arcs_bad": "bad input of check-clear-arcs-bad, a list of don't-care registers",
+    "directed_bad": "bad input of check-directed-bad, a patch of the RTL that make directed-bad-patch writes",
     "fill_timing_bad": "bad inputs of fill-timing-bad, a shape list and a sign-off run's files",
     "flat_bad": "bad input of check-flat-bad, a timing script",
     "floorplan_bad": "bad input of check-floorplan-bad, layout settings",
