@@ -520,6 +520,36 @@ the pin order file ``trg_channel_pins.csv`` (order, port, direction, edge,
 position, layer). The top reads these views. ``make handoff`` writes the
 macro's own views for the chip team (see *Albertite-TRG integration notes*).
 
+ECO of release 2.2
+------------------
+
+Release 2.2's tile and top are ECOs on release 2.1's routed layouts. The
+top laid out anew from synthesis did not route: with any change of its
+netlist or of its tile's timing the placement moves, and the gap's north
+mouth, where the read data of all four SRAMs meet the AXI slave, and
+TopMetal1 over the SRAMs are at capacity (record albertite_trg-16). The
+flow therefore rebuilds release 2.1 from its commit with that commit's own
+scripts, checks that each level's ``final.def`` is the released one, and
+runs one stage on each level (``11_update`` in the tile, ``12_update`` at
+the top, ``flow/lib/update.tcl``).
+
+The new netlist first takes release 2.1's scan flops and chain links
+(``flow/lib/scan_like.py``): each register gets the scan flop of its name
+in the routed netlist and the scan input of its place in its chain, found
+by tracing back through buffers, delay cells and inverter pairs, and a new
+register joins the shortest chain that holds registers of its unit (the AXI
+slave's new register is the 601st of chain 23). The routed design then
+takes on that netlist: only the inputs that compute something else change,
+new cells are placed near their nets and repaired, and only the nets they
+touch are routed again. A clock leaf that the new register takes over
+Liberty's fanout limit of 8 gets a twin on its parent net, which takes the
+east half of its loads, so that no register is clocked through a further
+level. The rows are filled again after the detailed route.
+
+The levels' stages from synthesis stay in the flow, as release 2.1 ran
+them, and the pin script's stages of the top run on their own for the pin
+check (``make check-pins-script``).
+
 Density fill
 ------------
 

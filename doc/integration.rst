@@ -18,10 +18,9 @@ Hand-off views
 first brings the layout of both levels up to date, then writes the views into
 ``build/handoff/`` from each level's final routed database and its sign-off
 run, checks the folder and ends with the timebase budget run below. From
-release 2.1 the top's views come from its new layout (``final.def``
-``a5f980af``, record albertite_trg-15) and its sign-off run, signoff-11.
-The tile's views come from
-the tile of release 1.1 (``final.def`` ``0061c8b1``), which is unchanged.
+release 2.2 the views come from the ECO layouts of tile and top
+(``final.def`` ``48d1a1a9`` and ``54613da2``, record albertite_trg-16) and
+their sign-off run, signoff-12.
 The views are written only from a sign-off run of the current layout, and
 ``make handoff-files`` stops when the layout has changed since that run.
 
@@ -172,9 +171,10 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that the sessions of
-``make handoff-budget`` printed on the views of layout ``a5f980af`` that
-run signoff-11 handed off, with the insertion of the table under Clocks.
-Release 2.0 gave 1.181, 0.880, 0.179 and 0.226 ns.
+``make handoff-budget`` printed on the views of layout ``54613da2`` that
+run signoff-12 handed off, with the insertion of the table under Clocks.
+Release 2.1 gave the same figures, release 2.0 1.181, 0.880, 0.179 and
+0.226 ns.
 
 .. list-table::
    :header-rows: 1
@@ -513,34 +513,36 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
      - 1.442
      - 1.604
-     - 1.747
+     - 1.749
    * - typical (1.20 V, 25 C)
      - 0.913
      - 1.007
-     - 1.099
+     - 1.100
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
      - 0.614
      - 0.666
-     - 0.731
+     - 0.732
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
 buffer's delay and by the slower first stages of the tree behind its slew,
 0.162 ns at the slow corner, 0.094 ns at the typical one and 0.052 ns at the
-fast one on release 2.1's layout. The driver's own delay, as sign-off's functional setup reports
+fast one on release 2.2's layout. The driver's own delay, as sign-off's functional setup reports
 give it at the ``clk`` pin, is 0.148 to 0.177 ns at the slow corner, 0.088
 to 0.109 ns at the typical one and 0.053 to 0.069 ns at the fast one (early
 to late), so its slew makes the macro's tree about 0.08 to 0.11 ns, 0.04 to
 0.06 ns and 0.01 to 0.03 ns slower (those driver figures are release
 1.3's, run signoff-08, and were not timed again). The second and third
-columns come from the clocks check of run signoff-11, on layout
-``a5f980af``, with the kit's own cell Liberty. The first was timed on
+columns come from the clocks check of run signoff-12, on layout
+``54613da2``, with the kit's own cell Liberty. The first was timed on
 the same layout and parasitics with the driver taken off and is printed by
-``make handoff-files`` (lines ``insertion <corner>``, run signoff-11).
+``make handoff-files`` (lines ``insertion <corner>``, run signoff-12).
 Release 2.0 gave 1.671, 1.052 and 0.703 ns in the first column, releases
 1.3 and 1.4 1.570, 0.993 and 0.666 ns, and release 1.2's ECO layout 1.518,
 0.968 and 0.656 ns; release 2.1's tree, which may use inverters, is 0.23
-ns shorter than release 2.0's at the slow corner.
+ns shorter than release 2.0's at the slow corner, and release 2.2's is
+release 2.1's with one more leaf buffer in the ``axi_clk`` tree (``axi_clk``
+up to 2 ps later).
 
 For example, at the slow corner the timebase's register that samples
 ``trig_strobe`` must see its ``clk`` edge 1.442 ns after the edge at the
@@ -549,7 +551,7 @@ macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
 timebase's budget. The port registers of ``clk`` lie within 0.112 ns of
-each other at the slow corner (clocks check of run signoff-11).
+each other at the slow corner (clocks check of run signoff-12).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
@@ -660,10 +662,9 @@ bypassed.
 
 The chains run from ``scan_in[n]`` to ``scan_out[n]``. Bits 4c to 4c+3 are
 the four chains inside channel tile c, and bits 16 to 23 the eight chains
-of the top. The lengths come from the floorplan check's chain traces of
-layouts trg_channel-05 and albertite_trg-13, and all 24 chains passed a
-flush of the final netlists (``make check-scan``, SCAN-SHIFT PASS: 24
-chains).
+of the top. The lengths come from the chain reports of release 2.2's
+layouts (record albertite_trg-16), and all 24 chains passed a flush of the
+final netlists (``make check-scan``, SCAN-SHIFT PASS: 24 chains).
 
 .. list-table::
    :header-rows: 1
@@ -677,16 +678,17 @@ chains).
    * - 4c+1 to 4c+3
      - tile ``u_channel<c>``
      - 359
-   * - 16, 20
+   * - 16, 17, 19, 20, 22, 23
      - top
      - 601
-   * - 17 to 19, 21 to 23
+   * - 18, 21
      - top
      - 600
 
-That makes 10,550 scan flops, the memory test's registers and the
-``TRIGGERED`` register among them (release 2.0 stitches the chains anew), and a full load takes 601
-shift cycles (24.0 us at 25 MHz). The divider register
+That makes 10,554 scan flops, the memory test's registers and the
+``TRIGGERED`` register among them, and a full load takes 601 shift cycles
+(24.0 us at 25 MHz). Release 2.1 stitched the top's chains anew, and
+release 2.2 adds one flop to chain 23. The divider register
 of ``axi_clk`` is a scan flop but stays off the chains, because as a chain
 member its output net would carry both shift data and the source of the
 divided clock. It holds its state during shift. The SRAMs see no access
@@ -777,6 +779,40 @@ can rewire them. Their places are in the layout's ``reports/spares.txt``.
 Release 1.4 took nine of them into use; release 2.0 builds that function
 from the RTL, so all 224 stand free and tied again, in the same groups
 (*Albertite-TRG floorplan*, section Spare cells in release 2.0).
+
+Release 2.2
+-----------
+
+Release 2.2 is a base-layer ECO of release 2.1's tile and top. Each level
+is release 2.1's routed layout with the cells of two function mends added:
+about twenty gates in each tile and, at the top, one register, a few gates
+and a second leaf buffer on one branch of the AXI clock tree. Every other
+cell keeps its place and nearly every net its wires. The outline, ports,
+pin shapes, pin order and grid are release 2.1's; the tile's abstract
+differs only in its pins' antenna figures. The chip takes a new GDS and new
+base masks for the macro, and new timing models and parasitics.
+
+For software, two behaviours change, and ``ID`` still reads 0x5447_0038
+(``REVISION`` 3), so software cannot tell release 2.2 from release 2.1.
+
+* A channel in a burst also ends it at a step where y is 0 (*Albertite-TRG
+  specification*, section Hysteresis). In release 2.1 a burst whose low
+  threshold had followed y down to 0 never ended, and the channel wrote no
+  record and gave no trigger until its settings changed or a core reset.
+  That happened after an exactly quiet input with tracking on, or with
+  tracking off, ``FLOOR_INIT`` 0 and a small ``PEAK_INIT``. Such a burst
+  now ends once y has decayed to 0, which takes some hundreds of steps at
+  ``RELEASE`` 6. Every burst that ended in release 2.1 ends at the same step
+  with the same record.
+* A low-word record read whose handshake completes before the AXI side
+  sees a three-edge core reset, and whose execute edge falls in the one
+  ``axi_clk`` cycle in which it does, answers SLVERR with data 0 and keeps
+  the latched high word, as *Albertite-TRG interface*, section Transfers
+  across a reset, gives. Release 2.1 answered OKAY with the record there.
+
+For the chip, scan chain 23 holds 601 flops (the new register of the AXI
+slave), so test patterns made for release 2.1 do not apply. The clock
+insertion, the budgets and the models below are release 2.2's.
 
 Release 2.1
 -----------

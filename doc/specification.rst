@@ -1006,3 +1006,13 @@ releases 1.3, 1.4 and 2.0 stay as release 2.0 signed them off, and release
 2.1's tests are new files (``tb/powerup``, ``tests/cases/powerup``,
 ``tests/cases/revision3``). The outline is unchanged; the top's layout is
 new.
+
+The freeze was lifted for release 2.2 alone, for two mends: the burst's end
+at y = 0 (section Hysteresis) in the tile and the record read across a
+three-edge core reset in the top's AXI slave (*Albertite-TRG interface*,
+section Transfers across a reset). The specification, the model and the RTL
+changed together in one commit, and the RTL is frozen again at
+``311e693``; ``REVISION`` stays 3. Every committed case set and bench stays
+as release 2.1 signed it off, and release 2.2's tests are a new file
+(``tb/directed``). The outline, pins and grid are unchanged; both levels
+are ECOs on release 2.1's layouts.
