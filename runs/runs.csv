@@ -91,3 +91,16 @@ signoff-11,trg_channel,final (clean make signoff of release 2.1),0.33,0.00,0.05,
 signoff-11,albertite_trg,final a5f980af (clean make signoff of release 2.1; utilization 64.5%),0.41,0.00,0.05,0,0,576083
 release-09,trg_channel,final (make release after signoff-11),0.33,0.00,0.05,0,0,218434
 release-09,albertite_trg,final (make release after signoff-11; failed on mutants at the release bar),0.41,0.00,0.05,0,0,576083
+albertite_trg-16,albertite_trg,9_droute (laid out anew from release 2.2's RTL; medium synthesis build kept),not recorded,not recorded,not recorded,0,581 markers,not recorded
+albertite_trg-16,albertite_trg,8_groute (synthesized like release 2.1),not recorded,not recorded,not recorded,3,not routed,not recorded
+albertite_trg-16,albertite_trg,8_groute (routability-driven placement),not recorded,not recorded,not recorded,3,not routed,not recorded
+albertite_trg-16,albertite_trg,8_groute (400 global-route rounds),not recorded,not recorded,not recorded,3,not routed,not recorded
+albertite_trg-16,albertite_trg,8_groute (empty placement region over the gap),not recorded,not recorded,not recorded,1,not routed,not recorded
+albertite_trg-16,albertite_trg,4_gplace (memory test held over the gap; GPL-0303 no rows),not recorded,not recorded,not recorded,not routed,not routed,not recorded
+albertite_trg-16,albertite_trg,12_update (ECO on release 2.1's top; tile laid out anew),0.21,0.00,0.06,0,0,not recorded
+albertite_trg-16,trg_channel,11_update final 48d1a1a9 (ECO on release 2.1's tile),0.37,0.00,0.05,0,0,218583
+albertite_trg-16,albertite_trg,12_update final 54613da2 (ECO on release 2.1's top; clock leaf twin),0.21,0.00,0.07,0,0,576226
+signoff-12,trg_channel,final 48d1a1a9 (clean make signoff of release 2.2),0.33,0.00,0.05,0,0,218583
+signoff-12,albertite_trg,final 54613da2 (clean make signoff of release 2.2; top signed off again after the bench's verdict line),0.41,0.00,0.05,0,0,576226
+release-10,trg_channel,final (make release after signoff-12),0.33,0.00,0.05,0,0,218583
+release-10,albertite_trg,final (make release after signoff-12; failed on mutants at the release bar),0.41,0.00,0.05,0,0,576226

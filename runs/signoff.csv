@@ -3,32 +3,32 @@ albertite_trg,bench_cycles,29300
 albertite_trg,bench_fraction_lag_cycles,3
 albertite_trg,bench_samples_per_cycle,2
 albertite_trg,bench_trigger_latency_cycles,21
-albertite_trg,cell_area_um2,576083
+albertite_trg,cell_area_um2,576226
 albertite_trg,core_area_um2,1.33754e+06
 albertite_trg,die_area_um2,3.00274e+06
 albertite_trg,excepted_endpoints,27
 albertite_trg,exceptions,14
-albertite_trg,hold_slack_ns,0.047811
+albertite_trg,hold_slack_ns,0.047812
 albertite_trg,max_delays_ns,17.7665
 albertite_trg,period_ns,7.111
-albertite_trg,power_mw,40.107
+albertite_trg,power_mw,40.1206
 albertite_trg,setup_slack_ns,0.413452
-albertite_trg,synth_cells,26333
-albertite_trg,timed_endpoints,41515
-albertite_trg,wire_length_um,2.50997e+06
+albertite_trg,synth_cells,26419
+albertite_trg,timed_endpoints,41523
+albertite_trg,wire_length_um,2.51099e+06
 trg_channel,bench_cycles,29300
 trg_channel,bench_fraction_lag_cycles,3
 trg_channel,bench_samples_per_cycle,2
 trg_channel,bench_trigger_latency_cycles,21
-trg_channel,cell_area_um2,218434
+trg_channel,cell_area_um2,218583
 trg_channel,core_area_um2,360066
 trg_channel,die_area_um2,372761
 trg_channel,excepted_endpoints,0
 trg_channel,exceptions,2
 trg_channel,hold_slack_ns,0.048534
 trg_channel,period_ns,7.111
-trg_channel,power_mw,6.66681
-trg_channel,setup_slack_ns,0.331071
-trg_channel,synth_cells,13800
+trg_channel,power_mw,6.66849
+trg_channel,setup_slack_ns,0.331062
+trg_channel,synth_cells,13777
 trg_channel,timed_endpoints,8688
-trg_channel,wire_length_um,504247
+trg_channel,wire_length_um,504979
