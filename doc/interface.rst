@@ -306,7 +306,8 @@ Channel c (0 to 3) has its block at 0x0100 + 0x40·c.
      - RW
      - 0x0000_4080
      - [7:0] ``FRAC_HIGH``, [15:8] ``FRAC_LOW``: threshold positions between
-       the averages, in 1/256.
+       the averages, in 1/256. While tracking is on, both thresholds are at
+       least one above the floor average rounded up.
    * - 0x14
      - ``TRK_TIMEOUT``
      - RW

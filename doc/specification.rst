@@ -321,10 +321,12 @@ e(2p+1))::
 
 The attack compares the envelope with the released value, so a steady
 envelope just below the old state is followed in the first step, not after a
-false release. The 9 fraction bits let r keep falling for every m, so once
-the envelope is 0, y reaches 0 after a number of steps that depends only on s
-and m, and a burst then ends (section Hysteresis). The state register loops
-to itself in one cycle and cannot be pipelined.
+false release. The 9 fraction bits let r keep falling for every m while s is
+at least 512, so once em stays at or below a level c, y comes down to c or
+below after a number of steps that depends only on s, m and c, and to exactly
+c where em stays at c. A burst then ends wherever c is at most the floor
+average's level (section Hysteresis). The state register loops to itself in
+one cycle and cannot be pipelined.
 
 Hysteresis
 ~~~~~~~~~~
@@ -337,14 +339,13 @@ high(p). With dh(p) = y(p) - high(p) and dl(p) = y(p) - low(p):
 * A channel that is in a burst after step p-1 ends it at step p if
   dl(p) < 0 or y(p) = 0. Then a = dl(p-1) and b = max(-dl(p), 1).
 
-The low threshold follows the peak average down during a burst, and with a
-floor of 0 it can reach 0 together with y, where dl(p) < 0 can never hold.
-Where the low threshold is above 0, y(p) = 0 gives dl(p) < 0 anyway, so the
-second condition ends only bursts whose low threshold is 0 at that step. Only
-one of the two is checked in a step, so a burst lasts at least one step. In
-both cases a >= 0, b >= 1, and the crossing lies a/(a+b) of the way from
-y(p-1) to y(p). y(p) sits at aligned sample 2p, so the crossing lies at
-sample 2(p-1) + 2a/(a+b). The seven-bit quotient::
+Only one of the two is checked in a step, so a burst lasts at least one
+step. Where the low threshold is above 0, y(p) = 0 gives dl(p) < 0 anyway;
+the second condition ends a burst whose low threshold is programmed to 0
+while tracking is off (``TRK_EN`` 0). In both cases a >= 0, b >= 1, and the
+crossing lies a/(a+b) of the way from y(p-1) to y(p). y(p) sits at aligned
+sample 2p, so the crossing lies at sample 2(p-1) + 2a/(a+b). The seven-bit
+quotient::
 
     q = floor(128 * a / (a + b))           0 to 127
     index    = 2(p-1) + (q >> 6)
@@ -358,6 +359,29 @@ six bits four clock cycles later.
 For example, let step 100 have dl = 30 and step 101 dl = -10. Then a = 30,
 b = 10, q = 96, the index is 201 and the fraction 32: the crossing is at
 sample 201.5, three quarters of the way from sample 200 to sample 202.
+
+While tracking is on, a burst ends once the input is back at the level that
+it had before the burst. Both thresholds of every step are at least one above
+its floor average F rounded up (section Threshold tracker), so a step p with
+y(p) <= ceil(F / 256) < 4095 ends a burst. The floor and peak averages hold
+inside a burst, so with its settings unchanged, every step from the burst's
+fifth on takes the thresholds, and F, that the averages had after the step
+before the start; the burst's first four steps take those of the steps
+before the start. The floor learns from y between bursts and moves towards
+y without passing it, by at least 1/256 a step, so:
+
+* A steady input whose y the floor has reached (F = 256c) ends a burst at
+  the first step at which y is back at c, which the peak follower gives
+  (section Peak follower). Such an input never starts a burst, since high
+  is at least c + 1.
+* With noise, F is a weighted average of the y before the burst (and of
+  256 × ``FLOOR_INIT``), so ceil(F / 256) is at least the smallest of them.
+  Noise of the same kind after the burst ends it at the first step whose y
+  falls to the floor average's level, which noise gives at many steps.
+
+This holds for every setting of the tracker's registers, whatever the peak
+average has learned, including after ``TRK_TIMEOUT`` has brought the
+thresholds down to the input's own level.
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -436,12 +460,15 @@ Threshold tracker
 ~~~~~~~~~~~~~~~~~
 
 The tracker of each channel keeps a floor average F and a peak average P,
-each with 12 integer and 8 fraction bits. The peak average learns during
-bursts and the floor average between them. When no burst has started for
-``TRK_TIMEOUT`` steps, the peak average also learns between bursts, so that
-the high threshold comes down towards a smaller signal and bursts are found
-again. Their time constant follows the measured interval between burst
-starts.
+each with 12 integer and 8 fraction bits. The floor average learns from y
+between bursts. The peak average learns each burst's peak once, at the
+burst's end step, from the peak that its record holds (the largest y from
+the start step to the step before the end). Both hold inside a burst, so
+its thresholds do not follow y down its decaying tail. When no burst has
+started for ``TRK_TIMEOUT`` steps, the peak average also learns from y
+between bursts, so that the high threshold comes down towards a smaller
+signal and bursts are found again. Their time constant follows the measured
+interval between burst starts.
 
 The tracker register loads on the advance after the tile output register
 (edge 11+K), from that register's y, burst and start. With C the steps since
@@ -449,15 +476,19 @@ the last burst start and I the last measured interval (both 16 bits,
 saturating, reset to 65535) and k = min(max(floor(log2(max(I, 1))),
 ``KMIN``), ``KMAX``)::
 
-    if burst:                 P += (256*y - P) >> k
-    else:                     F += (256*y - F) >> k
-    if not burst and TRK_TIMEOUT != 0 and C >= TRK_TIMEOUT:
+    if not burst:             F += (256*y - F) >> k, at least 1 if 256*y > F
+    if end:                   P += (256*peak - P) >> k
+    elif not burst and TRK_TIMEOUT != 0 and C >= TRK_TIMEOUT:
                               P += (256*y - P) >> k
     if start:                 I = min(C + 1, 65535); C = 0
     else:                     C = min(C + 1, 65535)
 
-Shifts of negative differences round towards minus infinity. k, the timeout
-test and every right-hand side use the values from before the step. While
+Shifts of negative differences round towards minus infinity. The floor's
+step of at least 1 lets it reach a steady y exactly from below as well as
+from above, in at most 256 × (y - F / 256) steps once the shifted difference
+is 0. k, the timeout test and every right-hand side use the values from
+before the step; end is the tile output register's end event and peak the
+record writer's peak register. While
 ``TRK_EN`` is 0, and in the first cycle after a core reset, F and P hold
 256 × ``FLOOR_INIT`` and 256 × ``PEAK_INIT``, loading them at every clock
 edge that their gate passes (section Clock gating and power). They reset
@@ -468,9 +499,17 @@ The threshold register loads on the next advance (edge 12+K)::
     D    = max(P - F, 0)
     high = (F + ((D * FRAC_HIGH) >> 8)) >> 8
     low  = min((F + ((D * FRAC_LOW) >> 8)) >> 8, high)
+    if TRK_EN:
+        B    = min(ceil(F / 256) + 1, 4095)
+        high = max(high, B)
+        low  = max(low, B)
 
 and the tile's threshold register takes high and low on the advance after
-that. So the thresholds that step p uses come from the averages as updated
+that. The bound B keeps both thresholds above the level from which the floor
+average learned, so that an input back at that level ends a burst and does
+not start one (section Hysteresis); it decides only where the programmed
+fraction of the spread D comes to less than about one step of y. While
+tracking is off the thresholds are exactly as programmed. So the thresholds that step p uses come from the averages as updated
 with step p-4. The registers in this loop reset to zero.
 
 Width and gap qualification

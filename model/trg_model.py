@@ -114,11 +114,15 @@ def crossing_index(step, quotient):
     return (2 * (step - 1) + (quotient >> 6)) & MASK32
 
 
-def thresholds(floor_average, peak_average, frac_high, frac_low):
+def thresholds(floor_average, peak_average, frac_high, frac_low, tracking=0):
     spread = max(peak_average - floor_average, 0)
     high = (floor_average + ((spread * frac_high) >> 8)) >> 8
-    low = (floor_average + ((spread * frac_low) >> 8)) >> 8
-    return high, min(low, high)
+    low = min((floor_average + ((spread * frac_low) >> 8)) >> 8, high)
+    if tracking:
+        # One above the floor average rounded up
+        bound = min(((floor_average + 255) >> 8) + 1, 4095)
+        high, low = max(high, bound), max(low, bound)
+    return high, low
 
 
 @dataclass
@@ -129,16 +133,19 @@ class Tracker:
     interval: int = 65535
 
 
-def tracker_step(trk, y, burst, start, kmin, kmax, timeout):
+def tracker_step(trk, y, burst, start, end, peak, kmin, kmax, timeout):
     shift = min(max(floor_log2(max(trk.interval, 1)), kmin), kmax)
     target = 256 * y
     floor_average = trk.floor
     peak_average = trk.peak
-    if burst:
-        peak_average += (target - trk.peak) >> shift
-    else:
-        floor_average += (target - trk.floor) >> shift
-    if not burst and timeout != 0 and trk.count >= timeout:
+    if not burst:
+        rise = (target - trk.floor) >> shift
+        if target > trk.floor:
+            rise = max(rise, 1)
+        floor_average += rise
+    if end:
+        peak_average += (256 * peak - trk.peak) >> shift
+    elif not burst and timeout != 0 and trk.count >= timeout:
         peak_average += (target - trk.peak) >> shift
     if start:
         interval = min(trk.count + 1, 65535)
@@ -427,15 +434,17 @@ class TrgModel:
             # Threshold registers
             ch.tile_thresholds = prev.top_thresholds
             ch.top_thresholds = thresholds(prev.tracker.floor, prev.tracker.peak,
-                                           f["frac_high"], f["frac_low"])
+                                           f["frac_high"], f["frac_low"], f["trk_en"])
 
             # Tracker
             out = prev.out
             if f["trk_en"]:
                 ch.tracker = tracker_step(prev.tracker, out.y, out.burst, out.start,
+                                          out.end, prev.qual.peak,
                                           f["kmin"], f["kmax"], f["timeout"])
             else:
                 stepped = tracker_step(prev.tracker, out.y, out.burst, out.start,
+                                       out.end, prev.qual.peak,
                                        f["kmin"], f["kmax"], f["timeout"])
                 ch.tracker = Tracker(256 * f["floor_init"], 256 * f["peak_init"],
                                      stepped.count, stepped.interval)

@@ -34,6 +34,9 @@ module trg_record_writer (
   output logic [7:0]  record_pointer,
   output logic        wrapped,
 
+  // Peak of the current or last burst, for the threshold tracker
+  output logic [11:0] burst_peak,
+
   // Memory test
   input  logic        bist_active,
   input  logic        bist_capture,
@@ -53,6 +56,8 @@ module trg_record_writer (
 
   logic [31:0] start_index_q;
   logic [11:0] peak_q;
+
+  assign burst_peak = peak_q;
 
   logic        advanced_q;
   logic        new_record;

@@ -66,6 +66,7 @@ module trg_spine_channel (
 
   logic        end_step;
   logic [15:0] width;
+  logic [11:0] burst_peak;
 
   trg_deskew u_deskew (
     .clk      (clk),
@@ -87,6 +88,8 @@ module trg_spine_channel (
     .env_y          (env_y),
     .burst          (burst),
     .ev_start       (ev_start),
+    .ev_end         (ev_end),
+    .burst_peak     (burst_peak),
     .trk_en         (trk_en),
     .kmin           (kmin),
     .kmax           (kmax),
@@ -142,6 +145,7 @@ module trg_spine_channel (
     .read_data      (read_data),
     .record_pointer (record_pointer),
     .wrapped        (wrapped),
+    .burst_peak     (burst_peak),
     .bist_active    (bist_active),
     .bist_capture   (bist_capture),
     .ram_enable     (ram_enable),

@@ -1,8 +1,10 @@
-// Threshold tracker of one channel. A floor and a peak average (12.8 bits)
-// follow the tile's y between and during bursts, with a shift k taken from the
-// interval between burst starts, and the threshold register places high and
-// low at programmed fractions between them. The averages load their initial
-// values while tracking is off, at every edge that their gate passes.
+// Threshold tracker of one channel. A floor average (12.8 bits) follows the
+// tile's y between bursts, and a peak average takes each burst's peak once, at
+// its end, with a shift k taken from the interval between burst starts. Both
+// hold inside a burst. The threshold register places high and low at
+// programmed fractions between them, and while tracking is on at least one
+// above the floor average rounded up. The averages load their initial values while tracking is off,
+// at every edge that their gate passes.
 module trg_tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +16,8 @@ module trg_tracker (
   input  logic [11:0] env_y,
   input  logic        burst,
   input  logic        ev_start,
+  input  logic        ev_end,
+  input  logic [11:0] burst_peak,
 
   // Settings (axi_clk) and their write flag
   input  logic        settings_written,
@@ -57,13 +61,20 @@ module trg_tracker (
   logic signed [20:0] floor_error;
   logic signed [20:0] peak_error;
   logic signed [20:0] floor_step;
+  logic signed [20:0] floor_rise;
   logic signed [20:0] peak_step;
+  logic [11:0] peak_target;
+  logic        peak_learn;
   logic [19:0] floor_next;
   logic [19:0] peak_next;
 
   logic [19:0] spread;
   logic [27:0] high_sum;
   logic [27:0] low_sum;
+  logic [12:0] floor_bound;
+  logic [11:0] bound;
+  logic [11:0] high_next;
+  logic [11:0] low_next;
 
   // The gate also opens in reset. A reset that is already low when a
   // simulation starts has no falling edge, so only clock edges clear these.
@@ -125,15 +136,20 @@ module trg_tracker (
   assign k_low = (interval_log2 < kmin_q) ? kmin_q : interval_log2;
   assign shift = (k_low > kmax_q) ? kmax_q : k_low;
 
-  // Averages
+  // Averages. The floor rises by at least 1/256 while y lies above it, so it
+  // reaches a steady y exactly from either side. The peak average learns the
+  // burst's peak at the end step, and y between bursts after the timeout.
+  assign peak_target = ev_end ? burst_peak : env_y;
   assign floor_error = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, floor_q});
-  assign peak_error  = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, peak_q});
+  assign peak_error  = $signed({1'b0, peak_target, 8'h00}) - $signed({1'b0, peak_q});
   assign floor_step  = floor_error >>> shift;
+  assign floor_rise  = (floor_error > 0 && floor_step == 0) ? 21'sd1 : floor_step;
   assign peak_step   = peak_error >>> shift;
-  assign floor_next  = floor_q + floor_step[19:0];
+  assign floor_next  = floor_q + floor_rise[19:0];
   assign peak_next   = peak_q + peak_step[19:0];
 
-  assign timed_out = (timeout_q != 16'd0) && (count_q >= timeout_q);
+  assign timed_out  = (timeout_q != 16'd0) && (count_q >= timeout_q);
+  assign peak_learn = ev_end || (!burst && timed_out);
   assign load_init = !core_ready || !trk_en;
 
   always_ff @(posedge average_clk or negedge rst_n) begin
@@ -147,7 +163,7 @@ module trg_tracker (
       if (!burst) begin
         floor_q <= floor_next;
       end
-      if (burst || timed_out) begin
+      if (peak_learn) begin
         peak_q <= peak_next;
       end
     end
@@ -168,18 +184,24 @@ module trg_tracker (
     end
   end
 
-  // Threshold register
-  assign spread   = (peak_q > floor_q) ? peak_q - floor_q : '0;
-  assign high_sum = {floor_q, 8'h00} + spread * frac_high_q;
-  assign low_sum  = {floor_q, 8'h00} + spread * frac_low_q;
+  // Threshold register. While tracking is on, both thresholds are at least
+  // the bound, one above the floor average rounded up (at most 4095), which
+  // keeps low <= high.
+  assign spread      = (peak_q > floor_q) ? peak_q - floor_q : '0;
+  assign high_sum    = {floor_q, 8'h00} + spread * frac_high_q;
+  assign low_sum     = {floor_q, 8'h00} + spread * frac_low_q;
+  assign floor_bound = {1'b0, floor_q[19:8]} + 13'd1 + {12'd0, |floor_q[7:0]};
+  assign bound       = floor_bound[12] ? 12'hFFF : floor_bound[11:0];
+  assign high_next   = (trk_en && bound > high_sum[27:16]) ? bound : high_sum[27:16];
+  assign low_next    = (trk_en && bound > low_sum[27:16]) ? bound : low_sum[27:16];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       thr_high <= '0;
       thr_low  <= '0;
     end else begin
-      thr_high <= high_sum[27:16];
-      thr_low  <= low_sum[27:16];
+      thr_high <= high_next;
+      thr_low  <= low_next;
     end
   end
 
