@@ -361,13 +361,13 @@ b = 10, q = 96, the index is 201 and the fraction 32: the crossing is at
 sample 201.5, three quarters of the way from sample 200 to sample 202.
 
 While tracking is on, a burst ends once the input is back at the level that
-it had before the burst. Both thresholds of every step are at least one above
-its floor average F rounded up (section Threshold tracker), so a step p with
-y(p) <= ceil(F / 256) < 4095 ends a burst. The floor and peak averages hold
-inside a burst, so with its settings unchanged, every step from the burst's
-fifth on takes the thresholds, and F, that the averages had after the step
-before the start; the burst's first four steps take those of the steps
-before the start. The floor learns from y between bursts and moves towards
+it had before the burst. Both thresholds of a step p are at least one above
+the floor average F as updated with step p-3, rounded up (section Threshold
+tracker), so a step p with y(p) <= ceil(F / 256) < 4095 ends a burst. The
+floor and peak averages hold inside a burst, so with its settings unchanged,
+every step from the burst's fifth on takes the thresholds that the averages
+had after the step before the start, and every step from its third on the
+F of that step; the first steps take those of steps before the start. The floor learns from y between bursts and moves towards
 y without passing it, by at least 1/256 a step, so:
 
 * A steady input whose y the floor has reached (F = 256c) ends a burst at
@@ -461,10 +461,10 @@ Threshold tracker
 
 The tracker of each channel keeps a floor average F and a peak average P,
 each with 12 integer and 8 fraction bits. The floor average learns from y
-between bursts. The peak average learns each burst's peak once, at the
-burst's end step, from the peak that its record holds (the largest y from
-the start step to the step before the end). Both hold inside a burst, so
-its thresholds do not follow y down its decaying tail. When no burst has
+between bursts. The peak average learns each burst's peak once, on the step
+after the burst's end step, from the peak that its record holds (the largest
+y from the start step to the step before the end). Both hold inside a burst,
+so its thresholds do not follow y down its decaying tail. When no burst has
 started for ``TRK_TIMEOUT`` steps, the peak average also learns from y
 between bursts, so that the high threshold comes down towards a smaller
 signal and bursts are found again. Their time constant follows the measured
@@ -477,7 +477,7 @@ saturating, reset to 65535) and k = min(max(floor(log2(max(I, 1))),
 ``KMIN``), ``KMAX``)::
 
     if not burst:             F += (256*y - F) >> k, at least 1 if 256*y > F
-    if end:                   P += (256*peak - P) >> k
+    if ended:                 P += (256*peak - P) >> k
     elif not burst and TRK_TIMEOUT != 0 and C >= TRK_TIMEOUT:
                               P += (256*y - P) >> k
     if start:                 I = min(C + 1, 65535); C = 0
@@ -487,8 +487,8 @@ Shifts of negative differences round towards minus infinity. The floor's
 step of at least 1 lets it reach a steady y exactly from below as well as
 from above, in at most 256 × (y - F / 256) steps once the shifted difference
 is 0. k, the timeout test and every right-hand side use the values from
-before the step; end is the tile output register's end event and peak the
-record writer's peak register. While
+before the step; ended is the qualifier register's end flag (the step before
+ended a burst) and peak the record writer's peak register. While
 ``TRK_EN`` is 0, and in the first cycle after a core reset, F and P hold
 256 × ``FLOOR_INIT`` and 256 × ``PEAK_INIT``, loading them at every clock
 edge that their gate passes (section Clock gating and power). They reset
@@ -499,18 +499,25 @@ The threshold register loads on the next advance (edge 12+K)::
     D    = max(P - F, 0)
     high = (F + ((D * FRAC_HIGH) >> 8)) >> 8
     low  = min((F + ((D * FRAC_LOW) >> 8)) >> 8, high)
-    if TRK_EN:
-        B    = min(ceil(F / 256) + 1, 4095)
-        high = max(high, B)
-        low  = max(low, B)
 
-and the tile's threshold register takes high and low on the advance after
-that. The bound B keeps both thresholds above the level from which the floor
+and the tile's threshold register takes them on the advance after that,
+while ``TRK_EN`` is 1 with a bound from the floor average that the tracker
+register holds at that advance::
+
+    B    = min(ceil(F / 256) + 1, 4095)
+    high = max(high, B)
+    low  = max(low, B)
+
+So the fractions that step p uses come from the averages as updated with
+step p-4, and its bound from the floor average as updated with step p-3.
+The registers in this loop reset to zero. ``THRESH`` reads the tile's
+threshold register.
+
+The bound B keeps both thresholds above the level from which the floor
 average learned, so that an input back at that level ends a burst and does
-not start one (section Hysteresis); it decides only where the programmed
+not start one (section Hysteresis). It decides only where the programmed
 fraction of the spread D comes to less than about one step of y. While
-tracking is off the thresholds are exactly as programmed. So the thresholds that step p uses come from the averages as updated
-with step p-4. The registers in this loop reset to zero.
+tracking is off the thresholds are exactly as programmed.
 
 Width and gap qualification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -114,15 +114,19 @@ def crossing_index(step, quotient):
     return (2 * (step - 1) + (quotient >> 6)) & MASK32
 
 
-def thresholds(floor_average, peak_average, frac_high, frac_low, tracking=0):
+def thresholds(floor_average, peak_average, frac_high, frac_low):
     spread = max(peak_average - floor_average, 0)
     high = (floor_average + ((spread * frac_high) >> 8)) >> 8
-    low = min((floor_average + ((spread * frac_low) >> 8)) >> 8, high)
-    if tracking:
-        # One above the floor average rounded up
-        bound = min(((floor_average + 255) >> 8) + 1, 4095)
-        high, low = max(high, bound), max(low, bound)
-    return high, low
+    low = (floor_average + ((spread * frac_low) >> 8)) >> 8
+    return high, min(low, high)
+
+
+def bounded(pair, floor_average, tracking):
+    """The tile's thresholds: while tracking, at least one above the floor average rounded up."""
+    if not tracking:
+        return pair
+    bound = min(((floor_average + 255) >> 8) + 1, 4095)
+    return max(pair[0], bound), max(pair[1], bound)
 
 
 @dataclass
@@ -133,7 +137,7 @@ class Tracker:
     interval: int = 65535
 
 
-def tracker_step(trk, y, burst, start, end, peak, kmin, kmax, timeout):
+def tracker_step(trk, y, burst, start, ended, peak, kmin, kmax, timeout):
     shift = min(max(floor_log2(max(trk.interval, 1)), kmin), kmax)
     target = 256 * y
     floor_average = trk.floor
@@ -143,7 +147,8 @@ def tracker_step(trk, y, burst, start, end, peak, kmin, kmax, timeout):
         if target > trk.floor:
             rise = max(rise, 1)
         floor_average += rise
-    if end:
+    if ended:
+        # The step before ended a burst whose peak the record holds
         peak_average += (256 * peak - trk.peak) >> shift
     elif not burst and timeout != 0 and trk.count >= timeout:
         peak_average += (target - trk.peak) >> shift
@@ -432,19 +437,19 @@ class TrgModel:
             prev = old[c]
 
             # Threshold registers
-            ch.tile_thresholds = prev.top_thresholds
+            ch.tile_thresholds = bounded(prev.top_thresholds, prev.tracker.floor, f["trk_en"])
             ch.top_thresholds = thresholds(prev.tracker.floor, prev.tracker.peak,
-                                           f["frac_high"], f["frac_low"], f["trk_en"])
+                                           f["frac_high"], f["frac_low"])
 
             # Tracker
             out = prev.out
             if f["trk_en"]:
                 ch.tracker = tracker_step(prev.tracker, out.y, out.burst, out.start,
-                                          out.end, prev.qual.peak,
+                                          prev.qual.end, prev.qual.peak,
                                           f["kmin"], f["kmax"], f["timeout"])
             else:
                 stepped = tracker_step(prev.tracker, out.y, out.burst, out.start,
-                                       out.end, prev.qual.peak,
+                                       prev.qual.end, prev.qual.peak,
                                        f["kmin"], f["kmax"], f["timeout"])
                 ch.tracker = Tracker(256 * f["floor_init"], 256 * f["peak_init"],
                                      stepped.count, stepped.interval)

@@ -88,7 +88,7 @@ module trg_spine_channel (
     .env_y          (env_y),
     .burst          (burst),
     .ev_start       (ev_start),
-    .ev_end         (ev_end),
+    .end_step       (end_step),
     .burst_peak     (burst_peak),
     .trk_en         (trk_en),
     .kmin           (kmin),
@@ -98,8 +98,8 @@ module trg_spine_channel (
     .frac_high      (frac_high),
     .frac_low       (frac_low),
     .timeout        (timeout),
-    .thr_high       (thr_high),
-    .thr_low        (thr_low),
+    .thr_high_out   (thr_high),
+    .thr_low_out    (thr_low),
     .tile_threshold (tile_threshold)
   );
 

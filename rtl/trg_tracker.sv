@@ -1,10 +1,11 @@
 // Threshold tracker of one channel. A floor average (12.8 bits) follows the
-// tile's y between bursts, and a peak average takes each burst's peak once, at
-// its end, with a shift k taken from the interval between burst starts. Both
-// hold inside a burst. The threshold register places high and low at
-// programmed fractions between them, and while tracking is on at least one
-// above the floor average rounded up. The averages load their initial values while tracking is off,
-// at every edge that their gate passes.
+// tile's y between bursts, and a peak average takes each burst's peak once, on
+// the step after its end, with a shift k taken from the interval between
+// burst starts. Both hold inside a burst. The threshold register places high
+// and low at programmed fractions between them; while tracking is on, its
+// outputs are at least one above the present floor average rounded up. The
+// averages load their initial values while tracking is off, at every edge
+// that their gate passes.
 module trg_tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,7 +17,10 @@ module trg_tracker (
   input  logic [11:0] env_y,
   input  logic        burst,
   input  logic        ev_start,
-  input  logic        ev_end,
+
+  // Qualifier's end flag (the step before ended a burst) and the record
+  // writer's peak of that burst
+  input  logic        end_step,
   input  logic [11:0] burst_peak,
 
   // Settings (axi_clk) and their write flag
@@ -30,8 +34,8 @@ module trg_tracker (
   input  logic [7:0]  frac_low,
   input  logic [15:0] timeout,
 
-  output logic [11:0] thr_high,
-  output logic [11:0] thr_low,
+  output logic [11:0] thr_high_out,
+  output logic [11:0] thr_low_out,
   output logic [23:0] tile_threshold
 );
 
@@ -61,20 +65,24 @@ module trg_tracker (
   logic signed [20:0] floor_error;
   logic signed [20:0] peak_error;
   logic signed [20:0] floor_step;
-  logic signed [20:0] floor_rise;
   logic signed [20:0] peak_step;
-  logic [11:0] peak_target;
-  logic        peak_learn;
   logic [19:0] floor_next;
   logic [19:0] peak_next;
+  logic [19:0] floor_up;
+  logic        floor_rise_one;
+  logic signed [20:0] peak_end_error;
+  logic signed [20:0] peak_end_step;
+  logic [19:0] peak_end_next;
+  logic        peak_learn;
 
   logic [19:0] spread;
   logic [27:0] high_sum;
   logic [27:0] low_sum;
   logic [12:0] floor_bound;
   logic [11:0] bound;
-  logic [11:0] high_next;
-  logic [11:0] low_next;
+  logic [11:0] thr_high;
+  logic [11:0] thr_low;
+  logic [19:0] floor_small;
 
   // The gate also opens in reset. A reset that is already low when a
   // simulation starts has no falling edge, so only clock edges clear these.
@@ -136,20 +144,30 @@ module trg_tracker (
   assign k_low = (interval_log2 < kmin_q) ? kmin_q : interval_log2;
   assign shift = (k_low > kmax_q) ? kmax_q : k_low;
 
-  // Averages. The floor rises by at least 1/256 while y lies above it, so it
-  // reaches a steady y exactly from either side. The peak average learns the
-  // burst's peak at the end step, and y between bursts after the timeout.
-  assign peak_target = ev_end ? burst_peak : env_y;
+  // Averages. The peak average learns the last burst's peak on the step
+  // after its end, and y between bursts after the timeout. The floor rises
+  // by at least 1/256 while y lies above it, so it reaches a steady y exactly
+  // from either side.
   assign floor_error = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, floor_q});
-  assign peak_error  = $signed({1'b0, peak_target, 8'h00}) - $signed({1'b0, peak_q});
+  assign peak_error  = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, peak_q});
   assign floor_step  = floor_error >>> shift;
-  assign floor_rise  = (floor_error > 0 && floor_step == 0) ? 21'sd1 : floor_step;
   assign peak_step   = peak_error >>> shift;
-  assign floor_next  = floor_q + floor_rise[19:0];
+  assign floor_next  = floor_q + floor_step[19:0];
   assign peak_next   = peak_q + peak_step[19:0];
 
+  // The end's step has a path of its own from the peak register, so that y
+  // from the tile meets no further gate before the subtraction
+  assign peak_end_error = $signed({1'b0, burst_peak, 8'h00}) - $signed({1'b0, peak_q});
+  assign peak_end_step  = peak_end_error >>> shift;
+  assign peak_end_next  = peak_q + peak_end_step[19:0];
+
+  // Decided beside the shift: 0 < floor_error < 2^shift
+  assign floor_small    = floor_error[19:0] & (20'hFFFFF << shift);
+  assign floor_rise_one = !floor_error[20] && (floor_error[19:0] != 20'd0) && (floor_small == 20'd0);
+  assign floor_up       = floor_q + 20'd1;
+
   assign timed_out  = (timeout_q != 16'd0) && (count_q >= timeout_q);
-  assign peak_learn = ev_end || (!burst && timed_out);
+  assign peak_learn = end_step || (!burst && timed_out);
   assign load_init = !core_ready || !trk_en;
 
   always_ff @(posedge average_clk or negedge rst_n) begin
@@ -161,10 +179,10 @@ module trg_tracker (
       peak_q  <= {peak_init, 8'h00};
     end else if (advance) begin
       if (!burst) begin
-        floor_q <= floor_next;
+        floor_q <= floor_rise_one ? floor_up : floor_next;
       end
       if (peak_learn) begin
-        peak_q <= peak_next;
+        peak_q <= end_step ? peak_end_next : peak_next;
       end
     end
   end
@@ -184,33 +202,35 @@ module trg_tracker (
     end
   end
 
-  // Threshold register. While tracking is on, both thresholds are at least
-  // the bound, one above the floor average rounded up (at most 4095), which
-  // keeps low <= high.
+  // Threshold register. Its outputs take the bound where it is larger while
+  // tracking is on: one above the present floor average rounded up, at most
+  // 4095, which keeps low <= high. The compare lies between this register
+  // and the tile's.
   assign spread      = (peak_q > floor_q) ? peak_q - floor_q : '0;
   assign high_sum    = {floor_q, 8'h00} + spread * frac_high_q;
   assign low_sum     = {floor_q, 8'h00} + spread * frac_low_q;
   assign floor_bound = {1'b0, floor_q[19:8]} + 13'd1 + {12'd0, |floor_q[7:0]};
   assign bound       = floor_bound[12] ? 12'hFFF : floor_bound[11:0];
-  assign high_next   = (trk_en && bound > high_sum[27:16]) ? bound : high_sum[27:16];
-  assign low_next    = (trk_en && bound > low_sum[27:16]) ? bound : low_sum[27:16];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       thr_high <= '0;
       thr_low  <= '0;
     end else begin
-      thr_high <= high_next;
-      thr_low  <= low_next;
+      thr_high <= high_sum[27:16];
+      thr_low  <= low_sum[27:16];
     end
   end
+
+  assign thr_high_out = (trk_en && bound > thr_high) ? bound : thr_high;
+  assign thr_low_out  = (trk_en && bound > thr_low) ? bound : thr_low;
 
   // Copy of the tile's threshold register, for THRESH
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_threshold <= '0;
     end else begin
-      tile_threshold <= {thr_low, thr_high};
+      tile_threshold <= {thr_low_out, thr_high_out};
     end
   end
 
