@@ -39,6 +39,11 @@ link_design $design
 # The SDC sources the port budget helper of the sign-off kit
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
 
+# A level's synthesis-only budgets, where it has them (constraints/LEVEL.synth.sdc)
+if {[info exists ::env(SYNTH_BUDGET_SDC)] && $::env(SYNTH_BUDGET_SDC) ne ""} {
+    read_sdc $::env(SYNTH_BUDGET_SDC)
+}
+
 # Effort by level: the top is built at high effort, the tile as released
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
 

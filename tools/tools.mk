@@ -26,6 +26,7 @@ SYNTH_LIKE_albertite_trg  := tools/albertite_trg.choices
 # Synthesis: level, output folder, SDC, RTL files, black boxes, macro Liberty
 define synth_run
 DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" SYNTH_BOXES="$(5)" SYNTH_LIKE=$(SYNTH_LIKE_$(1)) \
+SYNTH_BUDGET_SDC=$(wildcard constraints/$(1).synth.sdc) \
 SYNTH_MACRO_LIBS="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) THREADS=$(THREADS) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 TECH_LEF=$(TECH_LEF) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 $(PIN) $(SYNTH_TOOL) tools/synth.tcl
