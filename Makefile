@@ -52,8 +52,9 @@ SCRIPT_10_fill     := fill.tcl
 SCRIPT_11_eco      := route_eco.tcl
 SCRIPT_11_update   := update.tcl
 SCRIPT_12_update   := update.tcl
+SCRIPT_13_eco      := timing_eco.tcl
 FINAL_STAGE_trg_channel   := 11_update
-FINAL_STAGE_albertite_trg := 12_update
+FINAL_STAGE_albertite_trg := 13_eco
 
 # The hand-off scripts read the routed layout only, so they stay out of the
 # stages' inputs
@@ -72,7 +73,7 @@ endef
 
 # Synthesis
 define synth_rules
-$(BUILD)/$(1)/0_synth.stamp: $$(RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $$(SYNTH_LIKE_$(1)) $$(MACRO_LIBS_$(1)) FORCE
+$(BUILD)/$(1)/0_synth.stamp: $$(RTL_$(1)) constraints/$(1).func.sdc $$(wildcard constraints/$(1).synth.sdc) tools/synth.tcl tools/tools.mk $$(SYNTH_LIKE_$(1)) $$(MACRO_LIBS_$(1)) FORCE
 	$$(call update_stamp,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 $(BUILD)/$(1)/0_synth.v: $(BUILD)/$(1)/0_synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -158,6 +159,7 @@ endef
 $(foreach level,trg_channel albertite_trg,$(eval $(call release21_rules,$(level))))
 $(eval $(call stage_rules,trg_channel,11_update,10_fill_release21.odb))
 $(eval $(call stage_rules,albertite_trg,12_update,11_eco_release21.odb))
+$(eval $(call stage_rules,albertite_trg,13_eco,12_update.odb))
 $(BUILD)/trg_channel/11_update.stamp: $(BUILD)/trg_channel/0_synth_scan.v tools/take_netlist.tcl
 $(BUILD)/albertite_trg/12_update.stamp: $(BUILD)/albertite_trg/0_synth_scan.v tools/take_netlist.tcl
 
@@ -825,6 +827,11 @@ include checks/powerup.mk
 # reset, on the RTL, and on release 2.1's RTL as the bad input:
 # make check-directed check-directed-bad
 include checks/directed.mk
+
+# With tracking on, a burst's end once the input is back at its level before
+# the burst, on the RTL, and on release 2.2's tracker as the bad input:
+# make check-settle check-settle-bad
+include checks/settle.mk
 
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables

@@ -56,6 +56,19 @@ proc clear_arc_constraints {command args} {
         }
         set_false_path -from $stage -through $clears -to $open_data
         set_false_path -from $stage -through $clears -to [get_ports -quiet scan_out*]
+        # Class (a) inside the tiles: the threshold register behind each
+        # tile's thr_high and thr_low pins is cleared by a leaf of the core
+        # reset at the same edge (the tile's rst_n), so what the tracker's
+        # cleared registers send those pins then is of no account. The
+        # layout sees the tile as a block; make check-clear-arcs, with the
+        # tiles flat, classes the tile's registers itself.
+        if {$sync eq "u_core_reset_sync"} {
+            set tile_pins [get_pins -quiet {u_channel*/thr_high[*] u_channel*/thr_low[*]}]
+            if {[llength $tile_pins] != 96} {
+                error "clear arcs: [llength $tile_pins] tile threshold pins, not 96"
+            }
+            set_false_path -from $stage -through $clears -to $tile_pins
+        }
     }
     puts "clear arcs: timed, with $excepted registers' own-reset paths set false"
 }
