@@ -535,6 +535,7 @@ ci: ci-bench
 	$(MAKE) check-resets check-resets-bad
 	$(MAKE) check-powerup check-powerup-bad
 	$(MAKE) check-directed check-directed-bad
+	$(MAKE) check-settle check-settle-bad
 	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-mbist-read-enable-bad check-mbist-writes-bad
 	$(MAKE) check-antenna-strict-bad
 	$(MAKE) ci-flow
@@ -660,9 +661,11 @@ check-x-bad:
 # its sample port waits after a core reset until s_axi_aresetn is seen high,
 # so release 1.0 is given only the pairs that it takes; given every pair,
 # it must differ. Release 2.2's two mends (the burst's end at y = 0 and the
-# record read across a three-edge core reset) are applied to release 1.0's
-# RTL from their commit, since both change outputs where release 1.0 was
-# wrong. The bad inputs must fail it: the deskew ring's address read from the old tap setting, two mutants that the
+# record read across a three-edge core reset) and release 2.3's threshold
+# tracker (a burst's end once the input is back at its level before it) are
+# applied to release 1.0's RTL, the first two from their commits and the
+# tracker from a committed patch of release 1.0's files (its context there
+# differs), since they change outputs where release 1.0 was wrong. The bad inputs must fail it: the deskew ring's address read from the old tap setting, two mutants that the
 # bench leaves alive in sign-off (drawn there in one channel, made here in
 # all four): entry 4's gate open in every cycle outside reset, and the
 # qualifier's bounds gate with its enable inverted. Two more must fail on the
@@ -671,6 +674,7 @@ check-x-bad:
 # strobe. Releases 1.3 to 2.0 compare from their own commits.
 RELEASE_1_0_RTL := 109a51b
 RELEASE_2_2_MENDS := 4cdd918 311e693
+RELEASE_2_3_MEND  := tests/cases/compare_mend/release10_tracker.patch
 COMPARE         := $(CHECKS)/release_compare
 COMPARE_SEEDS   := 1 2 3 4
 COMPARE_RELEASE ?= 2.1
@@ -684,6 +688,7 @@ test -n "$(COMPARE_RTL)" || { echo "no RTL for release $(COMPARE_RELEASE)"; exit
 rm -rf $(COMPARE)/r10 && mkdir -p $(COMPARE)/r10
 git archive $(RELEASE_1_0_RTL) rtl | tar -x -C $(COMPARE)/r10
 git diff $(RELEASE_2_2_MENDS) -- rtl/trg_axi_slave.sv rtl/trg_hysteresis.sv | patch -s -d $(COMPARE)/r10 -p1
+patch -s -d $(COMPARE)/r10 -p1 < $(RELEASE_2_3_MEND)
 sed -E -i 's/\b(trg_[a-z_]+|albertite_trg)\b/r10_\1/g' $(COMPARE)/r10/rtl/*.sv
 endef
 COMPARE_FILES = $(wildcard tb/models/*.v) $(SRAM_MODELS) $(COMPARE)/r10/rtl/*.sv checks/release_compare_tb.sv
@@ -823,9 +828,10 @@ include checks/area.mk
 # on the RTL and both netlists: make check-powerup
 include checks/powerup.mk
 
-# A burst's end on a quiet input and a record read across the minimum core
-# reset, on the RTL, and on release 2.1's RTL as the bad input:
-# make check-directed check-directed-bad
+# A burst's end on a quiet input, with tracking on and with a low threshold
+# programmed to 0, and a record read across the minimum core reset, on the
+# RTL, and on the RTL with release 2.1's hysteresis and AXI slave as the bad
+# input: make check-directed check-directed-bad
 include checks/directed.mk
 
 # With tracking on, a burst's end once the input is back at its level before
@@ -855,7 +861,8 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     power-mbist-estimate-bad power-parasitics-bad check-pins-1.2 check-pins-1.2-bad check-pins-script \
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
     check-antenna-strict check-antenna-strict-bad check-cases check-cases-bad \
-    check-clear-arcs check-clear-arcs-bad check-resets check-resets-bad check-directed check-directed-bad
+    check-clear-arcs check-clear-arcs-bad check-resets check-resets-bad check-directed check-directed-bad \
+    check-settle check-settle-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \

@@ -37,6 +37,7 @@ NOT_GENERATED = {
     "antenna_bad": "bad input of check-antenna-strict-bad, a layout script",
     "area_bad": "bad inputs of check-area-bad, small netlists, layouts and an area report, not written by a generator",
     "budget_bad": "bad input of handoff-budget-bad, a constraint script",
+    "compare_mend": "release 2.3's tracker mend as a patch of release 1.0's RTL for check-compare, written by hand",
     "case_compare_bad": "bad inputs of check-cases-bad, cut from the gaps case and edited",
     "clear_arcs_bad": "bad input of check-clear-arcs-bad, a list of don't-care registers",
     "directed_bad": "bad input of check-directed-bad, a patch of the RTL that make directed-bad-patch writes",
@@ -46,6 +47,7 @@ NOT_GENERATED = {
     "flow_bad": "bad inputs of check-flow-bad, a layout script and constraints",
     "mbist_writes_bad": "bad input of check-mbist-writes-bad, a patch of the RTL",
     "power_bad": "bad input of power-tables-bad, a power report",
+    "settle_bad": "bad input of check-settle-bad, a patch of the RTL that make settle-bad-patch writes",
     "targets_bad": "bad inputs of check-targets-bad, layouts and reports",
     "worst_paths_bad": "bad inputs of worst-paths-bad, timing reports and logs",
 }

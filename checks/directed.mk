@@ -1,9 +1,10 @@
-# Directed bench: a burst's end on a quiet input or at y = 0, and a record read across a core reset
+# Directed bench: a burst's end on a quiet input with tracking on, at y = 0 on a low threshold of 0
+# with tracking off and at y = 0 on a low threshold above 0, and a record read across a core reset
 DIRECTED        := $(CHECKS)/directed
 DIRECTED_BENCH  := tb/directed/albertite_trg_directed_tb.sv
 DIRECTED_SRAM   := tb/mbist/$(SRAM).v
 DIRECTED_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))")
-DIRECTED_CASES  := burst_end end_at_zero record_read_reset
+DIRECTED_CASES  := burst_end zero_low end_at_zero record_read_reset
 
 # Files of a run: the folder that holds rtl/, empty for the work tree
 directed_files = $(addprefix $(1),$(DIRECTED_RTL)) $(wildcard tb/models/*.v) $(DIRECTED_SRAM) $(DIRECTED_BENCH)
@@ -31,11 +32,15 @@ check-directed:
 	done; \
 	echo "directed, RTL: $$passed of $$runs runs pass"; test $$passed -eq $$runs
 
-# Bad input: release 2.1's RTL, which keeps a burst open at a low threshold of 0 and serves a
-# record read whose done comes after a core reset. Each of these two cases must fail on its own
-# fault. end_at_zero passes there, since its burst ends at y = 0 on a low threshold of 3. The
-# present RTL takes release 2.1's hysteresis and AXI slave from a committed patch, which make
-# directed-bad-patch writes from the mends' commit; no other RTL file changed in release 2.2.
+# Bad input: the present RTL with release 2.1's hysteresis and AXI slave, which keep a burst open
+# at a low threshold of 0 and serve a record read whose done comes after a core reset. No other RTL
+# file changed in release 2.2, and neither has changed since, so the patch, which make
+# directed-bad-patch writes from the mends' commit, takes these two back to release 2.1's.
+# zero_low and record_read_reset must each fail there on its own fault. With tracking on, both
+# thresholds are at least one above the floor average, so y = 0 ends burst_end's burst on release
+# 2.1's hysteresis as well: a low threshold of 0 is reached only with tracking off, as in zero_low,
+# and burst_end runs on the present RTL alone. end_at_zero passes there too, since its burst ends at
+# y = 0 on a low threshold of 3.
 DIRECTED_BAD       := $(DIRECTED)/bad
 DIRECTED_PATCH     := tests/cases/directed_bad/release21.patch
 DIRECTED_MENDS     := 311e693
@@ -60,7 +65,7 @@ check-directed-bad:
 	rm -rf $(DIRECTED_BAD) && mkdir -p $(DIRECTED_BAD)/release21 $(DIRECTED_MUTANT)
 	cp --parents $(DIRECTED_RTL) $(DIRECTED_BAD)/release21/
 	patch -s -d $(DIRECTED_BAD)/release21 -p1 < $(DIRECTED_PATCH)
-	$(call directed_bad_run,burst_end,^FAIL burst_end: channel 0 REC_PTR after the quiet tail: OKAY 0x0+$(comma) expected OKAY 0x0+1)
+	$(call directed_bad_run,zero_low,^FAIL zero_low: channel 0 REC_PTR after the tail: OKAY 0x0+$(comma) expected OKAY 0x0+1 \([0-9]+ mismatches\)$$)
 	$(call directed_bad_run,record_read_reset,^FAIL record_read_reset: record read across the core reset: OKAY 0x[0-9a-f]+ at R\+5$(comma) expected SLVERR 0x0+ at R\+5)
 	cp --parents $(DIRECTED_RTL) $(DIRECTED_MUTANT)/
 	sed -i "s/assign at_zero = (level == 12'd0) \&\& (over_low == 13'sd0);/assign at_zero = (level == 12'd0) \&\& 1'b1;/" \

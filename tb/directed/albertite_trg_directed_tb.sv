@@ -1,4 +1,5 @@
-// Directed runs of albertite_trg: a burst's end on a quiet input or at y = 0, and a record read across a core reset
+// Directed runs of albertite_trg: a burst's end on a quiet input with tracking on, at y = 0 on a low threshold
+// of 0 with tracking off and at y = 0 on a low threshold above 0, and a record read across a core reset
 `timescale 1ns / 1ps
 
 module albertite_trg_directed_tb;
@@ -40,11 +41,16 @@ module albertite_trg_directed_tb;
   localparam logic [31:0] BURST_TRK_CTRL = 32'h0000_4001;
   localparam int BURST_PAIRS = 2000;
 
-  // The reference model gave these for the burst_end stimulus, the same in every channel
-  localparam logic [63:0] BURST_RECORD = 64'h87C8_73C0_0000_00B8;
+  // The reference model gave these for the burst_end stimulus, the same in every channel;
+  // tb/directed/burst_end_expect.py prints them. Peak 463, width 498, start index 184 and fraction 12
+  // (high threshold 1 at the start), end at step 591, where y falls from 1 to 0 below the low threshold
+  // of 1, so a = 0 and q = 0. The peak average learns the peak once, on the step after the end step, so
+  // THRESH reads high 14 and low 7 after the tail.
+  localparam logic [63:0] BURST_RECORD = 64'h87C8_73CC_0000_00B8;
   localparam int BURST_END_STEP = 591;
-  localparam logic [31:0] BURST_END_INDEX = 32'd1181;
+  localparam logic [31:0] BURST_END_INDEX = 32'd1180;
   localparam logic [5:0] BURST_END_FRACTION = 6'd0;
+  localparam logic [31:0] BURST_THRESH = 32'h0007_000E;
 
   // end_at_zero: the tone on channel 0 alone, tracking off and FRAC_LOW 0, so that the low threshold is 0
   // through the burst and y ends it at 0; a write of FLOOR_INIT 3 raises the low threshold to 3 at the end
@@ -70,6 +76,25 @@ module albertite_trg_directed_tb;
   // and step p is the first step whose thresholds it changes (*Albertite-TRG specification*, sections
   // Threshold tracker and Groups; *Albertite-TRG interface*, section Transfers across a reset)
   localparam int ZERO_WRITE_PAIR = ZERO_END_STEP + NCOEF + 6;
+
+  // zero_low: TRK_CTRL with TRK_EN 0, FLOOR_INIT 0 and FRAC_LOW 0 on every channel, so that the low
+  // threshold is 0 through the burst, the tone on all four channels, zeros after it and no register
+  // write after the first pair: y = 0 alone ends the burst, with a = 1 and b = 1, so q = 64
+  // The reference model gave these for the zero_low stimulus, the same in every channel;
+  // tb/directed/zero_low_expect.py prints them
+  // peak 463, width 491, start index 198, start fraction 55, qualified 1
+  // high threshold 200 and low threshold 0 through the burst, y 1 at the step before the end step and 0 at it
+  localparam logic [31:0] ZERO_LOW_TRK_INIT = 32'h0190_0000;
+  localparam logic [31:0] ZERO_LOW_RELEASE = 32'd6;
+  localparam logic [31:0] ZERO_LOW_TRK_FRAC = 32'h0000_0080;
+  localparam logic [31:0] ZERO_LOW_TRK_CTRL = 32'h0000_4000;
+  localparam int ZERO_LOW_PAIRS = 1000;
+  localparam logic [63:0] ZERO_LOW_RECORD = 64'h87AC_73F7_0000_00C6;
+  localparam int ZERO_LOW_END_STEP = 591;
+  localparam logic [31:0] ZERO_LOW_END_INDEX = 32'd1181;
+  localparam logic [5:0] ZERO_LOW_END_FRACTION = 6'd0;
+  localparam logic [31:0] ZERO_LOW_THRESH = 32'h0000_00C8;
+  localparam logic [31:0] ZERO_LOW_STATUS = 32'h8;
 
   // record_read_reset: tracking off, channel 1 at a lower amplitude so that its high word differs
   localparam logic [31:0] READ_TRK_INIT = 32'h0190_0000;
@@ -548,10 +573,12 @@ module albertite_trg_directed_tb;
     write_expect(ADDR_COMMIT, 32'h1, "COMMIT");
   endtask
 
-  // A burst must end once the input is quiet (*Albertite-TRG specification*, sections Peak follower
-  // and Hysteresis). The steps since a start count from 65535 after the reset, past TRK_TIMEOUT, so
-  // the peak average learns the quiet lead and both thresholds are 0 when the tone comes: the burst
-  // can end only at a y of 0, some 390 steps after the tone.
+  // A burst must end once the input is quiet (*Albertite-TRG specification*, sections Peak follower,
+  // Hysteresis and Threshold tracker). The steps since a start count from 65535 after the reset, past
+  // TRK_TIMEOUT, so the peak average learns the quiet lead and comes down near the floor average of 0;
+  // with tracking on, both thresholds are then the bound of one above the floor average, 1, when the
+  // tone comes. The averages hold inside the burst, so it ends at the first y of 0, some 390 steps
+  // after the tone, and the peak average learns the burst's peak on the step after the end step.
   task automatic run_burst_end();
     watchdog_limit = 20000;
     power_up();
@@ -589,7 +616,7 @@ module albertite_trg_directed_tb;
     // One record a channel after the quiet tail
     for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_REC_PTR), 32'h1,
                                             $sformatf("channel %0d REC_PTR after the quiet tail", c));
-    for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_THRESH), 32'h0,
+    for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_THRESH), BURST_THRESH,
                                             $sformatf("channel %0d THRESH after the quiet tail", c));
     for (int c = 0; c < 4; c++) check_record(c, BURST_RECORD, "after the quiet tail");
 
@@ -613,6 +640,76 @@ module albertite_trg_directed_tb;
       end
     end
     read_expect(ADDR_STATUS, 32'h8, "STATUS after the trigger");
+  endtask
+
+  // A burst must end at y = 0 on a low threshold of 0 (*Albertite-TRG specification*, sections
+  // Hysteresis and Threshold tracker). With tracking on, both thresholds are at least one above the
+  // floor average, so a low threshold of 0 is reached only with TRK_EN 0, FLOOR_INIT 0 and FRAC_LOW 0,
+  // where the thresholds are exactly as programmed. No register is written after the first pair, so
+  // dl is never below 0 and the burst ends only because y is 0: a = dl(p-1) = 1, b = max(-dl(p), 1) = 1,
+  // q = 64 and the crossing lies at the odd sample between the two steps.
+  task automatic run_zero_low();
+    watchdog_limit = 20000;
+    power_up();
+    commit_coefficients();
+    for (int c = 0; c < 4; c++) begin
+      write_expect(channel_register(c, OFFSET_TRK_INIT), ZERO_LOW_TRK_INIT, "TRK_INIT");
+      write_expect(channel_register(c, OFFSET_RELEASE), ZERO_LOW_RELEASE, "RELEASE");
+      write_expect(channel_register(c, OFFSET_TRK_FRAC), ZERO_LOW_TRK_FRAC, "TRK_FRAC");
+      write_expect(channel_register(c, OFFSET_TRK_CTRL), ZERO_LOW_TRK_CTRL, "TRK_CTRL");
+    end
+
+    // Armed before the first pair
+    wait_tick();
+    trig_arm = 1'b1;
+    wait_tick();
+    trig_arm = 1'b0;
+    wait_ticks(4);
+    read_expect(ADDR_STATUS, 32'h2, "STATUS before the stream");
+
+    // No record before the tone, nor while the burst lasts
+    fork
+      run_stream(ZERO_LOW_PAIRS);
+      begin
+        while (stream_ptr < LEAD_PAIRS) wait_tick();
+        for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_REC_PTR), 32'h0,
+                                                $sformatf("channel %0d REC_PTR at the tone's start", c));
+        while (stream_ptr < LEAD_PAIRS + TONE_PAIRS + 100) wait_tick();
+        for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_REC_PTR), 32'h0,
+                                                $sformatf("channel %0d REC_PTR in the decay", c));
+      end
+    join
+    if (pair_edge[ZERO_LOW_PAIRS - 1] != pair_edge[LEAD_PAIRS] + ZERO_LOW_PAIRS - 1 - LEAD_PAIRS) begin
+      fail("the stream did not run at full rate");
+    end
+
+    // One record a channel after the tail, and the programmed thresholds
+    for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_REC_PTR), 32'h1,
+                                            $sformatf("channel %0d REC_PTR after the tail", c));
+    for (int c = 0; c < 4; c++) read_expect(channel_register(c, OFFSET_THRESH), ZERO_LOW_THRESH,
+                                            $sformatf("channel %0d THRESH after the tail", c));
+    for (int c = 0; c < 4; c++) check_record(c, ZERO_LOW_RECORD, "after the tail");
+
+    // One trigger, on the end step of all four channels
+    if (strobes != 1 || fractions != 1) begin
+      fail($sformatf("%0d trigger strobes and %0d fraction pulses, expected one of each", strobes, fractions));
+    end else begin
+      if (strobe_index !== ZERO_LOW_END_INDEX || strobe_mask !== 4'hF) begin
+        fail($sformatf("trigger index %0d mask %b, expected index %0d mask 1111", strobe_index, strobe_mask,
+                       ZERO_LOW_END_INDEX));
+      end
+      if (strobe_edge + 1 != pair_edge[ZERO_LOW_END_STEP] + STROBE_LATENCY) begin
+        fail($sformatf("strobe sampled at edge %0d, expected %0d (%0d after the edge that sampled pair %0d)",
+                       strobe_edge + 1, pair_edge[ZERO_LOW_END_STEP] + STROBE_LATENCY, STROBE_LATENCY,
+                       ZERO_LOW_END_STEP));
+      end
+      if (fraction_value !== ZERO_LOW_END_FRACTION || fraction_edge <= strobe_edge
+          || fraction_edge > strobe_edge + 8) begin
+        fail($sformatf("fraction %0d, %0d cycles after the strobe, expected %0d within 8", fraction_value,
+                       fraction_edge - strobe_edge, ZERO_LOW_END_FRACTION));
+      end
+    end
+    read_expect(ADDR_STATUS, ZERO_LOW_STATUS, "STATUS after the trigger");
   endtask
 
   // A burst end at y = 0 whose low threshold is above 0 (*Albertite-TRG specification*, sections
@@ -766,12 +863,15 @@ module albertite_trg_directed_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = "";
     if (case_name == "burst_end") begin
       run_burst_end();
+    end else if (case_name == "zero_low") begin
+      run_zero_low();
     end else if (case_name == "end_at_zero") begin
       run_end_at_zero();
     end else if (case_name == "record_read_reset") begin
       run_record_read_reset();
     end else begin
-      fail($sformatf("no case '%s' (+case=burst_end, +case=end_at_zero or +case=record_read_reset)", case_name));
+      fail($sformatf("no case '%s' (+case=burst_end, +case=zero_low, +case=end_at_zero or +case=record_read_reset)",
+                     case_name));
     end
     finish_run();
   end
