@@ -1,7 +1,7 @@
 # Settle bench: with tracking on, a burst ends once the input is back at its level before the burst
 SETTLE        := $(CHECKS)/settle
 SETTLE_BENCH  := tb/settle/albertite_trg_settle_tb.sv
-SETTLE_CASES  := offset_1 offset_2_floor40 offset_minus3 noise timeout
+SETTLE_CASES  := offset_1 offset_2_floor40 offset_minus3 noise timeout floor_from_below
 SETTLE_SRAM   := tb/mbist/$(SRAM).v
 SETTLE_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/albertite_trg.json'))['files']))")
 
@@ -58,8 +58,19 @@ define settle_bad_run
 grep -m 1 -E '$(2)' $(SETTLE_BAD)/$(1).txt
 endef
 
+# Bad input: the present RTL with the threshold tracker's floor_up at floor_q + 0, so the floor average
+# loses its step of at least 1/256 while 256*y > F and stops up to 2^k - 1 (in 1/256) below a steady y,
+# which from a shift k of 9 on can leave the bound at y itself (*Albertite-TRG specification*, section
+# Threshold tracker). In floor_from_below (k = 9) the floor stops at 257 under the offset's 768, the
+# bound is 3, the offset's own level, and the tone's burst never ends: the case must fail on REC_PTR
+# after the tail, with no record. offset_1, offset_2_floor40, offset_minus3 and noise pass there: at
+# their shift of 4 the floor stops less than 1 below y, where ceil(F / 256) and so the bound are the
+# same. timeout fails there as well, with 28 records for 26, but not on a burst that never ends.
+SETTLE_MUTANT  := $(SETTLE)/mutant97
+SETTLE_TRACKER := $(filter %/trg_tracker.sv,$(SETTLE_RTL))
+
 check-settle-bad:
-	rm -rf $(SETTLE_BAD) && mkdir -p $(SETTLE_BAD)/release22
+	rm -rf $(SETTLE_BAD) $(SETTLE_MUTANT) && mkdir -p $(SETTLE_BAD)/release22 $(SETTLE_MUTANT)
 	cp --parents $(SETTLE_RTL) $(SETTLE_BAD)/release22/
 	patch -s -d $(SETTLE_BAD)/release22 -p1 < $(SETTLE_PATCH)
 	@if cmp -s rtl/trg_tracker.sv $(SETTLE_BAD)/release22/rtl/trg_tracker.sv; then \
@@ -73,3 +84,10 @@ check-settle-bad:
 	$(call settle_bad_run,noise,^FAIL noise: channel 0 REC_PTR after the tail: OKAY 0x0+$(comma) expected OKAY 0x0+1 \([0-9]+ mismatches\)$$)
 	$(call settle_bad_run,offset_minus3,^FAIL offset_minus3: channel 0 REC_PTR after the tail: OKAY 0x0+$(comma) expected OKAY 0x0+1 \([0-9]+ mismatches\)$$)
 	$(call settle_bad_run,timeout,^FAIL timeout: channel 0 REC_PTR after the tail: OKAY 0x0+9$(comma) expected OKAY 0x0+1a \([0-9]+ mismatches\)$$)
+	cp --parents $(SETTLE_RTL) $(SETTLE_MUTANT)/
+	sed -i "s/floor_q + 20'd1/floor_q + 20'd0/" $(SETTLE_MUTANT)/$(SETTLE_TRACKER)
+	@if cmp -s $(SETTLE_TRACKER) $(SETTLE_MUTANT)/$(SETTLE_TRACKER); then \
+	    echo "check-settle-bad: the threshold tracker's change found nothing to change"; exit 1; fi
+	! ( $(call settle_run,$(call settle_files,$(SETTLE_MUTANT)/),floor_from_below,$(SETTLE_MUTANT)/floor_from_below.txt) )
+	grep -m 1 -E '^FAIL floor_from_below: channel 0 REC_PTR after the tail: OKAY 0x0+$(comma) expected OKAY 0x0+1 \([0-9]+ mismatches\)$$' \
+	    $(SETTLE_MUTANT)/floor_from_below.txt

@@ -131,8 +131,9 @@ plusargs = [
 ]
 
 # A burst's end on a quiet input after a tone, in every channel, a record
-# read whose handshake meets the release of a three-edge core reset, and a
-# burst that ends at y = 0 as its low threshold rises from 0 to 3
+# read whose handshake meets the release of a three-edge core reset, a
+# burst that ends at y = 0 as its low threshold rises from 0 to 3, and one
+# that ends at y = 0 on a low threshold programmed to 0
 [[extra_bench]]
 top = "albertite_trg_directed_tb"
 files = ["tb/directed/albertite_trg_directed_tb.sv"]
@@ -141,6 +142,22 @@ plusargs = [
     "+case=burst_end",
     "+case=record_read_reset",
     "+case=end_at_zero",
+    "+case=zero_low",
+]
+
+# With tracking on, a burst's end once the input is back at its level
+# before the burst: DC offsets, noise, and bursts on noise after the timeout
+[[extra_bench]]
+top = "albertite_trg_settle_tb"
+files = ["tb/settle/albertite_trg_settle_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+case=offset_1",
+    "+case=offset_2_floor40",
+    "+case=offset_minus3",
+    "+case=noise",
+    "+case=timeout",
+    "+case=floor_from_below",
 ]
 
 # Reset pins, synchronized on both edges

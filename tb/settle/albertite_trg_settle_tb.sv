@@ -42,7 +42,12 @@ module albertite_trg_settle_tb;
   // noise alone: once no burst has started for TRK_TIMEOUT steps, the peak average learns the noise, the
   // thresholds come down to it and the noise starts short bursts, each of which must end and write its
   // record, so REC_PTR keeps advancing; release 2.2 wrote 9 records, the four tones' and five of the
-  // noise's, and then stayed in the next burst.
+  // noise's, and then stayed in the next burst. floor_from_below: TRK_CTRL 0x9901 (KMIN and KMAX 9, so
+  // the shift k is 9), FLOOR_INIT 0 and PEAK_INIT 16, a DC offset of 3 LSB and one tone: the floor average
+  // reaches the offset's y of 3 (F = 768) exactly from below, the last 511 of its 768 steps by its step of
+  // at least 1/256 alone, well before the tone, so both thresholds are the bound, 4, and the tone's burst
+  // ends when y is back at 3. Without that step the floor stops 511 below, at 257, the bound is 3, the
+  // offset's own level, and the burst never ends.
 
   // The reference model gave these; tb/settle/settle_expect.py prints them
   localparam logic [31:0] NOISE_SEED = 32'h2545_F491;
@@ -195,6 +200,29 @@ module albertite_trg_settle_tb;
   localparam logic [31:0] TIMEOUT_END_INDEX = 32'd876;
   localparam logic [5:0] TIMEOUT_END_FRACTION = 6'd42;
   localparam logic [31:0] TIMEOUT_STATUS = 32'h8;
+
+  // floor_from_below: 1 record a channel
+  //   slot 0: start index 1984 fraction 18, peak 462, width 407, qualified 1
+  localparam logic [31:0] FLOOR_FROM_BELOW_TRK_INIT = 32'h0010_0000;
+  localparam logic [31:0] FLOOR_FROM_BELOW_RELEASE = 32'd6;
+  localparam logic [31:0] FLOOR_FROM_BELOW_TRK_CTRL = 32'h0000_9901;
+  localparam int FLOOR_FROM_BELOW_PAIRS = 1800;
+  localparam int FLOOR_FROM_BELOW_OFFSET = 3;
+  localparam int FLOOR_FROM_BELOW_NOISE = 0;
+  localparam int FLOOR_FROM_BELOW_TONE_FIRST = 1000;
+  localparam int FLOOR_FROM_BELOW_TONE_PAIRS = 100;
+  localparam int FLOOR_FROM_BELOW_TONE_SPACING = 0;
+  localparam int FLOOR_FROM_BELOW_TONES = 1;
+  localparam logic [31:0] FLOOR_FROM_BELOW_STIMULUS_SUM = 32'h0C4C_8022;
+  localparam logic [31:0] FLOOR_FROM_BELOW_REC_PTR = 32'h0000_0001;
+  localparam logic [31:0] FLOOR_FROM_BELOW_THRESH = 32'h0004_0004;
+  localparam logic [63:0] FLOOR_FROM_BELOW_RECORD [1] = '{
+    64'h865C_7392_0000_07C0
+  };
+  localparam int FLOOR_FROM_BELOW_END_STEP = 1400;
+  localparam logic [31:0] FLOOR_FROM_BELOW_END_INDEX = 32'd2798;
+  localparam logic [5:0] FLOOR_FROM_BELOW_END_FRACTION = 6'd0;
+  localparam logic [31:0] FLOOR_FROM_BELOW_STATUS = 32'h8;
 
   // The timebase samples the strobe 13+K edges after the edge that samples the end step's pair
   localparam int STROBE_LATENCY = 13 + NCOEF;
@@ -817,9 +845,10 @@ module albertite_trg_settle_tb;
     else if (case_name == "offset_minus3") `SETTLE_CASE(OFFSET_MINUS3)
     else if (case_name == "noise") `SETTLE_CASE(NOISE)
     else if (case_name == "timeout") `SETTLE_CASE(TIMEOUT)
+    else if (case_name == "floor_from_below") `SETTLE_CASE(FLOOR_FROM_BELOW)
     else begin
-      fail($sformatf("no case '%s' (+case=offset_1, offset_2_floor40, offset_minus3, noise or timeout)",
-                     case_name));
+      fail($sformatf("no case '%s' (+case=%s)", case_name,
+                     "offset_1, offset_2_floor40, offset_minus3, noise, timeout or floor_from_below"));
     end
     finish_run();
   end

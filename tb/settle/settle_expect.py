@@ -53,6 +53,13 @@ CASES = {
                   pairs=1500, tone_first=400, tone_pairs=100, tone_spacing=0, tones=1),
     "timeout": dict(trk_init=0x0190_0000, release=4, trk_ctrl=0x0000_C401, offset=0, noise=3,
                     pairs=6500, tone_first=400, tone_pairs=16, tone_spacing=128, tones=4),
+    # KMIN and KMAX 9, so k is 9, and FLOOR_INIT 0: the floor average climbs to the offset's y of 3 by
+    # 1/256 a step, F = 768, the last 511 of its 768 steps by its step of at least 1 alone, and is there
+    # more than 200 steps before the tone's burst starts, with both thresholds at the bound, 4. Without
+    # that step it would stop at 257, the bound would be 3, the offset's own level, and the burst would
+    # never end.
+    "floor_from_below": dict(trk_init=0x0010_0000, release=6, trk_ctrl=0x0000_9901, offset=3, noise=0,
+                             pairs=1800, tone_first=1000, tone_pairs=100, tone_spacing=0, tones=1),
 }
 
 
