@@ -520,18 +520,19 @@ the pin order file ``trg_channel_pins.csv`` (order, port, direction, edge,
 position, layer). The top reads these views. ``make handoff`` writes the
 macro's own views for the chip team (see *Albertite-TRG integration notes*).
 
-ECO of release 2.2
-------------------
+ECO on release 2.1's layouts
+----------------------------
 
-Release 2.2's tile and top are ECOs on release 2.1's routed layouts. The
-top laid out anew from synthesis did not route: with any change of its
+The tile and the top are ECOs on release 2.1's routed layouts. The top
+laid out anew from synthesis did not route: with any change of its
 netlist or of its tile's timing the placement moves, and the gap's north
 mouth, where the read data of all four SRAMs meet the AXI slave, and
 TopMetal1 over the SRAMs are at capacity (record albertite_trg-16). The
 flow therefore rebuilds release 2.1 from its commit with that commit's own
 scripts, checks that each level's ``final.def`` is the released one, and
 runs one stage on each level (``11_update`` in the tile, ``12_update`` at
-the top, ``flow/lib/update.tcl``).
+the top, ``flow/lib/update.tcl``). The tile's RTL is release 2.2's, so its
+ECO gives release 2.2's tile (``48d1a1a9``).
 
 The new netlist first takes release 2.1's scan flops and chain links
 (``flow/lib/scan_like.py``): each register gets the scan flop of its name
@@ -541,10 +542,30 @@ register joins the shortest chain that holds registers of its unit (the AXI
 slave's new register is the 601st of chain 23). The routed design then
 takes on that netlist: only the inputs that compute something else change,
 new cells are placed near their nets and repaired, and only the nets they
-touch are routed again. A clock leaf that the new register takes over
+touch are routed again. A clock leaf that a new register takes over
 Liberty's fanout limit of 8 gets a twin on its parent net, which takes the
 east half of its loads, so that no register is clocked through a further
 level. The rows are filled again after the detailed route.
+
+At the top, the ECO adds 1,836 cells and removes 196, no register among
+them beyond release 2.2's one: release 2.3's threshold trackers' new logic,
+in four clusters beside the trackers' own, and the cells that its repair
+changed. They take the top's rows to 66.6%, over the window's 66% and the
+ceiling of 65.0% that release 2.1 kept for later ECOs (record
+albertite_trg-17). Their paths bound the
+top: the floor and peak averages from the tiles' y, and the bound between
+the trackers' threshold registers and the tiles' threshold pins. Three
+means keep them met (record albertite_trg-17). Synthesis reads a budget of
+its own for the tiles' threshold pins and for the peak average's path from
+the record writer's peak register (``constraints/albertite_trg.synth.sdc``),
+so that those new operators are not built as ripple chains. The layout sets
+the paths from the core reset through the trackers' clears into the tiles'
+threshold pins false as class (a), since the tile's threshold register
+clears on the same reset (*Albertite-TRG specification*, section Paths
+through clear arcs; ``make check-clear-arcs`` classes them with the tiles
+flat). A last stage, ``13_eco`` (``flow/albertite_trg/timing_eco.tcl``),
+repairs the routed ECO's remaining setup misses with the margins of
+release 2.1's routed ECO and fills the rows again.
 
 The levels' stages from synthesis stay in the flow, as release 2.1 ran
 them, and the pin script's stages of the top run on their own for the pin

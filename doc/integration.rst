@@ -172,10 +172,10 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that the sessions of
-``make handoff-budget`` printed on the views of layout ``54613da2`` that
-run signoff-12 handed off, with the insertion of the table under Clocks.
-Release 2.1 gave the same figures, release 2.0 1.181, 0.880, 0.179 and
-0.226 ns.
+``make handoff-budget`` printed on the views of layout ``f836d8fe`` that
+run signoff-13 handed off, with the insertion of the table under Clocks.
+Releases 2.1 and 2.2 gave 1.137, 0.981, 0.159 and 0.230 ns, release 2.0
+1.181, 0.880, 0.179 and 0.226 ns.
 
 .. list-table::
    :header-rows: 1
@@ -186,26 +186,26 @@ Release 2.1 gave the same figures, release 2.0 1.181, 0.880, 0.179 and
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 1.137 ns
+     - 1.131 ns
      - ``u_timebase_trig_index_7/D``
    * - timebase to macro
      - setup, slow
-     - 0.981 ns
+     - 1.001 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
-     - 0.159 ns
+     - 0.166 ns
      - ``u_timebase_trig_frac_4/D``
    * - timebase to macro
      - hold, fast
-     - 0.230 ns
+     - 0.223 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
 2 ns earlier than the table under Clocks asks, where setup from the macro's
-outputs must fail (1 ns, as until release 1.4, no longer breaks the 1.137
-ns). It fails at -0.763 ns (``u_timebase_trig_index_7/D``, run of release
-2.1's hand-off).
+outputs must fail (1 ns, as until release 1.4, no longer breaks the 1.131
+ns). It fails at -0.769 ns (``u_timebase_trig_index_7/D``, run of release
+2.3's hand-off).
 
 Placement
 ---------
@@ -788,8 +788,8 @@ Release 2.3
 
 Release 2.3 changes the top's threshold trackers alone. The tile is release
 2.2's layout; the top is release 2.1's routed layout with release 2.2's and
-2.3's cells added by ECO, some 1,800 gates and no register beside the
-trackers and record writers, and a last routed timing repair. The outline,
+2.3's cells added by ECO (1,836 cells added and 196 removed, no register
+beyond release 2.2's one), and a last routed timing repair. The outline,
 ports, pin shapes, pin order, grid and scan chains are release 2.2's. The
 chip takes a new GDS and new base masks for the macro, and new timing
 models and parasitics of the top.

@@ -1062,3 +1062,16 @@ changed together in one commit, and the RTL is frozen again at
 as release 2.1 signed it off, and release 2.2's tests are a new file
 (``tb/directed``). The outline, pins and grid are unchanged; both levels
 are ECOs on release 2.1's layouts.
+
+The freeze was lifted for release 2.3 alone, for the threshold tracker
+(sections Peak follower, Hysteresis and Threshold tracker): with tracking on,
+a burst now ends once the input is back at the level that it had before the
+burst. The specification, the model and the RTL changed together, first in
+``92c5e9c`` and then, for the top's timing, in ``26731f5``, where the RTL
+is frozen again; ``REVISION`` stays 3. The tile's RTL is release 2.2's. The
+locked benches and the cell and SRAM models stay as release 2.2 signed them
+off; the case sets whose records the change moves (tracker, traffic and
+core_reset at each revision) are written again from the model, every other
+set is unchanged byte for byte, and release 2.3's tests are a new file
+(``tb/settle``). The outline, pins and grid are unchanged; the tile is
+release 2.2's layout and the top an ECO on release 2.1's.

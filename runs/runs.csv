@@ -104,3 +104,15 @@ signoff-12,trg_channel,final 48d1a1a9 (clean make signoff of release 2.2),0.33,0
 signoff-12,albertite_trg,final 54613da2 (clean make signoff of release 2.2; top signed off again after the bench's verdict line),0.41,0.00,0.05,0,0,576226
 release-10,trg_channel,final (make release after signoff-12),0.33,0.00,0.05,0,0,218583
 release-10,albertite_trg,final (make release after signoff-12; failed on mutants at the release bar),0.41,0.00,0.05,0,0,576226
+albertite_trg-17,albertite_trg,12_update (mend's first form; ECO on release 2.1's top),-1.29,not recorded,not recorded,0,not routed,not recorded
+albertite_trg-17,albertite_trg,12_update (bound and TRK_EN registered; no room for a clock leaf's twin),not recorded,not recorded,not recorded,not routed,not routed,not recorded
+albertite_trg-17,albertite_trg,12_update (bound after the threshold register),-1.77,-155.20,0.07,0,0,not recorded
+albertite_trg-17,albertite_trg,12_update (end path of its own; synthesis budget 2.5 ns),-0.42,-10.58,0.07,0,0,not recorded
+albertite_trg-17,albertite_trg,12_update (budget 3.5 ns; tiles' threshold pins class (a)),-0.14,-0.22,0.07,0,0,not recorded
+albertite_trg-17,albertite_trg,13_eco 05312521 (routed timing repair),0.10,0.00,0.07,0,0,not recorded
+albertite_trg-17,albertite_trg,13_eco (setup margin 0.3 ns; pins at limits; taken back),0.08,0.00,0.07,0,0,not recorded
+albertite_trg-17,albertite_trg,13_eco final f836d8fe (synthesis budget on the peak end path),0.20,0.00,0.07,0,0,594764
+signoff-13,trg_channel,final 48d1a1a9 (clean make signoff of release 2.3; release 2.2's tile),0.33,0.00,0.05,0,0,218583
+signoff-13,albertite_trg,final f836d8fe (clean make signoff of release 2.3; top signed off again with the settle bench),0.21,0.00,0.04,0,0,594764
+release-11,trg_channel,final (make release after signoff-13),0.33,0.00,0.05,0,0,218583
+release-11,albertite_trg,final (make release after signoff-13; failed on mutants at the release bar),0.21,0.00,0.04,0,0,594764
