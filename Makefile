@@ -839,6 +839,10 @@ include checks/directed.mk
 # make check-settle check-settle-bad
 include checks/settle.mk
 
+# The threshold tracker's present operator forms proved equal to release
+# 2.3's first form: make check-tracker-form check-tracker-form-bad
+include checks/tracker_form.mk
+
 # Power by cell class and unit from sign-off's per-instance report; a row
 # with a field missing must stop the tables
 .PHONY: power-tables-bad
@@ -862,7 +866,7 @@ CHECK_RUNS := check-floorplan-layout check-flat check-scan check-capture check-s
     check-mbist-read-enable-bad check-mbist-writes-bad check-scan-sram-bad \
     check-antenna-strict check-antenna-strict-bad check-cases check-cases-bad \
     check-clear-arcs check-clear-arcs-bad check-resets check-resets-bad check-directed check-directed-bad \
-    check-settle check-settle-bad
+    check-settle check-settle-bad check-tracker-form check-tracker-form-bad
 checks:
 	@status=0; for target in $(CHECK_RUNS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=$(call check_layout,trg_channel) \

@@ -58,8 +58,9 @@ define settle_bad_run
 grep -m 1 -E '$(2)' $(SETTLE_BAD)/$(1).txt
 endef
 
-# Bad input: the present RTL with the threshold tracker's floor_up at floor_q + 0, so the floor average
-# loses its step of at least 1/256 while 256*y > F and stops up to 2^k - 1 (in 1/256) below a steady y,
+# Bad input: the present RTL with the floor's minimum step taken out of the threshold tracker's floor
+# addition, so the floor average loses its step of at least 1/256 while 256*y > F and stops up to
+# 2^k - 1 (in 1/256) below a steady y,
 # which from a shift k of 9 on can leave the bound at y itself (*Albertite-TRG specification*, section
 # Threshold tracker). In floor_from_below (k = 9) the floor stops at 257 under the offset's 768, the
 # bound is 3, the offset's own level, and the tone's burst never ends: the case must fail on REC_PTR
@@ -85,7 +86,7 @@ check-settle-bad:
 	$(call settle_bad_run,offset_minus3,^FAIL offset_minus3: channel 0 REC_PTR after the tail: OKAY 0x0+$(comma) expected OKAY 0x0+1 \([0-9]+ mismatches\)$$)
 	$(call settle_bad_run,timeout,^FAIL timeout: channel 0 REC_PTR after the tail: OKAY 0x0+9$(comma) expected OKAY 0x0+1a \([0-9]+ mismatches\)$$)
 	cp --parents $(SETTLE_RTL) $(SETTLE_MUTANT)/
-	sed -i "s/floor_q + 20'd1/floor_q + 20'd0/" $(SETTLE_MUTANT)/$(SETTLE_TRACKER)
+	sed -i "s/floor_step\[0\] | floor_rise_one/floor_step[0]/" $(SETTLE_MUTANT)/$(SETTLE_TRACKER)
 	@if cmp -s $(SETTLE_TRACKER) $(SETTLE_MUTANT)/$(SETTLE_TRACKER); then \
 	    echo "check-settle-bad: the threshold tracker's change found nothing to change"; exit 1; fi
 	! ( $(call settle_run,$(call settle_files,$(SETTLE_MUTANT)/),floor_from_below,$(SETTLE_MUTANT)/floor_from_below.txt) )

@@ -15,11 +15,3 @@
 # do not read this file.
 set_max_delay 3.5 -to [get_pins {u_channel*/thr_high[*] u_channel*/thr_low[*]}]
 
-# The peak average learns a burst's peak through a subtraction of its own
-# from the record writer's peak register. Its operators are new to the
-# choices file, and timed to the period alone they came out as ripple
-# chains of 5.6 ns behind the register's gated clock, which left those
-# paths +0.08 ns at sign-off where the same operators from the tile's y
-# keep more. 4.5 ns from the launching edge asks for the structure of the
-# path from y.
-set_max_delay 4.5 -from [get_cells {u_spine*/u_record_writer/peak_q*}] -to [get_cells {u_spine*/u_tracker/peak_q*}]

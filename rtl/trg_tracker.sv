@@ -68,11 +68,8 @@ module trg_tracker (
   logic signed [20:0] peak_step;
   logic [19:0] floor_next;
   logic [19:0] peak_next;
-  logic [19:0] floor_up;
   logic        floor_rise_one;
-  logic signed [20:0] peak_end_error;
-  logic signed [20:0] peak_end_step;
-  logic [19:0] peak_end_next;
+  logic [11:0] peak_target;
   logic        peak_learn;
 
   logic [19:0] spread;
@@ -145,26 +142,23 @@ module trg_tracker (
   assign shift = (k_low > kmax_q) ? kmax_q : k_low;
 
   // Averages. The peak average learns the last burst's peak on the step
-  // after its end, and y between bursts after the timeout. The floor rises
-  // by at least 1/256 while y lies above it, so it reaches a steady y exactly
-  // from either side.
+  // after its end, and y between bursts after the timeout: one subtraction,
+  // shift and addition serve both, with the target chosen by the
+  // qualifier's end flag, a register. The floor rises by at least 1/256
+  // while y lies above it, so it reaches a steady y exactly from either
+  // side: where that minimum applies the shifted step is 0, so the 1 enters
+  // the step's lowest bit ahead of the one addition.
   assign floor_error = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, floor_q});
-  assign peak_error  = $signed({1'b0, env_y, 8'h00}) - $signed({1'b0, peak_q});
+  assign peak_target = end_step ? burst_peak : env_y;
+  assign peak_error  = $signed({1'b0, peak_target, 8'h00}) - $signed({1'b0, peak_q});
   assign floor_step  = floor_error >>> shift;
   assign peak_step   = peak_error >>> shift;
-  assign floor_next  = floor_q + floor_step[19:0];
+  assign floor_next  = floor_q + {floor_step[19:1], floor_step[0] | floor_rise_one};
   assign peak_next   = peak_q + peak_step[19:0];
-
-  // The end's step has a path of its own from the peak register, so that y
-  // from the tile meets no further gate before the subtraction
-  assign peak_end_error = $signed({1'b0, burst_peak, 8'h00}) - $signed({1'b0, peak_q});
-  assign peak_end_step  = peak_end_error >>> shift;
-  assign peak_end_next  = peak_q + peak_end_step[19:0];
 
   // Decided beside the shift: 0 < floor_error < 2^shift
   assign floor_small    = floor_error[19:0] & (20'hFFFFF << shift);
   assign floor_rise_one = !floor_error[20] && (floor_error[19:0] != 20'd0) && (floor_small == 20'd0);
-  assign floor_up       = floor_q + 20'd1;
 
   assign timed_out  = (timeout_q != 16'd0) && (count_q >= timeout_q);
   assign peak_learn = end_step || (!burst && timed_out);
@@ -179,10 +173,10 @@ module trg_tracker (
       peak_q  <= {peak_init, 8'h00};
     end else if (advance) begin
       if (!burst) begin
-        floor_q <= floor_rise_one ? floor_up : floor_next;
+        floor_q <= floor_next;
       end
       if (peak_learn) begin
-        peak_q <= end_step ? peak_end_next : peak_next;
+        peak_q <= peak_next;
       end
     end
   end
