@@ -53,8 +53,9 @@ SCRIPT_11_eco      := route_eco.tcl
 SCRIPT_11_update   := update.tcl
 SCRIPT_12_update   := update.tcl
 SCRIPT_13_eco      := timing_eco.tcl
+SCRIPT_14_area     := area_recovery.tcl
 FINAL_STAGE_trg_channel   := 11_update
-FINAL_STAGE_albertite_trg := 13_eco
+FINAL_STAGE_albertite_trg := 14_area
 
 # The hand-off scripts read the routed layout only, so they stay out of the
 # stages' inputs
@@ -160,6 +161,7 @@ $(foreach level,trg_channel albertite_trg,$(eval $(call release21_rules,$(level)
 $(eval $(call stage_rules,trg_channel,11_update,10_fill_release21.odb))
 $(eval $(call stage_rules,albertite_trg,12_update,11_eco_release21.odb))
 $(eval $(call stage_rules,albertite_trg,13_eco,12_update.odb))
+$(eval $(call stage_rules,albertite_trg,14_area,13_eco.odb))
 $(BUILD)/trg_channel/11_update.stamp: $(BUILD)/trg_channel/0_synth_scan.v tools/take_netlist.tcl
 $(BUILD)/albertite_trg/12_update.stamp: $(BUILD)/albertite_trg/0_synth_scan.v tools/take_netlist.tcl
 
