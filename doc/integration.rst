@@ -19,9 +19,9 @@ first brings the layout of both levels up to date, then writes the views into
 ``build/handoff/`` from each level's final routed database and its sign-off
 run, checks the folder and ends with the timebase budget run below. From
 release 2.2 the views come from the ECO layouts of tile and top; release
-2.3's are ``final.def`` ``48d1a1a9`` and ``f836d8fe`` (records
-albertite_trg-16 and albertite_trg-17), and their sign-off run is
-signoff-13.
+2.4's are ``final.def`` ``48d1a1a9`` and ``dbf8983f`` (records
+albertite_trg-16 and albertite_trg-18), and their sign-off run is
+signoff-14.
 The views are written only from a sign-off run of the current layout, and
 ``make handoff-files`` stops when the layout has changed since that run.
 
@@ -512,49 +512,53 @@ same figure as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
      - ``clk``, as sign-off counts it, ns
      - ``axi_clk``, as sign-off counts it, ns
    * - slow (1.08 V, 125 C, wire capacitance x1.12)
-     - 1.448
-     - 1.611
-     - 1.749
+     - 1.446
+     - 1.608
+     - 1.751
    * - typical (1.20 V, 25 C)
-     - 0.917
-     - 1.011
-     - 1.100
+     - 0.915
+     - 1.009
+     - 1.102
    * - fast (1.32 V, -40 C, wire capacitance x0.88)
-     - 0.617
-     - 0.669
-     - 0.732
+     - 0.615
+     - 0.667
+     - 0.733
 
 Sign-off's constraints count from the input of the ``sg13g2_buf_4`` that
 they put on ``clk`` as its driver, so their figures are larger by that
 buffer's delay and by the slower first stages of the tree behind its slew,
-0.163 ns at the slow corner, 0.094 ns at the typical one and 0.052 ns at the
-fast one on release 2.3's layout. The driver's own delay, as sign-off's functional setup reports
+0.162 ns at the slow corner, 0.094 ns at the typical one and 0.052 ns at the
+fast one on release 2.4's layout. The driver's own delay, as sign-off's functional setup reports
 give it at the ``clk`` pin, is 0.148 to 0.177 ns at the slow corner, 0.088
 to 0.109 ns at the typical one and 0.053 to 0.069 ns at the fast one (early
 to late), so its slew makes the macro's tree about 0.08 to 0.11 ns, 0.04 to
 0.06 ns and 0.01 to 0.03 ns slower (those driver figures are release
 1.3's, run signoff-08, and were not timed again). The second and third
-columns come from the clocks check of run signoff-13, on layout
-``f836d8fe``, with the kit's own cell Liberty. The first was timed on
+columns come from the clocks check of run signoff-14, on layout
+``dbf8983f``, with the kit's own cell Liberty. The first was timed on
 the same layout and parasitics with the driver taken off and is printed by
-``make handoff-files`` (lines ``insertion <corner>``, run signoff-13).
+``make handoff-files`` (lines ``insertion <corner>``, run signoff-14).
 Release 2.0 gave 1.671, 1.052 and 0.703 ns in the first column, releases
 1.3 and 1.4 1.570, 0.993 and 0.666 ns, and release 1.2's ECO layout 1.518,
 0.968 and 0.656 ns; release 2.1's tree, which may use inverters, is 0.23
 ns shorter than release 2.0's at the slow corner, release 2.2's is
 release 2.1's with one more leaf buffer in the ``axi_clk`` tree (``axi_clk``
 up to 2 ps later), and release 2.2 gave 1.442, 0.913 and 0.614 ns; on
-release 2.3's layout the mean at the ``clk`` port registers is 3 to 7 ps
-later than release 2.2's, and ``axi_clk``'s is unchanged.
+release 2.3's layout the mean at the ``clk`` port registers was 3 to 7 ps
+later than release 2.2's (1.448, 0.917 and 0.617 ns); release 2.4 keeps
+release 2.3's clock tree cell for cell, and its rerouted neighbours move
+the means by 2 ps or less.
 
 For example, at the slow corner the timebase's register that samples
-``trig_strobe`` must see its ``clk`` edge 1.448 ns after the edge at the
+``trig_strobe`` must see its ``clk`` edge 1.446 ns after the edge at the
 macro's ``clk`` pin, within the chip's own skew budget. The timebase then has
 65% of the period (4.62 ns) for its wires and logic, and the macro's
 ``trig_*`` outputs have arrived 35% into the period. A chip tree that
 delivers the timebase's clock earlier takes the difference from the
 timebase's budget. The port registers of ``clk`` lie within 0.112 ns of
-each other at the slow corner (clocks check of run signoff-13).
+each other at the slow corner (clocks check of run signoff-13, on release
+2.3's tree, which release 2.4 keeps; run signoff-14 gives them 0.061 ns
+from their mean at the latest).
 
 The AXI4-Lite ports are timed against the forwarded clock ``s_axi_aclk``, so
 the host must clock its side of the bus from that pin. The register file runs
@@ -783,6 +787,20 @@ Release 1.4 took nine of them into use; release 2.0 builds that function
 from the RTL, so all 224 stand free and tied again, in the same groups
 (*Albertite-TRG floorplan*, section Spare cells in release 2.0).
 
+Release 2.4
+-----------
+
+Release 2.4 changes no function. Its top is release 2.3's ECO with the
+threshold trackers' new operators in smaller forms (every register and
+output as in release 2.3) and a last stage that takes out buffers and
+makes cells smaller where the routed paths keep far more slack than the
+margins ask, so that the top's cells fill 64.9% of its rows. The tile is
+release 2.2's layout. The outline, ports, pin shapes, pin order, grid, scan
+chains and clock tree cells are release 2.3's. The chip takes a new GDS and
+new base masks for the macro, and new timing models and parasitics of the
+top; for software nothing changes, and ``ID`` still reads 0x5447_0038.
+The clock insertion, the budgets and the models above are release 2.4's.
+
 Release 2.3
 -----------
 
@@ -818,8 +836,7 @@ specification gives every output as release 2.2's. An input whose level rises fo
 starts stays in that burst until the level falls back, since the averages
 hold inside it.
 
-For the chip, the scan chains are release 2.2's. The clock insertion, the
-budgets and the models below are release 2.3's.
+For the chip, the scan chains are release 2.2's.
 
 Release 2.2
 -----------
