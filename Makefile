@@ -538,6 +538,7 @@ ci: ci-bench
 	$(MAKE) check-powerup check-powerup-bad
 	$(MAKE) check-directed check-directed-bad
 	$(MAKE) check-settle check-settle-bad
+	$(MAKE) check-tracker-form check-tracker-form-bad
 	$(MAKE) check-mbist-rtl check-mbist-bad check-mbist-cases-bad check-mbist-read-enable-bad check-mbist-writes-bad
 	$(MAKE) check-antenna-strict-bad
 	$(MAKE) ci-flow
