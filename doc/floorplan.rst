@@ -507,7 +507,8 @@ corner and gives each AXI slave register with a port in its fan-in and
 under 0.1 ns of hold there a delay cell at D (21 in run albertite_trg-13),
 as it does for the settings copies in shift mode.
 
-The last routed stage (10_fill for the tile, 11_eco for the top) is copied to ``build/<level>/final.def``,
+The last routed stage (``11_update`` for the tile, ``14_area`` for the top,
+section ECO on release 2.1's layouts) is copied to ``build/<level>/final.def``,
 ``final.odb`` and ``final.v``.
 ``flow/lib/gds.py`` streams the DEF in KLayout with every LEF named by its
 path, so that the vias stay, and merges in the kit's cell GDS, the SRAM's
@@ -547,25 +548,38 @@ Liberty's fanout limit of 8 gets a twin on its parent net, which takes the
 east half of its loads, so that no register is clocked through a further
 level. The rows are filled again after the detailed route.
 
-At the top, the ECO adds 1,836 cells and removes 196, no register among
-them beyond release 2.2's one: release 2.3's threshold trackers' new logic,
-in four clusters beside the trackers' own, and the cells that its repair
-changed. They take the top's rows to 66.6%, over the window's 66% and the
-ceiling of 65.0% that release 2.1 kept for later ECOs (record
-albertite_trg-17). Their paths bound the
-top: the floor and peak averages from the tiles' y, and the bound between
-the trackers' threshold registers and the tiles' threshold pins. Three
-means keep them met (record albertite_trg-17). Synthesis reads a budget of
-its own for the tiles' threshold pins and for the peak average's path from
-the record writer's peak register (``constraints/albertite_trg.synth.sdc``),
-so that those new operators are not built as ripple chains. The layout sets
-the paths from the core reset through the trackers' clears into the tiles'
-threshold pins false as class (a), since the tile's threshold register
-clears on the same reset (*Albertite-TRG specification*, section Paths
-through clear arcs; ``make check-clear-arcs`` classes them with the tiles
-flat). A last stage, ``13_eco`` (``flow/albertite_trg/timing_eco.tcl``),
-repairs the routed ECO's remaining setup misses with the margins of
-release 2.1's routed ECO and fills the rows again.
+At the top, the ECO adds 1,255 cells and removes 37, no register among
+them beyond release 2.2's one: the threshold trackers' new logic, in four
+clusters beside the trackers' own, and the cells that its repair changed.
+Their paths bound the top: the floor and peak averages from the tiles' y,
+and the bound between the trackers' threshold registers and the tiles'
+threshold pins. Synthesis reads a budget of its own for the tiles'
+threshold pins (``constraints/albertite_trg.synth.sdc``), so that the
+bound's compare is not built as a ripple chain. The layout sets the paths
+from the core reset through the trackers' clears into the tiles' threshold
+pins false as class (a), since the tile's threshold register clears on the
+same reset (*Albertite-TRG specification*, section Paths through clear
+arcs; ``make check-clear-arcs`` classes them with the tiles flat). Stage
+``13_eco`` (``flow/albertite_trg/timing_eco.tcl``) repairs the routed ECO's
+remaining setup misses with the margins of release 2.1's routed ECO and
+fills the rows again.
+
+The ECO places the new logic on top of cells that release 2.1's flow sized
+and buffered at placement and global route, where setup reads some 0.6 ns
+worse than on the routed top's extraction, and leaves the top at 66.2% of
+its rows. The last stage, ``14_area``
+(``flow/albertite_trg/area_recovery.tcl``), takes back what the extracted
+paths do not need: buffers whose paths keep 0.5 ns on both sides, each
+removal a trial that the merged net's fanout, load, slews and slacks must
+pass, and cells made smaller where their outputs keep 0.3 ns. It leaves
+clock nets, ports, SRAM pins and every net that reaches into the SRAM
+block alone, since the gap and TopMetal1 over the SRAMs are at capacity and
+routes there lost up to 0.7 ns in trials. Only the nets whose pin shapes
+moved are routed again, and the stage ends with 13_eco's routed repair and
+margins and the fillers. It takes 850 buffers out and makes 1,554 cells
+smaller, and the routed repair adds 762 um2 back: 576,166 um2 of cells in
+887,209 um2 of rows, 64.9%, inside the window and under the ceiling of
+65.0% kept for later ECOs, by 520 um2 (record albertite_trg-18).
 
 The levels' stages from synthesis stay in the flow, as release 2.1 ran
 them, and the pin script's stages of the top run on their own for the pin
@@ -806,7 +820,12 @@ synchronizer's first stage, the fanout of the ``scan_en`` tree, and at the
 top the macro orientations, the tile row on the south edge, channels of 20
 to 40 um, the rows kept out of halos and channels, and the die's aspect.
 ``make check-floorplan-bad`` feeds it the wrong settings in
-``tests/cases/floorplan_bad/`` and passes only if the check fails.
+``tests/cases/floorplan_bad/`` and passes only if the check fails. From
+release 2.1 on, the top's routed cells may fill at most 65.0% of its rows,
+which keeps one point of the window free for later ECOs
+(``checks/floorplan_check.tcl``, ``ceilings(albertite_trg)``); ``make
+check-floorplan-ceiling-bad`` lowers that ceiling to 60% on the top's
+layout and passes only if the check fails on it.
 
 The layout itself stops at global placement when an endpoint is
 unconstrained, a constraint matches nothing, a macro is unfixed, off the

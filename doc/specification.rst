@@ -107,8 +107,9 @@ past what the router could clear. They are left to the check, which finds
 them met. The groups' nets keep each tree to its own group, so that no
 group's clears wait behind another's. This was chosen over synchronous
 clears of the registers that the other domain reads, which would add a gate
-to each of some 500 registers against a cell ceiling of 28,000 for the top
-(27,395 at synthesis) and move the cycle at which those registers clear,
+to each of some 500 registers, close to the top's cell ceiling of 28,000
+(the README's targets table gives the top's count), and move the cycle at
+which those registers clear,
 and over qualifiers registered in the reading domain, which add a cycle of
 latency to every status and record read. A copy of the second stage for
 each group, which would have put each group's clears nearer still, is no
@@ -1075,3 +1076,15 @@ core_reset at each revision) are written again from the model, every other
 set is unchanged byte for byte, and release 2.3's tests are a new file
 (``tb/settle``). The outline, pins and grid are unchanged; the tile is
 release 2.2's layout and the top an ECO on release 2.1's.
+
+The freeze was lifted for release 2.4 alone, for the area of the threshold
+tracker's new operators, which took the top's rows over their ceiling
+(*Albertite-TRG floorplan*, section Checks). The peak average's end step
+and its step from y now share one subtraction, shift and addition, and the
+floor's minimum step enters that addition's lowest bit; every register and
+output is as in ``26731f5``, which ``make check-tracker-form`` proves by
+induction. The RTL is frozen again at ``3ddcd13``; ``REVISION`` stays 3,
+and the model, the cases, the locked benches and the settle and directed
+runs stay as release 2.3 signed them off. The outline, pins and grid are
+unchanged; the tile is release 2.2's layout and the top an ECO on release
+2.1's with a last stage that recovers area.
