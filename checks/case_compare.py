@@ -49,6 +49,7 @@ NOT_GENERATED = {
     "power_bad": "bad input of power-tables-bad, a power report",
     "settle_bad": "bad input of check-settle-bad, a patch of the RTL that make settle-bad-patch writes",
     "targets_bad": "bad inputs of check-targets-bad, layouts and reports",
+    "tracker_form_bad": "bad input of check-tracker-form-bad, an edit of the tracker's RTL written by hand",
     "worst_paths_bad": "bad inputs of worst-paths-bad, timing reports and logs",
 }
 
