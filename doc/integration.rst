@@ -172,10 +172,11 @@ variation, except on the macro, whose model already holds it, and on the
 budget wires. Setup is timed at the slow corner and hold at the fast one.
 
 The worst slacks below are those that the sessions of
-``make handoff-budget`` printed on the views of layout ``f836d8fe`` that
-run signoff-13 handed off, with the insertion of the table under Clocks.
-Releases 2.1 and 2.2 gave 1.137, 0.981, 0.159 and 0.230 ns, release 2.0
-1.181, 0.880, 0.179 and 0.226 ns.
+``make handoff-budget`` printed on the views of layout ``dbf8983f`` that
+run signoff-14 handed off, with the insertion of the table under Clocks.
+Release 2.3 gave 1.131, 1.001, 0.166 and 0.223 ns, releases 2.1 and 2.2
+1.137, 0.981, 0.159 and 0.230 ns, release 2.0 1.181, 0.880, 0.179 and
+0.226 ns.
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +187,11 @@ Releases 2.1 and 2.2 gave 1.137, 0.981, 0.159 and 0.230 ns, release 2.0
      - Endpoint
    * - macro to timebase
      - setup, slow
-     - 1.131 ns
+     - 1.132 ns
      - ``u_timebase_trig_index_7/D``
    * - timebase to macro
      - setup, slow
-     - 1.001 ns
+     - 1.002 ns
      - ``u_macro/trig_arm``
    * - macro to timebase
      - hold, fast
@@ -198,14 +199,14 @@ Releases 2.1 and 2.2 gave 1.137, 0.981, 0.159 and 0.230 ns, release 2.0
      - ``u_timebase_trig_frac_4/D``
    * - timebase to macro
      - hold, fast
-     - 0.223 ns
+     - 0.222 ns
      - ``u_macro/trig_arm``
 
 ``make handoff-budget-bad`` repeats the slow run with the timebase's clock
 2 ns earlier than the table under Clocks asks, where setup from the macro's
-outputs must fail (1 ns, as until release 1.4, no longer breaks the 1.131
-ns). It fails at -0.769 ns (``u_timebase_trig_index_7/D``, run of release
-2.3's hand-off).
+outputs must fail (1 ns, as until release 1.4, no longer breaks the 1.132
+ns). It fails at -0.768 ns (``u_timebase_trig_index_7/D``, run of release
+2.4's hand-off).
 
 Placement
 ---------

@@ -116,3 +116,17 @@ signoff-13,trg_channel,final 48d1a1a9 (clean make signoff of release 2.3; releas
 signoff-13,albertite_trg,final f836d8fe (clean make signoff of release 2.3; top signed off again with the settle bench),0.21,0.00,0.04,0,0,594764
 release-11,trg_channel,final (make release after signoff-13),0.33,0.00,0.05,0,0,218583
 release-11,albertite_trg,final (make release after signoff-13; failed on mutants at the release bar),0.21,0.00,0.04,0,0,594764
+albertite_trg-18,albertite_trg,13_eco (tracker's smaller forms; both synthesis budgets),0.19,0.00,0.07,0,0,595543
+albertite_trg-18,albertite_trg,13_eco (tracker's smaller forms; thresholds' budget alone),0.15,0.00,0.07,0,0,591010
+albertite_trg-18,albertite_trg,13_eco (tracker's smaller forms; no synthesis budget; taken back),-0.04,-0.11,0.07,0,0,589599
+albertite_trg-18,albertite_trg,14_area (buffers 0.6 ns; sizes 0.4 ns; fanout judged before the pass),0.16,0.00,0.07,0,0,581691
+albertite_trg-18,albertite_trg,14_area (sizes need slack through their inputs),0.14,0.00,0.06,0,0,581207
+albertite_trg-18,albertite_trg,14_area (fanout 6 and half the load limit before the pass),0.16,0.00,0.06,0,0,584255
+albertite_trg-18,albertite_trg,14_area (fanout and load judged on the merged net),0.14,0.00,0.07,0,0,580746
+albertite_trg-18,albertite_trg,14_area (0.5 and 0.3 ns; taken back),0.04,0.00,0.07,0,0,579734
+albertite_trg-18,albertite_trg,14_area (SRAM block's nets left alone),0.15,0.00,0.07,0,0,582192
+albertite_trg-18,albertite_trg,14_area (SRAM block; 0.5 and 0.3 ns),0.15,0.00,0.07,0,0,580926
+albertite_trg-18,albertite_trg,14_area (hold bounds 0.1 and 0.2 ns),0.15,0.00,0.07,0,0,580091
+albertite_trg-18,albertite_trg,14_area (on the netlist without synthesis budget; taken back),-0.04,-0.11,0.07,0,0,579471
+albertite_trg-18,albertite_trg,14_area (only moved pins' nets routed again; 3 um2 over the ceiling),0.15,0.00,0.06,0,0,580260
+albertite_trg-18,albertite_trg,14_area final dbf8983f (tiles' pins' nets allowed),0.15,0.00,0.07,0,0,579737
